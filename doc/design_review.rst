@@ -1,0 +1,151 @@
+=================
+MBM Design Review
+=================
+
+1 Findings
+==========
+
+The plan of the MBM was reviewed before design work by working concrete
+cases through it: ordinary traffic, limits, errors and mode changes, and the
+area, timing, clock and power budgets. A second review covered the
+protocol rules after the first fixes. All findings were fixed in the
+specification. The table below gives each failing case with its severity,
+its fix and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A request accepted on port 0 is answered by a reply that arrives on
+       port 6. Port 0 never gets its slot back and stops after 192
+       requests, while port 6 frees slots that it never reserved.
+     - High
+     - One pool of 192 reply slots at the top, allowances in the ports,
+       and a return from the reply's grant through the pool to a port in
+       3 cycles.
+     - ``mbm_messages.m``, ``+test=cross_port_replies``, ``+test=latency``
+   * - 2
+     - Port 0 streams requests and port 4 replies. Refill reads issued at
+       the pop make each look-ahead place turn round in 3 to 5 cycles, so
+       dispatch falls to 0.8 to 1.6 flits per cycle at depths 2 to 4.
+     - High
+     - Refill reads at the grant against an in-flight budget, read-data
+       registers counted by ``head_*_next_valid``, and arrivals written
+       straight into the look-ahead.
+     - ``tests/depth_check.sh`` (depths 2 and 6), ``+test=workload``
+   * - 3
+     - Request A of source 3 is spilled, the ring reads empty during its
+       refill read and the mark clears. Request B of source 3 is
+       dispatched before A. A mark cleared per port also held unrelated
+       sources back for a long time.
+     - High
+     - A spill count per source, raised at the hand-off and lowered at the
+       refilled request's commit, and a ring count in the port.
+     - ``mbm_messages.m``, ``+test=spill_order``
+   * - 4
+     - Refilled requests R1 to R3 are granted back to back and R1 is
+       blocked. Neither the store nor the ring holds them, so all three are
+       lost.
+     - High
+     - The port keeps each refilled request until it commits, and its ring
+       entry is freed only then.
+     - ``mbm_dispatch.m``, ``+test=refill_block``, ``+test=block_nak``
+   * - 5
+     - A link partner holds 40 credits over a core reset and ends with 216
+       credits for a region of 192. Stale AXI4 beats after the reset are
+       taken as a new refill.
+     - High
+     - ``rst_n`` also resets the link layer's credit state and the memory
+       port, and flits received during a reset are dropped.
+     - ``+test=resets``
+   * - 6
+     - A spill write answered with SLVERR is refilled from stale memory. A
+       refill read error leaves the source marked for good.
+     - High
+     - A spill counts as written only on OKAY. A write error NAKs the
+       request, and a read error drops the entry, returns its slot, lowers
+       its source count and sets a sticky bit.
+     - ``+test=axi_errors``
+   * - 7
+     - The spill enable is cleared while source s has a spilled request,
+       and the next request of s is dispatched ahead of it.
+     - Medium
+     - The enable gates only the spills of unmarked sources. Ring register
+       writes while a ring is in use complete with ``apb_pslverr``.
+     - ``mbm_messages.m``, ``+test=spill_enable``, ``+test=apb``
+   * - 8
+     - Grant to pop took 500 ps to the partition and 540 ps inside it, plus
+       setup and uncertainty, 1,111 ps before derates (about -87 ps of
+       slack).
+     - High
+     - Inputs from the top arrive by 320 ps, the partition has 500 ps, and
+       the pop drives data-side multiplexers instead of clock-gate
+       enables.
+     - Placed timing of ``mbm_port`` and flat timing of the hierarchy at
+       SS (runs/)
+   * - 9
+     - From a clock root on the west edge the far partition clock pins are
+       about 550 um away, which gives 225 to 485 ps of trunk and up to
+       735 ps of insertion.
+     - Medium
+     - ``clk`` enters on the north edge at the die centre, with an H-tree
+       on M6 and M7, a double-width rule and LVT buffers.
+     - Clock tree runs of both levels and the insertion and skew script
+       across the hierarchy (runs/)
+   * - 10
+     - A core of 144 x 72 um reads 55.1% at synthesis and 58.6 to 63.0%
+       after scan, the clock tree, repair and the SRAM hold buffers.
+     - Medium
+     - The core is sized from the expected routed area (150 x 75 um) and
+       the die is 638 x 197 um, derived again after the first route.
+     - Utilization check of the routed partition (runs/)
+   * - 11
+     - A request completed by the protocol engine without an inbound reply
+       keeps its slot for good. The pool drains and requests stop.
+     - High
+     - The input ``dispatch_slot_release`` returns one slot per pulse.
+     - ``mbm_messages.m``, ``+test=slots``
+   * - 12
+     - Seven idle ports take slots from the pool that they never use, and
+       the one active port stalls.
+     - High
+     - A port holds at most 24 unused slots (``SLOT_QUOTA``), and the pool
+       gives slots only to ports below it.
+     - ``mbm_messages.m``, ``+test=slots``
+   * - 13
+     - A ring is full, its source is marked and waits to spill more, and
+       the refilled requests that would free the ring wait behind it.
+     - High
+     - The refill buffer is presented ahead of the request look-ahead.
+     - ``mbm_messages.m``, ``+test=ring_full``
+   * - 14
+     - A spill write error frees its ring entry at once, ahead of older
+       entries that are still in use, and the ring pointers disagree.
+     - High
+     - The entry is freed only by an in-order SKIP beat when the refill
+       pointer reaches it.
+     - ``mbm_messages.m``, ``+test=axi_errors``
+   * - 15
+     - A refill read error returns wrong data, and the port lowers the count
+       of the source named in that data.
+     - Medium
+     - The port keeps the source of every ring entry in a FIFO in ring
+       order and never trusts the read data of a DROP.
+     - ``mbm_messages.m``, ``+test=axi_errors``
+   * - 16
+     - The link layer leaves reset after the MBM, and the initial credit
+       pulses sent meanwhile are lost.
+     - High
+     - Credit pulses wait for ``link<p>_rx_ready``, and the credits due
+       are counted until then.
+     - ``+test=resets``
+
+Findings 1 to 10 are from the first review and findings 11 to 16 from the
+second. The bench runs are named by their ``+test`` argument, and the
+protocol models are in ``model/murphi/``.

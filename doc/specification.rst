@@ -1,0 +1,723 @@
+=====================================
+Message Buffer Manager Specification
+=====================================
+
+1 Design
+========
+
+The message buffer manager (MBM) terminates the eight inbound link channels
+of a 16-socket coherence node controller. It sorts their messages into three
+virtual networks (request, forward and reply), buffers them without
+deadlock, and dispatches them to the adjacent protocol engine at two flits
+per cycle. The block is built in ASAP7 for 900 MHz at the SS corner
+(0.63 V, 100 C).
+
+The design has two levels. The port partition ``mbm_port`` is hardened once
+and placed eight times (``u_port0`` to ``u_port7``). The top level
+``mbm_top`` contains the arbiter, the crossbar, the spill engine and the APB
+register block, and places the eight partitions around a central spine.
+Pins, cycle rules and registers are specified in the MBM Interface
+Specification. Integration rules and delivered views are given in the MBM
+Integration Notes.
+
+1.1 Levels and sizes
+--------------------
+
+The planned sizes of the two levels are listed below. The cell counts are
+estimates until the first synthesis.
+
+============  =========  ======================  =====================
+Level         Instances  Cells (estimate)        Macros
+============  =========  ======================  =====================
+``mbm_port``  8          22,000 each             4 ``fakeram_256x64``
+``mbm_top``   1          16,000 (own logic)      8 partitions
+Total                    about 192,000           32 SRAMs
+============  =========  ======================  =====================
+
+1.2 Partition units
+-------------------
+
+The partition contains the five units below.
+
+===================  ==========================================================
+Unit                 Function
+===================  ==========================================================
+``mbm_ingress``      Link receive register at the pins, network decode, link
+                     credits per network, reply slot allowance
+``mbm_queue_store``  Two banks of two ``fakeram_256x64``, regions per
+                     network, bank scheduler, entries kept until commit
+``mbm_lookahead``    Look-ahead buffer per network in flops, empty-queue
+                     bypass, head and next-entry outputs, refill buffer
+``mbm_backoff``      Retry count and backoff timer of a blocked request, NAK
+                     or spill decision, spill count per source, source FIFO
+``mbm_egress``       NAK formation and the egress channel with its credit
+===================  ==========================================================
+
+1.3 Top units
+-------------
+
+The top contains the four units below and the eight partitions.
+
+================  =============================================================
+Unit              Function
+================  =============================================================
+``mbm_arbiter``   Age matrices over the 16 request and forward queues and the
+                  8 reply queues, spill selection, reply slot pool
+``mbm_crossbar``  One slice per partition column, OR chains to the two
+                  dispatch output FIFOs and to the spill engine, outcomes
+``mbm_spill``     Spill rings in memory, AXI4 master, refill bus
+``mbm_apb_regs``  APB slave on ``pclk``, register storage on ``clk``
+================  =============================================================
+
+SRAMs, clock gates and synchronizers are used only through the wrappers
+``mbm_sram_256x64``, ``mbm_clock_gate``, ``mbm_sync`` and
+``mbm_reset_sync``. Parameters and field positions are defined once, in
+``mbm_pkg``.
+
+2 Data Flow
+===========
+
+2.1 Queue store
+---------------
+
+Each bank is two ``fakeram_256x64`` side by side (bits 63:0 and 127:64)
+with shared address and control. A bank holds 256 flits and the store 512.
+The store is divided into a request region of 192 entries, a forward region
+of 128 and a reply region of 192. Entry i of a region is placed in bank
+i mod 2, so a burst of writes and a refill of the look-ahead use both
+banks. Each bank is single-port and makes one access per cycle. An ingress
+write wins over a look-ahead read of the same bank.
+
+An entry is freed only when its message has left for good. A forward or a
+reply is committed at its grant. A request is committed when the protocol
+engine accepts it, when it is NAKed, or when it is handed to the spill
+engine.
+
+2.2 Look-ahead buffer
+---------------------
+
+Each network has a look-ahead buffer of ``LOOKAHEAD_DEPTH`` entries in
+flops. Entry 0 drives the head outputs directly. An arriving flit is written
+into the look-ahead in the cycle after the receive register when the buffer
+has room and no older entry of its network is in the store. Refill reads
+from the store are issued at the grant, not at the pop, against an in-flight
+budget per network that covers the whole loop from grant to loaded entry.
+The bank read-data registers count as look-ahead space, and
+``head_*_next_valid`` includes them. One queue can therefore stream one
+flit per cycle from the store at any depth from 2 to 6. The depth only sets
+how many network switches and bank conflicts in a row pass without a bubble.
+
+The pop drives the look-ahead entries through data-side multiplexers and
+never through clock-gate enables. An ICG enable would add its setup and
+early gated clock (60 to 90 ps) to the grant-to-pop path of section 8.3.
+
+2.3 Look-ahead depth
+--------------------
+
+The depth moves the partition size more than any other parameter. Each step
+of depth adds 387 flops per partition (three networks of 129 bits) with
+their input multiplexers. The accepted range is 2 to 6, and dispatch
+throughput holds across it (section 2.4). The depth is chosen as the value
+whose first synthesis comes nearest to 22,000 cells per partition.
+
+The cell counts of the first synthesis per depth are entered in the table
+below when they have been measured.
+
+=====  ==============  ==============  ======================
+Depth  Cells           Area (um2)      Look-ahead flops
+=====  ==============  ==============  ======================
+2      not measured    not measured    774
+3      not measured    not measured    1,161
+4      not measured    not measured    1,548
+5      not measured    not measured    1,935
+6      not measured    not measured    2,322
+=====  ==============  ==============  ======================
+
+The depth is 4 (planned) until these counts are known.
+
+2.4 Dispatch throughput
+-----------------------
+
+The top sustains two flits per cycle of dispatch, one on each channel, when
+both channels are ready and all ports have traffic. Each channel grants one
+queue per cycle. The grant is registered at the die centre, and a queue
+granted in one cycle requests in the next with ``head_*_next_valid``, so
+one queue can win back to back. A channel grants only when its dispatch
+FIFO has room for all flits already in flight to it. The sustained workload must measure at least 1.99 flits per
+cycle, and the two-stream case (one request queue and one reply queue, each
+fed from the store) must reach the same figure at depths 2 and 6.
+
+2.5 Latency
+-----------
+
+A flit that arrives at an empty queue without contention passes the five
+register edges below.
+
+====  ==================================  ==============================
+Edge  Register loaded                     Location
+====  ==================================  ==============================
+1     Link receive register               Partition, at the link pins
+2     Look-ahead entry 0 (bypass)         Partition, spine side
+3     Grant and age matrix                Top, die centre
+4     Crossbar slice register             Top, under the column
+5     Dispatch output register            Top, west end of the spine
+====  ==================================  ==============================
+
+The flit is valid on the dispatch pins 5 cycles after it was valid on the
+link pins. The limit is 6 cycles, so one more register stage is allowed in
+the crossbar chain if placement needs it.
+
+A reply slot is freed at the reply's grant in cycle g. The pool count and
+the chosen port's slot grant are registered at the end of g, the port's
+allowance at the end of g+1 and its request credit at the end of g+2. The
+credit is on the link pins in cycle g+3, 3 cycles after the grant against
+the limit of 6. The allowance of each port is sized for this loop, which
+crosses the spine between any two partitions. Neither latency can be
+pipelined away. The reserved slot counts are sized for the slot loop, and
+the protocol engine relies on the empty-queue latency.
+
+3 Protocol Decisions
+====================
+
+The flow rules are specified in the MBM Interface Specification. Each
+decision below closes a failing case recorded in the MBM Design Review.
+
+Slot quota.
+  One pool of 192 reply slots (one port's reply region) is kept at the top,
+  so every outstanding reply fits at whichever port it arrives. A port can
+  hold at most ``SLOT_QUOTA`` = 24 slots that no arrived request has used
+  (8 x 24 = 192). An idle port therefore cannot keep slots that an active
+  port needs.
+
+Release input.
+  A request that is completed without an inbound reply would hold its slot
+  forever. The protocol engine returns such a slot with a pulse on
+  ``dispatch_slot_release``.
+
+Refill buffer ahead of the look-ahead.
+  Refilled requests wait in a refill buffer of ``REFILL_DEPTH`` = 4 flits
+  that is presented ahead of the request look-ahead. A full ring whose
+  source is waiting to spill more therefore still drains, and the port
+  keeps each refilled request until it commits, so a blocked refill can be
+  replayed.
+
+In-order SKIP.
+  A failed spill write does not free its ring entry at once. The entry is
+  freed by a SKIP beat when the refill pointer reaches it, so ring entries
+  are always freed in ring order.
+
+Source FIFO.
+  The port keeps the source of every ring entry in ring order
+  (``RING_MAX`` = 64 entries) and pops it when the entry's refill beat
+  arrives. A refill read error lowers the count of the recorded source and
+  never trusts the returned data. A refilled request that waits in the
+  refill buffer carries its source in its own header, which was read
+  without error.
+
+Link ready.
+  The link layer can leave reset later than the MBM. The port sends credit
+  pulses only while ``link<p>_rx_ready`` is 1, and counts the credits that
+  are due in the meantime, so no initial credit is lost.
+
+Spill count per source.
+  The port counts the spilled requests of each source from the hand-off to
+  the commit of the refilled request. A source with a non-zero count is
+  marked, and each later request of it is spilled too, so it stays behind
+  the earlier ones while other sources proceed. The spill enable gates only
+  the spills of unmarked sources.
+
+Epoch squash.
+  A blocked request is restored as the head of its queue. The port rewinds
+  the granted requests behind it and toggles its request epoch. Requests
+  of the old epoch are discarded at the top before they reach the dispatch
+  pins, and they are presented again in order.
+
+4 Protocol Model Results
+========================
+
+The message protocol and the dispatch pipeline are model-checked in Murphi
+before their RTL is written (``model/murphi/mbm_messages.m`` and
+``model/murphi/mbm_dispatch.m``, run by ``make model``). Both are kept at
+the smallest size at which requests collide.
+
+The message model has two ports and two sources, a pool of 4 slots with a
+quota of 2, and rings and refill buffers of 2 entries. The dispatch model
+follows one port's request queue and the top cycle by cycle, with a
+look-ahead of 2 entries and a dispatch FIFO of 4. Both check order per
+source at dispatch, loss and duplication, deadlock and the draining of
+every table.
+
+4.1 Runs
+--------
+
+The correct models gave the results below in ``make model`` on 4 threads.
+
+====================  ==========  =======  ==========
+Model                 States      Time     Result
+====================  ==========  =======  ==========
+``mbm_messages.m``    5,841,177   75 s     No error
+``mbm_dispatch.m``    697,338     34 s     No error
+====================  ==========  =======  ==========
+
+4.2 Counterexamples
+-------------------
+
+The same run checks the broken variants below on one thread, and each of
+them fails as listed. The ``SPEC_`` variants restore a rule as it was first
+written, so their counterexamples are faults that the models found in the
+protocol. Their fixes are part of the design (MBM Interface Specification,
+sections 12.3 to 12.5). The ``BUG_`` variants break the design on purpose.
+Each counterexample is kept as a directed case in ``tests/cases/``.
+
+=============================  ========  ================================================  =====================================
+Variant                        Model     Failing case                                      Case
+=============================  ========  ================================================  =====================================
+``SPEC_POP_AT_COMMIT``         messages  A DROP arrives while a DATA entry waits, and      ``murphi_drop_source_fifo``
+                                         lowers the count of the waiting entry's source
+``SPEC_SPILL_IN_FLIGHT``       dispatch  A spill behind an uncommitted store request       ``murphi_spill_with_store_in_flight``
+                                         frees the wrong store entry
+``SPEC_SPILL_IN_REFILL``       dispatch  A spill grant decided in a DATA beat cycle        ``murphi_spill_grant_with_refill_beat``
+                                         takes the refilled request
+``SPEC_SPILL_BACK_TO_BACK``    dispatch  A second spill grant finds no valid head          ``murphi_spill_grant_back_to_back``
+``SPEC_SPILL_AT_OUTCOME``      dispatch  A spill grant decided in a blocked outcome        ``murphi_spill_grant_with_outcome``
+                                         cycle takes the rewound refilled request
+``BUG_NO_QUOTA``               messages  The idle port holds more than its quota           ``murphi_slot_hoarding``
+``BUG_RELEASE_AT_ARRIVAL``     messages  A reply on another port credits the wrong port    ``murphi_reply_other_port``
+``BUG_CLEAR_AT_READ``          messages  A source is unmarked at the refill read, and      ``murphi_mark_during_refill_read``
+                                         its next request passes the spilled one
+``BUG_WRITE_ERROR_FREE``       messages  A write error frees its entry out of ring order   ``murphi_write_error_order``
+``BUG_ENABLE_GATES_ALL``       messages  A marked source passes its spilled request        ``murphi_enable_cleared_marked``
+                                         after the enable is cleared
+``BUG_REFILL_BEHIND``          messages  A full ring with refills waiting behind a         ``murphi_full_ring_refill_first``
+                                         marked head deadlocks
+``BUG_NO_REFILL_COPY``         dispatch  A blocked refilled request has no copy            ``murphi_blocked_refill_replay``
+``BUG_NO_EPOCH``               dispatch  A squashed request is accepted before the         ``murphi_squash_by_epoch``
+                                         blocked one
+``BUG_TAKE_STALE_GRANT``       dispatch  A grant taken with a blocked outcome reorders     ``murphi_grant_with_blocked_outcome``
+                                         one source
+``BUG_NEXT_VALID_EARLY``       dispatch  A back-to-back grant takes a marked source's      ``murphi_next_valid_marked``
+                                         request ahead of its spilled one
+=============================  ========  ================================================  =====================================
+
+4.3 Decisions
+-------------
+
+The models fixed the following points that the protocol had left open.
+
+1. The order of NAKs against dispatched flits is free. A write-error NAK is
+   sent at once and can reach its source before an older request of that
+   source is dispatched.
+2. The spill of a fresh request at its retry limit is decided at its blocked
+   outcome. The request is spilled even if the enable is cleared before its
+   spill grant.
+3. The NAK beat of a failed write comes before the SKIP beat of its entry.
+4. During backoff neither ``head_req_valid`` nor ``spill_valid`` is 1.
+5. The store and the refill buffer each keep the attempt count of their
+   oldest entry, and after a rewind the refill buffer is presented first. A
+   blocked store request can therefore follow refilled requests of other
+   sources.
+6. A stale request is discarded as it moves from the crossbar slice into the
+   dispatch FIFO, and stale FIFO entries are purged when the epoch toggles,
+   so the dispatch output register never holds one.
+
+4.4 Left out
+------------
+
+The models leave out forwards, the reply and egress link credits, bank
+timing, and the other 23 arbiter queues, for which the dispatch model
+allows a choice of another queue in any cycle. The message model keeps one
+granted request in flight per port, and several in-flight requests are
+covered by the dispatch model. Resets, APB accesses and the register map
+are not modelled and are covered by the testbench runs.
+
+5 Clocks, Resets and Modes
+==========================
+
+5.1 Clocks and modes
+--------------------
+
+The clock and mode names below are fixed, and the sign-off limits use them.
+
+===========  =====================================  =====================================
+Name         Kind                                   Value
+===========  =====================================  =====================================
+``clk``      Core clock                             1.111 ns (900 MHz) in ``func``,
+                                                    10 ns in ``shift``
+``pclk``     APB clock, asynchronous to ``clk``     10 ns in both modes
+``rst_n``    Core reset, active low                 Asynchronous assertion, release
+                                                    synchronized to ``clk``
+``presetn``  APB reset, active low                  Asynchronous assertion, release
+                                                    synchronized to ``pclk``
+``func``     Functional mode                        ``scan_en`` = 0, ``test_mode`` = 0
+``shift``    Scan shift mode                        ``scan_en`` = 1, ``test_mode`` = 1
+===========  =====================================  =====================================
+
+Setup uncertainty is 33 ps and hold uncertainty 8 ps on both clocks. Timing
+is signed off at SS (0.63 V, 100 C) and FF (0.77 V, 0 C) with 5% OCV
+derates, early and late, on cells and nets. The SRAM has only a typical
+timing view, so it is derated by 10%, and figures that rest on it are
+estimates.
+
+5.2 Resets
+----------
+
+The release of ``rst_n`` is synchronized by ``mbm_reset_sync`` and then
+passes a pipelined synchronous reset tree, with one register stage per
+partition at the top. The partition's ``rst`` input is therefore synchronous
+and active high. The core logic uses only synchronous resets, so all flops
+except the two reset synchronizers map to scan flops. In the ``shift``
+mode ``test_mode`` bypasses the synchronizers.
+
+A core reset alone empties all queues, rings and credit counts and the
+reply slot pool, and returns the registers to their defaults. APB accesses
+complete with an error until it ends, and flits received during it are
+dropped. The link partners and the memory port are reset by the same
+``rst_n`` and restart from zero credits and no outstanding transaction.
+
+An APB reset alone resets only the APB slave and the clock-domain handshake.
+The registers keep their values and traffic continues.
+
+No port accepts a transfer while the logic behind it is in reset. The
+cycle-level behaviour of each reset is given in the MBM Interface
+Specification.
+
+5.3 Scan
+--------
+
+Full scan is used at both levels. Chains never mix clock domains and hold
+at most 2,000 flops each. The scan flop of the kit has only an inverted
+output, so data inverts along a chain and the shift check allows for it.
+The chains are allocated as below.
+
+============  ==============  ========================  ======================
+Level         Clock domain    Chains                    Flops (estimate)
+============  ==============  ========================  ======================
+``mbm_port``  ``clk``         4 (``scan_in[3:0]``)      about 3,500
+``mbm_top``   ``clk``         3 (``scan_in[34:32]``)    about 4,500
+``mbm_top``   ``pclk``        1 (``scan_in[35]``)       about 150
+============  ==============  ========================  ======================
+
+The partition estimate is led by the look-ahead at depth 4 (1,548 flops)
+and the refill buffer (516). At depth 6 the partition adds 774 flops and
+its chains stay below 1,200 flops each. Partition chain c of port p is
+reached through ``scan_in[4p+c]`` and ``scan_out[4p+c]``. Chains are
+stitched by location after the first global placement and do not end on the
+first stage of a synchronizer.
+
+5.4 Clock gating
+----------------
+
+Clock gates are placed only through ``mbm_clock_gate`` (an ICG whose test
+enable is ``scan_en``). They are used on wide storage registers whose
+enable is not on a critical path: the refill buffer entries, the dispatch
+FIFO entries, the spill write buffers, the bank write-data registers and
+the register file. The look-ahead entries and head registers are not
+gated (section 2.2).
+
+6 Floorplan
+===========
+
+6.1 Partition area
+------------------
+
+Utilization is counted as standard cells, taps and macros over the core on
+the routed layout. Scan replacement, the clock tree, timing repair and the
+hold buffers at the SRAM inputs add 8 to 24% to the cell area after
+synthesis. Scan replacement alone adds 0.073 um2 per flop
+(``SDFHx1`` against ``DFFHQNx1``), which is about 255 um2 or 9% for the
+3,500 flops of section 5.3. The core is therefore sized from the
+expected routed area, with the middle of that range, as shown below.
+
+===============================================  ===========
+Item                                             Area (um2)
+===============================================  ===========
+Cells at synthesis, 22,000 of about 0.13 um2     2,900
+Growth after synthesis, 16%                      464
+Tap cells                                        131
+Four macros of 16.72 x 42 um                     2,809
+Expected routed area                             6,304
+Core at 56% utilization                          11,257
+===============================================  ===========
+
+A core of 150 x 75 um (11,250 um2) has the required ratio of about 1:2.
+It gives 56.0% at 16% growth, 54.0% at 8% and 58.1% at 24%. The outline is
+derived again from the first routed partition.
+
+6.2 Partition outline and macros
+--------------------------------
+
+The partition is described here as placed in the north row, with its link
+edge on the north and its spine edge on the south. Its long side faces the
+spine.
+
+Bank 0 is placed in the north-west corner and bank 1 in the north-east
+corner, flush with the core edges. The SRAM has its pins on its west side,
+so the west macro of each bank is mirrored about the y axis (MY) and the east
+macro is placed R0. The two macros of a bank then face each other across a
+16 um channel that holds the bank's address and data registers. A bank is
+16.72 + 16 + 16.72 = 49.44 um wide and 42 um tall.
+
+The banks leave 150 - 2 x 49.44 = 51.12 um between them, in which the
+ingress, backoff and egress logic is placed under the link pins. Below the
+banks a band of 75 - 42 = 33 um along the spine edge holds the look-ahead
+buffers and the head output registers. Read data leaves each bank channel
+southward into this band without passing around a macro corner.
+
+6.3 Partition pins
+------------------
+
+The link edge carries 263 pins and the spine edge 567. The link pins stand
+in the middle third of the north edge, above the gap between the banks.
+The spine pins are spread along the south edge above the look-ahead band,
+with the clock pin at its centre. The pin density on each edge is derived
+below.
+
+===========  ======  ==============  ===========  ===========================
+Edge         Pins    Length (um)     Pitch (um)   M5 tracks per pin (48 nm)
+===========  ======  ==============  ===========  ===========================
+Link         263     50              0.19         4
+Spine        567     150             0.26         5.5
+===========  ======  ==============  ===========  ===========================
+
+6.4 Top outline
+---------------
+
+The die is a rectangle. The north row holds ports 0 to 3 and the south row
+ports 4 to 7, from west to east. ``mbm_port`` is placed R0 in the north row
+and mirrored about the x axis (MX) in the south row, so its link edge faces
+the die edge and both rows keep the same pin order from west to east.
+
+The spine between the rows holds the top logic. Each crossbar slice stands
+under its column, so only the two dispatch chains, the spill chain, the
+refill bus and the arbitration and configuration signals run along the
+spine. About 625 wires cross its centre. The dispatch output stage and the
+APB block are at the west end, the arbiter at the die centre, and the spill
+engine with the AXI registers at the east end.
+
+The spine height is set by the horizontal signal tracks, because the top's
+cells (about 2,400 um2 after growth) fill only 11% of it. The horizontal
+signal layers of the top are M4 (48 nm pitch) and M6 (64 nm), with M2 left
+to the cells. A spine of 35 um gives 729 + 547 = 1,276 tracks, of which the
+625 wires take 49%. The height is confirmed by global routing of the first
+top placement.
+
+The die outline follows from the partition outline. Channels between
+partitions are 6 um wide and carry only power and, between ports 1 and 2,
+the clock trunk. The margins at the die edges are 10 um on the west and
+east, where the dispatch, APB and AXI pins escape into the spine, and 6 um
+on the north and south, where the link wires run straight to the partition
+pins. Both stay within the limit of 12 um for plain top channels.
+
+====================  =====================================  ==========
+Dimension             Arithmetic                             Value (um)
+====================  =====================================  ==========
+Width                 2 x 10 + 4 x 150 + 3 x 6               638
+Height                2 x 6 + 2 x 75 + 35                    197
+====================  =====================================  ==========
+
+The partition origins follow from these figures. The north row starts at
+y = 116 and the south row at y = 6, and the columns start at x = 10, 166,
+322 and 478.
+
+6.5 Layers and power
+--------------------
+
+Partitions route signals on M1 to M6. Their grid uses M1 and M2 rails and
+M5 and M6 straps, with M5 over the macros to reach their M4 power pins, and
+their power pins are on the M6 straps. The top routes signals on M2 to M7
+and carries power on M8 and M9. M7 power straps are used only for the via
+stacks down to the partitions' M6 pins.
+
+Static IR drop is limited to 3% per rail. Because the drops of the two
+levels add, the limit is shared as 1.0% inside a partition and 2.0% at the
+top. The top takes the larger share because its grid carries the current
+of all eight partitions over the die, while a partition's current travels
+at most 75 um to its pins. Each SRAM is taken at 3 mW at full rate.
+
+===============================  ==============================  ==========
+Item                             Arithmetic                      Value
+===============================  ==============================  ==========
+Partition drop limit             1.0% of 0.63 V                  6.3 mV
+Top drop limit                   2.0% of 0.63 V                  12.6 mV
+SRAM current per partition       4 x 3 mW / 0.63 V               19 mA
+SRAM current of the die          32 x 3 mW / 0.63 V              152 mA
+===============================  ==============================  ==========
+
+The standard-cell power comes from the activity of the sustained workload
+run.
+
+7 Clock Tree
+============
+
+The clock enters at ``clk`` on the north edge, in the channel between ports
+1 and 2 (x = 319 um), which is also the centre line of the die. The trunk runs down the
+channel to the spine centre and then forms an H-tree along the spine to the
+eight partition clock pins, each at the centre of its partition's spine edge
+(x = 85, 241, 397 and 553 um). The first branch points are at x = 163 and
+475 um, midway between the column pairs, so all eight pins are reached over
+the same length of wire.
+
+==============================  ==============================  ==========
+Segment                         Arithmetic                      Wire (um)
+==============================  ==============================  ==========
+North edge to spine centre      197 - 98.5                      98.5
+Die centre to branch point      319 - 163                       156
+Branch point to column          163 - 85                        78
+Spine centre to partition pin   35 / 2                          17.5
+Root to each partition pin                                      350
+==============================  ==============================  ==========
+
+The trunk is routed on M6 and M7 with a double-width rule and LVT buffers.
+The top's registers are fed by leaf trees from the trunk, tuned to the
+insertion delay of the partition registers. The insertion and skew budgets
+are shown below.
+
+===============================================  ==========
+Budget                                           Value (ps)
+===============================================  ==========
+Trunk, root to partition pin                     250
+Partition tree, clock pin to register            250
+Planned insertion                                500
+5% late derate on the insertion                  25
+Insertion limit                                  595
+Trunk mismatch between partition pins            20
+Skew inside a partition                          60
+Top leaf trees against the partition mean        20
+Skew limit over all registers of the hierarchy   100
+===============================================  ==========
+
+The planned insertion with its derate leaves 70 ps below the limit. The
+limits balance the MBM with the clock roots of the neighbouring blocks and
+are checked across the hierarchy from the routed levels.
+
+8 Timing Budgets
+================
+
+8.1 Top-level ports
+-------------------
+
+The port budgets of the top are given below as input delay on inputs and
+output delay on outputs in ``func``, counted from the mean clock arrival at
+the registers.
+
+===================================================  ==========  ==========  ========
+Ports                                                Revision A  Revision B  Clock
+===================================================  ==========  ==========  ========
+``link<p>_rx_flit``, ``_rx_valid``, ``_rx_ready``    500 ps      610 ps      ``clk``
+``link<p>_rx_credit``, ``_tx_flit``, ``_tx_valid``   500 ps      500 ps      ``clk``
+``link<p>_tx_credit``                                500 ps      500 ps      ``clk``
+``dispatch_*`` outputs                               445 ps      555 ps      ``clk``
+``dispatch_*`` inputs                                445 ps      445 ps      ``clk``
+``axi_*``                                            500 ps      500 ps      ``clk``
+``apb_*``                                            5 ns        5 ns        ``pclk``
+===================================================  ==========  ==========  ========
+
+The link receive register is the first cell behind each link input, and the
+dispatch outputs come straight from flops at the west end. Both paths keep
+at least 110 ps of setup slack at SS in revision A, which is the tightening
+of revision B on each. The link layer is far away and the protocol engine
+adjacent, hence the different budgets.
+
+8.2 Partition ports
+-------------------
+
+The partition budgets are derived from the top's. A link pin of the
+partition is reached from the die pin through the top's port buffer and the
+wire across the margin, for which 40 ps are allowed. The spine budgets
+share one core period between the top and the partition (section 8.3).
+
+=============================================  ============  ============
+Partition ports                                Revision A    Revision B
+=============================================  ============  ============
+Link ingress inputs, input delay               540 ps        650 ps
+``link_tx_credit``, input delay                540 ps        540 ps
+Link outputs, output delay                     540 ps        540 ps
+Spine inputs and ``rst``, arrival              320 ps        320 ps
+Spine outputs, valid after the clock           200 ps        200 ps
+Spine outputs, output delay (1,111 - 200)      911 ps        911 ps
+=============================================  ============  ============
+
+8.3 Paths across the boundary
+-----------------------------
+
+Four kinds of path cross the partition boundary in one cycle: head valid
+to grant, grant to the partition's pop, grant to the crossbar slices, and
+the pool's slot grant to a port. The longest head-valid wire runs from the
+spine-edge centre of port 0 or 3 to the arbiter, 234 + 17.5 = about 250 um.
+Partition outputs are driven from flops.
+
+The grant-to-pop path is shared as below.
+
+=================================================  ==========
+Item                                               Value (ps)
+=================================================  ==========
+Core period                                        1,111
+Setup uncertainty                                  33
+Arrival at the partition pin                       320
+Pop fan-out inside the partition                   500
+Setup of the capturing flop (about)                25
+5% late derate on about 820 ps of path             41
+Skew between the levels (limit)                    100
+Margin                                             92
+=================================================  ==========
+
+A top register fed by a partition output has 1,111 - 33 - 200 = 878 ps.
+After setup, derate and the skew between the levels, about 700 ps remain
+for the wire and the grant logic. The budgets are checked by placed timing
+of each level and by flat timing across the hierarchy at SS.
+
+8.4 Drivers and loads
+---------------------
+
+Each top-level port faces a register or repeater of a neighbouring block
+next to the die edge. Inputs are therefore driven by a ``BUFx4`` cell of
+the kit, and outputs drive 2 fF (one flop input and about 8 um of wire).
+
+The partition's inputs are driven by a ``BUFx4`` cell, which stands for the
+top's buffer at the partition pin. Its outputs leave from flops and drive
+3 fF, because the top buffers them a few microns from the pin.
+
+9 Cell Mix
+==========
+
+Synthesis uses LVT cells first, with RVT and SLVT allowed. SLVT cells are
+limited to 28% of the cells at each level, and LVT is unrestricted. The
+clock trunk uses LVT buffers only.
+
+10 Revision B
+=============
+
+10.1 Change
+-----------
+
+Revision B tightens the dispatch output delay to 555 ps and the link
+ingress input delay to 610 ps, and moves ``axi_*`` from the east edge to
+the eastern third of the south edge (x = 425 to 638 um). Both revisions are
+delivered. The change is made as an ECO on the routed databases of revision
+A, with the RTL unchanged.
+
+10.2 Provisions in revision A
+-----------------------------
+
+Revision A is built for the change from the start.
+
+* The 110 ps of setup slack kept on the link inputs and dispatch outputs
+  (section 8.1) absorbs the tighter budgets.
+* The AXI registers sit at the east end of the spine, within about 150 um
+  of wire of both the east and the south edge.
+* Port 7's link pins take 50 um of the eastern third. The remaining 163 um
+  are kept free of pins for the 394 AXI pins (0.41 um each).
+* M7 over ports 6 and 7 is kept free of signal wires, so the AXI wires can
+  run from the south edge to the east end of the spine over the partitions,
+  which route only up to M6.
+
+10.3 ECO rules
+--------------
+
+The clock tree is frozen in the ECO. No clock buffer or clock gate is added,
+removed, moved or resized, and no flop is added. At most 3% of the
+instances of each level may be added or moved. The ECO reports the
+instance disturbance per level and shows that the clock-tree cells and
+their connections match revision A. Revision B has separate sign-off
+configurations, ``mbm_port_revb`` and ``mbm_top_revb``, with the same limits
+as revision A, a table of the frozen items and the budgets of section 8.1.
