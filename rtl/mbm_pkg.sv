@@ -8,7 +8,7 @@ package mbm_pkg;
   localparam int FLIT_WIDTH        = 128;
   localparam int PORTS             = 8;
   localparam int NETWORKS          = 3;
-  localparam int LOOKAHEAD_DEPTH   = 4;
+  localparam int LOOKAHEAD_DEPTH   = 6;
   localparam int REQ_REGION        = 192;
   localparam int FWD_REGION        = 128;
   localparam int RSP_REGION        = 192;
