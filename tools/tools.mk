@@ -1,0 +1,60 @@
+# ------------------------------------------------------------------
+# tools.mk : commands of the synthesis, layout and check tools
+# ------------------------------------------------------------------
+
+TOOLS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+# ==================================================================
+# Synthesis
+# ==================================================================
+
+# $(SYNTH_RUN) reads SYNTH_TOP, SYNTH_RTL, SYNTH_LIBS, SYNTH_SDC,
+# SYNTH_DONT_USE, SYNTH_THREADS, SYNTH_NETLIST, SYNTH_STAGES and
+# SYNTH_REPORTS from the environment.
+SYNTH_RUN       = gatesyn $(TOOLS_DIR)/synth.tcl
+SYNTH_REFERENCE = gatesyn ref --threads 4 --top
+
+# ==================================================================
+# Layout
+# ==================================================================
+
+export OPENROAD_EXE = /usr/local/bin/laypnr
+PNR_RUN         = $(OPENROAD_EXE) -exit -no_init -threads 4
+
+# Pictures come from OpenROAD, because the layout tool draws none.
+PICTURE_RUN     = QT_QPA_PLATFORM=offscreen openroad -exit -no_init
+
+# ==================================================================
+# Simulation
+# ==================================================================
+
+SIM_RUN         = poppy sim
+
+# ==================================================================
+# Equivalence
+# ==================================================================
+
+eq_comma := ,
+eq_space := $(eq_empty) $(eq_empty)
+
+# $(call EQ_JOB,folder,top,libraries,clock) writes folder/job.yaml.
+# The inputs must lie one folder below the real working folder.
+define EQ_JOB
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	  "  - ['in/net.v', 'in/ref.v.boxes']" \
+	  "verilog_design1_top: '$(2)'" \
+	  "verilog_design2_top: '$(2)'" \
+	  "liberty_files: [$(subst $(eq_space),$(eq_comma) ,$(strip $(patsubst %,'%',$(3))))]" \
+	  "mode: replace" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: ['$(4)']" \
+	  "constants: {scan_en: 0}" \
+	  "hints: ['in/stages']" \
+	  "budget_wall_s: 600" \
+	  "report_json: report.json" \
+	  "log_file: eqcheck.log" > $(1)/job.yaml
+endef
+EQ_RUN          = eqcheck --config job.yaml
