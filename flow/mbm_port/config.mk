@@ -1,0 +1,75 @@
+# ------------------------------------------------------------------
+# config.mk : layout settings of the port partition
+# ------------------------------------------------------------------
+
+PORT_FLOW                              := $(abspath $(dir $(DESIGN_CONFIG)))
+PORT_BUILD                             ?= $(abspath $(PORT_FLOW)/../../build/mbm_port)
+
+# ==================================================================
+# Design
+# ==================================================================
+
+export DESIGN_NAME                     =  mbm_port
+export DESIGN_NICKNAME                 =  mbm_port
+export PLATFORM                        =  asap7
+
+export WORK_HOME                       =  $(PORT_BUILD)
+export VERILOG_FILES                   =  $(PORT_BUILD)/results/1_2_yosys.v
+export SDC_FILE                        =  $(PORT_FLOW)/../constraints/mbm_port.sdc
+export MBM_SCAN_FREE                   =  1
+
+export NUM_CORES                       =  4
+
+# ==================================================================
+# Libraries and corners
+# ==================================================================
+
+export ASAP7_USE_VT                    =  LVT RVT SLVT
+export CORNER                          =  WC
+export ADDER_MAP_FILE                  =
+
+export ADDITIONAL_LEFS                 =  $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS                 =  $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+export CORNERS                         =  slow fast
+export SLOW_LIB_FILES                  =  $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES                  =  $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# ==================================================================
+# Floorplan
+# ==================================================================
+
+export FLOORPLAN_PLAN                  =  $(PORT_BUILD)/floorplan.tcl
+-include $(PORT_BUILD)/floorplan.mk
+
+# Pins are placed in the floorplan step, which also keeps the stock pin
+# placer from moving them later.
+export FOOTPRINT_TCL                   =  $(PORT_FLOW)/pins.tcl
+export POST_FLOORPLAN_TCL              =  $(PORT_FLOW)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL             =  $(PORT_FLOW)/macros.tcl
+export PDN_TCL                         =  $(PORT_FLOW)/pdn.tcl
+
+# Row cut around the SRAMs. The 16 um bank channels keep rows of 15 um,
+# which is still long enough to receive taps.
+export MACRO_ROWS_HALO_X               =  0.5
+export MACRO_ROWS_HALO_Y               =  1.08
+
+# ==================================================================
+# Placement
+# ==================================================================
+
+export POST_GLOBAL_PLACE_SKIP_IO_TCL   =  $(PORT_FLOW)/scan_stitch.tcl
+export SCAN_CHAINS                     =  4
+export SCAN_CHAIN_LIMIT                =  2000
+
+export PLACE_DENSITY                   =  0.60
+export GPL_TIMING_DRIVEN               =  1
+export GPL_ROUTABILITY_DRIVEN          =  1
+
+# ==================================================================
+# Routing layers
+# ==================================================================
+
+export MIN_ROUTING_LAYER               =  M2
+export MIN_CLK_ROUTING_LAYER           =  M4
+export MAX_ROUTING_LAYER               =  M6
