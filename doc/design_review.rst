@@ -29,7 +29,7 @@ its fix and the test or run that covers it.
      - One pool of 192 reply slots at the top, allowances in the ports,
        and a return from the reply's grant through the pool to a port in
        3 cycles.
-     - ``mbm_messages.m``, ``+test=cross_port_replies``, ``+test=latency``
+     - ``mbm_messages.m``, ``+test=workload``, ``+test=credits``, ``+test=latency``
    * - 2
      - Port 0 streams requests and port 4 replies. Refill reads issued at
        the pop make each look-ahead place turn round in 3 to 5 cycles, so
@@ -47,7 +47,7 @@ its fix and the test or run that covers it.
      - High
      - A spill count per source, raised at the hand-off and lowered at the
        refilled request's commit, and a ring count in the port.
-     - ``mbm_messages.m``, ``+test=spill_order``
+     - ``mbm_messages.m``, ``+test=spill``
    * - 4
      - Refilled requests R1 to R3 are granted back to back and R1 is
        blocked. Neither the store nor the ring holds them, so all three are
@@ -55,7 +55,7 @@ its fix and the test or run that covers it.
      - High
      - The port keeps each refilled request until it commits, and its ring
        entry is freed only then.
-     - ``mbm_dispatch.m``, ``+test=refill_block``, ``+test=block_nak``
+     - ``mbm_dispatch.m``, ``+test=spill``, ``+test=ring_full``, ``+test=block``
    * - 5
      - A link partner holds 40 credits over a core reset and ends with 216
        credits for a region of 192. Stale AXI4 beats after the reset are
@@ -63,7 +63,7 @@ its fix and the test or run that covers it.
      - High
      - ``rst_n`` also resets the link layer's credit state and the memory
        port, and flits received during a reset are dropped.
-     - ``+test=resets``
+     - ``+test=core_reset``, ``+test=apb_reset``
    * - 6
      - A spill write answered with SLVERR is refilled from stale memory. A
        refill read error leaves the source marked for good.
@@ -78,7 +78,7 @@ its fix and the test or run that covers it.
      - Medium
      - The enable gates only the spills of unmarked sources. Ring register
        writes while a ring is in use complete with ``apb_pslverr``.
-     - ``mbm_messages.m``, ``+test=spill_enable``, ``+test=apb``
+     - ``mbm_messages.m``, ``+test=spill``, ``+test=registers``
    * - 8
      - Grant to pop took 500 ps to the partition and 540 ps inside it, plus
        setup and uncertainty, 1,111 ps before derates (about -87 ps of
@@ -110,14 +110,14 @@ its fix and the test or run that covers it.
        keeps its slot for good. The pool drains and requests stop.
      - High
      - The input ``dispatch_slot_release`` returns one slot per pulse.
-     - ``mbm_messages.m``, ``+test=slots``
+     - ``mbm_messages.m``, ``+test=credits``
    * - 12
      - Seven idle ports take slots from the pool that they never use, and
        the one active port stalls.
      - High
      - A port holds at most 24 unused slots (``SLOT_QUOTA``), and the pool
        gives slots only to ports below it.
-     - ``mbm_messages.m``, ``+test=slots``
+     - ``mbm_messages.m``, ``+test=credits``
    * - 13
      - A ring is full, its source is marked and waits to spill more, and
        the refilled requests that would free the ring wait behind it.
@@ -144,7 +144,7 @@ its fix and the test or run that covers it.
      - High
      - Credit pulses wait for ``link<p>_rx_ready``, and the credits due
        are counted until then.
-     - ``+test=resets``
+     - ``+test=core_reset``, ``+test=apb_reset``
 
 Findings 1 to 10 are from the first review and findings 11 to 16 from the
 second. The bench runs are named by their ``+test`` argument, and the

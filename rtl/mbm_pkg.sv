@@ -7,6 +7,7 @@ package mbm_pkg;
   // Sizes
   localparam int FLIT_WIDTH        = 128;
   localparam int PORTS             = 8;
+  localparam int COLUMNS           = PORTS / 2;
   localparam int NETWORKS          = 3;
   localparam int LOOKAHEAD_DEPTH   = 6;
   localparam int REQ_REGION        = 192;
