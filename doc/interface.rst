@@ -351,8 +351,11 @@ src        dst of the request
 dst        src of the request
 type       ``4'hF``
 tag        tag of the request
-payload    0
+payload    bits [127:26] of the request
 =========  ===============================
+
+The NAK returns the request's payload unchanged, so the requester can issue
+the request again without keeping its own copy.
 
 A NAK uses one egress credit. The port holds no egress credit after a
 core reset, and each pulse on ``link<p>_tx_credit`` returns one. A NAK
@@ -704,9 +707,9 @@ Kind      Code   Action of the port
 ========  =====  ====================================================================
 DATA      0      Pop the source FIFO and store the refilled request in the refill
                  buffer, in ring order
-NAK       1      Send a NAK built from ``refill_flit[25:0]`` (the request header,
-                 other bits 0), lower the source count, pulse ``slot_return``. The
-                 ring entry stays in use
+NAK       1      Send a NAK built from ``refill_flit`` (the whole request, kept by
+                 the spill engine until its write response), lower the source
+                 count, pulse ``slot_return``. The ring entry stays in use
 DROP      2      Pop the source FIFO, lower the count of the popped source and the
                  ring count, pulse ``slot_return``
 SKIP      3      Pop the source FIFO and lower the ring count

@@ -5,7 +5,7 @@
 module mbm_backoff
   import mbm_pkg::*;
 #(
-  parameter int NAK_WIDTH = 2 * (SRC_MSB - SRC_LSB + 1) + (TAG_MSB - TAG_LSB + 1)
+  parameter int NAK_WIDTH = (FLIT_WIDTH - HEADER_WIDTH) + (TAG_MSB - TAG_LSB + 1) + 2 * (SRC_MSB - SRC_LSB + 1)
 ) (
   input  logic                    clk,
   input  logic                    rst,
@@ -94,7 +94,8 @@ module mbm_backoff
   assign beat_source = beat_flit_q[SRC_MSB:SRC_LSB];
 
   assign refill_nak_push   = beat_nak;
-  assign refill_nak_fields = {beat_flit_q[TAG_MSB:TAG_LSB], beat_flit_q[DST_MSB:DST_LSB], beat_source};
+  assign refill_nak_fields = {beat_flit_q[FLIT_WIDTH-1:HEADER_WIDTH], beat_flit_q[TAG_MSB:TAG_LSB],
+                              beat_flit_q[DST_MSB:DST_LSB], beat_source};
 
   // ----------------------------------------------------------------
   // Refill buffer
@@ -231,7 +232,8 @@ module mbm_backoff
   assign spill_commit = spill_grant && head_valid_q && !head_refill_q;
   assign nak_valid    = head_exhausted && !head_spill_retry;
   assign nak_commit   = nak_valid && nak_ready;
-  assign nak_fields   = {head_q[TAG_MSB:TAG_LSB], head_q[DST_MSB:DST_LSB], head_source};
+  assign nak_fields   = {head_q[FLIT_WIDTH-1:HEADER_WIDTH], head_q[TAG_MSB:TAG_LSB],
+                         head_q[DST_MSB:DST_LSB], head_source};
 
   assign pop_head      = grant_taken || spill_commit || nak_commit;
   assign store_pop     = pop_head && !head_refill_q;
@@ -433,6 +435,39 @@ module mbm_backoff
   // The source FIFO advances when a ring-entry beat arrives (DATA,
   // SKIP or DROP), so its read side always belongs to the next beat.
   // A DATA entry keeps its source in its own header for the commit.
+
+  // spill_grant and outcome_* arrive late. The counts one up, one down
+  // and unchanged are formed from flops, and those inputs only select
+  // among them. A beat's decrement is known early and shifts all three.
+  logic [COUNT_WIDTH-1:0] source_count_next [SOURCES];
+
+  always_comb begin
+    for (int s = 0; s < SOURCES; s++) begin
+      logic                   beat_down;
+      logic                   spill_up;
+      logic                   commit_down;
+      logic [COUNT_WIDTH-1:0] count_up;
+      logic [COUNT_WIDTH-1:0] count_same;
+      logic [COUNT_WIDTH-1:0] count_down;
+
+      beat_down   = (beat_nak && beat_source == 4'(s)) || (beat_drop && drop_source == 4'(s));
+      spill_up    = spill_commit && head_source == 4'(s);
+      commit_down = commit_refill && refill_commit_source == 4'(s);
+
+      count_up   = beat_down ? source_count_q[s] : source_count_q[s] + COUNT_WIDTH'(1);
+      count_same = beat_down ? source_count_q[s] - COUNT_WIDTH'(1) : source_count_q[s];
+      count_down = beat_down ? source_count_q[s] - COUNT_WIDTH'(2) : source_count_q[s] - COUNT_WIDTH'(1);
+
+      source_count_next[s] = count_same;
+      if (spill_up && !commit_down) begin
+        source_count_next[s] = count_up;
+      end
+      if (commit_down && !spill_up) begin
+        source_count_next[s] = count_down;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int s = 0; s < SOURCES; s++) begin
@@ -441,11 +476,7 @@ module mbm_backoff
       ring_count_q <= '0;
     end else begin
       for (int s = 0; s < SOURCES; s++) begin
-        source_count_q[s] <= source_count_q[s]
-                           + COUNT_WIDTH'(spill_commit && head_source == 4'(s))
-                           - COUNT_WIDTH'(commit_refill && refill_commit_source == 4'(s))
-                           - COUNT_WIDTH'(beat_nak && beat_source == 4'(s))
-                           - COUNT_WIDTH'(beat_drop && drop_source == 4'(s));
+        source_count_q[s] <= source_count_next[s];
       end
       ring_count_q <= ring_count_q
                     + COUNT_WIDTH'(spill_commit)

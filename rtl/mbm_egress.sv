@@ -5,10 +5,11 @@
 module mbm_egress
   import mbm_pkg::*;
 #(
-  parameter int NAK_WIDTH = 2 * (SRC_MSB - SRC_LSB + 1) + (TAG_MSB - TAG_LSB + 1)
+  parameter int NAK_WIDTH = (FLIT_WIDTH - HEADER_WIDTH) + (TAG_MSB - TAG_LSB + 1) + 2 * (SRC_MSB - SRC_LSB + 1)
 ) (
   input  logic                    clk,
   input  logic                    rst,
+  input  logic                    scan_en,
 
   input  logic                    nak_valid,
   output logic                    nak_ready,
@@ -22,10 +23,11 @@ module mbm_egress
   input  logic                    link_tx_credit
 );
 
-  localparam int QUEUE_WIDTH  = $clog2(REFILL_DEPTH);
-  localparam int CREDIT_WIDTH = 8;
-  localparam int SOURCE_WIDTH = SRC_MSB - SRC_LSB + 1;
-  localparam int TAG_WIDTH    = TAG_MSB - TAG_LSB + 1;
+  localparam int QUEUE_WIDTH   = $clog2(REFILL_DEPTH);
+  localparam int CREDIT_WIDTH  = 8;
+  localparam int SOURCE_WIDTH  = SRC_MSB - SRC_LSB + 1;
+  localparam int TAG_WIDTH     = TAG_MSB - TAG_LSB + 1;
+  localparam int PAYLOAD_WIDTH = FLIT_WIDTH - HEADER_WIDTH;
 
   // ----------------------------------------------------------------
   // Request NAK register
@@ -64,10 +66,22 @@ module mbm_egress
 
   assign queue_waiting = queue_head_q != queue_tail_q;
 
-  always_ff @(posedge clk) begin
-    if (refill_nak_push) begin
-      queue_q[queue_tail_q[QUEUE_WIDTH-1:0]] <= refill_nak_fields;
+  for (genvar k = 0; k < REFILL_DEPTH; k++) begin : g_queue_entry
+    logic entry_clk;
+    logic [NAK_WIDTH-1:0] entry_q;
+
+    mbm_clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (refill_nak_push && queue_tail_q[QUEUE_WIDTH-1:0] == QUEUE_WIDTH'(k)),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_q <= refill_nak_fields;
     end
+
+    assign queue_q[k] = entry_q;
   end
 
   always_ff @(posedge clk) begin
@@ -105,34 +119,33 @@ module mbm_egress
   // NAK flit register
   // ----------------------------------------------------------------
 
-  // The NAK goes back to the requester as a reply: source and
-  // destination swap, the tag is kept and the payload is zero.
-  logic [NAK_WIDTH-1:0]    sent_q;
-  logic [SOURCE_WIDTH-1:0] request_source;
-  logic [SOURCE_WIDTH-1:0] request_destination;
-  logic [TAG_WIDTH-1:0]    request_tag;
+  // The NAK goes back to the requester as a reply. Source and
+  // destination swap, and the tag and payload are returned unchanged.
+  logic [NAK_WIDTH-1:0]     sent;
+  logic [SOURCE_WIDTH-1:0]  request_source;
+  logic [SOURCE_WIDTH-1:0]  request_destination;
+  logic [TAG_WIDTH-1:0]     request_tag;
+  logic [PAYLOAD_WIDTH-1:0] request_payload;
+
+  assign sent = request_valid_q ? request_q : queue_q[queue_head_q[QUEUE_WIDTH-1:0]];
+
+  assign {request_payload, request_tag, request_destination, request_source} = sent;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       link_tx_valid <= 1'b0;
-      sent_q        <= '0;
+      link_tx_flit  <= '0;
     end else begin
       link_tx_valid <= send;
       if (send) begin
-        sent_q <= request_valid_q ? request_q : queue_q[queue_head_q[QUEUE_WIDTH-1:0]];
+        link_tx_flit[NET_MSB:NET_LSB]            <= NET_RSP;
+        link_tx_flit[SRC_MSB:SRC_LSB]            <= request_destination;
+        link_tx_flit[DST_MSB:DST_LSB]            <= request_source;
+        link_tx_flit[TYPE_MSB:TYPE_LSB]          <= TYPE_NAK;
+        link_tx_flit[TAG_MSB:TAG_LSB]            <= request_tag;
+        link_tx_flit[FLIT_WIDTH-1:HEADER_WIDTH]  <= request_payload;
       end
     end
-  end
-
-  assign {request_tag, request_destination, request_source} = sent_q;
-
-  always_comb begin
-    link_tx_flit                   = '0;
-    link_tx_flit[NET_MSB:NET_LSB]  = NET_RSP;
-    link_tx_flit[SRC_MSB:SRC_LSB]  = request_destination;
-    link_tx_flit[DST_MSB:DST_LSB]  = request_source;
-    link_tx_flit[TYPE_MSB:TYPE_LSB] = TYPE_NAK;
-    link_tx_flit[TAG_MSB:TAG_LSB]  = request_tag;
   end
 
 endmodule

@@ -192,7 +192,7 @@ module mbm_port
   // Request head, retry and spill
   // ----------------------------------------------------------------
 
-  localparam int NAK_WIDTH = 2 * (SRC_MSB - SRC_LSB + 1) + (TAG_MSB - TAG_LSB + 1);
+  localparam int NAK_WIDTH = (FLIT_WIDTH - HEADER_WIDTH) + (TAG_MSB - TAG_LSB + 1) + 2 * (SRC_MSB - SRC_LSB + 1);
 
   logic                    nak_valid;
   logic                    nak_ready;
@@ -246,6 +246,7 @@ module mbm_port
   mbm_egress u_egress (
     .clk               (clk),
     .rst               (rst),
+    .scan_en           (scan_en),
     .nak_valid         (nak_valid),
     .nak_ready         (nak_ready),
     .nak_fields        (nak_fields),

@@ -171,7 +171,7 @@ module mbm_spill
   logic [PORTS-1:0][INDEX_WIDTH-1:0]              write_pointer;
   logic [WRITE_TRACK_DEPTH-1:0][PORT_WIDTH-1:0]   write_track_port;
   logic [WRITE_TRACK_DEPTH-1:0][INDEX_WIDTH-1:0]  write_track_index;
-  logic [WRITE_TRACK_DEPTH-1:0][HEADER_WIDTH-1:0] write_track_header;
+  logic [WRITE_TRACK_DEPTH-1:0][FLIT_WIDTH-1:0]   write_track_flit;
   logic [TRACK_WIDTH-1:0]                         write_track_write;
   logic [TRACK_WIDTH-1:0]                         write_track_read;
   logic [TRACK_WIDTH:0]                           write_track_count;
@@ -217,10 +217,28 @@ module mbm_spill
 
   always_ff @(posedge clk) begin
     if (buffer_pop) begin
-      write_track_port[write_track_write]   <= issue_port;
-      write_track_index[write_track_write]  <= issue_index;
-      write_track_header[write_track_write] <= buffer_flit[buffer_read][HEADER_WIDTH-1:0];
+      write_track_port[write_track_write]  <= issue_port;
+      write_track_index[write_track_write] <= issue_index;
     end
+  end
+
+  // The whole flit stays until the write response, for the NAK beat
+  for (genvar e = 0; e < WRITE_TRACK_DEPTH; e++) begin : g_write_track
+    logic track_clk;
+    logic [FLIT_WIDTH-1:0] track_flit;
+
+    mbm_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (buffer_pop & (write_track_write == TRACK_WIDTH'(e))),
+      .scan_en   (scan_en),
+      .gated_clk (track_clk)
+    );
+
+    always_ff @(posedge track_clk) begin
+      track_flit <= buffer_flit[buffer_read];
+    end
+
+    assign write_track_flit[e] = track_flit;
   end
 
   always_ff @(posedge clk) begin
@@ -577,10 +595,10 @@ module mbm_spill
     .gated_clk (refill_flit_clk)
   );
 
-  // NAK beats carry the stored header, DATA and DROP beats the read data
+  // NAK beats carry the stored request, DATA and DROP beats the read data
   always_ff @(posedge refill_flit_clk) begin
     if (nak_beat) begin
-      refill_flit <= {{(FLIT_WIDTH - HEADER_WIDTH){1'b0}}, write_track_header[write_track_read]};
+      refill_flit <= write_track_flit[write_track_read];
     end else begin
       refill_flit <= read_hold_data;
     end
