@@ -120,12 +120,12 @@ Port               Dir    Width  Clock   Description
 ``presetn``        in     1      async   APB reset, active low
 ``scan_en``        in     1      static  Scan shift enable
 ``test_mode``      in     1      static  Test mode, bypasses the reset synchronizers
-``scan_in``        in     36     clk     Bit 4p+c is chain c of port p, bits 32 to 34
+``scan_in``        in     37     clk     Bit 4p+c is chain c of port p, bits 32 to 35
                                          the top's ``clk`` chains
-``scan_out``       out    36     clk     Same order as ``scan_in``
+``scan_out``       out    37     clk     Same order as ``scan_in``
 =================  =====  =====  ======  ============================================
 
-Bit 35 of ``scan_in`` and ``scan_out`` is the top's ``pclk`` chain and is
+Bit 36 of ``scan_in`` and ``scan_out`` is the top's ``pclk`` chain and is
 shifted by ``pclk``. In the ``func`` mode ``scan_en`` and ``test_mode`` are
 held at 0, and in the ``shift`` mode both are held at 1.
 

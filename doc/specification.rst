@@ -390,16 +390,16 @@ output, so data inverts along a chain and the shift check allows for it.
 The chains are allocated as below.
 
 ============  ==============  ========================  ======================
-Level         Clock domain    Chains                    Flops (estimate)
+Level         Clock domain    Chains                    Flops (synthesis)
 ============  ==============  ========================  ======================
-``mbm_port``  ``clk``         4 (``scan_in[3:0]``)      about 3,500
-``mbm_top``   ``clk``         3 (``scan_in[34:32]``)    about 4,500
-``mbm_top``   ``pclk``        1 (``scan_in[35]``)       about 150
+``mbm_port``  ``clk``         4 (``scan_in[3:0]``)      5,124
+``mbm_top``   ``clk``         4 (``scan_in[35:32]``)    6,149
+``mbm_top``   ``pclk``        1 (``scan_in[36]``)       86
 ============  ==============  ========================  ======================
 
-The partition estimate is led by the look-ahead at depth 4 (1,548 flops)
-and the refill buffer (516). At depth 6 the partition adds 774 flops and
-its chains stay below 1,200 flops each. Partition chain c of port p is
+The partition's flops are led by the look-ahead at depth 6 and the refill
+buffer, and its four chains hold under 1,300 flops each. The top's four
+``clk`` chains hold about 1,540 flops each. Partition chain c of port p is
 reached through ``scan_in[4p+c]`` and ``scan_out[4p+c]``. Chains are
 stitched by location after the first global placement and do not end on the
 first stage of a synchronizer.

@@ -22,7 +22,7 @@ package mbm_pkg;
   localparam int RING_MAX          = 64;
   localparam int DISPATCH_DEPTH    = 4;
   localparam int PORT_SCAN_CHAINS  = 4;
-  localparam int TOP_SCAN_CHAINS   = 4;
+  localparam int TOP_SCAN_CHAINS   = 5;
   localparam int SCAN_CHAINS       = PORTS * PORT_SCAN_CHAINS + TOP_SCAN_CHAINS;
 
   // Network codes

@@ -1,0 +1,96 @@
+# ------------------------------------------------------------------
+# config.mk : layout settings of the top level
+# ------------------------------------------------------------------
+
+ifndef TOP_FLOW
+TOP_FLOW   := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+endif
+TOP_BUILD  ?= $(abspath $(TOP_FLOW)/../../build/mbm_top)
+PORT_VIEWS ?= $(abspath $(TOP_FLOW)/../../build/mbm_port/views)
+
+# ==================================================================
+# Design
+# ==================================================================
+
+export DESIGN_NAME      = mbm_top
+export DESIGN_NICKNAME  = mbm_top
+export PLATFORM         = asap7
+
+export WORK_HOME        = $(TOP_BUILD)
+export RESULTS_DIR      = $(TOP_BUILD)/results
+export LOG_DIR          = $(TOP_BUILD)/logs
+export REPORTS_DIR      = $(TOP_BUILD)/reports
+export OBJECTS_DIR      = $(TOP_BUILD)/objects
+
+export VERILOG_FILES    = $(RESULTS_DIR)/1_2_yosys.v
+export SDC_FILE         = $(TOP_FLOW)/../constraints/mbm_top.sdc
+export MBM_SCAN_FREE    = 1
+
+export NUM_CORES        = 4
+
+# ==================================================================
+# Libraries and corners
+# ==================================================================
+
+export ASAP7_USE_VT     = LVT RVT SLVT
+export CORNER           = WC
+export ADDER_MAP_FILE   =
+
+export PORT_LEF         = $(PORT_VIEWS)/mbm_port.lef
+export PORT_LIB_SLOW    = $(PORT_VIEWS)/mbm_port_slow.lib
+export PORT_LIB_FAST    = $(PORT_VIEWS)/mbm_port_fast.lib
+
+export ADDITIONAL_LEFS  = $(PORT_LEF)
+export ADDITIONAL_LIBS  = $(PORT_LIB_SLOW)
+
+export CORNERS          = slow fast
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(PORT_LIB_SLOW)
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(PORT_LIB_FAST)
+
+# ==================================================================
+# Floorplan
+# ==================================================================
+
+export FLOORPLAN_PLAN   = $(TOP_BUILD)/floorplan/floorplan.tcl
+-include $(TOP_BUILD)/floorplan/floorplan.mk
+
+export PRE_FLOORPLAN_TCL    = $(TOP_FLOW)/dont_use.tcl
+export FOOTPRINT_TCL        = $(TOP_FLOW)/pins.tcl
+export POST_FLOORPLAN_TCL   = $(TOP_FLOW)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL  = $(TOP_FLOW)/partitions.tcl
+export PDN_TCL              = $(TOP_FLOW)/pdn.tcl
+export POST_PDN_TCL         = $(TOP_FLOW)/blockages.tcl
+
+# A row halo of 3.24 um takes the rows out of the 6.2 um channels between
+# partitions, whose short rows would get no taps.
+export MACRO_ROWS_HALO_X    = 3.24
+export MACRO_ROWS_HALO_Y    = 0.54
+export MACRO_PLACE_HALO     = 3.24 0.54
+
+# ==================================================================
+# Placement
+# ==================================================================
+
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/scan_stitch.tcl
+export SCAN_CORE_CHAINS     = 32 33 34 35
+export SCAN_APB_CHAIN       = 36
+export SCAN_CHAIN_LIMIT     = 2000
+
+export PLACE_DENSITY        = 0.40
+# Timing-driven global placement rebuffered the spine buses on the fly,
+# which added 10,600 cells and left a worse slack after repair than a
+# plain placement followed by the setup repair of repair_place.tcl.
+export GPL_TIMING_DRIVEN    = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# ==================================================================
+# Routing layers
+# ==================================================================
+
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+
+# The platform gives M8 and M9 no resistance, which stops the drop
+# analysis of the final report.
+export PRE_FINAL_REPORT_TCL  = $(TOP_FLOW)/layer_rc.tcl

@@ -1,0 +1,165 @@
+# ------------------------------------------------------------------
+# top.mk : top level from synthesis to placement
+# ------------------------------------------------------------------
+
+TOP_ROOT   := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+include $(TOP_ROOT)/tools/tools.mk
+
+FLOW_HOME  ?= /opt/orfs/flow
+PYTHON     ?= python3
+
+TOP_BUILD  ?= $(TOP_ROOT)/build/mbm_top
+TOP_FLOW   := $(TOP_ROOT)/flow/mbm_top
+TOP_SDC    := $(TOP_ROOT)/flow/constraints/mbm_top.sdc
+TOP_PLAN   := $(TOP_ROOT)/flow/floorplan/floorplan.py
+
+# Partition abstract: outline and pins from its floorplan, LEF and timing
+# views from its placed layout.
+PORT_VIEWS ?= $(TOP_ROOT)/build/mbm_port/views
+PORT_PLAN  ?= $(TOP_ROOT)/build/mbm_port/floorplan.json
+PORT_LEF   := $(PORT_VIEWS)/mbm_port.lef
+PORT_SLOW  := $(PORT_VIEWS)/mbm_port_slow.lib
+PORT_FAST  := $(PORT_VIEWS)/mbm_port_fast.lib
+
+# The partition's RTL is read for its ports alone.
+TOP_RTL    ?= $(addprefix $(TOP_ROOT)/rtl/, \
+                mbm_pkg.sv mbm_clock_gate.sv mbm_sync.sv mbm_reset_sync.sv \
+                mbm_arbiter.sv mbm_crossbar.sv mbm_spill.sv mbm_apb_regs.sv \
+                mbm_port.sv mbm_top.sv)
+
+top_results := $(TOP_BUILD)/results
+top_logs    := $(TOP_BUILD)/logs
+top_stamps  := $(TOP_BUILD)/stamps
+
+# ==================================================================
+# Libraries and cells
+# ==================================================================
+
+top_asap7 := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+TOP_SS_LIBS := $(foreach vt,LVT RVT SLVT, \
+                 $(top_asap7)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+                 $(top_asap7)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                 $(top_asap7)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+                 $(top_asap7)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+                 $(top_asap7)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+
+# Flops without a scan twin stay out but for the reset synchronizers,
+# which the RTL instantiates. Scan flops come only from the swap.
+TOP_NO_SCAN_TWIN   := DFFHQx4* DFFLQx4*
+TOP_SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* $(TOP_NO_SCAN_TWIN)
+TOP_FLOW_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFASRHQNx1* $(TOP_NO_SCAN_TWIN)
+
+SYNTH_TOP_RUN ?= $(patsubst %/synth.tcl,%/synth_top.tcl,$(SYNTH_RUN))
+
+# ==================================================================
+# Stage runner
+# ==================================================================
+
+top_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+             DESIGN_CONFIG=$(TOP_FLOW)/config.mk TOP_BUILD=$(TOP_BUILD) \
+             PORT_VIEWS=$(PORT_VIEWS) \
+             RESULTS_DIR=$(top_results) LOG_DIR=$(top_logs) REPORTS_DIR=$(TOP_BUILD)/reports \
+             OBJECTS_DIR=$(TOP_BUILD)/objects \
+             FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(OPENROAD_EXE) \
+             'DONT_USE_CELLS=$(TOP_FLOW_DONT_USE)'
+
+top_def = STAGE_ODB=$(top_results)/$(1).odb STAGE_DEF=$(top_results)/$(1).def \
+            $(PNR_RUN) $(TOP_FLOW)/write_def.tcl > $(top_logs)/$(1)_def.log 2>&1
+
+# A stamp holds the hash of a stage's inputs and settings, and is written
+# only when that hash changes, so a stage reruns on changed content alone.
+define top_stamp
+	@mkdir -p $(top_stamps)
+	@{ sha256sum $(1) | sed 's| .*/| |'; echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+endef
+
+.PHONY: top-synth top-floorplan top-place top-timing top-picture top-clean FORCE
+FORCE:
+
+# ==================================================================
+# Synthesis
+# ==================================================================
+
+$(top_stamps)/synth.sha: FORCE
+	$(call top_stamp,$(TOP_RTL) $(TOOLS_DIR)/synth_top.tcl $(TOP_SDC) $(PORT_SLOW),$(TOP_SS_LIBS) $(TOP_SYNTH_DONT_USE))
+
+$(TOP_BUILD)/mbm_top.synth.v: $(top_stamps)/synth.sha
+	@mkdir -p $(top_logs) $(TOP_BUILD)/synth
+	rm -rf $(TOP_BUILD)/synth/stages
+	SYNTH_RTL="$(TOP_RTL)" SYNTH_LIBS="$(TOP_SS_LIBS)" SYNTH_PORT_LIB=$(PORT_SLOW) \
+	  SYNTH_SDC=$(TOP_SDC) SYNTH_DONT_USE="$(TOP_SYNTH_DONT_USE)" SYNTH_THREADS=4 \
+	  SYNTH_NETLIST=$@.new SYNTH_STAGES=$(TOP_BUILD)/synth/stages \
+	  SYNTH_REPORTS=$(TOP_BUILD)/synth \
+	  $(SYNTH_TOP_RUN) > $(top_logs)/1_synth_netlist.log 2>&1 || { tail -30 $(top_logs)/1_synth_netlist.log; exit 1; }
+	mv $@.new $@
+
+$(top_results)/1_synth.odb: $(TOP_BUILD)/mbm_top.synth.v
+	@mkdir -p $(top_results)
+	cp $< $(top_results)/1_2_yosys.v
+	cp $(TOP_SDC) $(top_results)/1_2_yosys.sdc
+	$(top_flow) do-1_synth
+
+top-synth: $(top_results)/1_synth.odb
+
+# ==================================================================
+# Floorplan, scan swap, partitions, power grid and keep-outs
+# ==================================================================
+
+$(top_stamps)/floorplan.sha: $(top_stamps)/synth.sha FORCE
+	$(call top_stamp,$(top_stamps)/synth.sha $(TOP_PLAN) $(PORT_PLAN) $(PORT_LEF) $(TOP_FLOW)/config.mk \
+	  $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/scan_swap.tcl $(TOP_FLOW)/partitions.tcl \
+	  $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/blockages.tcl $(TOP_FLOW)/dont_use.tcl,$(TOP_FLOW_DONT_USE))
+
+$(top_results)/2_floorplan.odb: $(top_stamps)/floorplan.sha $(top_results)/1_synth.odb
+	$(PYTHON) $(TOP_PLAN) --level mbm_top --netlist $(top_results)/1_2_yosys.v \
+	  --libs $(TOP_SS_LIBS) $(PORT_SLOW) --partition $(PORT_PLAN) --out $(TOP_BUILD)/floorplan
+	$(top_flow) do-floorplan
+	$(call top_def,2_floorplan)
+
+top-floorplan: $(top_results)/2_floorplan.odb
+
+# ==================================================================
+# Placement with the scan stitch
+# ==================================================================
+
+$(top_stamps)/place.sha: $(top_stamps)/floorplan.sha FORCE
+	$(call top_stamp,$(top_stamps)/floorplan.sha $(TOP_FLOW)/scan_stitch.tcl $(TOP_FLOW)/repair_place.tcl \
+	  $(TOP_FLOW)/config.mk,)
+
+$(top_results)/3_place.odb: $(top_stamps)/place.sha $(top_results)/2_floorplan.odb
+	$(top_flow) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(call top_def,3_3_place_gp)
+	$(top_flow) do-3_4_place_resized do-3_5_place_dp do-3_place.sdc
+	STAGE_ODB=$(top_results)/3_5_place_dp.odb STAGE_SDC=$(top_results)/3_place.sdc \
+	  STAGE_OUT=$(top_results)/3_6_place_repair.odb SLOW_LIBS="$(TOP_SS_LIBS) $(PORT_SLOW)" \
+	  DONT_USE_CELLS='$(TOP_FLOW_DONT_USE)' FLOW_HOME=$(FLOW_HOME) MBM_SCAN_FREE=1 \
+	  $(PNR_RUN) $(TOP_FLOW)/repair_place.tcl > $(top_logs)/3_6_place_repair.log 2>&1 \
+	  || { tail -30 $(top_logs)/3_6_place_repair.log; exit 1; }
+	cp $(top_results)/3_6_place_repair.odb $(top_results)/3_place.odb
+	$(call top_def,3_place)
+
+top-place: $(top_results)/3_place.odb
+
+# ==================================================================
+# Timing at placement and a picture
+# ==================================================================
+
+$(TOP_BUILD)/reports/3_place_timing.rpt: $(top_results)/3_place.odb $(TOP_FLOW)/report_timing.tcl
+	@mkdir -p $(dir $@)
+	STAGE_ODB=$< SDC_FILE=$(TOP_SDC) REPORT=$@ SLOW_LIBS="$(TOP_SS_LIBS) $(PORT_SLOW)" \
+	  $(PNR_RUN) $(TOP_FLOW)/report_timing.tcl > $(top_logs)/3_place_timing.log 2>&1 \
+	  || { tail -30 $(top_logs)/3_place_timing.log; exit 1; }
+
+top-timing: $(TOP_BUILD)/reports/3_place_timing.rpt
+
+$(TOP_BUILD)/mbm_top.png: $(top_results)/3_place.odb $(TOP_FLOW)/picture.tcl
+	STAGE_DEF=$(top_results)/3_place.def PICTURE=$@ \
+	  TECH_LEF=$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	  CELL_LEFS="$(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(PORT_LEF)" \
+	  $(PICTURE_RUN) $(TOP_FLOW)/picture.tcl > $(top_logs)/picture.log 2>&1
+
+top-picture: $(TOP_BUILD)/mbm_top.png
+
+top-clean:
+	rm -rf $(TOP_BUILD)
