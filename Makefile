@@ -1,0 +1,61 @@
+# ------------------------------------------------------------------
+# Makefile : message buffer manager build, flow and checks
+# ------------------------------------------------------------------
+
+ROOT   := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+BUILD  := $(ROOT)/build
+
+include tools/tools.mk
+include flow/port.mk
+include flow/top.mk
+-include model/murphi/model.mk
+
+.DEFAULT_GOAL := help
+.PHONY: help ci function early check-layout depth-check
+
+help:
+	@echo "make ci            checks run on every landing"
+	@echo "make function      bench and mutants of both levels"
+	@echo "make port-gpl      partition through global placement and equivalence"
+	@echo "make early         early sign-off of both levels"
+	@echo "make top-place     top level through placement"
+	@echo "make model         protocol models (outside CI)"
+	@echo "make depth-check   two-stream workload at look-ahead depths 2 and 6"
+
+# ==================================================================
+# Function
+# ==================================================================
+
+SIGNOFF_FUNCTION := lock,design,bench,mutants
+
+function:
+	signoff run signoff/mbm_top.toml --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/ci_top
+	signoff run signoff/mbm_port.toml --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/ci_port
+
+# ==================================================================
+# Early sign-off
+# ==================================================================
+
+early: port-gpl top-synth
+	signoff run signoff/mbm_port.toml --early $(PORT_BUILD)/results/3_3_place_gp.def --out $(BUILD)/signoff/early_port
+	signoff run signoff/mbm_top.toml --early $(TOP_BUILD)/mbm_top.synth.v --out $(BUILD)/signoff/early_top
+
+# ==================================================================
+# Layout targets
+# ==================================================================
+
+check-layout: port-gpl
+	$(PYTHON) flow/check_layout.py --level mbm_port --build $(PORT_BUILD)
+
+# ==================================================================
+# Project tests
+# ==================================================================
+
+depth-check:
+	tests/depth_check.sh
+
+# ==================================================================
+# Landing checks
+# ==================================================================
+
+ci: function port-gpl early check-layout
