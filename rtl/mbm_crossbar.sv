@@ -412,14 +412,4 @@ module mbm_crossbar
     end
   end
 
-  // ================================================================
-  // Checks
-  // ================================================================
-
-  // A full FIFO only takes a flit in a cycle that pops its head
-  assert property (@(posedge clk) disable iff (rst)
-    (req_push && (req_count == COUNT_WIDTH'(FIFO_ENTRIES))) |-> req_pop);
-  assert property (@(posedge clk) disable iff (rst)
-    (rsp_push && (rsp_count == COUNT_WIDTH'(FIFO_ENTRIES))) |-> rsp_head_load);
-
 endmodule

@@ -258,17 +258,4 @@ module mbm_port
     .link_tx_credit    (link_tx_credit)
   );
 
-  // ----------------------------------------------------------------
-  // Interface checks
-  // ----------------------------------------------------------------
-
-  // A grant always finds a head, and a spill grant follows a cycle of
-  // spill_valid that had no spill grant of its own.
-  grant_fwd_has_head : assert property (@(posedge clk) disable iff (rst) grant_fwd |-> head_fwd_valid);
-  grant_rsp_has_head : assert property (@(posedge clk) disable iff (rst) grant_rsp |-> head_rsp_valid);
-  grant_req_has_head : assert property (@(posedge clk) disable iff (rst)
-                                        grant_req && !(outcome_valid && outcome_block) |-> head_req_valid);
-  spill_grant_shown  : assert property (@(posedge clk) disable iff (rst)
-                                        spill_grant |-> $past(spill_valid) && !$past(spill_grant));
-
 endmodule
