@@ -54,7 +54,8 @@ package mbm_ref_pkg;
     return f[57:26];
   endfunction
 
-  // Payload carries the serial, the port and a check word
+  // Payload carries the serial and the port, then random bits, so that every
+  // data bit of the store and the rings is seen at both values
   function automatic flit_t make_flit(logic [1:0] net, logic [3:0] src, logic [3:0] dst,
                                       logic [3:0] kind, logic [11:0] tag,
                                       int unsigned serial, int port);
@@ -67,9 +68,9 @@ package mbm_ref_pkg;
     f[TAG_MSB:TAG_LSB]   = tag;
     f[57:26]             = serial;
     f[60:58]             = port[2:0];
-    f[92:61]             = serial * 32'h9E37_79B9;
-    f[124:93]            = serial ^ 32'h5A5A_A5A5;
-    f[127:125]           = 3'b101;
+    f[92:61]             = $urandom;
+    f[124:93]            = $urandom;
+    f[127:125]           = 3'($urandom);
     return f;
   endfunction
 
@@ -226,6 +227,11 @@ package mbm_ref_pkg;
       end
     endfunction
 
+    // A retry limit of 0 acts as 1
+    function int attempt_limit();
+      return (retry_limit == 0) ? 1 : retry_limit;
+    endfunction
+
     function int stream_key(int port, int net, int src);
       if (net == int'(NET_REQ))
         return port * 64 + src;
@@ -247,7 +253,7 @@ package mbm_ref_pkg;
       key = stream_key(port, net, src) * 16 + src;
       if (tag < 0) begin
         if (!tag_counter.exists(key))
-          tag_counter[key] = 0;
+          tag_counter[key] = $urandom_range(4095);
         tag = tag_counter[key];
         tag_counter[key] = (tag + 1) % 4096;
       end
@@ -310,9 +316,12 @@ package mbm_ref_pkg;
                         flit_text(f)));
         return;
       end
-      if (record.net == int'(NET_REQ) && !record.spilled && record.fresh_blocks >= retry_limit)
+      if (record.net == int'(NET_REQ) && !record.spilled && record.fresh_blocks >= attempt_limit())
         error($sformatf("cycle %0d: request presented after %0d blocks, limit %0d (%s)", cycle,
                         record.fresh_blocks, retry_limit, flit_text(f)));
+      if (record.net == int'(NET_REQ) && record.spilled && record.refill_blocks >= attempt_limit())
+        error($sformatf("cycle %0d: refilled request presented after %0d blocks, limit %0d (%s)", cycle,
+                        record.refill_blocks, retry_limit, flit_text(f)));
       if (record.last_block_cycle >= 0 && cycle - record.last_block_cycle <= backoff)
         error($sformatf("cycle %0d: request presented %0d cycles after its block, backoff %0d (%s)",
                         cycle, cycle - record.last_block_cycle, backoff, flit_text(f)));
@@ -411,6 +420,16 @@ package mbm_ref_pkg;
     // Egress
     // ------------------------------------------------------------------
 
+    function flit_t nak_of(flit_t request);
+      flit_t f;
+      f                    = request;
+      f[NET_MSB:NET_LSB]   = NET_RSP;
+      f[SRC_MSB:SRC_LSB]   = flit_dst(request);
+      f[DST_MSB:DST_LSB]   = flit_src(request);
+      f[TYPE_MSB:TYPE_LSB] = TYPE_NAK;
+      return f;
+    endfunction
+
     function void nak(int port, flit_t f, longint cycle);
       int          key;
       int unsigned serial;
@@ -426,19 +445,22 @@ package mbm_ref_pkg;
       record  = records[serial];
       request = record.flit;
       trace(port, cycle, {"NAK of ", flit_text(request)});
-      if (flit_net(f) != NET_RSP || flit_src(f) != flit_dst(request) || flit_dst(f) != flit_src(request)
-          || flit_type(f) != TYPE_NAK || flit_tag(f) != flit_tag(request) || f[FLIT_WIDTH-1:HEADER_WIDTH] != '0)
-        error($sformatf("cycle %0d: port %0d NAK format: expected header of %s, seen %h", cycle, port,
-                        flit_text(request), f));
+      if (f !== nak_of(request))
+        error($sformatf("cycle %0d: port %0d NAK format: expected %h from %s, seen %h", cycle, port,
+                        nak_of(request), flit_text(request), f));
       if (record.state != FLIT_SENT && record.state != FLIT_SKIPPED) begin
         error($sformatf("cycle %0d: port %0d NAK for a request in state %s (%s)", cycle, port,
                         record.state.name(), flit_text(request)));
         return;
       end
-      allowed = record.write_error || record.fresh_blocks >= retry_limit || record.refill_blocks > 0;
+      // A refilled request counts its attempts afresh in the refill buffer
+      if (record.spilled)
+        allowed = record.write_error || record.refill_blocks >= attempt_limit();
+      else
+        allowed = record.fresh_blocks >= attempt_limit();
       if (!allowed)
-        error($sformatf("cycle %0d: port %0d NAK of a request blocked %0d times, limit %0d (%s)", cycle,
-                        port, record.fresh_blocks, retry_limit, flit_text(request)));
+        error($sformatf("cycle %0d: port %0d NAK of a request blocked %0d+%0d times, limit %0d (%s)", cycle,
+                        port, record.fresh_blocks, record.refill_blocks, retry_limit, flit_text(request)));
       resolve(record, 0, cycle);
       open_count--;
       record.state = FLIT_NAKED;

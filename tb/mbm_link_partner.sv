@@ -85,6 +85,8 @@ module mbm_link_partner #(
         if (egress_held <= 0)
           model.error($sformatf("cycle %0d: port %0d NAK sent without an egress credit", cycle, PORT));
         egress_held--;
+        if (egress_held == 0)
+          bench.egress_exhausted[PORT] = 1;
         model.nak(PORT, tx_flit, cycle);
         egress_returns.push_back(cycle + bench.egress_return_delay[PORT]);
       end

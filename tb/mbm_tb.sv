@@ -138,7 +138,7 @@ module mbm_tb;
   logic         apb_pready;
   logic         apb_pslverr;
 
-  logic [35:0]  scan_out;
+  logic [mbm_pkg::SCAN_CHAINS-1:0] scan_out;
 
   mbm_top dut (
     .clk                   (clk),
@@ -147,7 +147,7 @@ module mbm_tb;
     .presetn               (presetn),
     .scan_en               (1'b0),
     .test_mode             (1'b0),
-    .scan_in               (36'd0),
+    .scan_in               ('0),
     .scan_out              (scan_out),
     .link0_rx_flit         (link_rx_flit[0]),
     .link0_rx_valid        (link_rx_valid[0]),
@@ -587,6 +587,68 @@ module mbm_tb;
     return count;
   endfunction
 
+  // Flits of one port and network created from serial `first` on
+  function automatic void collect(int port, int net, int unsigned first, ref mbm_record found [$]);
+    found.delete();
+    foreach (model.records[serial]) begin
+      if (serial >= first && model.records[serial].port == port && model.records[serial].net == net
+          && model.records[serial].state != FLIT_BOGUS)
+        found.push_back(model.records[serial]);
+    end
+  endfunction
+
+  // One queue with a backlog in the store must leave at one flit per cycle
+  task automatic check_store_stream(int port, int net, int count);
+    mbm_record   flits [$];
+    int unsigned first_serial;
+    longint      first;
+    longint      last;
+    int          lane;
+
+    lane = bench.lane(port, net);
+    first_serial = model.next_serial;
+    if (net == int'(NET_RSP)) begin
+      bench.hold_replies = 1;
+      for (int q = 0; q < PORTS; q++)
+        stream(q, NET_REQ, count / PORTS, 100);
+      wait_held(count, 2000);
+      bench.hold_replies      = 0;
+      bench.rsp_ready_percent = 0;
+      bench.reply_port        = port;
+      first_serial = model.next_serial;
+      bench.release_held(count, 0, cycle);
+    end else begin
+      bench.req_ready_percent = 0;
+      stream(port, net, count, 100);
+    end
+
+    // Backlog in place once the partner has sent it all
+    for (int i = 0; i < 3000 && (bench.pending[lane].size() != 0 || bench.generate_left[port][net] != 0
+                                 || bench.reply_jobs.size() != 0); i++)
+      @(posedge clk);
+    wait_cycles(40);
+    bench.req_ready_percent = 100;
+    bench.rsp_ready_percent = 100;
+    drain(3000);
+    bench.reply_port = -1;
+
+    collect(port, net, first_serial, flits);
+    if (flits.size() != count) begin
+      model.error($sformatf("port %0d network %0d: %0d flits in the backlog, expected %0d", port, net,
+                            flits.size(), count));
+      return;
+    end
+    first = flits[0].dispatched_cycle;
+    last  = flits[0].dispatched_cycle;
+    foreach (flits[i]) begin
+      first = (flits[i].dispatched_cycle < first) ? flits[i].dispatched_cycle : first;
+      last  = (flits[i].dispatched_cycle > last) ? flits[i].dispatched_cycle : last;
+    end
+    if (last - first != longint'(count - 1))
+      model.error($sformatf("port %0d network %0d: %0d flits from the store took %0d cycles", port, net,
+                            count, last - first + 1));
+  endtask
+
   // ------------------------------------------------------------------
   // Sustained workload on all ports
   // ------------------------------------------------------------------
@@ -697,6 +759,32 @@ module mbm_tb;
     bench.hold_replies = 0;
     bench.release_held(REPLY_SLOTS, 0, cycle);
     drain(2000);
+
+    // Every queue of every port streams alone from the store
+    for (int p = 0; p < PORTS; p++) begin
+      check_store_stream(p, NET_REQ, SLOT_QUOTA);
+      check_store_stream(p, NET_FWD, 100);
+      check_store_stream(p, NET_RSP, 96);
+    end
+
+    // Requests of one port and replies on another, both fed from the store
+    for (int p = 0; p < PORTS; p++)
+      two_stream(p, (p + 4) % PORTS);
+
+    // Forwards of one port fed from the store while more arrive
+    for (int p = 0; p < PORTS; p++)
+      forward_stream(p);
+
+    // New forwards arrive while a backlog drains, so that ingress writes
+    // meet look-ahead reads in both banks
+    for (int p = 0; p < PORTS; p++) begin
+      bench.req_ready_percent = 0;
+      stream(p, NET_FWD, 40, 100);
+      wait_cycles(80);
+      bench.req_ready_percent = 100;
+      stream(p, NET_FWD, 120, 50 + 50 * (p % 2));
+      drain(3000);
+    end
     check_idle(32'h0);
   endtask
 
@@ -735,9 +823,10 @@ module mbm_tb;
       model.error($sformatf("%0d requests accepted after 40 replies, expected %0d", accepted_total(),
                             REPLY_SLOTS + 80));
 
-    // Port 0 alone keeps streaming while seven ports sit idle
+    // Port 0 alone keeps streaming, from all 16 sources, while seven ports sit idle
     for (int p = 1; p < PORTS; p++)
       stream(p, NET_REQ, 0, 0);
+    bench.source_mask[0] = 16'hFFFF;
     bench.hold_replies    = 0;
     bench.release_percent = 25;
     bench.release_held(REPLY_SLOTS, 0, cycle);
@@ -751,6 +840,7 @@ module mbm_tb;
 
     bench.stop_generation();
     drain(4000);
+    bench.source_mask[0] = 16'h0101;
     check_idle(32'h0);
   endtask
 
@@ -765,26 +855,33 @@ module mbm_tb;
     wait_credits_full(600);
     set_retry(3, 16);
 
-    // Random refusals, and one source refused every time
-    bench.block_percent          = 15;
-    bench.source_mask[1]         = 16'h0202;
-    bench.block_sources[1]       = 16'h0002;
-    bench.egress_return_delay[1] = 60;
-    for (int p = 0; p < 4; p++) begin
-      stream(p, NET_REQ, 60, 50);
-      stream(p, NET_FWD, 30, 20);
+    // Random refusals, and on every port one source refused every time. Egress
+    // credits come back late, so NAKs queue behind the four initial credits.
+    bench.block_percent = 15;
+    for (int p = 0; p < PORTS; p++) begin
+      bench.block_sources[p]       = 16'h0100 << p;
+      bench.egress_return_delay[p] = 400;
+      stream(p, NET_REQ, 40, 50);
+      stream(p, NET_FWD, 20, 20);
     end
     wait_cycles(100);
     bench.block_next_forward = 1;
     void'(bench.queue_new(model, 6, NET_FWD));
-    drain(10000);
-    bench.block_percent    = 0;
-    bench.block_sources[1] = '0;
-    naked   = count_records(1, 1, FLIT_NAKED);
-    refused = naked + count_records(1, 1, FLIT_DISPATCHED);
-    $display("INFO port 1 source 1: %0d of %0d NAKed, %0d NAKs in all", naked, refused, model.nak_count);
-    if (naked == 0 || naked != refused)
-      model.error($sformatf("port 1 source 1: %0d of %0d refused requests NAKed", naked, refused));
+    drain(12000);
+    bench.block_percent = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      bench.block_sources[p]       = '0;
+      bench.egress_return_delay[p] = 2;
+      naked   = count_records(p, p + 8, FLIT_NAKED);
+      refused = naked + count_records(p, p + 8, FLIT_DISPATCHED);
+      $display("INFO port %0d source %0d: %0d of %0d NAKed", p, p + 8, naked, refused);
+      if (!bench.egress_exhausted[p])
+        model.error($sformatf("port %0d never used up its egress credits", p));
+      if (naked == 0 || naked != refused)
+        model.error($sformatf("port %0d source %0d: %0d of %0d refused requests NAKed", p, p + 8, naked,
+                              refused));
+    end
+    $display("INFO %0d NAKs in all", model.nak_count);
     if (model.forward_blocked == 0)
       model.error("no forward was refused");
     check_idle(32'h1 << STATUS_FORWARD_BLOCKED);
@@ -808,12 +905,74 @@ module mbm_tb;
   // Spill and refill
   // ------------------------------------------------------------------
 
+  // Source p of port p spills while source p + 8 goes on
+  task automatic spill_beside(int port);
+    mbm_record other [$];
+    int        worst;
+    int        spills;
+    spills = model.spill_count;
+    bench.never_spill[port]      = 16'h0100 << port;
+    bench.inject_on_refill[port] = 3;
+    bench.block_sources[port]    = 16'h0001 << port;
+    fork
+      for (int i = 0; i < 16; i++) begin
+        void'(bench.queue_new(model, port, NET_REQ, port));
+        wait_cycles(8);
+      end
+      for (int i = 0; i < 12; i++) begin
+        other.push_back(bench.queue_new(model, port, NET_REQ, port + 8));
+        wait_cycles(11);
+      end
+    join
+    wait_cycles(100);
+    bench.block_sources[port] = '0;
+    drain(6000);
+    worst = 0;
+    foreach (other[i]) begin
+      mbm_record earlier;
+      worst   = (latency_of(other[i]) > worst) ? latency_of(other[i]) : worst;
+      earlier = spilled_before(other[i]);
+      if (earlier != null && other[i].dispatched_cycle > earlier.dispatched_cycle)
+        model.error($sformatf("port %0d source %0d serial %0d waited for the refill of serial %0d", port,
+                              port + 8, other[i].serial, earlier.serial));
+    end
+    $display("INFO port %0d source %0d while source %0d spills: worst latency %0d cycles, %0d spills", port,
+             port + 8, port, worst, model.spill_count - spills);
+    if (model.spill_count - spills < 4)
+      model.error($sformatf("port %0d: only %0d requests spilled", port, model.spill_count - spills));
+  endtask
+
+  // Refilled requests refused to the limit end as NAKs. Egress credits come
+  // back late, so an exhausted refilled head waits for the NAK register.
+  task automatic refill_naks(int port);
+    int naked;
+    bench.refill_block_count        = 2;
+    bench.egress_return_delay[port] = 400;
+    bench.block_sources[port]       = 16'h0001 << port;
+    for (int k = 0; k < 7; k++)
+      void'(bench.queue_new(model, port, NET_REQ, port));
+    wait_cycles(300);
+    bench.block_sources[port] = '0;
+    drain(6000);
+    bench.refill_block_count        = 0;
+    bench.egress_return_delay[port] = 2;
+    naked = 0;
+    foreach (model.records[serial]) begin
+      if (model.records[serial].port == port && model.records[serial].state == FLIT_NAKED
+          && model.records[serial].refill_blocks == 2)
+        naked++;
+    end
+    if (naked <= EGRESS_CREDITS)
+      model.error($sformatf("port %0d: %0d refilled requests NAKed at the retry limit", port, naked));
+  endtask
+
   task automatic run_spill();
     mbm_record other [$];
     mbm_record late [$];
-    int        worst;
     int        refused_refills;
     int        spilled_late;
+    int        spill_ports [4];
+    spill_ports = '{1, 5, 6, 7};
     power_on();
     wait_credits_full(600);
     set_retry(2, 4);
@@ -825,36 +984,7 @@ module mbm_tb;
     bench.write_latency_min = 3;
     bench.write_latency_max = 8;
 
-    // Source 0 of port 0 spills while source 8 goes on
-    bench.never_spill[0]      = 16'h0100;
-    bench.inject_on_refill[0] = 3;
-    bench.block_sources[0]    = 16'h0001;
-    fork
-      for (int i = 0; i < 16; i++) begin
-        void'(bench.queue_new(model, 0, NET_REQ, 0));
-        wait_cycles(8);
-      end
-      for (int i = 0; i < 12; i++) begin
-        other.push_back(bench.queue_new(model, 0, NET_REQ, 8));
-        wait_cycles(11);
-      end
-    join
-    wait_cycles(100);
-    bench.block_sources[0] = '0;
-    drain(6000);
-    worst = 0;
-    foreach (other[i]) begin
-      mbm_record earlier;
-      worst   = (latency_of(other[i]) > worst) ? latency_of(other[i]) : worst;
-      earlier = spilled_before(other[i]);
-      if (earlier != null && other[i].dispatched_cycle > earlier.dispatched_cycle)
-        model.error($sformatf("source 8 serial %0d waited for the refill of source 0 serial %0d",
-                              other[i].serial, earlier.serial));
-    end
-    $display("INFO port 0 source 8 while source 0 spills: worst latency %0d cycles, %0d spills", worst,
-             model.spill_count);
-    if (model.spill_count < 4)
-      model.error($sformatf("only %0d requests spilled", model.spill_count));
+    spill_beside(0);
 
     // Bursts of the marked source, with other requests in flight and refused
     bench.block_sources[0]  = 16'h0001;
@@ -921,6 +1051,16 @@ module mbm_tb;
     $display("INFO %0d of 6 requests of a marked source spilled after the enable was cleared", spilled_late);
     if (spilled_late == 0)
       model.error("no request of the marked source spilled after the enable was cleared");
+
+    // The same on other ports, then refilled requests refused to the limit
+    set_spill(1);
+    foreach (spill_ports[i]) begin
+      set_ring(spill_ports[i], 32'h0002_0000 + 32'h1000 * spill_ports[i], 16);
+      spill_beside(spill_ports[i]);
+    end
+    refill_naks(0);
+    foreach (spill_ports[i])
+      refill_naks(spill_ports[i]);
     check_idle(32'h0);
   endtask
 
@@ -962,56 +1102,78 @@ module mbm_tb;
   // AXI4 error responses
   // ------------------------------------------------------------------
 
-  task automatic run_axi_errors();
+  // Write errors (NAK) and read errors with wrong data on ports a and b
+  task automatic axi_error_pair(int a, int b);
     mbm_record after [$];
-    mbm_record first;
-    mbm_record second;
     int        worst;
     int        write_naks;
-    power_on();
-    wait_credits_full(600);
+    int        drops;
+    int        writes;
+    int        reads;
+    int        expected_naks;
+    int        expected_drops;
+    int        write_errors [2];
+    int        read_errors [4];
+    int        ports [2];
+    ports = '{a, b};
     set_retry(1, 2);
-    set_ring(0, 32'h0004_0000, 8);
-    set_ring(5, 32'h0005_0000, 8);
+    set_ring(a, 32'h0004_0000 + 32'h1000 * a, 8);
+    set_ring(b, 32'h0004_0000 + 32'h1000 * b, 8);
     set_spill(1);
-    bench.write_error_at[3]  = 1;
-    bench.write_error_at[8]  = 1;
-    bench.read_error_at[2]   = 1;
-    bench.read_error_at[6]   = 1;
+    drops      = model.drop_count;
+    write_naks = 0;
+    foreach (model.records[serial])
+      write_naks -= (model.records[serial].write_error && model.records[serial].state == FLIT_NAKED);
+    writes = bench.writes_done;
+    reads  = bench.reads_done;
+    write_errors = '{3, 8};
+    read_errors  = '{2, 6, 14, 19};
+    foreach (write_errors[i])
+      bench.write_error_at[writes + write_errors[i]] = 1;
+    foreach (read_errors[i])
+      bench.read_error_at[reads + read_errors[i]] = 1;
     bench.read_error_garbage = 1;
-    bench.block_sources[0]   = 16'h0001;
-    bench.block_sources[5]   = 16'h0020;
+    foreach (ports[i]) begin
+      bench.never_spill[ports[i]]   = '0;
+      bench.block_sources[ports[i]] = 16'h0001 << ports[i];
+    end
     for (int i = 0; i < 12; i++) begin
-      void'(bench.queue_new(model, 0, NET_REQ, 0));
-      void'(bench.queue_new(model, 5, NET_REQ, 5));
-      if (i % 2 == 0) begin
-        void'(bench.queue_new(model, 0, NET_REQ, 8));
-        void'(bench.queue_new(model, 5, NET_REQ, 13));
+      foreach (ports[k]) begin
+        void'(bench.queue_new(model, ports[k], NET_REQ, ports[k]));
+        if (i % 2 == 0)
+          void'(bench.queue_new(model, ports[k], NET_REQ, ports[k] + 8));
       end
       wait_cycles(5);
     end
     wait_cycles(500);
-    bench.block_sources[0] = '0;
-    bench.block_sources[5] = '0;
+    foreach (ports[i])
+      bench.block_sources[ports[i]] = '0;
     drain(8000);
-    write_naks = 0;
     foreach (model.records[serial])
       write_naks += (model.records[serial].write_error && model.records[serial].state == FLIT_NAKED);
-    $display("INFO %0d writes, %0d reads, %0d write-error NAKs, %0d dropped", bench.writes_done,
-             bench.reads_done, write_naks, model.drop_count);
-    if (write_naks != 2 || model.drop_count != 2)
-      model.error($sformatf("%0d write-error NAKs and %0d drops, expected 2 and 2", write_naks, model.drop_count));
+    $display("INFO ports %0d and %0d: %0d writes, %0d reads, %0d write-error NAKs, %0d dropped", a, b,
+             bench.writes_done, bench.reads_done, write_naks, model.drop_count - drops);
+    // Late read errors land where the source FIFO has wrapped past entry 8
+    expected_naks  = 0;
+    expected_drops = 0;
+    foreach (write_errors[i])
+      expected_naks += (writes + write_errors[i] <= bench.writes_done);
+    foreach (read_errors[i])
+      expected_drops += (reads + read_errors[i] <= bench.reads_done);
+    if (write_naks != expected_naks || model.drop_count - drops != expected_drops || expected_drops < 3)
+      model.error($sformatf("ports %0d and %0d: %0d write-error NAKs and %0d drops, expected %0d and %0d", a, b,
+                            write_naks, model.drop_count - drops, expected_naks, expected_drops));
     apb_check(REG_STATUS, (32'h1 << STATUS_SPILL_WRITE_ERROR) | (32'h1 << STATUS_SPILL_READ_ERROR), 32'h7F);
     apb_write(REG_STATUS, (32'h1 << STATUS_SPILL_WRITE_ERROR) | (32'h1 << STATUS_SPILL_READ_ERROR));
     apb_check(REG_STATUS, 32'h0, 32'h7F);
 
     // Source counts are back at zero, so nothing spills any more
     set_spill(0);
-    bench.never_spill[0] = 16'hFFFF;
-    bench.never_spill[5] = 16'hFFFF;
+    foreach (ports[i])
+      bench.never_spill[ports[i]] = 16'hFFFF;
     for (int i = 0; i < 10; i++) begin
-      after.push_back(bench.queue_new(model, 0, NET_REQ, 0));
-      after.push_back(bench.queue_new(model, 5, NET_REQ, 5));
+      foreach (ports[k])
+        after.push_back(bench.queue_new(model, ports[k], NET_REQ, ports[k]));
       wait_cycles(10);
     end
     drain(3000);
@@ -1019,7 +1181,41 @@ module mbm_tb;
     foreach (after[i])
       worst = (latency_of(after[i]) > worst) ? latency_of(after[i]) : worst;
     if (worst > 12)
-      model.error($sformatf("requests after the errors waited up to %0d cycles", worst));
+      model.error($sformatf("ports %0d and %0d: requests after the errors waited up to %0d cycles", a, b, worst));
+    set_ring(a, 0, 0);
+    set_ring(b, 0, 0);
+    foreach (ports[i])
+      bench.never_spill[ports[i]] = '0;
+  endtask
+
+  task automatic run_axi_errors();
+    mbm_record after [$];
+    mbm_record first;
+    mbm_record second;
+    power_on();
+    wait_credits_full(600);
+    axi_error_pair(0, 5);
+    axi_error_pair(7, 2);
+    axi_error_pair(6, 1);
+    axi_error_pair(4, 3);
+
+    // Write error while four refilled requests wait uncommitted
+    set_retry(1, 2);
+    set_ring(2, 32'h0005_4000, 8);
+    set_spill(1);
+    bench.req_ready_percent = 0;
+    bench.block_sources[2]  = 16'h0004;
+    bench.write_error_at[bench.writes_done + 5] = 1;
+    for (int i = 0; i < 8; i++) begin
+      void'(bench.queue_new(model, 2, NET_REQ, 2));
+      wait_cycles((i == 3) ? 200 : 4);
+    end
+    wait_cycles(300);
+    bench.block_sources[2]  = '0;
+    bench.req_ready_percent = 100;
+    drain(3000);
+    apb_write(REG_STATUS, 32'h1 << STATUS_SPILL_WRITE_ERROR);
+    set_ring(2, 0, 0);
 
     // Read error while an older refilled request of another source waits uncommitted
     set_retry(1, 4);
@@ -1289,17 +1485,18 @@ module mbm_tb;
   // Two streams from the store: requests of port 0, replies on port 4
   // ------------------------------------------------------------------
 
-  task automatic run_two_stream();
+  task automatic two_stream(int req_port, int rsp_port);
     real rate;
-    power_on();
-    wait_credits_full(600);
-    bench.reply_port        = 4;
-    bench.reply_delay_max   = 0;
-    bench.generate_queue[0] = 4;
+    bench.reply_port               = rsp_port;
+    bench.reply_delay_max          = 0;
+    bench.generate_queue[req_port] = 4;
+    bench.measured_cycles          = 0;
+    bench.measured_flits           = 0;
+    bench.measured_replies         = 0;
 
-    // Port 0 takes its quota, then both channels stall to build a backlog
+    // The request port takes its quota, then both channels stall to build a backlog
     bench.hold_replies = 1;
-    stream(0, NET_REQ, 1000000, 100);
+    stream(req_port, NET_REQ, 1000000, 100);
     wait_held(SLOT_QUOTA, 600);
     bench.req_ready_percent = 0;
     bench.rsp_ready_percent = 0;
@@ -1314,12 +1511,46 @@ module mbm_tb;
     wait_cycles(600);
     bench.measuring = 0;
     rate = real'(bench.measured_flits) / real'(bench.measured_cycles);
-    $display("INFO two-stream dispatch %0.3f flits per cycle (%0d replies in %0d cycles) at look-ahead depth %0d",
-             rate, bench.measured_replies, bench.measured_cycles, LOOKAHEAD_DEPTH);
+    $display("INFO two-stream dispatch %0.3f flits per cycle (%0d replies in %0d cycles) at look-ahead depth %0d, requests of port %0d, replies on port %0d",
+             rate, bench.measured_replies, bench.measured_cycles, LOOKAHEAD_DEPTH, req_port, rsp_port);
     if (rate < DISPATCH_RATE_MIN)
-      model.error($sformatf("two-stream dispatch %0.3f flits per cycle, below %0.2f", rate, DISPATCH_RATE_MIN));
+      model.error($sformatf("two-stream dispatch %0.3f flits per cycle, below %0.2f, requests of port %0d, replies on port %0d",
+                            rate, DISPATCH_RATE_MIN, req_port, rsp_port));
     bench.stop_generation();
     drain(3000);
+    bench.reply_port               = -1;
+    bench.generate_queue[req_port] = 2;
+  endtask
+
+  task automatic forward_stream(int port);
+    longint flits;
+    bench.generate_queue[port] = 4;
+    bench.measured_cycles      = 0;
+    bench.measured_flits       = 0;
+    bench.measured_replies     = 0;
+    bench.req_ready_percent    = 0;
+    stream(port, NET_FWD, 1000000, 100);
+    wait_cycles(150);
+    bench.req_ready_percent = 100;
+    wait_cycles(100);
+
+    bench.measuring = 1;
+    wait_cycles(400);
+    bench.measuring = 0;
+    flits = bench.measured_flits - bench.measured_replies;
+    if (real'(flits) < 0.995 * real'(bench.measured_cycles))
+      model.error($sformatf("port %0d forwards fed from the store: %0d in %0d cycles", port, flits,
+                            bench.measured_cycles));
+    bench.stop_generation();
+    drain(3000);
+    bench.generate_queue[port] = 2;
+  endtask
+
+  task automatic run_two_stream();
+    power_on();
+    wait_credits_full(600);
+    two_stream(0, 4);
+    forward_stream(0);
     check_idle(32'h0);
   endtask
 

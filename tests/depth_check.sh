@@ -1,6 +1,6 @@
 #!/bin/sh
 # ------------------------------------------------------------------
-# depth_check.sh : two-stream dispatch at look-ahead depths 2 and 6
+# depth_check.sh : store streams at look-ahead depths 2 and 6
 # ------------------------------------------------------------------
 
 set -eu
@@ -34,6 +34,7 @@ for depth in 2 6; do
   "$dir/obj/Vmbm_tb" +test=two_stream +period_ns=1.111 > "$dir/run.log" 2>&1 || true
   grep "two-stream dispatch" "$dir/run.log" || true
   if grep -q "BENCH FAIL" "$dir/run.log" || ! grep -qx "BENCH PASS" "$dir/run.log"; then
+    grep "BENCH FAIL" "$dir/run.log" | head -5
     echo "FAIL depth $depth: see $dir/run.log"
     status=1
   else
