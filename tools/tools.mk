@@ -12,6 +12,7 @@ TOOLS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 # SYNTH_DONT_USE, SYNTH_THREADS, SYNTH_NETLIST, SYNTH_STAGES and
 # SYNTH_REPORTS from the environment.
 SYNTH_RUN       = gatesyn $(TOOLS_DIR)/synth.tcl
+SYNTH_TOP_RUN   = gatesyn $(TOOLS_DIR)/synth_top.tcl
 SYNTH_REFERENCE = gatesyn ref --threads 4 --top
 
 # ==================================================================
@@ -20,6 +21,9 @@ SYNTH_REFERENCE = gatesyn ref --threads 4 --top
 
 export OPENROAD_EXE = /usr/local/bin/laypnr
 PNR_RUN         = $(OPENROAD_EXE) -exit -no_init -threads 4
+
+# Hook after detailed routing, with the layout tool's routed repair
+PNR_ROUTE_HOOK  = $(TOOLS_DIR)/route_repair.tcl
 
 # Pictures come from OpenROAD, because the layout tool draws none.
 PICTURE_RUN     = QT_QPA_PLATFORM=offscreen openroad -exit -no_init
