@@ -37,13 +37,15 @@ module mbm_lookahead
 
   localparam int DEPTH       = LOOKAHEAD_DEPTH;
   localparam int READ_LOOP   = 4;
-  localparam int BUDGET      = DEPTH > READ_LOOP ? DEPTH : READ_LOOP;
+  localparam int BUDGET      = DEPTH > READ_LOOP ? DEPTH : READ_LOOP + 1;
   localparam int COUNT_WIDTH = $clog2(BUDGET + 8);
 
   // Reads are issued at the grant, and a queue popped every cycle keeps
   // READ_LOOP flits between entry 0 and the bank address registers.
   // Below that depth the surplus waits in the read-data registers, so
-  // the read budget is never smaller than the loop.
+  // the read budget is never smaller than the loop. The budget keeps one
+  // read more than the loop, because an ingress write that takes the bank
+  // costs a read slot and a budget of exactly the loop never wins it back.
   logic [FLIT_WIDTH-1:0]  entry_q [DEPTH];
   logic [COUNT_WIDTH-1:0] count_q;
   logic [DEPTH:0]         valid;

@@ -157,12 +157,26 @@ module mbm_engine_model (
         bench.measured_flits += taken;
       end
 
-      // Replies enter the link partner of the replying port
+      // Completions with no reply return their slot here
+      if (bench.release_pending > 0) begin
+        bench.release_pending--;
+        slot_release <= 1'b1;
+        model.slot_released();
+      end
+    end
+  end
+
+  // Replies enter the link partner of the replying port. They are queued at
+  // the falling edge, a cycle after they fall due, because a queue filled at
+  // the rising edge raced the partner's own block and let one simulator send
+  // every reply a cycle earlier than another.
+  always @(negedge clk) begin
+    if (rst_n && bench != null && bench.armed && !bench.in_reset) begin
       for (int i = 0; i < bench.reply_jobs.size(); i++) begin
         mbm_reply_job job;
         mbm_record    reply;
         job = bench.reply_jobs[i];
-        if (job.due_cycle <= cycle) begin
+        if (job.due_cycle < cycle) begin
           reply = model.create(job.port, int'(NET_RSP), bench.random_source(job.port),
                                job.request.src, $urandom_range(15),
                                int'(flit_tag(job.request.flit)));
@@ -171,13 +185,6 @@ module mbm_engine_model (
           bench.reply_jobs.delete(i);
           i--;
         end
-      end
-
-      // Completions with no reply return their slot here
-      if (bench.release_pending > 0) begin
-        bench.release_pending--;
-        slot_release <= 1'b1;
-        model.slot_released();
       end
     end
   end
