@@ -346,7 +346,7 @@ def main():
     parser.add_argument("--plan", required=True, help="floorplan.json of the generator")
     parser.add_argument("--config", required=True, help="config.mk of the level")
     parser.add_argument("--lef", required=True, nargs="+")
-    parser.add_argument("--stage", choices=["global", "detailed"], default="detailed")
+    parser.add_argument("--stage", choices=["global", "detailed", "routed"], default="detailed")
     args = parser.parse_args()
 
     try:

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# port.mk : port partition from synthesis to placement
+# port.mk : port partition from synthesis to GDS and views
 # ------------------------------------------------------------------
 
 PORT_ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
@@ -36,6 +36,7 @@ PORT_SS_LIBS := $(foreach vt,LVT RVT SLVT, \
                   $(asap7_lib)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
                 $(asap7_lib)/fakeram_256x64.lib
 PORT_FF_LIBS := $(subst _SS_,_FF_,$(PORT_SS_LIBS))
+PORT_TT_LIBS := $(subst _SS_,_TT_,$(PORT_SS_LIBS))
 PORT_LEFS  := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
               $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
 PORT_TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
@@ -54,12 +55,26 @@ PORT_FLOW_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* $(PORT_NO_SCAN_TWIN)
 port_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
               DESIGN_CONFIG=$(PORT_FLOW)/config.mk PORT_BUILD=$(PORT_BUILD) \
               RESULTS_DIR=$(results) LOG_DIR=$(logs) REPORTS_DIR=$(PORT_BUILD)/reports \
-              OBJECTS_DIR=$(PORT_BUILD)/objects \
+              OBJECTS_DIR=$(PORT_BUILD)/objects POST_DETAIL_ROUTE_TCL=$(PNR_ROUTE_HOOK) \
               FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(OPENROAD_EXE) \
               'DONT_USE_CELLS=$(PORT_FLOW_DONT_USE)'
 
 port_def = STAGE_ODB=$(results)/$(1).odb STAGE_DEF=$(results)/$(1).def \
              $(PNR_RUN) $(PORT_FLOW)/write_def.tcl > $(logs)/$(1)_def.log 2>&1
+
+# After the tree, the stage constraints read the SDC again, so that the
+# port budgets count from the register nearest the mean clock arrival of
+# the layout at hand. A written SDC keeps the reference register of the
+# stage that wrote it, and OpenSTA cannot replace such a delay later.
+port_sdc_after_tree = printf 'set ::clock_tree_built 1\nsource %s\n' $(PORT_SDC) > $(results)/$(1).sdc
+
+# $(call port_timing,stage,corner,libraries,parasitics)
+port_timing = STAGE_ODB=$(results)/$(1).odb SDC_FILE=$(PORT_SDC) \
+                REPORT=$(PORT_BUILD)/reports/$(1)_timing_$(2).rpt TIMING_CORNER=$(2) \
+                TIMING_LIBS="$(3)" PARASITICS=$(4) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+                $(PNR_RUN) $(PORT_FLOW)/report_timing.tcl > $(logs)/$(1)_timing_$(2).log 2>&1 \
+              || { tail -20 $(logs)/$(1)_timing_$(2).log; exit 1; }; \
+              sed -n 2,12p $(PORT_BUILD)/reports/$(1)_timing_$(2).rpt
 
 # A stamp holds the hash of a stage's inputs and settings, and is written
 # only when that hash changes, so a stage reruns on changed content alone.
@@ -69,7 +84,8 @@ define port_stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
-.PHONY: port-synth port-floorplan port-gpl port-place port-views port-picture port-clean FORCE
+.PHONY: port-synth port-floorplan port-gpl port-place port-cts port-route port-gds port-views \
+        port-final port-picture port-clean FORCE
 FORCE:
 
 # ==================================================================
@@ -163,10 +179,7 @@ $(stamps)/place.sha: $(stamps)/gpl.sha FORCE
 $(results)/3_place.odb: $(stamps)/place.sha $(results)/3_3_place_gp.odb
 	$(port_flow) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	$(call port_def,3_place)
-	STAGE_ODB=$@ SDC_FILE=$(PORT_SDC) REPORT=$(PORT_BUILD)/reports/3_place_timing.rpt \
-	  SLOW_LIBS="$(PORT_SS_LIBS)" PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-	  $(PNR_RUN) $(PORT_FLOW)/report_timing.tcl > $(logs)/3_place_timing.log 2>&1
-	head -6 $(PORT_BUILD)/reports/3_place_timing.rpt
+	@$(call port_timing,3_place,slow,$(PORT_SS_LIBS),placement)
 	$(PYTHON) $(PORT_CHECK) --level mbm_port --def $(results)/3_place.def \
 	  --plan $(PORT_BUILD)/floorplan.json --config $(PORT_FLOW)/config.mk \
 	  --lef $(PORT_LEFS) --stage detailed
@@ -174,22 +187,105 @@ $(results)/3_place.odb: $(stamps)/place.sha $(results)/3_3_place_gp.odb
 port-place: $(results)/3_place.odb
 
 # ==================================================================
-# Views for the top and a picture
+# Clock tree and repair at both corners
 # ==================================================================
 
-$(PORT_BUILD)/views/mbm_port.lef: $(results)/3_place.odb
-	@mkdir -p $(dir $@)
-	STAGE_ODB=$< SDC_FILE=$(PORT_SDC) VIEW_CORNER=fast VIEW_DIR=$(dir $@) \
-	  VIEW_LIBS="$(PORT_FF_LIBS)" PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-	  $(PNR_RUN) $(PORT_FLOW)/views.tcl > $(logs)/views_fast.log 2>&1
-	STAGE_ODB=$< SDC_FILE=$(PORT_SDC) VIEW_CORNER=slow VIEW_DIR=$(dir $@) \
-	  VIEW_LIBS="$(PORT_SS_LIBS)" PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-	  $(PNR_RUN) $(PORT_FLOW)/views.tcl > $(logs)/views_slow.log 2>&1
+$(stamps)/cts.sha: $(stamps)/place.sha FORCE
+	$(call port_stamp,$(stamps)/place.sha $(PORT_FLOW)/config.mk $(PORT_FLOW)/cts_pre.tcl \
+	  $(PORT_FLOW)/cts_post.tcl $(PORT_SDC),)
+
+$(results)/4_cts.odb: $(stamps)/cts.sha $(results)/3_place.odb
+	$(port_flow) do-cts > $(logs)/4_cts_make.log 2>&1 || { tail -30 $(logs)/4_cts_make.log; exit 1; }
+	$(call port_sdc_after_tree,4_cts)
+	$(call port_def,4_cts)
+	@$(call port_timing,4_cts,slow,$(PORT_SS_LIBS),clock_tree)
+	@$(call port_timing,4_cts,fast,$(PORT_FF_LIBS),clock_tree)
+
+port-cts: $(results)/4_cts.odb
+
+# ==================================================================
+# Global route, detailed route and filler cells
+# ==================================================================
+
+$(stamps)/route.sha: $(stamps)/cts.sha FORCE
+	$(call port_stamp,$(stamps)/cts.sha $(PORT_FLOW)/config.mk $(PORT_FLOW)/grt_pre.tcl $(PNR_ROUTE_HOOK),)
+
+# Global route writes a congestion report only where gcell edges overflow,
+# so a stage that leaves one fails and its database is set aside.
+$(results)/5_1_grt.odb: $(stamps)/route.sha $(results)/4_cts.odb
+	rm -f $(PORT_BUILD)/reports/congestion*.rpt
+	$(port_flow) do-5_1_grt > $(logs)/5_1_grt_make.log 2>&1 || { tail -30 $(logs)/5_1_grt_make.log; exit 1; }
+	@if ls $(PORT_BUILD)/reports/congestion*.rpt > /dev/null 2>&1; then \
+	  mv $@ $(results)/5_1_grt-overflow.odb; \
+	  echo "FAIL global route overflow, see $(PORT_BUILD)/reports/congestion.rpt"; exit 1; \
+	fi
+	$(call port_sdc_after_tree,5_1_grt)
+	$(call port_def,5_1_grt)
+	@$(call port_timing,5_1_grt,slow,$(PORT_SS_LIBS),global_route)
+	@$(call port_timing,5_1_grt,fast,$(PORT_FF_LIBS),global_route)
+
+$(results)/5_route.odb: $(results)/5_1_grt.odb
+	$(port_flow) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
+	  > $(logs)/5_route_make.log 2>&1 || { tail -30 $(logs)/5_route_make.log; exit 1; }
+	$(call port_def,5_2_route)
+	$(call port_def,5_route)
+	@$(call port_timing,5_route,slow,$(PORT_SS_LIBS),extracted)
+	@$(call port_timing,5_route,fast,$(PORT_FF_LIBS),extracted)
+	$(PYTHON) $(PORT_CHECK) --level mbm_port --def $(results)/5_route.def \
+	  --plan $(PORT_BUILD)/floorplan.json --config $(PORT_FLOW)/config.mk \
+	  --lef $(PORT_LEFS) --stage routed
+
+port-route: $(results)/5_route.odb
+
+# ==================================================================
+# Final database, netlist, parasitics and GDS
+# ==================================================================
+
+$(results)/6_final.gds: $(results)/5_route.odb
+	$(port_flow) do-finish > $(logs)/6_final_make.log 2>&1 || { tail -30 $(logs)/6_final_make.log; exit 1; }
+	$(port_flow) do-gds > $(logs)/6_gds_make.log 2>&1 || { tail -30 $(logs)/6_gds_make.log; exit 1; }
+	test -s $(results)/6_final.def
+
+port-gds: $(results)/6_final.gds
+
+# ==================================================================
+# Views for the top
+# ==================================================================
+
+# Each corner is written in a session of its own, into a scratch folder,
+# and the set replaces the views only once every corner is written.
+port_views_new := $(PORT_BUILD)/views.new
+
+$(stamps)/views.sha: $(stamps)/route.sha FORCE
+	$(call port_stamp,$(stamps)/route.sha $(PORT_FLOW)/views.tcl $(PORT_SDC),)
+
+$(PORT_BUILD)/views/mbm_port.lef: $(stamps)/views.sha $(results)/6_final.gds
+	rm -rf $(port_views_new) && mkdir -p $(port_views_new)
+	$(foreach corner,slow fast typ, \
+	  STAGE_ODB=$(results)/6_final.odb SDC_FILE=$(PORT_SDC) VIEW_CORNER=$(corner) \
+	    VIEW_DIR=$(port_views_new) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	    VIEW_LIBS="$(PORT_$(if $(filter slow,$(corner)),SS,$(if $(filter fast,$(corner)),FF,TT))_LIBS)" \
+	    $(PNR_RUN) $(PORT_FLOW)/views.tcl > $(logs)/views_$(corner).log 2>&1 \
+	    || { tail -20 $(logs)/views_$(corner).log; exit 1; };)
+	for view in mbm_port.lef mbm_port_slow.lib mbm_port_fast.lib mbm_port_typ.lib; do \
+	  test -s $(port_views_new)/$$view || { echo "missing view $$view"; exit 1; }; \
+	done
+	rm -rf $(PORT_BUILD)/views && mv $(port_views_new) $(PORT_BUILD)/views
 
 port-views: $(PORT_BUILD)/views/mbm_port.lef
 
-$(PORT_BUILD)/mbm_port.png: $(results)/3_place.odb
-	STAGE_DEF=$(results)/3_place.def PICTURE=$@ PICTURE_LEFS="$(PORT_TECH_LEF) $(PORT_LEFS)" \
+# ==================================================================
+# Whole partition
+# ==================================================================
+
+port-final: port-gds port-views port-picture
+
+# ==================================================================
+# Picture
+# ==================================================================
+
+$(PORT_BUILD)/mbm_port.png: $(results)/6_final.gds
+	STAGE_DEF=$(results)/6_final.def PICTURE=$@ PICTURE_LEFS="$(PORT_TECH_LEF) $(PORT_LEFS)" \
 	  $(PICTURE_RUN) $(PORT_FLOW)/picture.tcl > $(logs)/picture.log 2>&1
 	test -s $@
 

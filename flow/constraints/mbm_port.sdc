@@ -79,14 +79,14 @@ set test_inputs  [get_ports {scan_en test_mode}]
 # Every input is driven by a BUFx4 of the top at the partition pin, and
 # every output sees one top cell a few microns away, because the partition
 # outputs leave from flops and the top buffers them at its own side.
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
-set_load 3 [all_outputs]
-
-# The clock pin gets the same driver, except for the timing views, where a
-# driver on it would be counted into every arc of the view.
-if {![info exists ::env(MBM_VIEW)] || $::env(MBM_VIEW) ne "1"} {
+# The timing views are written without drivers, because a driver would be
+# counted into every arc of the view and the top adds its own.
+set view [expr {[info exists ::env(MBM_VIEW)] && $::env(MBM_VIEW) eq "1"}]
+if {!$view} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports clk]
 }
+set_load 3 [all_outputs]
 
 # Slews are held to 250 ps, below the 320 ps edge of the library tables,
 # to leave room for extracted wires at sign-off.

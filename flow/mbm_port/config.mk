@@ -73,3 +73,34 @@ export GPL_ROUTABILITY_DRIVEN          =  1
 export MIN_ROUTING_LAYER               =  M2
 export MIN_CLK_ROUTING_LAYER           =  M4
 export MAX_ROUTING_LAYER               =  M6
+
+# ==================================================================
+# Clock tree
+# ==================================================================
+
+export CTS_BUF_LIST                    =  BUFx12f_ASAP7_75t_L
+export PRE_CTS_TCL                     =  $(PORT_FLOW)/cts_pre.tcl
+export POST_CTS_TCL                    =  $(PORT_FLOW)/cts_post.tcl
+export PORT_SDC_FILE                   =  $(PORT_FLOW)/../constraints/mbm_port.sdc
+
+# The budgets count from the mean clock arrival only once the SDC is read
+# again after the tree, so the stock repair is skipped and the hook does it.
+export SKIP_CTS_REPAIR_TIMING          =  1
+
+# Hold is padded 10 ps beyond zero at both corners. Flat timing reads hold
+# inside the partition a few ps worse than the partition alone, and the top
+# launches into the spine inputs from registers beside the pins.
+export HOLD_SLACK_MARGIN               =  10
+export SETUP_SLACK_MARGIN              =  0
+
+# ==================================================================
+# Routing
+# ==================================================================
+
+export PRE_GLOBAL_ROUTE_TCL            =  $(PORT_FLOW)/grt_pre.tcl
+
+# After detailed routing, timing is repaired once more on extracted wires,
+# with a hold margin of 15 ps. Sign-off read the refill inputs 4.5 ps worse
+# than this repair does, and flat timing reads hold inside the partition a
+# few ps worse again.
+export ROUTED_HOLD_MARGIN              =  15

@@ -56,7 +56,10 @@ foreach mouth $floorplan_mouths {
 # Bank registers
 # The flops that drive a bank's SRAM inputs, and those loaded straight from
 # its read data, are fenced into the bank channel so that the 128-bit
-# buses stay between the two macros.
+# buses stay between the two macros. The scan flops have only an inverted
+# output, so the inverters between a flop and its SRAM pin are fenced with
+# it. Left free, they were placed east of the bank and every write data bit
+# crossed the macro twice on M6.
 proc bank_registers {sram} {
     set found {}
     foreach iterm [$sram getITerms] {
@@ -65,6 +68,7 @@ proc bank_registers {sram} {
             continue
         }
         if {[$iterm isInputSignal]} {
+            set passed {}
             for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
                 set driver [$net getFirstOutput]
                 if {$driver eq "NULL"} {
@@ -73,12 +77,13 @@ proc bank_registers {sram} {
                 set inst [$driver getInst]
                 set master [$inst getMaster]
                 if {[$master isSequential]} {
-                    lappend found $inst
+                    lappend found $inst {*}$passed
                     break
                 }
                 if {![regexp {^(BUF|INV|HB)} [$master getName]]} {
                     break
                 }
+                lappend passed $inst
                 set input "NULL"
                 foreach pin [$inst getITerms] {
                     if {[$pin isInputSignal]} {
@@ -117,5 +122,5 @@ foreach channel $floorplan_channels {
     foreach inst [lsort -unique $members] {
         $group addInst $inst
     }
-    puts "bank $bank channel: [llength [lsort -unique $members]] registers"
+    puts "bank $bank channel: [llength [lsort -unique $members]] registers and inverters"
 }
