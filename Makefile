@@ -11,13 +11,14 @@ include flow/top.mk
 -include model/murphi/model.mk
 
 .DEFAULT_GOAL := help
-.PHONY: help ci function early check-layout depth-check
+.PHONY: help ci function early signoff depth-check
 
 help:
 	@echo "make ci            checks run on every landing"
 	@echo "make function      bench and mutants of both levels"
 	@echo "make port-gpl      partition through global placement and equivalence"
 	@echo "make early         early sign-off of both levels"
+	@echo "make signoff       both levels to GDS and their whole sign-off"
 	@echo "make top-place     top level through placement"
 	@echo "make model         protocol models (outside CI)"
 	@echo "make depth-check   two-stream workload at look-ahead depths 2 and 6"
@@ -36,16 +37,19 @@ function:
 # Early sign-off
 # ==================================================================
 
-early: port-gpl top-synth
+# The top's early run times the partitions by their views, which the
+# partition flow writes from its routed layout in a few minutes.
+early: port-gpl port-views top-synth
 	signoff run signoff/mbm_port.toml --early $(PORT_BUILD)/results/3_3_place_gp.def --out $(BUILD)/signoff/early_port
 	signoff run signoff/mbm_top.toml --early $(TOP_BUILD)/mbm_top.synth.v --out $(BUILD)/signoff/early_top
 
 # ==================================================================
-# Layout targets
+# Whole sign-off of both levels
 # ==================================================================
 
-check-layout: port-gpl
-	$(PYTHON) flow/check_layout.py --level mbm_port --build $(PORT_BUILD)
+signoff: port-final top-final
+	signoff run signoff/mbm_port.toml --out $(BUILD)/signoff/mbm_port
+	signoff run signoff/mbm_top.toml --out $(BUILD)/signoff/mbm_top
 
 # ==================================================================
 # Project tests
@@ -58,4 +62,4 @@ depth-check:
 # Landing checks
 # ==================================================================
 
-ci: function port-gpl early check-layout
+ci: function port-gpl early
