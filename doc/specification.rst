@@ -120,20 +120,24 @@ their input multiplexers. The accepted range is 2 to 6, and dispatch
 throughput holds across it (section 2.4). The depth is chosen as the value
 whose first synthesis comes nearest to 22,000 cells per partition.
 
-The cell counts of the first synthesis per depth are entered in the table
-below when they have been measured.
+The first synthesis of the partition at each depth gave the counts below
+(slow corner, registers kept, 1.111 ns, without the four SRAMs). The run is
+recorded in the partition sizing record under runs/.
 
 =====  ==============  ==============  ======================
-Depth  Cells           Area (um2)      Look-ahead flops
+Depth  Cells           Area (um2)      Flops
 =====  ==============  ==============  ======================
-2      not measured    not measured    774
-3      not measured    not measured    1,161
-4      not measured    not measured    1,548
-5      not measured    not measured    1,935
-6      not measured    not measured    2,322
+2      9,624           1,519.6         2,970
+3      11,324          1,729.3         3,354
+4      12,783          1,942.7         3,738
+5      14,806          2,165.2         4,122
+6      15,791          2,374.2         4,506
 =====  ==============  ==============  ======================
 
-The depth is 4 (planned) until these counts are known.
+No depth reaches the estimate of 22,000 cells, so the depth is set to 6,
+the nearest. The partition stays about 28% below the estimate with its
+function complete. The NAK payload, added later, brought the depth-6
+partition to 17,117 cells and 5,124 flops at synthesis.
 
 2.4 Dispatch throughput
 -----------------------
