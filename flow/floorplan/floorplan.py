@@ -140,7 +140,9 @@ def spread(names, start, end, pitch_tracks=None):
 
 PORT_UTILIZATION = 0.56
 PORT_ASPECT = 0.5
-PORT_GROWTH = 1.16
+# Cell area grew 19% from the scan netlist to the first routed partition
+# at depth 6, most of it in hold buffers.
+PORT_GROWTH = 1.20
 PORT_MARGIN = 2.16
 PORT_HEIGHT_GRID = 8 * ROW_HEIGHT
 BANK_CHANNEL = 16.0
