@@ -15,11 +15,12 @@ TOP_PLAN   := $(TOP_ROOT)/flow/floorplan/floorplan.py
 
 # Partition abstract: outline and pins from its floorplan, LEF and timing
 # views from its placed layout.
-PORT_VIEWS ?= $(TOP_ROOT)/build/mbm_port/views
-PORT_PLAN  ?= $(TOP_ROOT)/build/mbm_port/floorplan.json
-PORT_LEF   := $(PORT_VIEWS)/mbm_port.lef
-PORT_SLOW  := $(PORT_VIEWS)/mbm_port_slow.lib
-PORT_FAST  := $(PORT_VIEWS)/mbm_port_fast.lib
+TOP_PORT_VIEWS ?= $(TOP_ROOT)/build/mbm_port/views
+TOP_PORT_PLAN ?= $(TOP_ROOT)/build/mbm_port/floorplan.json
+TOP_PORT_LEF  := $(TOP_PORT_VIEWS)/mbm_port.lef
+TOP_PORT_SLOW := $(TOP_PORT_VIEWS)/mbm_port_slow.lib
+TOP_PORT_FAST := $(TOP_PORT_VIEWS)/mbm_port_fast.lib
+TOP_PORT_GDS  ?= $(TOP_ROOT)/build/mbm_port/results/6_final.gds
 
 # The partition's RTL is read for its ports alone.
 TOP_RTL    ?= $(addprefix $(TOP_ROOT)/rtl/, \
@@ -49,19 +50,22 @@ TOP_NO_SCAN_TWIN   := DFFHQx4* DFFLQx4*
 TOP_SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* $(TOP_NO_SCAN_TWIN)
 TOP_FLOW_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFASRHQNx1* $(TOP_NO_SCAN_TWIN)
 
-SYNTH_TOP_RUN ?= $(patsubst %/synth.tcl,%/synth_top.tcl,$(SYNTH_RUN))
-
 # ==================================================================
 # Stage runner
 # ==================================================================
 
 top_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
              DESIGN_CONFIG=$(TOP_FLOW)/config.mk TOP_BUILD=$(TOP_BUILD) \
-             PORT_VIEWS=$(PORT_VIEWS) \
+             PORT_VIEWS=$(TOP_PORT_VIEWS) \
              RESULTS_DIR=$(top_results) LOG_DIR=$(top_logs) REPORTS_DIR=$(TOP_BUILD)/reports \
-             OBJECTS_DIR=$(TOP_BUILD)/objects \
+             OBJECTS_DIR=$(TOP_BUILD)/objects POST_DETAIL_ROUTE_TCL=$(PNR_ROUTE_HOOK) \
+             TOP_PORT_GDS=$(TOP_PORT_GDS) \
              FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(OPENROAD_EXE) \
              'DONT_USE_CELLS=$(TOP_FLOW_DONT_USE)'
+
+# Stages after the tree read the constraints again with the tree flag set,
+# so that the port budgets keep their reference pins.
+top_sdc_after_tree = printf 'set ::clock_tree_built 1\nsource %s\n' $(TOP_SDC) > $(top_results)/$(1).sdc
 
 top_def = STAGE_ODB=$(top_results)/$(1).odb STAGE_DEF=$(top_results)/$(1).def \
             $(PNR_RUN) $(TOP_FLOW)/write_def.tcl > $(top_logs)/$(1)_def.log 2>&1
@@ -74,7 +78,7 @@ define top_stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
-.PHONY: top-synth top-floorplan top-place top-timing top-picture top-clean FORCE
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-gds top-final top-timing top-final-timing top-picture top-clean FORCE
 FORCE:
 
 # ==================================================================
@@ -82,12 +86,12 @@ FORCE:
 # ==================================================================
 
 $(top_stamps)/synth.sha: FORCE
-	$(call top_stamp,$(TOP_RTL) $(TOOLS_DIR)/synth_top.tcl $(TOP_SDC) $(PORT_SLOW),$(TOP_SS_LIBS) $(TOP_SYNTH_DONT_USE))
+	$(call top_stamp,$(TOP_RTL) $(TOOLS_DIR)/synth_top.tcl $(TOP_SDC) $(TOP_PORT_SLOW),$(TOP_SS_LIBS) $(TOP_SYNTH_DONT_USE))
 
 $(TOP_BUILD)/mbm_top.synth.v: $(top_stamps)/synth.sha
 	@mkdir -p $(top_logs) $(TOP_BUILD)/synth
 	rm -rf $(TOP_BUILD)/synth/stages
-	SYNTH_RTL="$(TOP_RTL)" SYNTH_LIBS="$(TOP_SS_LIBS)" SYNTH_PORT_LIB=$(PORT_SLOW) \
+	SYNTH_RTL="$(TOP_RTL)" SYNTH_LIBS="$(TOP_SS_LIBS)" SYNTH_PORT_LIB=$(TOP_PORT_SLOW) \
 	  SYNTH_SDC=$(TOP_SDC) SYNTH_DONT_USE="$(TOP_SYNTH_DONT_USE)" SYNTH_THREADS=4 \
 	  SYNTH_NETLIST=$@.new SYNTH_STAGES=$(TOP_BUILD)/synth/stages \
 	  SYNTH_REPORTS=$(TOP_BUILD)/synth \
@@ -107,13 +111,13 @@ top-synth: $(top_results)/1_synth.odb
 # ==================================================================
 
 $(top_stamps)/floorplan.sha: $(top_stamps)/synth.sha FORCE
-	$(call top_stamp,$(top_stamps)/synth.sha $(TOP_PLAN) $(PORT_PLAN) $(PORT_LEF) $(TOP_FLOW)/config.mk \
+	$(call top_stamp,$(top_stamps)/synth.sha $(TOP_PLAN) $(TOP_PORT_PLAN) $(TOP_PORT_LEF) $(TOP_FLOW)/config.mk \
 	  $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/scan_swap.tcl $(TOP_FLOW)/partitions.tcl \
 	  $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/blockages.tcl $(TOP_FLOW)/dont_use.tcl,$(TOP_FLOW_DONT_USE))
 
 $(top_results)/2_floorplan.odb: $(top_stamps)/floorplan.sha $(top_results)/1_synth.odb
 	$(PYTHON) $(TOP_PLAN) --level mbm_top --netlist $(top_results)/1_2_yosys.v \
-	  --libs $(TOP_SS_LIBS) $(PORT_SLOW) --partition $(PORT_PLAN) --out $(TOP_BUILD)/floorplan
+	  --libs $(TOP_SS_LIBS) $(TOP_PORT_SLOW) --partition $(TOP_PORT_PLAN) --out $(TOP_BUILD)/floorplan
 	$(top_flow) do-floorplan
 	$(call top_def,2_floorplan)
 
@@ -132,7 +136,7 @@ $(top_results)/3_place.odb: $(top_stamps)/place.sha $(top_results)/2_floorplan.o
 	$(call top_def,3_3_place_gp)
 	$(top_flow) do-3_4_place_resized do-3_5_place_dp do-3_place.sdc
 	STAGE_ODB=$(top_results)/3_5_place_dp.odb STAGE_SDC=$(top_results)/3_place.sdc \
-	  STAGE_OUT=$(top_results)/3_6_place_repair.odb SLOW_LIBS="$(TOP_SS_LIBS) $(PORT_SLOW)" \
+	  STAGE_OUT=$(top_results)/3_6_place_repair.odb SLOW_LIBS="$(TOP_SS_LIBS) $(TOP_PORT_SLOW)" \
 	  DONT_USE_CELLS='$(TOP_FLOW_DONT_USE)' FLOW_HOME=$(FLOW_HOME) MBM_SCAN_FREE=1 \
 	  $(PNR_RUN) $(TOP_FLOW)/repair_place.tcl > $(top_logs)/3_6_place_repair.log 2>&1 \
 	  || { tail -30 $(top_logs)/3_6_place_repair.log; exit 1; }
@@ -142,21 +146,85 @@ $(top_results)/3_place.odb: $(top_stamps)/place.sha $(top_results)/2_floorplan.o
 top-place: $(top_results)/3_place.odb
 
 # ==================================================================
+# Clock tree, then setup and hold repair on the built tree
+# ==================================================================
+
+$(top_stamps)/cts.sha: $(top_stamps)/place.sha FORCE
+	$(call top_stamp,$(top_stamps)/place.sha $(TOP_FLOW)/clock_trunk.tcl $(TOP_FLOW)/post_cts.tcl \
+	  $(TOP_FLOW)/config.mk $(TOP_SDC) $(TOP_PORT_FAST),)
+
+$(top_results)/4_cts.odb: $(top_stamps)/cts.sha $(top_results)/3_place.odb
+	$(top_flow) do-4_1_cts do-4_cts > $(top_logs)/4_cts_make.log 2>&1 || { tail -30 $(top_logs)/4_cts_make.log; exit 1; }
+	$(call top_sdc_after_tree,4_cts)
+	$(call top_def,4_cts)
+
+top-cts: $(top_results)/4_cts.odb
+
+# ==================================================================
+# Global route, detailed route and filler cells
+# ==================================================================
+
+$(top_stamps)/route.sha: $(top_stamps)/cts.sha FORCE
+	$(call top_stamp,$(top_stamps)/cts.sha $(TOP_FLOW)/config.mk $(PNR_ROUTE_HOOK),)
+
+# Global route stops on overflow, so a finished stage has none.
+$(top_results)/5_1_grt.odb: $(top_stamps)/route.sha $(top_results)/4_cts.odb
+	$(top_flow) do-5_1_grt > $(top_logs)/5_1_grt_make.log 2>&1 || { tail -30 $(top_logs)/5_1_grt_make.log; exit 1; }
+	$(call top_sdc_after_tree,5_1_grt)
+	$(call top_def,5_1_grt)
+
+$(top_results)/5_route.odb: $(top_results)/5_1_grt.odb
+	$(top_flow) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
+	  > $(top_logs)/5_route_make.log 2>&1 || { tail -30 $(top_logs)/5_route_make.log; exit 1; }
+	$(call top_def,5_2_route)
+	$(call top_def,5_route)
+
+top-route: $(top_results)/5_route.odb
+
+# ==================================================================
+# Final database, parasitics and the GDS with the partitions merged
+# ==================================================================
+
+$(top_stamps)/final.sha: $(top_stamps)/route.sha FORCE
+	$(call top_stamp,$(top_stamps)/route.sha $(TOP_PORT_GDS) $(TOP_FLOW)/layer_rc.tcl,)
+
+$(top_results)/6_final.gds: $(top_stamps)/final.sha $(top_results)/5_route.odb
+	$(top_flow) do-finish > $(top_logs)/6_final_make.log 2>&1 || { tail -30 $(top_logs)/6_final_make.log; exit 1; }
+	$(top_flow) do-gds > $(top_logs)/6_gds_make.log 2>&1 || { tail -30 $(top_logs)/6_gds_make.log; exit 1; }
+	test -s $(top_results)/6_final.def
+	test -s $@
+
+top-gds: $(top_results)/6_final.gds
+
+top-final: top-gds top-picture top-final-timing
+
+# ==================================================================
 # Timing at placement and a picture
 # ==================================================================
 
 $(TOP_BUILD)/reports/3_place_timing.rpt: $(top_results)/3_place.odb $(TOP_FLOW)/report_timing.tcl
 	@mkdir -p $(dir $@)
-	STAGE_ODB=$< SDC_FILE=$(TOP_SDC) REPORT=$@ SLOW_LIBS="$(TOP_SS_LIBS) $(PORT_SLOW)" \
+	STAGE_ODB=$< SDC_FILE=$(TOP_SDC) REPORT=$@ TIMING_LIBS="$(TOP_SS_LIBS) $(TOP_PORT_SLOW)" \
+	  FLOW_HOME=$(FLOW_HOME) PARASITICS=placement \
 	  $(PNR_RUN) $(TOP_FLOW)/report_timing.tcl > $(top_logs)/3_place_timing.log 2>&1 \
 	  || { tail -30 $(top_logs)/3_place_timing.log; exit 1; }
 
-top-timing: $(TOP_BUILD)/reports/3_place_timing.rpt
+# Routed timing at each corner, on extracted wires
+$(TOP_BUILD)/reports/6_final_timing_%.rpt: $(top_results)/6_final.gds $(TOP_FLOW)/report_timing.tcl
+	@mkdir -p $(dir $@)
+	STAGE_ODB=$(top_results)/6_final.odb SDC_FILE=$(TOP_SDC) REPORT=$@ FLOW_HOME=$(FLOW_HOME) \
+	  TIMING_LIBS="$(if $(filter fast,$*),$(subst _SS_,_FF_,$(TOP_SS_LIBS)) $(TOP_PORT_FAST),$(TOP_SS_LIBS) $(TOP_PORT_SLOW))" \
+	  PARASITICS=extracted \
+	  $(PNR_RUN) $(TOP_FLOW)/report_timing.tcl > $(top_logs)/6_final_timing_$*.log 2>&1 \
+	  || { tail -30 $(top_logs)/6_final_timing_$*.log; exit 1; }
 
-$(TOP_BUILD)/mbm_top.png: $(top_results)/3_place.odb $(TOP_FLOW)/picture.tcl
-	STAGE_DEF=$(top_results)/3_place.def PICTURE=$@ \
+top-timing: $(TOP_BUILD)/reports/3_place_timing.rpt
+top-final-timing: $(TOP_BUILD)/reports/6_final_timing_slow.rpt $(TOP_BUILD)/reports/6_final_timing_fast.rpt
+
+$(TOP_BUILD)/mbm_top.png: $(top_results)/6_final.gds $(TOP_FLOW)/picture.tcl
+	STAGE_DEF=$(top_results)/6_final.def PICTURE=$@ \
 	  TECH_LEF=$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
-	  CELL_LEFS="$(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(PORT_LEF)" \
+	  CELL_LEFS="$(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(TOP_PORT_LEF)" \
 	  $(PICTURE_RUN) $(TOP_FLOW)/picture.tcl > $(top_logs)/picture.log 2>&1
 
 top-picture: $(TOP_BUILD)/mbm_top.png

@@ -32,6 +32,7 @@ Run  Change                                       WNS ps   TNS ns    Hold ps  Ow
 7    70 um spine                                  0.0      0.0       19.4     42,278     1,819
 8    No placement regions                         0.0      0.0       19.7     35,029     58
 9    As run 8 with a 45 um spine                  0.0      0.0       19.4     34,130     2,658
+10   Current RTL, four clk chains, routed views   0.0      0.0       20.0     34,620     524
 ===  ===========================================  =======  ========  =======  =========  ========
 
 2. Boundary budgets
@@ -134,8 +135,32 @@ an arc (tied bits of ``link_tx_flit``), which makes 864 unconstrained
 endpoints at the top. No clock tree, hold repair, detailed route,
 equivalence check or layout check was run on the top.
 
-A later revision of the top RTL (18,104 cells, 6,239 registers) stops the
-stitch, because its 6,149 scan flops on ``clk`` need chains of 2,050 flops
-in the three top chains, above the limit of 2,000::
+A later revision of the top RTL (18,104 cells, 6,239 registers) stopped
+the stitch, because its 6,149 scan flops on ``clk`` needed chains of 2,050
+flops in the three top chains, above the limit of 2,000::
 
     [ERROR FLW-0242] 6149 flops need chains of 2050, above 2000
+
+7. Current RTL
+--------------
+
+Run 10 placed the current top RTL (17,882 cells after synthesis, 6,239
+registers) with the partition's routed views and a partition outline of
+156.6 x 79.92 um, which widens the die to 665.28 um. The top now has four
+``clk`` chains (``scan_in[35:32]``) of 1,538, 1,538, 1,538 and 1,535
+flops and the ``pclk`` chain on ``scan_in[36]`` with 86. Synthesis left
+-138 ps on a spill engine path (``u_spill.write_track_read`` to
+``u_spill.responded``, 25 levels), which the repair after placement
+closed. The overflow of run 10 is that of its global route after the
+clock tree (``runs/mbm_top_route.rst``).
+
+Run from the project's Makefile, the top's ``PORT_PLAN`` took the value
+that the partition's make include gives the same name, the floorplan
+script, and the top's floorplan stopped reading it as the partition's
+outline::
+
+    json.decoder.JSONDecodeError: Expecting value: line 1 column 1 (char 0)
+
+The top's partition inputs are now named ``TOP_PORT_PLAN``,
+``TOP_PORT_VIEWS``, ``TOP_PORT_LEF``, ``TOP_PORT_SLOW``, ``TOP_PORT_FAST``
+and ``TOP_PORT_GDS``.

@@ -84,11 +84,51 @@ export GPL_TIMING_DRIVEN    = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # ==================================================================
+# Clock tree
+# ==================================================================
+
+# The trunk and H-tree are built by clock_trunk.tcl, and the tree builder
+# adds only the leaf trees below the column taps. Repair waits for the
+# constraints to be read again on the built tree.
+export PRE_CTS_TCL            = $(TOP_FLOW)/clock_trunk.tcl
+export POST_CTS_TCL           = $(TOP_FLOW)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export MBM_TOP_SDC            = $(SDC_FILE)
+
+export CLOCK_TRUNK_CELL       = BUFx12f_ASAP7_75t_L
+export CLOCK_TREE_SKEW        = 25
+export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CLOCK_TREE_DONT_USE    = BUF*_ASAP7_75t_R BUF*_ASAP7_75t_SL INV*_ASAP7_75t_R INV*_ASAP7_75t_SL
+
+export HOLD_SLACK_MARGIN      = 10
+
+# ==================================================================
+# Routing
+# ==================================================================
+
+# Repair waits for detailed routing and extracted wires. The repair after
+# global routing sharpened the edges of every net into or over a
+# partition and added 15,000 buffers, none of them for a limit.
+export SKIP_INCREMENTAL_REPAIR = 1
+# After detailed routing, hold is repaired on extracted wires to 5 ps.
+export ROUTED_HOLD_MARGIN     = 5
+
+# ==================================================================
+# Final layout
+# ==================================================================
+
+# The partition's GDS holds its SRAMs as empty cells, which the platform
+# lets pass.
+export TOP_PORT_GDS          ?= $(abspath $(TOP_FLOW)/../../build/mbm_port/results/6_final.gds)
+export ADDITIONAL_GDS         = $(TOP_PORT_GDS)
+
+# ==================================================================
 # Routing layers
 # ==================================================================
 
 export MIN_ROUTING_LAYER     = M2
-export MIN_CLK_ROUTING_LAYER = M4
+# Clock nets above the leaves, the trunk among them, route on M6 and M7
+export MIN_CLK_ROUTING_LAYER = M6
 export MAX_ROUTING_LAYER     = M7
 
 # The platform gives M8 and M9 no resistance, which stops the drop
