@@ -34,6 +34,10 @@ PICTURE_RUN     = QT_QPA_PLATFORM=offscreen openroad -exit -no_init
 
 SIM_RUN         = poppy sim
 
+# Gate netlists: zero-delay cells from an unknown start, include files
+# from the run folder, and the top module's name follows.
+SIM_GATE_RUN    = poppy sim -nospecify --timescale 1ns/1ps --threads 4 +incdir+. --top
+
 # ==================================================================
 # Equivalence
 # ==================================================================
