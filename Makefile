@@ -8,6 +8,7 @@ BUILD  := $(ROOT)/build
 include tools/tools.mk
 include flow/port.mk
 include flow/top.mk
+include tests/tests.mk
 -include model/murphi/model.mk
 
 .DEFAULT_GOAL := help
@@ -20,6 +21,8 @@ help:
 	@echo "make early         early sign-off of both levels"
 	@echo "make signoff       both levels to GDS and their whole sign-off"
 	@echo "make top-place     top level through placement"
+	@echo "make scan-check     scan shift through every chain of both levels"
+	@echo "make xprop-check    control outputs known after reset, both levels"
 	@echo "make model         protocol models (outside CI)"
 	@echo "make depth-check   two-stream workload at look-ahead depths 2 and 6"
 
@@ -50,6 +53,7 @@ early: port-gpl port-views top-synth
 signoff: port-final top-final
 	signoff run signoff/mbm_port.toml --out $(BUILD)/signoff/mbm_port
 	signoff run signoff/mbm_top.toml --out $(BUILD)/signoff/mbm_top
+	$(MAKE) --no-print-directory scan-check xprop-check
 
 # ==================================================================
 # Project tests

@@ -1,0 +1,179 @@
+Scan shift and reset checks
+===========================
+
+1. Checks
+---------
+
+Both checks read the routed netlist of a level (``results/6_final.v``, or
+a netlist written from ``results/6_final.odb`` when the flow left none or
+an older one). The top is simulated with its eight partitions, each from
+the partition's routed netlist. The cells are the kit's RVT simulation
+models, repeated for the LVT and SLVT names, and the SRAM is
+``tb/fakeram_256x64_model.sv``. The kit models the clock gate, so
+``tb/icg_model.sv`` is not needed. Both simulations run in the simulator
+in four states, with timing checks off.
+
+The clock tree has no delay in these runs. Flops and latches are given a
+clock-to-output delay of 10 ps, because a flop behind more clock buffers
+would otherwise take its neighbour's new value in the same edge.
+
+``make scan-check`` first traces every chain in the netlist, from bit c of
+``scan_in`` to bit c of ``scan_out``, through buffers and inverters and, at
+the top, through the partitions' chains. The trace fails on a chain that
+stops, forks or loops, and on any of the rules below.
+
+* Every flop is on exactly one chain. Only the four flops of the top's two
+  reset synchronizers (``u_core_reset_sync``, ``u_apb_reset_sync``) are
+  allowed off the chains, because their asynchronous clear has no scan
+  twin and ``test_mode`` bypasses them.
+* No chain holds more than 2,000 flops.
+* Every flop of a chain is clocked from one input without inversion:
+  ``pclk`` for chain 36 of the top, ``clk`` for all others.
+* Chain 4p+c of the top passes chain c of ``u_port<p>`` and nothing else.
+* No chain ends on a flop that matches ``_sync.stage1``.
+* The SE pin of every scan flop and clock gate is driven from ``scan_en``
+  without inversion, and both levels have a ``test_mode`` input.
+
+The simulator then holds ``scan_en`` and ``test_mode`` at 1, drives every
+clock input with one 10 ns clock, and shifts a hashed pattern into all
+chains at once for the longest chain's length plus 256 cycles. Each
+``scan_out`` bit is compared with the bit driven one chain length earlier,
+inverted when the trace counted an odd number of inversions. The SDFH scan
+flop has only QN, so a chain with an odd number of flops inverts. Every
+chain is compared over at least 257 bits.
+
+``make xprop-check`` runs each level from an unknown state. The partition
+gets ``rst`` for 16 cycles, then its slot quota of 24 grants and
+``link_rx_ready``, and idles for 1,000 cycles at 1.111 ns. The top gets
+``rst_n`` low for 16 ``clk`` cycles and ``presetn`` low for 4 ``pclk``
+cycles from the start, the link partners raise ready with ``rst_n``, and
+it idles for 2,000 ``clk`` cycles with both dispatch channels and the AXI
+address and data channels ready. From 10 ``clk`` cycles (4 ``pclk``
+cycles) after each release to the end, every control output must be 0 or
+1. The list follows the MBM Interface Specification, sections 1 and 12.1:
+
+* partition: ``link_rx_credit``, ``link_tx_valid``, the three
+  ``head_*_valid`` and ``head_*_next_valid``, ``head_req_epoch``,
+  ``spill_valid``, ``refill_credit``, ``slot_used``, ``slot_return``,
+  ``status_flit_error`` and ``status_ring_busy``
+* top: ``link<p>_rx_credit`` and ``link<p>_tx_valid`` of all eight ports,
+  both dispatch valids, the AXI valids and ready outputs, the fixed AXI
+  fields (IDs, lengths, sizes, bursts, ``axi_wstrb``, ``axi_wlast``),
+  ``apb_pready`` and ``apb_pslverr``
+
+The run fails if no listed output is unknown at the start, since it would
+then prove nothing.
+
+2. Results
+----------
+
+Both checks passed at both levels on the routed base databases of the
+current flow. The chains found by the trace are listed below. They match
+the stitch's own log (``scan chain 32 (clk): 1538 flops``, and so on).
+
+========  ========  =================  ======  =======
+Level     Chains    Flops per chain    Clock   Inverts
+========  ========  =================  ======  =======
+mbm_port  0 to 3    1,281              clk     yes
+mbm_top   0 to 31   1,281 (partition)  clk     yes
+mbm_top   32 to 34  1,538              clk     no
+mbm_top   35        1,535              clk     yes
+mbm_top   36        86                 pclk    no
+========  ========  =================  ======  =======
+
+The partition has 5,124 flops, all on its chains. The top holds 47,231
+flops with its partitions, of which 47,227 are on chains and the four of
+the reset synchronizers are off by rule.
+
+The chain parity equals the flop count's in every chain, so no link
+holds an inverter. The chain ends are ordinary data flops, for example
+``u_egress.request_q[30]`` in the partition and ``u_apb_regs.request_addr[3]``
+on the ``pclk`` chain.
+
+The reset runs give the figures below.
+
+========  ===================  ==========================  ===============
+Level     Unknown at start     All known from              Samples checked
+========  ===================  ==========================  ===============
+mbm_port  15 of 15 outputs     cycle 1 of the reset        14,850
+mbm_top   25 of 35 outputs     ``clk`` cycle 3 of the      66,100
+                               reset, ``pclk`` cycle 2
+========  ===================  ==========================  ===============
+
+The ten top outputs known from the start are the fixed AXI fields, which
+tie cells drive. The SRAM model returns unknown read data while it is not
+enabled, and none of it reached a control output.
+
+The run times below are wall times of each make target, netlist copy
+included.
+
+=====================  =========  ==========================================
+Target                 Time       Parts
+=====================  =========  ==========================================
+``scan-check-port``    3.0 s      trace 1.0 s, 1,537 shift cycles in 1 s
+``scan-check-top``     6.1 s      trace 2.6 s, 1,794 shift cycles in 2 s
+``xprop-check-port``   1.3 s      1,016 cycles
+``xprop-check-top``    3.3 s      2,016 ``clk`` cycles, peak memory 640 MB
+=====================  =========  ==========================================
+
+The top at full size ran in seconds, so no reduced top was needed.
+
+3. Bad inputs
+-------------
+
+Each check was run on copies of the routed netlists with one fault and
+failed, exiting 1. The faults were made with ``sed`` on one line of the
+copy.
+
+==============================================  ==========================================
+Fault                                           Result
+==============================================  ==========================================
+Partition, SI of one chain flop left open       The trace finds no path on from the flop
+                                                before it
+Partition, that flop clocked by an added INV    The trace finds chain 2 clocked from
+                                                ``clk`` and from inverted ``clk``
+Partition, that flop made a falling-edge SDFL   The trace passes and the shift fails with
+                                                115 misses on chain 2
+Partition, ``link_tx_valid`` left undriven      Reset run fails with 990 unknown samples
+Top, a dispatch valid flop without reset        Reset run fails with 17,900 unknown samples
+                                                on ``dispatch_req_valid`` and credits
+==============================================  ==========================================
+
+The partition flop was ``g_lookahead[0].u_lookahead.entry_q[5][34]``. At
+the top, the D input of ``u_crossbar.dispatch_req_valid`` was tied to its
+own QN.
+
+Some lines of these runs follow::
+
+    FAIL scan-check: mbm_port: after \g_lookahead[0].u_lookahead.entry_q[4][42]$_DFFE_PP_ the scan path reaches nothing
+    MISS chain 2 is clocked from ['clk', 'inverted clk'], not clk alone
+    MISS chain 2 cycle 1281: scan_out 1, expected 0
+    SCAN FAIL: 115 misses over 1537 shift cycles
+    MISS cycle 27: link_tx_valid is 0000000000000000000000000000000z
+    MISS cycle 27: dispatch_req_valid is 0000000000000000000000000000000x
+    XPROP FAIL: 17900 unknown of 66100 output samples
+
+The rules that no netlist fault reached were shown to fire by changing
+the trace's options on the good top netlist. A limit of 1,500 failed
+chains 32 to 35, dropping the allowance for the reset synchronizers named
+their four flops, a synchronizer pattern that matched
+``request_addr[3]`` failed chain 36, and ``pclk`` asked of chain 35 failed
+it.
+
+Each check also failed when it could not run: with a build folder that
+holds no routed layout (make stops, exit 2), with a simulator command that
+does not exist, with a cell that no model defines (compile error, exit 1),
+and at a time limit of 1 s on the top.
+
+4. Not checked
+--------------
+
+The shift runs without delays, so they prove the chain connections, order
+and polarity, not shift timing, which sign-off times in the ``shift`` mode.
+No capture cycle is simulated. The reset runs cover one reset sequence
+with both resets asserted from the start and no traffic. A reset of one
+domain alone, and data outputs such as flits, are not checked here. The
+LVT and SLVT cells are assumed to have the function of the RVT models.
+The synchronizer rule and the allowance for the reset synchronizers rely
+on instance names, and the partition behind a top chain is found by the
+number in its instance name.

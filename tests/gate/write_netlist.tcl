@@ -1,0 +1,23 @@
+# ------------------------------------------------------------------
+# write_netlist.tcl : logic netlist of a routed layout
+# ------------------------------------------------------------------
+
+read_db $::env(STAGE_ODB)
+
+# Masters without signal pins
+set physical {}
+foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+        set signals 0
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getSigType] ni {POWER GROUND}} {
+                incr signals
+            }
+        }
+        if {$signals == 0} {
+            lappend physical [$master getName]
+        }
+    }
+}
+
+write_verilog -remove_cells $physical $::env(NETLIST)
