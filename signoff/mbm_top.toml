@@ -75,3 +75,64 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# ------------------------------------------------------------------
+# Fixed outputs
+# ------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["axi_awid", "axi_awlen", "axi_awsize", "axi_awburst", "axi_wstrb", "axi_wlast",
+          "axi_arid", "axi_arlen", "axi_arsize", "axi_arburst",
+          "axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]",
+          "axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]"]
+reason = "every spill transfer is one aligned 16-byte INCR beat with ID 0"
+
+# ------------------------------------------------------------------
+# Clock and reset crossings
+# ------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2", "core_reset_root"]
+stages = 3
+modes  = ["func"]
+reason = "asserted through the clear of both stages, released by the clock, then one root stage"
+
+[[crossing]]
+scheme = "reset"
+from   = ["presetn"]
+to     = ["u_apb_reset_sync.stage1", "u_apb_reset_sync.stage2"]
+modes  = ["func"]
+reason = "asserted through the clear of both stages, released by pclk"
+
+# The second stage also feeds the clk side's synchronizer below, so the
+# root stage of the APB reset cannot count as a third stage.
+[[crossing]]
+scheme = "other"
+from   = ["presetn"]
+to     = ["apb_rst"]
+modes  = ["func"]
+reason = "root stage behind the APB reset synchronizer, which it sees asserted through the clear and released by pclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["regs_rst", "u_apb_reset_sync.stage2", "presetn"]
+to     = ["u_apb_regs.u_core_reset_sync.stage1", "u_apb_regs.u_apb_reset_sync.stage1"]
+reason = "reset level of each clock domain, seen by the other domain's handshake logic"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_regs.request_toggle", "u_apb_regs.acknowledge_toggle"]
+reason = "request and acknowledge toggles of the APB bridge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_regs.request_addr", "u_apb_regs.request_write", "u_apb_regs.request_data"]
+reason = "held by pclk from the request toggle until its acknowledge, used by clk only after the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_regs.response_data", "u_apb_regs.response_error"]
+reason = "held by clk from the acknowledge toggle until the next request, used by pclk only after the synchronized toggle"
