@@ -16,7 +16,7 @@ include tests/tests.mk
 
 help:
 	@echo "make ci            checks run on every landing"
-	@echo "make function      bench and mutants of both levels"
+	@echo "make function      bench, mutants and coverage of both levels"
 	@echo "make port-gpl      partition through global placement and equivalence"
 	@echo "make early         early sign-off of both levels"
 	@echo "make signoff       both levels to GDS and their whole sign-off"
@@ -30,7 +30,7 @@ help:
 # Function
 # ==================================================================
 
-SIGNOFF_FUNCTION := lock,design,bench,mutants
+SIGNOFF_FUNCTION := lock,design,bench,mutants,coverage
 
 function:
 	signoff run signoff/mbm_top.toml --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/ci_top

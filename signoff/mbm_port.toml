@@ -64,3 +64,12 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# ------------------------------------------------------------------
+# Coverage
+# ------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "mbm_queue_store"
+text   = ["if (want[n] && !read_demand[n]"]
+reason = "spare reads exist only at look-ahead depths of 4 and below; at depth 6 the read budget equals the depth"

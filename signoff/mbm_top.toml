@@ -136,3 +136,17 @@ reason = "held by pclk from the request toggle until its acknowledge, used by cl
 scheme = "qualified"
 from   = ["u_apb_regs.response_data", "u_apb_regs.response_error"]
 reason = "held by clk from the acknowledge toggle until the next request, used by pclk only after the synchronized toggle"
+
+# ------------------------------------------------------------------
+# Coverage
+# ------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "mbm_queue_store"
+text   = ["if (want[n] && !read_demand[n]"]
+reason = "spare reads exist only at look-ahead depths of 4 and below; at depth 6 the read budget equals the depth"
+
+[[coverage.exclude]]
+module = "mbm_reset_sync"
+text   = ["test_mode ? rst_n_in"]
+reason = "test_mode is 1 only in scan shift, and the functional bench holds it at 0"

@@ -52,6 +52,7 @@ package mbm_bench_pkg;
     mbm_reply_job reply_jobs [$];
     mbm_record   last_reply;
     int          release_pending;
+    int          extra_releases;
     longint      accepted_requests [PORTS];
 
     // Memory
@@ -109,6 +110,7 @@ package mbm_bench_pkg;
       block_next_forward = 0;
       hold_replies       = 0;
       release_percent    = 0;
+      extra_releases     = 0;
       reply_same_port    = 0;
       reply_port         = -1;
       reply_delay_max    = 3;
@@ -133,6 +135,7 @@ package mbm_bench_pkg;
       held_requests.delete();
       reply_jobs.delete();
       release_pending = 0;
+      extra_releases  = 0;
     endfunction
 
     // Queues live in associative arrays, because pushes into a fixed array of

@@ -162,6 +162,10 @@ module mbm_engine_model (
         bench.release_pending--;
         slot_release <= 1'b1;
         model.slot_released();
+      end else if (bench.extra_releases > 0) begin
+        // Owed by no request, so the model's slot count is left alone
+        bench.extra_releases--;
+        slot_release <= 1'b1;
       end
     end
   end

@@ -18,6 +18,8 @@ module mbm_tb;
   localparam logic [11:0] REG_POOL      = 12'h00C;
   localparam logic [11:0] REG_RING_BUSY = 12'h010;
 
+  localparam int STATUS_REPLY_NO_SLOT     = 0;
+  localparam int STATUS_RELEASE_NO_SLOT   = 1;
   localparam int STATUS_FLIT_ERROR        = 2;
   localparam int STATUS_SPILL_WRITE_ERROR = 3;
   localparam int STATUS_SPILL_READ_ERROR  = 4;
@@ -841,6 +843,48 @@ module mbm_tb;
     bench.stop_generation();
     drain(4000);
     bench.source_mask[0] = 16'h0101;
+    check_idle(32'h0);
+    pool_overflow();
+  endtask
+
+  // Returns that no request owes, while the ports hold every slot. The pool
+  // counts them up to 192, and each one beyond that sets its status bit. The
+  // model holds a slot for each such reply, so that its own sums stay whole.
+  task automatic pool_overflow();
+    logic [31:0] both;
+    mbm_record   reply;
+    both = (32'h1 << STATUS_REPLY_NO_SLOT) | (32'h1 << STATUS_RELEASE_NO_SLOT);
+
+    // Reply into an empty pool
+    model.slots_in_use++;
+    reply = bench.queue_new(model, 1, NET_RSP);
+    wait_presented(reply, 200);
+    wait_cycles(20);
+    apb_check(REG_POOL, 32'd1, 32'hFF);
+    apb_check(REG_STATUS, 32'h0, 32'h7F);
+
+    // Releases up to a full pool
+    bench.extra_releases = REPLY_SLOTS - 1;
+    wait_cycles(REPLY_SLOTS + 20);
+    apb_check(REG_POOL, REPLY_SLOTS, 32'hFF);
+    apb_check(REG_STATUS, 32'h0, 32'h7F);
+
+    // A release and then a reply that find it full
+    bench.extra_releases = 1;
+    wait_cycles(20);
+    apb_check(REG_POOL, REPLY_SLOTS, 32'hFF);
+    apb_check(REG_STATUS, 32'h1 << STATUS_RELEASE_NO_SLOT, 32'h7F);
+    model.slots_in_use++;
+    reply = bench.queue_new(model, 5, NET_RSP);
+    wait_presented(reply, 200);
+    wait_cycles(20);
+    apb_check(REG_POOL, REPLY_SLOTS, 32'hFF);
+    apb_check(REG_STATUS, both, 32'h7F);
+    apb_write(REG_STATUS, both);
+    apb_check(REG_STATUS, 32'h0, 32'h7F);
+
+    // The surplus stays in the pool until a core reset
+    core_reset(20);
     check_idle(32'h0);
   endtask
 
