@@ -229,11 +229,13 @@ A slot returns to the pool in one of the following ways:
 
 * a NAK of the request by the MBM (sections 6.3 and 7.5), or a refill
   read error that drops the request (section 7.5)
-* the grant of a reply, at whichever port the reply arrived
 * a cycle in which ``dispatch_slot_release`` is 1 (one slot per cycle)
+* the grant of a reply, at whichever port the reply arrived
 
 A blocked or spilled request keeps its slot. The pool never rises above
-192. The returns of one cycle are counted in the order of the list above.
+192. A release is counted two cycles after its pulse at the pin, and a
+reply at its grant, two cycles before it is presented on ``dispatch_rsp``.
+The returns counted in one cycle are taken in the order of the list above.
 A reply grant that finds the pool full sets ``STATUS.REPLY_NO_SLOT``, a
 release that finds it full sets ``STATUS.RELEASE_NO_SLOT``, and neither is
 counted. After a core reset the pool holds 192 slots and hands them out one
