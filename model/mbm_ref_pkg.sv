@@ -155,6 +155,7 @@ package mbm_ref_pkg;
     int            ring_size [PORTS];
     int            ring_next_write [PORTS];
     mbm_ring_entry ring_entries [int][$];
+    int            skip_freed [PORTS];
     int            ring_answer_port [$];
 
     // Counts for the run summary
@@ -163,6 +164,7 @@ package mbm_ref_pkg;
     int            nak_count;
     int            drop_count;
     int            spill_count;
+    int            skip_reuses;
     int            refill_count;
     int            block_count;
     int            release_count;
@@ -213,6 +215,7 @@ package mbm_ref_pkg;
         end
         ring_entries[p] = {};
         ring_next_write[p] = -1;
+        skip_freed[p] = 0;
       end
       ring_answer_port.delete();
       slots_in_use    = 0;
@@ -484,6 +487,17 @@ package mbm_ref_pkg;
       return -1;
     endfunction
 
+    // Failed entries ahead of every unread entry, which their SKIP beats free
+    function int free_failed(int port);
+      int count;
+      count = 0;
+      while (ring_entries[port].size() > 0 && ring_entries[port][0].answered && !ring_entries[port][0].okay) begin
+        void'(ring_entries[port].pop_front());
+        count++;
+      end
+      return count;
+    endfunction
+
     function void ring_write(int unsigned address, flit_t f, longint cycle);
       int            port;
       int            index;
@@ -498,6 +512,10 @@ package mbm_ref_pkg;
         error($sformatf("cycle %0d: port %0d spill write to entry %0d, expected entry %0d", cycle, port,
                         index, ring_next_write[port]));
       ring_next_write[port] = (index + 1) % ring_size[port];
+      // A failed entry at the head is freed by its SKIP beat, which no read shows
+      skip_freed[port] += free_failed(port);
+      if (skip_freed[port] > 0 && ring_entries[port].size() + skip_freed[port] >= ring_size[port])
+        skip_reuses++;
       if (ring_entries[port].size() >= ring_size[port])
         error($sformatf("cycle %0d: port %0d spill write into a full ring of %0d", cycle, port,
                         ring_size[port]));
@@ -552,8 +570,8 @@ package mbm_ref_pkg;
         error($sformatf("cycle %0d: refill read of %h is outside every ring", cycle, address));
         return;
       end
-      while (ring_entries[port].size() > 0 && ring_entries[port][0].answered && !ring_entries[port][0].okay)
-        void'(ring_entries[port].pop_front());
+      void'(free_failed(port));
+      skip_freed[port] = 0;
       if (ring_entries[port].size() == 0 || !ring_entries[port][0].answered) begin
         error($sformatf("cycle %0d: port %0d refill read of entry %0d before its write was answered",
                         cycle, port, index));

@@ -30,6 +30,7 @@ Top 4, 35 um spine     mbm_top     Placed       -76.5       -820         +19.5  
 Top 8, 70 um spine     mbm_top     Placed       0.0         0.0          +19.7        58     --          35,029  mbm_top_place
 Top tree 6             mbm_top     Tree         -28.4       -122         +10.0        --     --          --      mbm_top_cts
 Top route 5            mbm_top     Routed       +5.5        0.0          +11.1        524    5,218       38,979  mbm_top_route
+Mutant baseline        mbm_top     RTL          --          --           --           --     --          --      mbm_top_mutants
 =====================  ==========  ===========  ==========  ===========  ===========  =====  ==========  ======  ======================
 
 Routed DRC counts were 0 in every routed run of both levels. The overflow

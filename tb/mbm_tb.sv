@@ -1236,6 +1236,7 @@ module mbm_tb;
     mbm_record after [$];
     mbm_record first;
     mbm_record second;
+    int        reuses;
     power_on();
     wait_credits_full(600);
     axi_error_pair(0, 5);
@@ -1260,6 +1261,27 @@ module mbm_tb;
     drain(3000);
     apb_write(REG_STATUS, 32'h1 << STATUS_SPILL_WRITE_ERROR);
     set_ring(2, 0, 0);
+
+    // Ring of two written again after a write error, before its next read.
+    // Slow write responses keep the next read behind the following write.
+    reuses = model.skip_reuses;
+    set_retry(1, 2);
+    set_ring(0, 32'h0005_C000, 2);
+    bench.write_latency_min = 10;
+    bench.write_latency_max = 12;
+    bench.block_sources[0]  = 16'h0001;
+    bench.write_error_at[bench.writes_done + 2] = 1;
+    for (int i = 0; i < 8; i++)
+      void'(bench.queue_new(model, 0, NET_REQ, 0));
+    wait_cycles(400);
+    bench.block_sources[0]  = '0;
+    drain(3000);
+    bench.write_latency_min = 2;
+    bench.write_latency_max = 6;
+    if (model.skip_reuses == reuses)
+      model.error("port 0 ring of 2 was not written again after its write error before the next read");
+    apb_write(REG_STATUS, 32'h1 << STATUS_SPILL_WRITE_ERROR);
+    set_ring(0, 0, 0);
 
     // Read error while an older refilled request of another source waits uncommitted
     set_retry(1, 4);
