@@ -403,8 +403,10 @@ read beat with ``axi_rlast`` at 0, sets ``STATUS.AXI_PROTOCOL_ERROR``.
 
 A spilled request counts as written only when its write response is OKAY.
 An entry is read only after its write response has arrived, and it is
-written again only after the refilled request has committed and its read
-response has arrived. A write and a read to one address are therefore not
+written again only after its read response has arrived or, for a failed
+write, after its SKIP beat. The refilled request is then held in the
+port's refill buffer until it commits, so the entry can be written again
+before that. A write and a read to one address are therefore not
 outstanding together.
 
 7.4 Refill
