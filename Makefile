@@ -9,6 +9,7 @@ include tools/tools.mk
 include flow/port.mk
 include flow/top.mk
 include tests/tests.mk
+include flow/checks/checks.mk
 -include model/murphi/model.mk
 
 .DEFAULT_GOAL := help
@@ -21,8 +22,9 @@ help:
 	@echo "make early         early sign-off of both levels"
 	@echo "make signoff       both levels to GDS and their whole sign-off"
 	@echo "make top-place     top level through placement"
-	@echo "make scan-check     scan shift through every chain of both levels"
-	@echo "make xprop-check    control outputs known after reset, both levels"
+	@echo "make scan-check    scan shift through every chain of both levels"
+	@echo "make xprop-check   control outputs known after reset, both levels"
+	@echo "make hier-checks   flat timing, clock, Vt, utilization, channel and IR checks"
 	@echo "make model         protocol models (outside CI)"
 	@echo "make depth-check   two-stream workload at look-ahead depths 2 and 6"
 
@@ -50,10 +52,14 @@ early: port-gpl port-views top-synth
 # Whole sign-off of both levels
 # ==================================================================
 
+# Every check runs whatever the verdict of the one before, and the target
+# fails if any of them failed.
 signoff: port-final top-final
-	signoff run signoff/mbm_port.toml --out $(BUILD)/signoff/mbm_port
-	signoff run signoff/mbm_top.toml --out $(BUILD)/signoff/mbm_top
-	$(MAKE) --no-print-directory scan-check xprop-check
+	@status=0; \
+	signoff run signoff/mbm_port.toml --out $(BUILD)/signoff/mbm_port || status=1; \
+	signoff run signoff/mbm_top.toml --out $(BUILD)/signoff/mbm_top || status=1; \
+	$(MAKE) --no-print-directory -k scan-check xprop-check hier-checks || status=1; \
+	exit $$status
 
 # ==================================================================
 # Project tests

@@ -445,7 +445,8 @@ Core at 56% utilization                          11,257
 
 A core of 150 x 75 um (11,250 um2) has the required ratio of about 1:2.
 It gives 56.0% at 16% growth, 54.0% at 8% and 58.1% at 24%. The outline is
-derived again from the first routed partition.
+derived again from the first routed partition. The routed partition must
+reach at least 55.0% and stay at or below 56.0%.
 
 6.2 Partition outline and macros
 --------------------------------
