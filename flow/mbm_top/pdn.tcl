@@ -23,7 +23,11 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
 
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M9}
+
+# The stacks under the 1.6 um M9 straps are cut to eight columns at a
+# 78 nm pitch, so that their M7 pads stay under the 640 nm width limit and
+# their V6 cuts keep the 45 nm spacing.
+add_pdn_connect -grid top -layers {M2 M9} -cut_pitch {0.078 0.078} -max_columns 8
 
 # ------------------------------------------------------------------
 # Partition grid

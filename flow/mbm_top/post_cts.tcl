@@ -8,6 +8,60 @@ set ::clock_tree_built 1
 source $::env(MBM_TOP_SDC)
 estimate_parasitics -placement
 
+# ------------------------------------------------------------------
+# Partition clock pins
+# ------------------------------------------------------------------
+
+# The leaf trees reach the outer partitions' clock pins up to 40 ps
+# before the inner ones, and the registers inside a partition follow
+# its pin by 137 to 163 ps. Across the hierarchy that spread adds to the
+# top's own, so each early pin gets LVT buffers in front of it until it
+# is within CLOCK_PARTITION_WINDOW of the latest pin at the slow corner.
+proc partition_pin_arrival {inst} {
+    sta::redirect_string_begin
+    report_checks -from [get_pins $inst/clk] -path_delay max -corner slow \
+        -format full_clock_expanded -digits 2
+    set text [sta::redirect_string_end]
+    foreach line [split $text "\n"] {
+        if {[string match "*$inst/clk (mbm_port)*" $line]} {
+            return [lindex $line end-3]
+        }
+    }
+    utl::error FLW 272 "no clock arrival found at $inst/clk"
+}
+
+set partitions [lsort [lmap inst [get_cells -quiet u_port*] { get_full_name $inst }]]
+if {[llength $partitions] != 8} {
+    utl::error FLW 273 "expected eight partitions, found [llength $partitions]"
+}
+set arrivals [dict create]
+foreach inst $partitions {
+    dict set arrivals $inst [partition_pin_arrival $inst]
+}
+set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+set window $::env(CLOCK_PARTITION_WINDOW)
+set balance_cells {}
+foreach inst $partitions {
+    set count 0
+    while {[dict get $arrivals $inst] < $latest - $window && $count < 4} {
+        set name clk_balance_[string map {u_ {}} $inst]_$count
+        set buffer [insert_buffer -buffer_cell $::env(CLOCK_PARTITION_CELL) \
+            -load_pins [get_pins $inst/clk] -buffer_name $name -net_name ${name}_net]
+        lappend balance_cells [$buffer getName]
+        incr count
+        estimate_parasitics -placement
+        dict set arrivals $inst [partition_pin_arrival $inst]
+    }
+    puts [format "partition clock pin %s: %.1f ps at SS, %d balance buffers" \
+        $inst [dict get $arrivals $inst] $count]
+}
+if {[llength $balance_cells]} {
+    detailed_placement
+    set_dont_touch [get_cells $balance_cells]
+    source $::env(MBM_TOP_SDC)
+    estimate_parasitics -placement
+}
+
 # Tree cells are kept from every later repair, so that each branch stays
 # in LVT and the balance holds at both corners.
 unset_dont_use $::env(CLOCK_TREE_DONT_USE)
