@@ -524,6 +524,11 @@ The partition origins follow from these figures. The north row starts at
 y = 116 and the south row at y = 6, and the columns start at x = 10, 166,
 322 and 478.
 
+Global routing of the first top placement overflowed with a 35 um spine,
+and the spine was widened to 70.2 um. With the routed partition outline of
+156.6 x 79.92 um, the die is 665.28 x 241.92 um, the channels between
+partitions are 6.26 um and the widest edge margin is 10.15 um.
+
 6.5 Layers and power
 --------------------
 
@@ -594,6 +599,12 @@ Skew limit over all registers of the hierarchy   100
 The planned insertion with its derate leaves 70 ps below the limit. The
 limits balance the MBM with the clock roots of the neighbouring blocks and
 are checked across the hierarchy from the routed levels.
+
+Each column tap drives the clock pins of its two partitions and the top
+registers beneath it through a leaf tree, so the pins of the outer columns
+are reached earlier than those of the inner ones. After the tree is built,
+LVT buffers are added in front of each early partition clock pin until it
+is within 10 ps of the latest pin at SS.
 
 8 Timing Budgets
 ================
