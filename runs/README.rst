@@ -11,31 +11,37 @@ otherwise at SS. Area is standard-cell area without taps and fillers.
 Cells are standard cells of the level's own netlist. The record named in
 the last column gives the report lines, the diagnosis and the fix.
 
-=====================  ==========  ===========  ==========  ===========  ===========  =====  ==========  ======  ======================
-Run                    Level       Stage        WNS (ps)    TNS (ps)     Hold (ps)    Ovfl.  Area (um2)  Cells   Record
-=====================  ==========  ===========  ==========  ===========  ===========  =====  ==========  ======  ======================
-Depth 2 to 6           mbm_port    Synthesis    -150.7 (2)  not read     not read     --     1,520 (2)   9,624   mbm_port_sizing
+=====================  ==========  ===========  ==========  ===========  ===========  =====  ==========  =======  ======================
+Run                    Level       Stage        WNS (ps)    TNS (ps)     Hold (ps)    Ovfl.  Area (um2)  Cells    Record
+=====================  ==========  ===========  ==========  ===========  ===========  =====  ==========  =======  ======================
+Depth 2 to 6           mbm_port    Synthesis    -150.7 (2)  not read     not read     --     1,520 (2)   9,624    mbm_port_sizing
                                                 -135.0 (6)                                   2,374 (6)   15,791
-Place A, depth 4       mbm_port    Placed       -5.7        -5.7         +16.0        0.10   2,335       14,404  mbm_port_place
-Place B, depth 4       mbm_port    Placed       -10.4       -10.4        +15.0        0.10   2,348       14,630  mbm_port_place
-Place C, depth 4       mbm_port    Placed       -19.5       -19.5        +16.1        0.10   2,345       14,564  mbm_port_place
-Place, depth 6         mbm_port    Placed       +23.6       0.0          +16.9        --     2,874       18,143  mbm_port_route
-Route A                mbm_port    Global       not read    not read     not read     106    --          --      mbm_port_route
-Route B                mbm_port    Routed       +16.4       0.0          +9.2         4      --          --      mbm_port_route
-Route C                mbm_port    Routed       +19.0       0.0          +8.0         0      3,516       23,025  mbm_port_route
-Route D                mbm_port    Routed       +18.9       0.0          +15.6        0      3,556       23,943  mbm_port_route
-Sign-off, route D      mbm_port    Signed off   +31.4       0.0          +14.7        0      3,556       23,947  mbm_port_signoff
-Top 1, budget views    mbm_top     Placed       -300.5      -286,900     +42.5        --     --          --      mbm_top_place
-Top 4, 35 um spine     mbm_top     Placed       -76.5       -820         +19.5        64897  --          39,278  mbm_top_place
-Top 8, 70 um spine     mbm_top     Placed       0.0         0.0          +19.7        58     --          35,029  mbm_top_place
-Top tree 6             mbm_top     Tree         -28.4       -122         +10.0        --     --          --      mbm_top_cts
-Top route 5            mbm_top     Routed       +5.5        0.0          +11.1        524    5,218       38,979  mbm_top_route
-Mutant baseline        mbm_top     RTL          --          --           --           --     --          --      mbm_top_mutants
-=====================  ==========  ===========  ==========  ===========  ===========  =====  ==========  ======  ======================
+Place A, depth 4       mbm_port    Placed       -5.7        -5.7         +16.0        0.10   2,335       14,404   mbm_port_place
+Place B, depth 4       mbm_port    Placed       -10.4       -10.4        +15.0        0.10   2,348       14,630   mbm_port_place
+Place C, depth 4       mbm_port    Placed       -19.5       -19.5        +16.1        0.10   2,345       14,564   mbm_port_place
+Place, depth 6         mbm_port    Placed       +23.6       0.0          +16.9        --     2,874       18,143   mbm_port_route
+Route A                mbm_port    Global       not read    not read     not read     106    --          --       mbm_port_route
+Route B                mbm_port    Routed       +16.4       0.0          +9.2         4      --          --       mbm_port_route
+Route C                mbm_port    Routed       +19.0       0.0          +8.0         0      3,516       23,025   mbm_port_route
+Route D                mbm_port    Routed       +18.9       0.0          +15.6        0      3,556       23,943   mbm_port_route
+Sign-off, route D      mbm_port    Signed off   +31.4       0.0          +14.7        0      3,556       23,947   mbm_port_signoff
+Top 1, budget views    mbm_top     Placed       -300.5      -286,900     +42.5        --     --          --       mbm_top_place
+Top 4, 35 um spine     mbm_top     Placed       -76.5       -820         +19.5        64897  --          39,278   mbm_top_place
+Top 8, 70 um spine     mbm_top     Placed       0.0         0.0          +19.7        58     --          35,029   mbm_top_place
+Top tree 6             mbm_top     Tree         -28.4       -122         +10.0        --     --          --       mbm_top_cts
+Top route 5            mbm_top     Routed       +5.5        0.0          +11.1        524    5,218       38,979   mbm_top_route
+Mutant baseline        mbm_top     RTL          --          --           --           --     --          --       mbm_top_mutants
+Top sign-off 1         mbm_top     Sign-off     +18.4       0.0          +9.7         524    5,218       38,979   mbm_top_signoff
+Flat, sign-off 1       whole       Sign-off     -85.4       -318.2       -10.6        --     --          230,555  hierarchy_checks
+Top sign-off 2         mbm_top     Signed off   +55.5       0.0          +1.1         1349   5,099       37,735   mbm_top_signoff
+Flat, sign-off 2       whole       Sign-off     +46.9       0.0          +0.7         --     --          229,311  hierarchy_checks
+=====================  ==========  ===========  ==========  ===========  ===========  =====  ==========  =======  ======================
 
 Routed DRC counts were 0 in every routed run of both levels. The overflow
-of the top's route 5 counts tracks above the adjusted capacity of global
-routing, none above the real tracks.
+of the top's routes counts tracks above the adjusted capacity of global
+routing, none above the real tracks. The flat rows time the top with all
+eight partitions and their own parasitics, and count every cell of the
+hierarchy.
 
 2 Recorded Figures
 ==================

@@ -198,3 +198,45 @@ two lie, so it is an upper bound. The ``shift`` mode's clock arrivals are
 written but not judged. The SRAM timing rests on its typical-only view
 and is an estimate. Registers clocked on the falling edge would be read
 at the wrong edge, and the design has none.
+
+8. Second run
+-------------
+
+The partition clock pins were then balanced after the top's tree
+(``runs/mbm_top_signoff.rst``), and the checks were run again with
+``make -k hier-checks`` on the outputs of the top's second whole sign-off
+run, which gave ``SIGNOFF PASS mbm_top``. The partition's outputs were
+those of section 2. The new top files begin with 8ebdedc12088
+(``layout/final.v``), 688dc9f59a53 (``parasitics/SS.spef``) and
+3d96771d4a16 (``report.json``). Every check passed, as listed below.
+
+=============================  ========================  =============  ======
+Target                         Figure                    Limit          Result
+=============================  ========================  =============  ======
+Flat setup, ``func`` SS        +46.9 ps                  0              pass
+Flat hold, ``func`` FF         +0.7 ps                   0              pass
+Flat setup, ``shift`` SS       +223.6 ps                 0              pass
+Flat hold, ``shift`` FF        +0.7 ps                   0              pass
+Insertion, ``clk`` SS          471.8 ps                  595 ps         pass
+Skew, ``clk`` SS               79.5 ps                   100 ps         pass
+Insertion, ``pclk`` SS         194.0 ps                  595 ps         pass
+Skew, ``pclk`` SS              3.6 ps                    100 ps         pass
+SLVT, ``mbm_port``             2.71% of 23,947 cells     28%            pass
+SLVT, top's own cells          5.56% of 37,735 cells     28%            pass
+SLVT, chip                     3.18% of 229,311 cells    28%            pass
+Partition utilization          55.73%                    55.0 to 56.0%  pass
+Widest plain channel           10.152 um (east edge)     12 um          pass
+IR drop, VDD over both levels  0.276% + 1.149% = 1.426%  3%             pass
+IR drop, VSS over both levels  0.233% + 1.173% = 1.406%  3%             pass
+=============================  ========================  =============  ======
+
+The partitions' registers now sit at means of 379.5 to 393.2 ps at SS and
+the top's own at 411.0 ps, so the mean over all registers moved to
+389.6 ps and the port budgets lost less to the flat reference. The skew
+runs from ``u_spill.read_hold_data[14]`` (360.9 ps) to the clock pin of an
+SRAM in ``u_port0`` (440.4 ps). At FF the insertion was 327.4 ps and the
+skew 75.1 ps. The worst flat setup path ends at ``axi_awaddr[12]`` and the
+worst flat hold path runs from ``axi_rdata`` into
+``u_spill.read_hold_data[48]`` with 0.7 ps at FF. The flat timing also
+found the +1.1 ps hold of the top's sign-off on the spill engine's
+write-track scan path.

@@ -14,3 +14,19 @@ mbm_port,setup_slack_ns,0.031364
 mbm_port,synth_cells,17113
 mbm_port,timed_endpoints,22174
 mbm_port,wire_length_um,193616
+mbm_top,bench_dispatch_flits_per_cycle,2
+mbm_top,bench_empty_queue_latency_cycles,5
+mbm_top,bench_reply_slot_return_cycles,3
+mbm_top,cell_area_um2,5099.02
+mbm_top,core_area_um2,158990
+mbm_top,die_area_um2,160945
+mbm_top,excepted_endpoints,1576
+mbm_top,exceptions,8
+mbm_top,hold_slack_ns,0.001097
+mbm_top,max_delays_ns,1.111
+mbm_top,period_ns,1.111
+mbm_top,power_mw,246.7
+mbm_top,setup_slack_ns,0.055534
+mbm_top,synth_cells,17882
+mbm_top,timed_endpoints,32844
+mbm_top,wire_length_um,867254
