@@ -25,6 +25,10 @@ PNR_RUN         = $(OPENROAD_EXE) -exit -no_init -threads 4
 # Hook after detailed routing, with the layout tool's routed repair
 PNR_ROUTE_HOOK  = $(TOOLS_DIR)/route_repair.tcl
 
+# Hook of the ECO stages, so that estimates on global routes follow the
+# extraction rules
+PNR_ESTIMATE_HOOK = $(TOOLS_DIR)/eco_estimate.tcl
+
 # Pictures come from OpenROAD, because the layout tool draws none.
 PICTURE_RUN     = QT_QPA_PLATFORM=offscreen openroad -exit -no_init
 
