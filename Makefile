@@ -7,26 +7,33 @@ BUILD  := $(ROOT)/build
 
 include tools/tools.mk
 include flow/port.mk
+include flow/port_revb.mk
 include flow/top.mk
+include flow/top_revb.mk
+include flow/handoff.mk
 include tests/tests.mk
 include flow/checks/checks.mk
 -include model/murphi/model.mk
 
 .DEFAULT_GOAL := help
-.PHONY: help ci function early signoff depth-check
+.PHONY: help ci function early signoff revb-checks depth-check
 
 help:
-	@echo "make ci            checks run on every landing"
-	@echo "make function      bench, mutants and coverage of both levels"
-	@echo "make port-gpl      partition through global placement and equivalence"
-	@echo "make early         early sign-off of both levels"
-	@echo "make signoff       both levels to GDS and their whole sign-off"
-	@echo "make top-place     top level through placement"
-	@echo "make scan-check    scan shift through every chain of both levels"
-	@echo "make xprop-check   control outputs known after reset, both levels"
-	@echo "make hier-checks   flat timing, clock, Vt, utilization, channel and IR checks"
-	@echo "make model         protocol models (outside CI)"
-	@echo "make depth-check   two-stream workload at look-ahead depths 2 and 6"
+	@echo "make ci                checks run on every landing"
+	@echo "make function          bench, mutants and coverage of both levels"
+	@echo "make port-gpl          partition through global placement and equivalence"
+	@echo "make early             early sign-off of both levels"
+	@echo "make signoff           both levels and both revisions to GDS, whole sign-off"
+	@echo "make top-place         top level through placement"
+	@echo "make port-revb-final   partition revision B as an ECO on revision A"
+	@echo "make top-revb-final    top level revision B as an ECO on revision A"
+	@echo "make handoff           hand-off files of both levels and revisions"
+	@echo "make scan-check        scan shift through every chain of both levels"
+	@echo "make xprop-check       control outputs known after reset, both levels"
+	@echo "make hier-checks       flat timing, clock, Vt, utilization, channel and IR checks"
+	@echo "make revb-checks       the same scan, reset and hierarchy checks on revision B"
+	@echo "make model             protocol models (outside CI)"
+	@echo "make depth-check       two-stream workload at look-ahead depths 2 and 6"
 
 # ==================================================================
 # Function
@@ -54,11 +61,26 @@ early: port-gpl port-views top-synth
 
 # Every check runs whatever the verdict of the one before, and the target
 # fails if any of them failed.
-signoff: port-final top-final
+signoff: port-final top-final port-revb-final top-revb-final
 	@status=0; \
 	signoff run signoff/mbm_port.toml --out $(BUILD)/signoff/mbm_port || status=1; \
 	signoff run signoff/mbm_top.toml --out $(BUILD)/signoff/mbm_top || status=1; \
+	signoff run signoff/mbm_port_revb.toml --out $(BUILD)/signoff/mbm_port_revb || status=1; \
+	signoff run signoff/mbm_top_revb.toml --out $(BUILD)/signoff/mbm_top_revb || status=1; \
 	$(MAKE) --no-print-directory -k scan-check xprop-check hier-checks || status=1; \
+	$(MAKE) --no-print-directory revb-checks || status=1; \
+	exit $$status
+
+# Revision B has the scan chains and registers of revision A, and is
+# checked by the same scripts on its own layouts and sign-off runs.
+revb-checks:
+	@status=0; \
+	$(MAKE) --no-print-directory port-revb-compare || status=1; \
+	$(MAKE) --no-print-directory -f tests/tests.mk -k scan-check xprop-check \
+	  PORT_BUILD=$(PORT_REVB_BUILD) TOP_BUILD=$(TOP_REVB_BUILD) TESTS_BUILD=$(BUILD)/tests_revb || status=1; \
+	$(MAKE) --no-print-directory -f flow/checks/checks.mk -k hier-checks CHECKS_BUILD=$(BUILD)/checks_revb \
+	  CHECKS_PORT_SIGNOFF=$(BUILD)/signoff/mbm_port_revb CHECKS_TOP_SIGNOFF=$(BUILD)/signoff/mbm_top_revb \
+	  CHECKS_PORT_LEF=$(PORT_REVB_BUILD)/views/mbm_port.lef HIER_SDC=$(TOP_REVB_SDC) || status=1; \
 	exit $$status
 
 # ==================================================================

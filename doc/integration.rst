@@ -36,21 +36,23 @@ them, except where a status bit is named.
 ===========
 
 The pins of each interface are placed on the die edges below. Positions are
-given from the south-west corner of the 638 x 197 um die.
+given in um from the south-west corner of the 665.28 x 241.92 um die of the
+routed layout.
 
 ============================================  ==============  ==================================
 Pins                                          Edge            Position (um)
 ============================================  ==============  ==================================
-``link0_*`` to ``link3_*``                    North           x = 60 to 110, 216 to 266,
-                                                              372 to 422, 528 to 578
+``link0_*`` to ``link3_*``                    North           x = 69.4 to 107.1, 232.2 to 270.0,
+                                                              395.1 to 432.8, 558.0 to 595.7
 ``link4_*`` to ``link7_*``                    South           Same x ranges as ports 0 to 3
-``clk``                                       North           x = 319, between ports 1 and 2
-``dispatch_*``                                West            Centred on the spine (y = 98.5)
-``apb_*``, ``rst_n``, ``pclk``, ``presetn``   West            North of the dispatch pins
-``scan_en``, ``test_mode``, ``scan_*``        West            South of the dispatch pins
-``axi_*``, revision A                         East            Centred on the spine
-``axi_*``, revision B                         South           x = 425 to 638, outside port 7's
-                                                              link pins
+``clk``                                       North           x = 332.5, between ports 1 and 2
+``dispatch_*``                                West            y = 83.4 to 158.6, centred on the
+                                                              spine
+``apb_*``, ``rst_n``, ``pclk``, ``presetn``   West            y = 162.9 to 238.6
+``scan_en``, ``test_mode``, ``scan_*``        West            y = 3.4 to 79.0
+``axi_*``, revision A                         East            y = 64.4 to 177.6
+``axi_*``, revision B                         South           x = 453.7 to 663.2, on both sides
+                                                              of port 7's link pins
 ============================================  ==============  ==================================
 
 The link pins of each port stand over the middle third of its partition,
@@ -103,12 +105,61 @@ of the AXI4 pins. Its dispatch output delay is 555 ps, its link ingress
 input delay 610 ps, and ``axi_*`` move to the eastern third of the south
 edge. The port list, the function and the registers are unchanged.
 
+The AXI4 pins of revision B stand on M5 at x = 453.71 to 663.18 um of the
+south edge, 0.432 um apart, in the order given in the Message Buffer
+Manager Specification, section 10.4. Their wires cross ports 6 and 7 on
+M7, which revision A keeps free of top wiring for them.
+
 Revision B is an ECO of the routed revision A databases with the RTL
 unchanged and the clock tree frozen. At most 3% of the instances of each
-level are added or moved. Its views carry the names ``mbm_top_revb`` and
-``mbm_port_revb``. It is delivered with an instance disturbance report per
-level and a comparison that shows the clock-tree cells and connections
-matching revision A.
+level are added or moved. Its sign-off configurations are ``mbm_top_revb``
+and ``mbm_port_revb``, and its views keep the cell names of revision A. It
+is delivered with an instance disturbance report per level and a
+comparison that shows the clock-tree cells and connections matching
+revision A.
 
 The chip uses revision B only when its revised floorplan is approved, and
 revision A otherwise.
+
+6 Hand-off Files
+================
+
+``make handoff`` gathers the files of both revisions into
+``build/handoff/<revision>/<level>/``, with ``reva`` and ``revb`` as the
+revision and ``mbm_port`` and ``mbm_top`` as the level. ``make
+handoff-reva`` and ``make handoff-revb`` gather one revision. Each level's
+folder holds the files below, named here for ``mbm_port``.
+
+=====================================  ==============================================
+File                                   Content
+=====================================  ==============================================
+``mbm_port.gds``                       Final layout (for ``mbm_top``, merged with
+                                       the partitions)
+``mbm_port.lef``                       Abstract
+``mbm_port_slow.lib``                  Timing view at SS
+``mbm_port_fast.lib``                  Timing view at FF
+``mbm_port_typ.lib``                   Timing view at TT
+``mbm_port.v``                         Routed netlist without physical cells
+``mbm_port_SS.spef``                   Parasitics at SS, from the sign-off run
+``mbm_port_FF.spef``                   Parasitics at FF, from the sign-off run
+``mbm_port_func.sdc``                  Constraints of ``func`` as sign-off applied
+                                       them
+``mbm_port_shift.sdc``                 Constraints of ``shift`` as sign-off applied
+                                       them
+``timing/<mode>_<corner>_setup.rpt``   Worst setup paths per mode, at SS and FF
+``timing/<mode>_<corner>_hold.rpt``    Worst hold paths per mode, at SS and FF
+``MANIFEST.tsv``                       Source and SHA-256 of each file, and the
+                                       verdict of the sign-off run
+=====================================  ==============================================
+
+The constraint files are written out by the sign-off run with every
+variable of the mode resolved. Their port budgets refer to the clock pin
+of the register nearest the mean clock arrival of that layout, so they
+apply to the delivered netlist only.
+
+The parasitics, constraints and timing reports are taken from the
+level's sign-off run. The target fails if any file is missing, or if that
+run did not read the delivered DEF and constraint file, so that no file
+describes another layout or revision. Revision B of ``mbm_top`` comes
+from its own ECO, and ``make handoff-revb`` fails until its layout, its
+constraints and its sign-off run exist.

@@ -737,3 +737,34 @@ instance disturbance per level and shows that the clock-tree cells and
 their connections match revision A. Revision B has separate sign-off
 configurations, ``mbm_port_revb`` and ``mbm_top_revb``, with the same limits
 as revision A, a table of the frozen items and the budgets of section 8.1.
+
+10.4 Revision B pins and repeaters
+----------------------------------
+
+On the as-built die of 665.28 um the eastern third of the south edge runs
+from 443.52 um to the core edge at 664.2 um, and port 7's link pins take
+557.96 to 595.69 um of it. The AXI4 pins stand on the M5 tracks of that
+range, at least 1 um from the link pins and from both ends, at one pitch
+from the east end. The pitch is derived below.
+
+==========================================  ================================
+Item                                        Value
+==========================================  ================================
+Free ranges                                 444.52 to 556.96 um,
+                                            596.69 to 663.20 um
+Free M5 tracks (48 nm)                      3,729
+Tracks per pin, 394 pins                    9 (0.432 um)
+Pins placed                                 453.71 to 663.18 um
+==========================================  ================================
+
+The handshake and response pins, whose paths in the spill engine are the
+deepest, stand nearest the east end. The addresses, the write and read
+data and the fields that the spill engine holds fixed follow westward.
+
+Each AXI4 net crosses port 6 or 7 on M7, where the top has no rows, and
+runs along the spine to the spill engine, up to 300 um in all. It gets a
+``BUFx6f`` repeater in the spine's first rows above its pin, one more at
+the middle of a spine leg longer than 200 um, and one beside a hold cell
+that drives an output. The 648 repeaters are the only cells that the
+ECO adds, and no cell of revision A is moved, resized or removed.
+

@@ -1,0 +1,103 @@
+#!/usr/bin/env python3
+# ------------------------------------------------------------------
+# handoff.py : gather one level's hand-off files
+# ------------------------------------------------------------------
+
+import argparse
+import hashlib
+import json
+import shutil
+import sys
+from pathlib import Path
+
+
+class HandoffError(Exception):
+    pass
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for block in iter(lambda: stream.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def parse_files(pairs):
+    files = []
+    for pair in pairs:
+        name, separator, source = pair.partition("=")
+        if not separator or not name or not source:
+            raise HandoffError(f"'{pair}' is not NAME=SOURCE")
+        files.append((name, Path(source)))
+    names = [name for name, _ in files]
+    if len(set(names)) != len(names):
+        raise HandoffError("a file name is given twice")
+    return files
+
+
+# The timing, parasitics and constraints come from a sign-off run, which
+# must have read this very layout and these constraints, or they describe
+# another revision.
+def signoff_verdict(report_path, layout, constraints):
+    try:
+        report = json.loads(Path(report_path).read_text())
+    except (OSError, ValueError) as error:
+        raise HandoffError(f"cannot read {report_path}: {error}")
+    inputs = report.get("inputs")
+    verdict = report.get("verdict")
+    if not isinstance(inputs, dict) or not verdict:
+        raise HandoffError(f"{report_path} lists no inputs or verdict")
+    for path in [layout] + constraints:
+        if sha256(path) not in inputs.values():
+            raise HandoffError(f"{report_path} was not run on {path}")
+    return verdict
+
+
+def gather(out, files, report, layout, constraints):
+    missing = [str(source) for _, source in files if not source.is_file() or source.stat().st_size == 0]
+    for path in [report, layout] + constraints:
+        if not Path(path).is_file():
+            missing.append(str(path))
+    if missing:
+        raise HandoffError("missing inputs:\n  " + "\n  ".join(sorted(set(missing))))
+    verdict = signoff_verdict(report, layout, constraints)
+
+    # A new set replaces the old one only once it is complete.
+    staging = out.with_name(out.name + ".new")
+    shutil.rmtree(staging, ignore_errors=True)
+    rows = []
+    for name, source in files:
+        target = staging / name
+        target.parent.mkdir(parents=True, exist_ok=True)
+        shutil.copyfile(source, target)
+        rows.append((name, sha256(target), str(source.resolve())))
+    with open(staging / "MANIFEST.tsv", "w") as manifest:
+        manifest.write(f"# sign-off verdict {verdict} in {Path(report).resolve()}\n")
+        for row in rows:
+            manifest.write("\t".join(row) + "\n")
+    shutil.rmtree(out, ignore_errors=True)
+    staging.rename(out)
+    return verdict, len(rows)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Copy one level's hand-off files into a folder.")
+    parser.add_argument("--out", required=True, type=Path)
+    parser.add_argument("--report", required=True, help="report.json of the level's sign-off run")
+    parser.add_argument("--layout", required=True, help="DEF that the sign-off run must have read")
+    parser.add_argument("--constraints", required=True, action="append",
+                        help="constraint file that the sign-off run must have read")
+    parser.add_argument("files", nargs="+", help="NAME=SOURCE, NAME relative to the folder")
+    args = parser.parse_args()
+    try:
+        verdict, count = gather(args.out, parse_files(args.files), args.report, args.layout, args.constraints)
+    except HandoffError as error:
+        print(f"FAIL handoff {args.out}: {error}", file=sys.stderr)
+        return 1
+    print(f"handoff {args.out}: {count} files, sign-off verdict {verdict}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
