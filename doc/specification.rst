@@ -763,8 +763,23 @@ data and the fields that the spill engine holds fixed follow westward.
 
 Each AXI4 net crosses port 6 or 7 on M7, where the top has no rows, and
 runs along the spine to the spill engine, up to 300 um in all. It gets a
-``BUFx6f`` repeater in the spine's first rows above its pin, one more at
+``BUFx6f`` repeater in the spine's edge rows above its pin, one more at
 the middle of a spine leg longer than 200 um, and one beside a hold cell
-that drives an output. The 648 repeaters are the only cells that the
-ECO adds, and no cell of revision A is moved, resized or removed.
+that drives an output. The repeaters on the spine's edge are spread over
+its first 16 rows, because packed into four rows they drew 2.1% of static
+drop from the rails there, against the top's 2.0%.
 
+10.5 Dispatch outputs in revision B
+-----------------------------------
+
+The dispatch budget counts from the mean clock arrival at the registers.
+At the top, whose partitions are timed by their views, these are the
+top's own registers. Across the whole hierarchy they include the
+partitions' registers, which the tree clocks earlier, and flat timing
+read the outputs 72 ps (revision A) and 79 ps (revision B) below the
+top's sign-off. Under the 555 ps budget of revision B that left
+-23.3 ps in flat timing. The ECO therefore sizes the cells of the
+dispatch output paths against a budget 110 ps tighter, and then times
+them at 555 ps again. It adds or moves 1.62% of the instances of
+revision A (648 repeaters and 75 resized cells moved by legalization),
+resizes 737 cells in all, and removes none.

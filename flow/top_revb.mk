@@ -26,9 +26,15 @@ top_revb_plan    := $(TOP_REVB_BUILD)/floorplan/floorplan.tcl
 # ECO settings
 # ==================================================================
 
-# Repeaters of the AXI4 nets, and the longest spine leg one drives
+# Repeaters of the AXI4 nets, the longest spine leg one drives, and the
+# rows of the spine's edge over which they are spread
 TOP_REVB_REPEATER_CELL := BUFx6f_ASAP7_75t_L
 TOP_REVB_REPEATER_SPAN := 200
+TOP_REVB_REPEATER_ROWS := 16
+
+# Setup margin of the dispatch outputs, in ps, for the mean clock arrival
+# of the whole hierarchy
+TOP_REVB_DISPATCH_MARGIN := 110
 
 # ==================================================================
 # Stage runners
@@ -40,7 +46,8 @@ top_revb_env = SLOW_LIBS="$(TOP_SS_LIBS) $(TOP_REVB_PORT_VIEWS)/mbm_port_slow.li
                DONT_USE_CELLS='$(TOP_FLOW_DONT_USE)' FLOORPLAN_PLAN=$(top_revb_plan) \
                RESULTS_DIR=$(top_revb_results) REPORTS_DIR=$(top_revb_reports) \
                REPORT=$(top_revb_reports)/eco_ports.rpt PNR_ESTIMATE_HOOK=$(PNR_ESTIMATE_HOOK) \
-               ECO_REPEATER_CELL=$(TOP_REVB_REPEATER_CELL) ECO_REPEATER_SPAN=$(TOP_REVB_REPEATER_SPAN)
+               ECO_REPEATER_CELL=$(TOP_REVB_REPEATER_CELL) ECO_REPEATER_SPAN=$(TOP_REVB_REPEATER_SPAN) \
+               ECO_REPEATER_ROWS=$(TOP_REVB_REPEATER_ROWS) ECO_DISPATCH_MARGIN=$(TOP_REVB_DISPATCH_MARGIN)
 
 # $(call top_revb_stage,script,input odb,log name)
 top_revb_stage = STAGE_ODB=$(2) $(top_revb_env) $(PNR_RUN) $(TOP_REVB_FLOW)/$(1) > $(top_revb_logs)/$(3).log 2>&1 \

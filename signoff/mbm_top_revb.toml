@@ -114,10 +114,12 @@ lib  = { slow = "$port_build/views/mbm_port_slow.lib", fast = "$port_build/views
 # ------------------------------------------------------------------
 
 # The AXI4 pins move to the south edge, so pins and their order are not
-# kept. Repeaters are added on the AXI4 nets and no start cell moves.
+# kept. Repeaters are added on the AXI4 nets, and cells on the dispatch
+# output paths are resized, some of them moved by legalization, which the
+# specification allows up to 3% of the instances.
 [frozen]
 start  = "build/mbm_top/results/6_final.def"
-keep   = ["ports", "clock_tree", "logic", "placement", "outline"]
+keep   = ["ports", "clock_tree", "logic", "outline"]
 reason = "revision B is an ECO on the routed revision A with the clock tree frozen"
 
 # ------------------------------------------------------------------

@@ -32,6 +32,18 @@ set spine_y [expr {[lindex $floorplan_spine 1] + 0.6}]
 set dbu [$block getDbUnitsPerMicron]
 set ::repeaters 0
 
+# Packed into the spine's first rows, the repeaters drew 2.1% of static
+# drop from the rails there. Each one on the spine's edge takes the next
+# of ECO_REPEATER_ROWS rows, so that every rail feeds only a share.
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+set ::band_row 0
+
+proc band_y {} {
+    set y [expr {$::spine_y + ($::band_row % $::env(ECO_REPEATER_ROWS)) * $::row_height}]
+    incr ::band_row
+    return $y
+}
+
 proc centre {box dbu} {
     list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
 }
@@ -63,11 +75,11 @@ foreach bterm [$block getBTerms] {
     set leg [expr {$run + abs($cell_y - $spine_y)}]
     set half [expr {$leg / 2.0}]
     if {$half <= $run} {
-        set middle [list [expr {$pin_x + ($cell_x > $pin_x ? $half : -$half)}] $spine_y]
+        set middle [list [expr {$pin_x + ($cell_x > $pin_x ? $half : -$half)}] [band_y]]
     } else {
         set middle [list $cell_x [expr {$spine_y + ($cell_y > $spine_y ? 1 : -1) * ($half - $run)}]]
     }
-    set edge [list $pin_x $spine_y]
+    set edge [list $pin_x [band_y]]
 
     if {[$bterm getIoType] eq "INPUT"} {
         repeater [list -net [get_nets -of_objects [get_ports $name]]] $edge
@@ -112,6 +124,50 @@ foreach inst $locked {
 }
 check_placement -verbose
 puts "legalized: $changed new or resized cells, [llength $locked] cells held"
+
+global_route -end_incremental
+
+# ------------------------------------------------------------------
+# Dispatch outputs against the clock of the whole hierarchy
+# ------------------------------------------------------------------
+
+# Flat timing counts the dispatch budget from the mean clock arrival over
+# the partitions' registers too, which the tree clocks earlier than the
+# top's own, and read these outputs 79 ps below the top's sign-off. They
+# are sized here against a budget that much tighter, with the margin of
+# ECO_DISPATCH_MARGIN, and then timed at the revision B budget again.
+set dispatch_outputs [get_ports {dispatch_req_valid dispatch_req_flit[*] dispatch_rsp_valid dispatch_rsp_flit[*]}]
+set outside [at_mean_arrival clk]
+set start_sizes [dict create]
+foreach inst [$block getInsts] {
+    dict set start_sizes [$inst getName] [[$inst getMaster] getName]
+}
+
+global_route -start_incremental
+estimate_parasitics -global_routing
+set_output_delay {*}$outside -max [expr {555 + $::env(ECO_DISPATCH_MARGIN)}] $dispatch_outputs
+repair_timing -setup -sequence size -few_cells -skip_last_gasp -copy_registers off
+set_output_delay {*}$outside -max 555 $dispatch_outputs
+
+set locked {}
+set resized 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict get $start_sizes $name] ne [[$inst getMaster] getName]} {
+        incr resized
+        continue
+    }
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+puts "dispatch outputs: $resized cells resized"
 
 global_route -end_incremental
 
