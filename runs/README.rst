@@ -35,13 +35,20 @@ Top sign-off 1         mbm_top     Sign-off     +18.4       0.0          +9.7   
 Flat, sign-off 1       whole       Sign-off     -85.4       -318.2       -10.6        --     --          230,555  hierarchy_checks
 Top sign-off 2         mbm_top     Signed off   +55.5       0.0          +1.1         1349   5,099       37,735   mbm_top_signoff
 Flat, sign-off 2       whole       Sign-off     +46.9       0.0          +0.7         --     --          229,311  hierarchy_checks
+Rev B port ECO         mbm_port    Signed off   +31.4       0.0          +14.7        0      3,556       23,947   mbm_port_revb
+Rev B top 1, packed    mbm_top     Sign-off     not read    not read     not read     --     5,193       38,383   mbm_top_revb
+Rev B top 2, spread    mbm_top     Signed off   +55.2       0.0          +1.7         --     5,194       38,383   mbm_top_revb
+Flat, rev B top 2      whole       Sign-off     -23.3       -98.2        +1.7         --     --          229,959  hierarchy_checks
+Rev B top 3, sized     mbm_top     Signed off   +55.2       0.0          +1.7         --     5,212       38,383   mbm_top_revb
+Flat, rev B top 3      whole       Sign-off     +4.2        0.0          +1.6         --     --          229,959  hierarchy_checks
 =====================  ==========  ===========  ==========  ===========  ===========  =====  ==========  =======  ======================
 
 Routed DRC counts were 0 in every routed run of both levels. The overflow
 of the top's routes counts tracks above the adjusted capacity of global
 routing, none above the real tracks. The flat rows time the top with all
 eight partitions and their own parasitics, and count every cell of the
-hierarchy.
+hierarchy. The first revision B top failed only static IR drop (2.106%
+against 2.0%), and its slack was not read before it was replaced.
 
 2 Recorded Figures
 ==================

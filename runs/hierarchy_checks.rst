@@ -240,3 +240,38 @@ worst flat hold path runs from ``axi_rdata`` into
 ``u_spill.read_hold_data[48]`` with 0.7 ps at FF. The flat timing also
 found the +1.1 ps hold of the top's sign-off on the spill engine's
 write-track scan path.
+
+9. Revision B
+-------------
+
+``make revb-checks`` runs the same checks on the sign-off runs of
+``mbm_port_revb`` and ``mbm_top_revb``, with the revision B constraints
+of the top. The first run, on the top with only the AXI4 repeaters,
+failed flat timing with -23.3 ps at 11 dispatch outputs, which the top's
+sign-off read at +55.7 ps. The cause and the sizing of those paths are
+recorded in ``runs/mbm_top_revb.rst``, section 5. The second run, on the
+layout with the sized paths, passed every check.
+
+=============================  ========================  =============  ======
+Target                         Figure                    Limit          Result
+=============================  ========================  =============  ======
+Flat setup, ``func`` SS        +4.2 ps                   0              pass
+Flat hold, ``func`` FF         +1.6 ps                   0              pass
+Flat setup, ``shift`` SS       +223.9 ps                 0              pass
+Flat hold, ``shift`` FF        +1.6 ps                   0              pass
+Insertion, ``clk`` SS          472.7 ps                  595 ps         pass
+Skew, ``clk`` SS               78.7 ps                   100 ps         pass
+Insertion, ``pclk`` SS         195.5 ps                  595 ps         pass
+Skew, ``pclk`` SS              3.3 ps                    100 ps         pass
+SLVT, top's own cells          5.47% of 38,383 cells     28%            pass
+SLVT, chip                     3.17% of 229,959 cells    28%            pass
+Partition utilization          55.73%                    55.0 to 56.0%  pass
+Widest plain channel           10.152 um (east edge)     12 um          pass
+IR drop, VDD over both levels  0.276% + 1.149% = 1.426%  3%             pass
+IR drop, VSS over both levels  0.233% + 1.173% = 1.406%  3%             pass
+=============================  ========================  =============  ======
+
+The worst flat setup path now ends at ``axi_araddr[16]``, which the top's
+sign-off reads at +76.1 ps, so the flat reference again costs 72 ps.
+Every dispatch output has at least the +4.2 ps of that worst output.
+

@@ -165,7 +165,21 @@ holds no routed layout (make stops, exit 2), with a simulator command that
 does not exist, with a cell that no model defines (compile error, exit 1),
 and at a time limit of 1 s on the top.
 
-4. Not checked
+4. Revision B
+-------------
+
+``make revb-checks`` runs the same shift and reset simulations on the
+routed netlists of revision B (``build/mbm_port_revb`` and
+``build/mbm_top_revb``), whose ECO adds repeaters and resizes cells but
+changes no register or chain. Every check passed, with the chains of
+revision A::
+
+    PASS scan-check trace: mbm_port, 4 chains, longest 1281
+    PASS scan-check trace: mbm_top, 37 chains, longest 1538
+    PASS xprop-check mbm_port
+    PASS xprop-check mbm_top
+
+5. Not checked
 --------------
 
 The shift runs without delays, so they prove the chain connections, order

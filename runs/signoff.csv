@@ -14,6 +14,21 @@ mbm_port,setup_slack_ns,0.031364
 mbm_port,synth_cells,17113
 mbm_port,timed_endpoints,22174
 mbm_port,wire_length_um,193616
+mbm_port_revb,bench_dispatch_flits_per_cycle,2
+mbm_port_revb,bench_empty_queue_latency_cycles,5
+mbm_port_revb,bench_reply_slot_return_cycles,3
+mbm_port_revb,cell_area_um2,3556.3
+mbm_port_revb,core_area_um2,11512.4
+mbm_port_revb,die_area_um2,12515.5
+mbm_port_revb,excepted_endpoints,0
+mbm_port_revb,exceptions,4
+mbm_port_revb,hold_slack_ns,0.014746
+mbm_port_revb,period_ns,1.111
+mbm_port_revb,power_mw,29.5245
+mbm_port_revb,setup_slack_ns,0.031364
+mbm_port_revb,synth_cells,17113
+mbm_port_revb,timed_endpoints,22174
+mbm_port_revb,wire_length_um,193616
 mbm_top,bench_dispatch_flits_per_cycle,2
 mbm_top,bench_empty_queue_latency_cycles,5
 mbm_top,bench_reply_slot_return_cycles,3
@@ -30,3 +45,19 @@ mbm_top,setup_slack_ns,0.055534
 mbm_top,synth_cells,17882
 mbm_top,timed_endpoints,32844
 mbm_top,wire_length_um,867254
+mbm_top_revb,bench_dispatch_flits_per_cycle,2
+mbm_top_revb,bench_empty_queue_latency_cycles,5
+mbm_top_revb,bench_reply_slot_return_cycles,3
+mbm_top_revb,cell_area_um2,5211.75
+mbm_top_revb,core_area_um2,158990
+mbm_top_revb,die_area_um2,160945
+mbm_top_revb,excepted_endpoints,1576
+mbm_top_revb,exceptions,8
+mbm_top_revb,hold_slack_ns,0.001663
+mbm_top_revb,max_delays_ns,1.111
+mbm_top_revb,period_ns,1.111
+mbm_top_revb,power_mw,247.398
+mbm_top_revb,setup_slack_ns,0.05522
+mbm_top_revb,synth_cells,17882
+mbm_top_revb,timed_endpoints,32844
+mbm_top_revb,wire_length_um,953055
