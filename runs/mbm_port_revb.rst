@@ -91,9 +91,10 @@ every input (2,610 cells added and 285 moved, over the limit of 770).
 
 The whole sign-off ``signoff run signoff/mbm_port_revb.toml --record``
 ended in SIGNOFF PASS with 27 checks passed, in both modes at SS and FF.
-Lock was not applicable in the checkout that ran it and passes in the
-project's own checkout, and the record check wrote the run's figures to
-``runs/signoff.csv``. Its figures equal those of revision A.
+Lock was not applicable in the checkout that ran it, and the record
+check wrote the run's figures to ``runs/signoff.csv``. ``make signoff`` on
+a clean checkout of commit d5049c6 then gave SIGNOFF PASS with 29 checks
+passed, lock and record among them, and the same figures. Its figures equal those of revision A.
 
 =========================  ===========  ===========
 Figure                     Revision A   Revision B

@@ -203,7 +203,11 @@ and the outline.
 sized dispatch paths ended in SIGNOFF PASS with 29 checks passed, in
 both modes at SS and FF, and wrote the run's figures to
 ``runs/signoff.csv``. The lock check was not applicable in the checkout
-that ran it. The partitions are those of revision B. The constraints set
+that ran it. ``make signoff`` on a clean checkout of commit d5049c6 then
+gave SIGNOFF PASS with 31 checks passed, lock and record among them, and
+the same figures. The partitions are those of revision B. The project's
+own checks on revision B are recorded in ``runs/hierarchy_checks.rst``
+and ``runs/scan_and_reset_checks.rst``. The constraints set
 exactly the revision B budgets, which the configuration lists, and the
 sdc check passed against them. The figures are given below, beside those
 of the whole sign-off of revision A. The excerpt of the report is
@@ -275,10 +279,3 @@ Pin plan with ``link7_rx_valid`` moved to 500 um  ``FLW-0323 link7_rx_valid stan
                                                   exit 1
 Empty start cell list                             ``FLW-0341 no start cells``, exit 1
 ================================================  =====================================================
-
-9. Not run
-----------
-
-The lock check was not applicable in the checkout that ran the sign-off
-above. The project's own checks on revision B are recorded in
-``runs/hierarchy_checks.rst`` and ``runs/scan_and_reset_checks.rst``.
