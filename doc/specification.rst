@@ -444,8 +444,9 @@ Core at 56% utilization                          11,257
 ===============================================  ===========
 
 A core of 150 x 75 um (11,250 um2) has the required ratio of about 1:2.
-It gives 56.0% at 16% growth, 54.0% at 8% and 58.1% at 24%. The outline is
-derived again from the first routed partition. The routed partition must
+It gives 56.0% at 16% growth, 54.0% at 8% and 58.1% at 24%. The outline was
+derived again from the first routed partition and is fixed since RTL freeze
+(section 6.6). The routed partition must
 reach at least 55.0% and stay at or below 56.0%.
 
 6.2 Partition outline and macros
@@ -555,6 +556,24 @@ SRAM current of the die          32 x 3 mW / 0.63 V              152 mA
 
 The standard-cell power comes from the activity of the sustained workload
 run.
+
+6.6 Fixed outlines
+------------------
+
+From RTL freeze on, the outline of each level is a fixed figure and no
+longer follows the routed partition. Both revisions keep these outlines,
+and the sign-off limits of both levels hold the die area to them.
+
+============  ========================  ============  =================
+Level         Die (um)                  Area (um2)    Upper limit (um2)
+============  ========================  ============  =================
+mbm_port      156.6 x 79.92             12,515.5      12,520
+mbm_top       665.28 x 241.92           160,944.5     160,950
+============  ========================  ============  =================
+
+The partition limit is the outline that 56% partition utilization gives
+(section 6.1); the top limit is that of eight such partitions around the
+70.2 um spine (section 6.4).
 
 7 Clock Tree
 ============

@@ -35,3 +35,11 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw.fakeram_256x64 = 3.0     # each 256x64 SRAM at full rate
+
+# ------------------------------------------------------------------
+# Outline, fixed at RTL freeze
+# ------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"                              # outline at 56% partition utilization
+max    = 12520

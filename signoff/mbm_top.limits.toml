@@ -85,3 +85,11 @@ max    = 6
 [[goal]]
 figure = "bench_max_reply_slot_return_cycles"        # reply grant to request credit
 max    = 6
+
+# ------------------------------------------------------------------
+# Outline, fixed at RTL freeze
+# ------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"                              # eight partitions at 56% around the spine
+max    = 160950
