@@ -254,23 +254,26 @@ port-gds: $(results)/6_final.gds
 
 # Each corner is written in a session of its own, into a scratch folder,
 # and the set replaces the views only once every corner is written.
-port_views_new := $(PORT_BUILD)/views.new
+# $(call port_views,layout folder,constraints)
+define port_views
+	rm -rf $(1)/views.new && mkdir -p $(1)/views.new
+	$(foreach corner,slow fast typ, \
+	  STAGE_ODB=$(1)/results/6_final.odb SDC_FILE=$(2) VIEW_CORNER=$(corner) \
+	    VIEW_DIR=$(1)/views.new PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	    VIEW_LIBS="$(PORT_$(if $(filter slow,$(corner)),SS,$(if $(filter fast,$(corner)),FF,TT))_LIBS)" \
+	    $(PNR_RUN) $(PORT_FLOW)/views.tcl > $(1)/logs/views_$(corner).log 2>&1 \
+	    || { tail -20 $(1)/logs/views_$(corner).log; exit 1; };)
+	for view in mbm_port.lef mbm_port_slow.lib mbm_port_fast.lib mbm_port_typ.lib; do \
+	  test -s $(1)/views.new/$$view || { echo "missing view $$view"; exit 1; }; \
+	done
+	rm -rf $(1)/views && mv $(1)/views.new $(1)/views
+endef
 
 $(stamps)/views.sha: $(stamps)/route.sha FORCE
 	$(call port_stamp,$(stamps)/route.sha $(PORT_FLOW)/views.tcl $(PORT_SDC),)
 
 $(PORT_BUILD)/views/mbm_port.lef: $(stamps)/views.sha $(results)/6_final.gds
-	rm -rf $(port_views_new) && mkdir -p $(port_views_new)
-	$(foreach corner,slow fast typ, \
-	  STAGE_ODB=$(results)/6_final.odb SDC_FILE=$(PORT_SDC) VIEW_CORNER=$(corner) \
-	    VIEW_DIR=$(port_views_new) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-	    VIEW_LIBS="$(PORT_$(if $(filter slow,$(corner)),SS,$(if $(filter fast,$(corner)),FF,TT))_LIBS)" \
-	    $(PNR_RUN) $(PORT_FLOW)/views.tcl > $(logs)/views_$(corner).log 2>&1 \
-	    || { tail -20 $(logs)/views_$(corner).log; exit 1; };)
-	for view in mbm_port.lef mbm_port_slow.lib mbm_port_fast.lib mbm_port_typ.lib; do \
-	  test -s $(port_views_new)/$$view || { echo "missing view $$view"; exit 1; }; \
-	done
-	rm -rf $(PORT_BUILD)/views && mv $(port_views_new) $(PORT_BUILD)/views
+	$(call port_views,$(PORT_BUILD),$(PORT_SDC))
 
 port-views: $(PORT_BUILD)/views/mbm_port.lef
 

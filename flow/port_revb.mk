@@ -5,10 +5,11 @@
 # Read after port.mk, whose revision A layout and settings it starts from.
 PORT_REVB_ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 
-PORT_REVB_BUILD ?= $(PORT_REVB_ROOT)/build/mbm_port_revb
-PORT_REVB_SDC   := $(PORT_REVB_ROOT)/flow/constraints/mbm_port_revb.sdc
-PORT_REVB_ECO   := $(PORT_FLOW)/eco_revb.tcl
-PORT_REVB_CHECK ?= $(PORT_REVB_ROOT)/build/signoff/mbm_port_revb_check
+PORT_REVB_BUILD    ?= $(PORT_REVB_ROOT)/build/mbm_port_revb
+PORT_REVB_SDC      := $(PORT_REVB_ROOT)/flow/constraints/mbm_port_revb.sdc
+PORT_REVB_ECO      := $(PORT_FLOW)/eco_revb.tcl
+PORT_REVB_LEGALIZE := $(PORT_REVB_ROOT)/flow/eco/legalize.tcl
+PORT_REVB_CHECK    ?= $(PORT_REVB_ROOT)/build/signoff/mbm_port_revb_check
 
 port_revb_results := $(PORT_REVB_BUILD)/results
 port_revb_logs    := $(PORT_REVB_BUILD)/logs
@@ -36,7 +37,7 @@ port_revb_sdc = printf 'set ::clock_tree_built 1\nsource %s\n' $(PORT_REVB_SDC) 
 
 # The ECO writes its layout as the fill stage of the revision B folder,
 # so that the flow's final report and GDS steps take it from there.
-$(port_revb_results)/6_1_fill.odb: $(results)/6_final.gds $(PORT_REVB_ECO) $(PORT_REVB_SDC) $(PORT_SDC)
+$(port_revb_results)/6_1_fill.odb: $(results)/6_final.gds $(PORT_REVB_ECO) $(PORT_REVB_LEGALIZE) $(PORT_REVB_SDC) $(PORT_SDC)
 	@mkdir -p $(port_revb_results) $(port_revb_logs) $(port_revb_reports)
 	rm -f $@ $(port_revb_reports)/6_eco_drc.rpt
 	ECO_START=$(results)/6_final.odb ECO_RESULT=$@.new SDC_FILE=$(PORT_REVB_SDC) \
@@ -71,20 +72,8 @@ port-revb-gds: $(port_revb_results)/6_final.gds
 # Views for the top
 # ==================================================================
 
-port_revb_views_new := $(PORT_REVB_BUILD)/views.new
-
 $(PORT_REVB_BUILD)/views/mbm_port.lef: $(port_revb_results)/6_final.gds $(PORT_FLOW)/views.tcl $(PORT_REVB_SDC)
-	rm -rf $(port_revb_views_new) && mkdir -p $(port_revb_views_new)
-	$(foreach corner,slow fast typ, \
-	  STAGE_ODB=$(port_revb_results)/6_final.odb SDC_FILE=$(PORT_REVB_SDC) VIEW_CORNER=$(corner) \
-	    VIEW_DIR=$(port_revb_views_new) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-	    VIEW_LIBS="$(PORT_$(if $(filter slow,$(corner)),SS,$(if $(filter fast,$(corner)),FF,TT))_LIBS)" \
-	    $(PNR_RUN) $(PORT_FLOW)/views.tcl > $(port_revb_logs)/views_$(corner).log 2>&1 \
-	    || { tail -20 $(port_revb_logs)/views_$(corner).log; exit 1; };)
-	for view in mbm_port.lef mbm_port_slow.lib mbm_port_fast.lib mbm_port_typ.lib; do \
-	  test -s $(port_revb_views_new)/$$view || { echo "missing view $$view"; exit 1; }; \
-	done
-	rm -rf $(PORT_REVB_BUILD)/views && mv $(port_revb_views_new) $(PORT_REVB_BUILD)/views
+	$(call port_views,$(PORT_REVB_BUILD),$(PORT_REVB_SDC))
 
 port-revb-views: $(PORT_REVB_BUILD)/views/mbm_port.lef
 

@@ -7,11 +7,12 @@ ifndef TOP_FLOW
 include $(TOP_REVB_ROOT)/flow/top.mk
 endif
 
-TOP_REVB_MK    := $(TOP_REVB_ROOT)/flow/top_revb.mk
-TOP_REVB_BUILD ?= $(TOP_REVB_ROOT)/build/mbm_top_revb
-TOP_REVB_FLOW  := $(TOP_REVB_ROOT)/flow/mbm_top_revb
-TOP_REVB_SDC   := $(TOP_REVB_ROOT)/flow/constraints/mbm_top_revb.sdc
-TOP_REVB_PLAN  := $(TOP_REVB_ROOT)/flow/floorplan/floorplan_revb.py
+TOP_REVB_MK       := $(TOP_REVB_ROOT)/flow/top_revb.mk
+TOP_REVB_BUILD    ?= $(TOP_REVB_ROOT)/build/mbm_top_revb
+TOP_REVB_FLOW     := $(TOP_REVB_ROOT)/flow/mbm_top_revb
+TOP_REVB_SDC      := $(TOP_REVB_ROOT)/flow/constraints/mbm_top_revb.sdc
+TOP_REVB_PLAN     := $(TOP_REVB_ROOT)/flow/floorplan/floorplan_revb.py
+TOP_REVB_LEGALIZE := $(TOP_REVB_ROOT)/flow/eco/legalize.tcl
 
 # Partitions of revision B
 TOP_REVB_PORT_VIEWS ?= $(PORT_REVB_BUILD)/views
@@ -96,7 +97,8 @@ top-revb-grt: $(top_revb_results)/eco_2_grt.odb
 # Repeaters and legalization
 # ==================================================================
 
-$(top_revb_results)/eco_3_repair.odb: $(top_revb_results)/eco_2_grt.odb $(TOP_REVB_FLOW)/repair.tcl $(top_revb_scripts) $(TOP_REVB_MK)
+$(top_revb_results)/eco_3_repair.odb: $(top_revb_results)/eco_2_grt.odb $(TOP_REVB_FLOW)/repair.tcl $(TOP_REVB_LEGALIZE) \
+                                      $(top_revb_scripts) $(TOP_REVB_MK)
 	$(call top_revb_stage,repair.tcl,$<,eco_3_repair)
 
 top-revb-repair: $(top_revb_results)/eco_3_repair.odb

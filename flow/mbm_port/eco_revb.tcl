@@ -6,6 +6,8 @@
 # Start layout and constraints
 # ==================================================================
 
+source [file join [file dirname [info script]] .. eco legalize.tcl]
+
 define_corners slow fast
 foreach library $::env(SLOW_LIBS) {
     read_liberty -corner slow $library
@@ -162,21 +164,7 @@ proc changed_cells {block start} {
     return $changed
 }
 
-# Unchanged cells are locked for detailed placement, so that only the
-# new and resized cells move, and are set back to their status after it.
-set changed [changed_cells $block $start]
-set locked {}
-foreach inst [$block getInsts] {
-    if {$inst ni $changed && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+legalize_changed $block [changed_cells $block $start]
 
 # ==================================================================
 # Disturbance

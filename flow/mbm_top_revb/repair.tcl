@@ -8,11 +8,28 @@ source $eco_dir/port_slack.tcl
 source $eco_dir/disturbance.tcl
 source $::env(PNR_ESTIMATE_HOOK)
 source $::env(FLOORPLAN_PLAN)
+source [file join $eco_dir .. eco legalize.tcl]
 
-set start [dict create]
-foreach inst [$block getInsts] {
-    dict set start [$inst getName] [[$inst getMaster] getName]
+proc cell_masters {block} {
+    set masters [dict create]
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    return $masters
 }
+
+proc resized_cells {block start} {
+    set cells {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $start $name] || [dict get $start $name] ne [[$inst getMaster] getName]} {
+            lappend cells $inst
+        }
+    }
+    return $cells
+}
+
+set start [cell_masters $block]
 
 global_route -start_incremental
 estimate_parasitics -global_routing
@@ -105,25 +122,9 @@ puts "AXI4 port nets: $::repeaters repeaters"
 # Legalize new and resized cells
 # ------------------------------------------------------------------
 
-set locked {}
-set changed 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $start $name] || [dict get $start $name] ne [[$inst getMaster] getName]} {
-        incr changed
-        continue
-    }
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-puts "legalized: $changed new or resized cells, [llength $locked] cells held"
+set changed [resized_cells $block $start]
+set held [legalize_changed $block $changed]
+puts "legalized: [llength $changed] new or resized cells, $held cells held"
 
 global_route -end_incremental
 
@@ -138,10 +139,7 @@ global_route -end_incremental
 # ECO_DISPATCH_MARGIN, and then timed at the revision B budget again.
 set dispatch_outputs [get_ports {dispatch_req_valid dispatch_req_flit[*] dispatch_rsp_valid dispatch_rsp_flit[*]}]
 set outside [at_mean_arrival clk]
-set start_sizes [dict create]
-foreach inst [$block getInsts] {
-    dict set start_sizes [$inst getName] [[$inst getMaster] getName]
-}
+set start_sizes [cell_masters $block]
 
 global_route -start_incremental
 estimate_parasitics -global_routing
@@ -149,25 +147,9 @@ set_output_delay {*}$outside -max [expr {555 + $::env(ECO_DISPATCH_MARGIN)}] $di
 repair_timing -setup -sequence size -few_cells -skip_last_gasp -copy_registers off
 set_output_delay {*}$outside -max 555 $dispatch_outputs
 
-set locked {}
-set resized 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict get $start_sizes $name] ne [[$inst getMaster] getName]} {
-        incr resized
-        continue
-    }
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-puts "dispatch outputs: $resized cells resized"
+set resized [resized_cells $block $start_sizes]
+legalize_changed $block $resized
+puts "dispatch outputs: [llength $resized] cells resized"
 
 global_route -end_incremental
 
