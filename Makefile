@@ -16,7 +16,7 @@ include flow/checks/checks.mk
 -include model/murphi/model.mk
 
 .DEFAULT_GOAL := help
-.PHONY: help ci function early signoff revb-checks depth-check
+.PHONY: help ci function early signoff release revb-checks depth-check
 
 help:
 	@echo "make ci                checks run on every landing"
@@ -24,6 +24,7 @@ help:
 	@echo "make port-gpl          partition through global placement and equivalence"
 	@echo "make early             early sign-off of both levels"
 	@echo "make signoff           both levels and both revisions to GDS, whole sign-off"
+	@echo "make release           make signoff under the release bars, then make handoff"
 	@echo "make top-place         top level through placement"
 	@echo "make port-revb-final   partition revision B as an ECO on revision A"
 	@echo "make top-revb-final    top level revision B as an ECO on revision A"
@@ -61,15 +62,23 @@ early: port-gpl port-views top-synth
 
 # Every check runs whatever the verdict of the one before, and the target
 # fails if any of them failed.
+SIGNOFF_ARGS ?=
+
 signoff: port-final top-final port-revb-final top-revb-final
 	@status=0; \
-	signoff run signoff/mbm_port.toml --out $(BUILD)/signoff/mbm_port || status=1; \
-	signoff run signoff/mbm_top.toml --out $(BUILD)/signoff/mbm_top || status=1; \
-	signoff run signoff/mbm_port_revb.toml --out $(BUILD)/signoff/mbm_port_revb || status=1; \
-	signoff run signoff/mbm_top_revb.toml --out $(BUILD)/signoff/mbm_top_revb || status=1; \
+	signoff run signoff/mbm_port.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/mbm_port || status=1; \
+	signoff run signoff/mbm_top.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/mbm_top || status=1; \
+	signoff run signoff/mbm_port_revb.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/mbm_port_revb || status=1; \
+	signoff run signoff/mbm_top_revb.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/mbm_top_revb || status=1; \
 	$(MAKE) --no-print-directory -k scan-check xprop-check hier-checks || status=1; \
 	$(MAKE) --no-print-directory revb-checks || status=1; \
 	exit $$status
+
+# A release holds every level to the sign-off command's release bars,
+# under which no item may stand open, and then gathers the hand-off files.
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS=--release
+	$(MAKE) --no-print-directory handoff
 
 # Revision B has the scan chains and registers of revision A, and is
 # checked by the same scripts on its own layouts and sign-off runs.

@@ -26,6 +26,10 @@ HANDOFF_REVB_TOP_SIGNOFF  ?= $(HANDOFF_ROOT)/build/signoff/mbm_top_revb
 HANDOFF_REVA_TOP_SDC ?= $(TOP_SDC)
 HANDOFF_REVB_TOP_SDC ?= $(TOP_REVB_SDC)
 
+# Flat timing of each revision, from the hierarchy checks
+HANDOFF_REVA_FLAT ?= $(HANDOFF_ROOT)/build/checks/hier_timing.txt
+HANDOFF_REVB_FLAT ?= $(HANDOFF_ROOT)/build/checks_revb/hier_timing.txt
+
 handoff_run = $(PYTHON) $(HANDOFF_ROOT)/flow/handoff.py
 
 # ==================================================================
@@ -46,9 +50,9 @@ handoff_files = \
   $(foreach mode,$(handoff_modes),$(foreach corner,SS FF,$(foreach check,setup hold, \
     timing/$(mode)_$(corner)_$(check).rpt=$(3)/timing/$(mode)/$(corner)/$(check).rpt)))
 
-# $(call handoff_level,revision,level,layout folder,sign-off folder,constraints)
+# $(call handoff_level,revision,level,layout folder,sign-off folder,constraints[,more files])
 handoff_level = $(handoff_run) --out $(HANDOFF_DIR)/$(1)/$(2) --report $(4)/report.json \
-                  --layout $(3)/results/6_final.def --constraints $(5) $(call handoff_files,$(2),$(3),$(4))
+                  --layout $(3)/results/6_final.def --constraints $(5) $(call handoff_files,$(2),$(3),$(4)) $(6)
 
 # ==================================================================
 # Views of the top
@@ -86,13 +90,15 @@ handoff-reva-port: $(HANDOFF_REVA_PORT)/results/6_final.gds $(HANDOFF_REVA_PORT)
 	$(call handoff_level,reva,mbm_port,$(HANDOFF_REVA_PORT),$(HANDOFF_REVA_PORT_SIGNOFF),$(PORT_SDC))
 
 handoff-reva-top: $(HANDOFF_REVA_TOP)/views/mbm_top.lef
-	$(call handoff_level,reva,mbm_top,$(HANDOFF_REVA_TOP),$(HANDOFF_REVA_TOP_SIGNOFF),$(HANDOFF_REVA_TOP_SDC))
+	$(call handoff_level,reva,mbm_top,$(HANDOFF_REVA_TOP),$(HANDOFF_REVA_TOP_SIGNOFF),$(HANDOFF_REVA_TOP_SDC), \
+	  timing/flat_timing.txt=$(HANDOFF_REVA_FLAT))
 
 handoff-revb-port: $(HANDOFF_REVB_PORT)/results/6_final.gds $(HANDOFF_REVB_PORT)/views/mbm_port.lef
 	$(call handoff_level,revb,mbm_port,$(HANDOFF_REVB_PORT),$(HANDOFF_REVB_PORT_SIGNOFF),$(PORT_REVB_SDC))
 
 handoff-revb-top: $(HANDOFF_REVB_TOP)/views/mbm_top.lef
-	$(call handoff_level,revb,mbm_top,$(HANDOFF_REVB_TOP),$(HANDOFF_REVB_TOP_SIGNOFF),$(HANDOFF_REVB_TOP_SDC))
+	$(call handoff_level,revb,mbm_top,$(HANDOFF_REVB_TOP),$(HANDOFF_REVB_TOP_SIGNOFF),$(HANDOFF_REVB_TOP_SDC), \
+	  timing/flat_timing.txt=$(HANDOFF_REVB_FLAT))
 
 handoff-reva: handoff-reva-port handoff-reva-top
 handoff-revb: handoff-revb-port handoff-revb-top
