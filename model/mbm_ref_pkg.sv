@@ -27,6 +27,65 @@ package mbm_ref_pkg;
   localparam int SLOT_SLACK = DISPATCH_DEPTH + 4;
 
   // ------------------------------------------------------------------
+  // Random numbers
+  // ------------------------------------------------------------------
+
+  // Every model owns a splitmix64 generator, seeded from +seed and its own
+  // stream number. Its draws then depend on neither the order in which the
+  // simulator runs the models nor the seed of $urandom. Callers take each
+  // draw in a statement of its own, because the order in which a simulator
+  // evaluates function arguments and concatenations is not defined.
+  class mbm_random;
+    int unsigned     stream;
+    longint unsigned state;
+    int unsigned     serial_count;
+
+    function new(int unsigned seed, int unsigned stream_number);
+      stream       = stream_number;
+      state        = mix({stream_number, seed});
+      serial_count = 0;
+    endfunction
+
+    static function longint unsigned mix(longint unsigned value);
+      value = (value ^ (value >> 30)) * 64'hBF58_476D_1CE4_E5B9;
+      value = (value ^ (value >> 27)) * 64'h94D0_49BB_1331_11EB;
+      return value ^ (value >> 31);
+    endfunction
+
+    function longint unsigned next();
+      state = state + 64'h9E37_79B9_7F4A_7C15;
+      return mix(state);
+    endfunction
+
+    function logic [31:0] word();
+      return 32'(next() >> 32);
+    endfunction
+
+    function logic [127:0] wide_word();
+      logic [127:0] value;
+      for (int i = 0; i < 4; i++)
+        value[32 * i +: 32] = word();
+      return value;
+    endfunction
+
+    // Bounds as $urandom_range: high first, either order
+    function int unsigned range(int unsigned high, int unsigned low = 0);
+      int unsigned     bottom;
+      longint unsigned span;
+      bottom = (high < low) ? high : low;
+      span   = 64'((high < low) ? low - high : high - low) + 1;
+      return bottom + 32'(next() % span);
+    endfunction
+
+    // Serials are numbered per generator, with the stream in the top byte,
+    // so that two models creating flits in one time step cannot swap them.
+    function int unsigned serial();
+      serial_count++;
+      return {stream[7:0], serial_count[23:0]};
+    endfunction
+  endclass
+
+  // ------------------------------------------------------------------
   // Flit fields
   // ------------------------------------------------------------------
 
@@ -56,8 +115,8 @@ package mbm_ref_pkg;
 
   // Payload carries the serial and the port, then random bits, so that every
   // data bit of the store and the rings is seen at both values
-  function automatic flit_t make_flit(logic [1:0] net, logic [3:0] src, logic [3:0] dst,
-                                      logic [3:0] kind, logic [11:0] tag,
+  function automatic flit_t make_flit(mbm_random rng, logic [1:0] net, logic [3:0] src,
+                                      logic [3:0] dst, logic [3:0] kind, logic [11:0] tag,
                                       int unsigned serial, int port);
     flit_t f;
     f = '0;
@@ -68,9 +127,9 @@ package mbm_ref_pkg;
     f[TAG_MSB:TAG_LSB]   = tag;
     f[57:26]             = serial;
     f[60:58]             = port[2:0];
-    f[92:61]             = $urandom;
-    f[124:93]            = $urandom;
-    f[127:125]           = 3'($urandom);
+    f[92:61]             = rng.word();
+    f[124:93]            = rng.word();
+    f[127:125]           = 3'(rng.word());
     return f;
   endfunction
 
@@ -90,6 +149,7 @@ package mbm_ref_pkg;
     int           net;
     int           src;
     int unsigned  serial;
+    int unsigned  order;
     flit_state_t  state;
     longint       sent_cycle;
     longint       presented_cycle;
@@ -133,7 +193,7 @@ package mbm_ref_pkg;
     int            errors;
     int            error_prints;
     int            trace_port;
-    int unsigned   next_serial;
+    int unsigned   created;
     int            retry_limit;
     int            backoff;
     bit            spill_enable;
@@ -173,7 +233,7 @@ package mbm_ref_pkg;
       errors          = 0;
       error_prints    = 0;
       trace_port      = -2;
-      next_serial     = 1;
+      created         = 0;
       retry_limit     = int'(RETRY_LIMIT_RESET);
       backoff         = int'(BACKOFF_RESET);
       spill_enable    = 0;
@@ -249,28 +309,31 @@ package mbm_ref_pkg;
     // Stimulus side
     // ------------------------------------------------------------------
 
-    function mbm_record create(int port, int net, int src, int dst, int kind, int tag = -1);
+    function mbm_record create(mbm_random rng, int port, int net, int src, int dst, int kind, int tag = -1);
       mbm_record record;
       int        key;
       flit_t     value;
       key = stream_key(port, net, src) * 16 + src;
       if (tag < 0) begin
         if (!tag_counter.exists(key))
-          tag_counter[key] = $urandom_range(4095);
+          tag_counter[key] = rng.range(4095);
         tag = tag_counter[key];
         tag_counter[key] = (tag + 1) % 4096;
       end
-      value  = make_flit(net[1:0], src[3:0], dst[3:0], kind[3:0], tag[11:0], next_serial, port);
+      value  = make_flit(rng, net[1:0], src[3:0], dst[3:0], kind[3:0], tag[11:0], rng.serial(), port);
       record = new(value, port);
-      records[next_serial] = record;
-      next_serial++;
+      if (records.exists(record.serial))
+        error($sformatf("serial %h created twice", record.serial));
+      record.order = created;
+      records[record.serial] = record;
+      created++;
       return record;
     endfunction
 
     // A flit that the design must drop (no credit, or network 3)
-    function mbm_record create_bogus(int port, int net, int src);
+    function mbm_record create_bogus(mbm_random rng, int port, int net, int src);
       mbm_record record;
-      record       = create(port, net, src, 0, 0, 0);
+      record       = create(rng, port, net, src, 0, 0, 0);
       record.state = FLIT_BOGUS;
       return record;
     endfunction

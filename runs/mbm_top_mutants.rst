@@ -76,13 +76,15 @@ mutants, all      baseline failed  27 of 30    28 of 30      28 of 30
 mutants, control  baseline failed  19 of 20    17 of 20      17 of 20
 ================  ===============  ==========  ============  ===========
 
-The survivors are those listed in the MBM top-level testbench, section 7.
+The survivors are those listed in the MBM top-level testbench, section 8.
 
 5. Not checked
 --------------
 
-The random stimulus still depends on the order in which the simulator runs
-the bench processes, so the run ``random`` sees different traffic in the
-bench, mutant and gate-level checks. The SKIP beat is not visible at the
+Since the bench models draw from their own generators (MBM top-level
+testbench, section 4), the run ``random`` sees the same traffic in the
+bench, mutant and gate-level checks of one simulator. With the new
+generators the top's draw caught 26 of 30 and 19 of 20, because mutant 22
+was caught before only by the traffic of the old ``random`` run. The SKIP beat is not visible at the
 pins, so the model cannot tell a write into a failed entry before its SKIP
 beat from one after it.

@@ -1,5 +1,5 @@
-Scan shift and reset checks
-===========================
+Scan shift, reset and replay checks
+===================================
 
 1. Checks
 ---------
@@ -179,7 +179,84 @@ revision A::
     PASS xprop-check mbm_port
     PASS xprop-check mbm_top
 
-5. Not checked
+5. Seed replay
+--------------
+
+``make -f tests/tests.mk replay-check`` runs the bench's ``random`` run
+with ``+seed=3`` and ``+seed=11`` on the RTL and on the routed top
+netlist with the routed partition netlist, and compares the digest lines
+that the bench prints (MBM top-level testbench, section 4). The netlist
+form uses the cells and SRAM model of the scan and reset checks. The RTL
+form uses the same cell models for its clock gate cell and the same
+simulator command, so that both forms share one time scale and start from
+the same unknown state. Each run is limited to 600 s.
+
+The check fails when a run fails, stops at its time limit or prints no
+well-formed digest line, when the simulator does not start, when the two
+forms of one seed differ, and when the two seeds give one digest, which
+would show that the seed does not reach the stimulus.
+
+``make -f tests/tests.mk replay-check`` passed in 7.3 s of wall time, the
+netlist runs taking 2.8 s each. The digests of both forms are
+listed below.
+
+====  =======  ==========================  =======================  ========================
+Seed  Form     Dispatch                    NAK                      AXI4
+====  =======  ==========================  =======================  ========================
+3     RTL      2,368 ``83fd3a4a66ba9b5c``  25 ``2f6622519fe0c0b9``  689 ``3ed4790983c59f9a``
+3     Netlist  2,368 ``83fd3a4a66ba9b5c``  25 ``2f6622519fe0c0b9``  689 ``3ed4790983c59f9a``
+11    RTL      2,431 ``4153e3814f8a6077``  2 ``6e75e0219efe84c2``   164 ``6510953879eb6535``
+11    Netlist  2,431 ``4153e3814f8a6077``  2 ``6e75e0219efe84c2``   164 ``6510953879eb6535``
+====  =======  ==========================  =======================  ========================
+
+With revision B (``PORT_BUILD=build/mbm_port_revb``,
+``TOP_BUILD=build/mbm_top_revb``, ``TESTS_BUILD`` in its own folder) the
+check passed in 7.1 s with the same digests. The same runs with the
+simulator's own seed set to 7 also gave the same digests, so a reseed of
+``$urandom`` changes nothing.
+
+The gate-level check of the sign-off command, which runs every sign-off
+run in Verilator on the synthesized and the routed netlists from four
+starts, gave the digests below against the RTL bench of the same
+simulator. At the partition level every run matched on both netlists.
+
+=========================  ===========================  ======================
+Top netlist                Runs with the RTL digest     Runs that differ
+=========================  ===========================  ======================
+Routed (``6_final.v``)     All 11 runs, all 4 starts    None
+Synthesized                10 runs, all 4 starts        ``spill``
+=========================  ===========================  ======================
+
+In ``spill`` on the synthesized top, the counts and the NAK hash match and
+the dispatch and AXI4 hashes differ, so some transfers leave in other
+cycles. The run passes all its checks, and the cause is not yet known.
+
+The check was made to fail with the inputs below, each exiting 1 (make
+exit 2). The simulator command was replaced by wrapper scripts outside the
+repository that edit the command line or the output of the netlist runs.
+The inverter replaced the last buffer before the output in a copy of the
+top netlist. Some lines of these runs follow::
+
+    netlist  seed   3    2.8 s  DIGEST dispatch 2353 7ac8f47cffe5fd99 nak 26 e074a8100010f7e3 axi 806 f1506ef939431bf1
+    MISS seed 3: the netlist digest differs from the RTL digest
+    netlist  seed   3    2.4 s  FAIL 0 digest lines, expected one well-formed line
+    MISS two seeds give one digest, so the seed does not reach the stimulus
+    netlist  seed   3    4.4 s  FAIL BENCH FAIL dispatch presented: flit corrupted, expected 6f81f9dd435deec1e4040000042a09c4, seen 6f81f9cd435deec1e4040000042a09c4
+
+=========================================  ===================================================================
+Input                                      Result
+=========================================  ===================================================================
+Netlist runs given ``+seed=4``             MISS for both seeds: the netlist digest differs from the RTL digest
+NAK hash of the netlist runs changed       The same two misses
+Digest line removed from the netlist runs  No well-formed digest line in the netlist runs
+Every run given ``+seed=3``                MISS: two seeds give one digest
+Inverter on ``dispatch_req_flit[100]``     BENCH FAIL on a corrupted flit in both netlist runs
+Simulator command that does not exist      Every run stopped: the simulator did not start
+Time limit of 1 s                          Both netlist runs stopped at the time limit
+Top build folder without a routed layout   make stops before any run
+=========================================  ===================================================================
+
+6. Not checked
 --------------
 
 The shift runs without delays, so they prove the chain connections, order
@@ -191,3 +268,6 @@ LVT and SLVT cells are assumed to have the function of the RVT models.
 The synchronizer rule and the allowance for the reset synchronizers rely
 on instance names, and the partition behind a top chain is found by the
 number in its instance name.
+
+The replay check compares runs of one simulator only, and covers the
+``random`` run and not the directed runs.

@@ -15,11 +15,16 @@ module mbm_apb_master (
   input  logic        pslverr
 );
 
+  import mbm_ref_pkg::*;
+  import mbm_bench_pkg::*;
+
   localparam int WAIT_LIMIT = 400;
 
-  int timeouts;
+  mbm_random rng;
+  int        timeouts;
 
   initial begin
+    rng      = new(run_seed(), STREAM_APB);
     paddr    = '0;
     psel     = 1'b0;
     penable  = 1'b0;
@@ -35,7 +40,7 @@ module mbm_apb_master (
     @(posedge pclk);
     paddr   <= address;
     pwrite  <= write;
-    pwdata  <= write ? data : 32'($urandom);
+    pwdata  <= write ? data : rng.word();
     psel    <= 1'b1;
     penable <= 1'b0;
     @(posedge pclk);

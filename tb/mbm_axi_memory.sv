@@ -51,6 +51,7 @@ module mbm_axi_memory (
     int unsigned  serial;
   } response_t;
 
+  mbm_random    rng;
   logic [127:0] memory [int unsigned];
   int unsigned  aw_queue [$];
   logic [127:0] w_queue [$];
@@ -65,6 +66,7 @@ module mbm_axi_memory (
   logic [31:0]  ar_last;
 
   initial begin
+    rng        = new(run_seed(), STREAM_MEMORY);
     awready    = 1'b0;
     wready     = 1'b0;
     arready    = 1'b0;
@@ -82,7 +84,7 @@ module mbm_axi_memory (
   end
 
   function automatic longint latency(int low, int high);
-    return longint'($urandom_range(high, low));
+    return longint'(rng.range(high, low));
   endfunction
 
   always @(posedge clk) begin
@@ -162,8 +164,8 @@ module mbm_axi_memory (
         bid    <= '0;
       end else begin
         bvalid <= 1'b0;
-        bresp  <= 2'($urandom);
-        bid    <= 4'($urandom);
+        bresp  <= 2'(rng.word());
+        bid    <= 4'(rng.word());
       end
 
       // Read address
@@ -183,7 +185,7 @@ module mbm_axi_memory (
         answer.serial = flit_serial(stored);
         answer.data   = stored;
         if (answer.resp != RESP_OKAY && bench.read_error_garbage) begin
-          answer.data = {$urandom, $urandom, $urandom, $urandom};
+          answer.data = rng.wide_word();
           answer.data[SRC_MSB:SRC_LSB] = flit_src(stored) ^ 4'h8;
           answer.data[NET_MSB:NET_LSB] = NET_REQ;
         end
@@ -193,9 +195,12 @@ module mbm_axi_memory (
         port = model.ring_port(araddr, index);
         if (port >= 0 && bench.inject_on_refill[port] > 0) begin
           mbm_record record;
+          int        dst;
+          int        kind;
           bench.inject_on_refill[port]--;
-          record = model.create(port, int'(NET_REQ), int'(flit_src(stored)), $urandom_range(15),
-                                $urandom_range(14));
+          dst    = rng.range(15);
+          kind   = rng.range(14);
+          record = model.create(rng, port, int'(NET_REQ), int'(flit_src(stored)), dst, kind);
           bench.pending[bench.lane(port, NET_REQ)].push_front(record);
         end
       end
@@ -214,16 +219,16 @@ module mbm_axi_memory (
         rlast  <= 1'b1;
       end else begin
         rvalid <= 1'b0;
-        rdata  <= {$urandom, $urandom, $urandom, $urandom};
-        rresp  <= 2'($urandom);
-        rid    <= 4'($urandom);
-        rlast  <= 1'($urandom);
+        rdata  <= rng.wide_word();
+        rresp  <= 2'(rng.word());
+        rid    <= 4'(rng.word());
+        rlast  <= 1'(rng.word());
       end
 
       // Ready signals
-      awready <= $urandom_range(99) < bench.aw_ready_percent;
-      wready  <= $urandom_range(99) < bench.aw_ready_percent;
-      arready <= $urandom_range(99) < bench.aw_ready_percent;
+      awready <= rng.range(99) < bench.aw_ready_percent;
+      wready  <= rng.range(99) < bench.aw_ready_percent;
+      arready <= rng.range(99) < bench.aw_ready_percent;
     end
   end
 

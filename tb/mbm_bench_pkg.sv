@@ -9,6 +9,50 @@ package mbm_bench_pkg;
 
   localparam int EGRESS_CREDITS = 4;
 
+  // Generator streams; link partner p takes stream p
+  localparam int STREAM_ENGINE = 8;
+  localparam int STREAM_MEMORY = 9;
+  localparam int STREAM_APB    = 10;
+  localparam int STREAM_TEST   = 11;
+
+  function automatic int unsigned run_seed();
+    int unsigned seed;
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    return seed;
+  endfunction
+
+  // FNV-1a over what the design drives out, for comparing runs
+  class mbm_digest;
+    longint          count;
+    longint unsigned hash;
+
+    function new();
+      count = 0;
+      hash  = 64'hCBF2_9CE4_8422_2325;
+    endfunction
+
+    function void fold_byte(logic [7:0] value);
+      hash = (hash ^ {56'h0, value}) * 64'h0000_0100_0000_01B3;
+    endfunction
+
+    // One transfer: its kind, cycle, attributes and 128-bit value
+    function void fold(logic [7:0] kind, longint cycle, logic [31:0] attributes, logic [127:0] value);
+      count++;
+      fold_byte(kind);
+      for (int i = 0; i < 8; i++)
+        fold_byte(8'(cycle >> (8 * i)));
+      for (int i = 0; i < 4; i++)
+        fold_byte(attributes[8 * i +: 8]);
+      for (int i = 0; i < 16; i++)
+        fold_byte(value[8 * i +: 8]);
+    endfunction
+
+    function string text();
+      return $sformatf("%0d %016h", count, hash);
+    endfunction
+  endclass
+
   class mbm_reply_job;
     longint    due_cycle;
     int        port;
@@ -144,7 +188,7 @@ package mbm_bench_pkg;
       return port * NETWORKS + net;
     endfunction
 
-    function int random_source(int port);
+    function int random_source(mbm_random rng, int port);
       int choice [$];
       for (int s = 0; s < 16; s++) begin
         if (source_mask[port][s])
@@ -152,18 +196,22 @@ package mbm_bench_pkg;
       end
       if (choice.size() == 0)
         return port;
-      return choice[$urandom_range(choice.size() - 1)];
+      return choice[rng.range(choice.size() - 1)];
     endfunction
 
     function void queue_flit(mbm_record record);
       pending[lane(record.port, record.net)].push_back(record);
     endfunction
 
-    function mbm_record queue_new(mbm_reference model, int port, int net, int src = -1);
+    function mbm_record queue_new(mbm_random rng, mbm_reference model, int port, int net, int src = -1);
       mbm_record record;
+      int        dst;
+      int        kind;
       if (src < 0)
-        src = random_source(port);
-      record = model.create(port, net, src, $urandom_range(15), $urandom_range(14));
+        src = random_source(rng, port);
+      dst    = rng.range(15);
+      kind   = rng.range(14);
+      record = model.create(rng, port, net, src, dst, kind);
       queue_flit(record);
       return record;
     endfunction
@@ -187,21 +235,21 @@ package mbm_bench_pkg;
     endfunction
 
     // Replies go to another port unless told otherwise
-    function void schedule_reply(mbm_record request, longint cycle);
+    function void schedule_reply(mbm_random rng, mbm_record request, longint cycle);
       mbm_reply_job job;
       job = new();
       job.request   = request;
-      job.due_cycle = cycle + 1 + $urandom_range(reply_delay_max);
+      job.due_cycle = cycle + 1 + rng.range(reply_delay_max);
       if (reply_port >= 0)
         job.port = reply_port;
       else if (reply_same_port)
         job.port = request.port;
       else
-        job.port = (request.port + 1 + $urandom_range(PORTS - 2)) % PORTS;
+        job.port = (request.port + 1 + rng.range(PORTS - 2)) % PORTS;
       reply_jobs.push_back(job);
     endfunction
 
-    function void release_held(int count, bit as_release, longint cycle);
+    function void release_held(mbm_random rng, int count, bit as_release, longint cycle);
       for (int i = 0; i < count && held_requests.size() > 0; i++) begin
         mbm_record request;
         request = held_requests[0];
@@ -209,7 +257,7 @@ package mbm_bench_pkg;
         if (as_release)
           release_pending++;
         else
-          schedule_reply(request, cycle);
+          schedule_reply(rng, request, cycle);
       end
     endfunction
 

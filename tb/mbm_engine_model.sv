@@ -20,12 +20,14 @@ module mbm_engine_model (
   import mbm_ref_pkg::*;
   import mbm_bench_pkg::*;
 
+  mbm_random rng;
   flit_t req_shown;
   flit_t rsp_shown;
   bit    req_open;
   bit    rsp_open;
 
   initial begin
+    rng                 = new(run_seed(), STREAM_ENGINE);
     req_ready           = 1'b0;
     req_block           = 1'b0;
     rsp_ready           = 1'b0;
@@ -53,7 +55,7 @@ module mbm_engine_model (
       return record.fresh_blocks < bench.block_serials[serial];
     if (bench.block_sources[record.port][record.src])
       return 1;
-    return $urandom_range(99) < bench.block_percent;
+    return rng.range(99) < bench.block_percent;
   endfunction
 
   function automatic void accept(int channel, flit_t f);
@@ -69,10 +71,10 @@ module mbm_engine_model (
     bench.accepted_requests[record.port]++;
     if (bench.hold_replies)
       bench.held_requests.push_back(record);
-    else if ($urandom_range(99) < bench.release_percent)
+    else if (rng.range(99) < bench.release_percent)
       bench.release_pending++;
     else
-      bench.schedule_reply(record, cycle);
+      bench.schedule_reply(rng, record, cycle);
   endfunction
 
   // Decide in the second half of the cycle, once the flit shown is known
@@ -97,7 +99,7 @@ module mbm_engine_model (
         req_open = 0;
       end
       req_block = req_valid && want_block(req_flit);
-      req_ready = $urandom_range(99) < bench.req_ready_percent;
+      req_ready = rng.range(99) < bench.req_ready_percent;
 
       if (rsp_valid) begin
         if (!rsp_open) begin
@@ -113,7 +115,7 @@ module mbm_engine_model (
         model.error($sformatf("cycle %0d: dispatch_rsp_valid fell before the flit was taken", cycle));
         rsp_open = 0;
       end
-      rsp_ready = $urandom_range(99) < bench.rsp_ready_percent;
+      rsp_ready = rng.range(99) < bench.rsp_ready_percent;
     end
   end
 
@@ -179,10 +181,13 @@ module mbm_engine_model (
       for (int i = 0; i < bench.reply_jobs.size(); i++) begin
         mbm_reply_job job;
         mbm_record    reply;
+        int           src;
+        int           kind;
         job = bench.reply_jobs[i];
         if (job.due_cycle < cycle) begin
-          reply = model.create(job.port, int'(NET_RSP), bench.random_source(job.port),
-                               job.request.src, $urandom_range(15),
+          src   = bench.random_source(rng, job.port);
+          kind  = rng.range(15);
+          reply = model.create(rng, job.port, int'(NET_RSP), src, job.request.src, kind,
                                int'(flit_tag(job.request.flit)));
           bench.queue_flit(reply);
           bench.last_reply = reply;

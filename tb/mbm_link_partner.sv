@@ -21,6 +21,8 @@ module mbm_link_partner #(
   import mbm_ref_pkg::*;
   import mbm_bench_pkg::*;
 
+  mbm_random rng;
+
   int     ready_wait;
   int     egress_held;
   int     egress_initial;
@@ -29,6 +31,7 @@ module mbm_link_partner #(
   longint egress_returns [$];
 
   initial begin
+    rng            = new(run_seed(), PORT);
     rx_flit        = '0;
     rx_valid       = 1'b0;
     rx_ready       = 1'b0;
@@ -107,8 +110,8 @@ module mbm_link_partner #(
       // New traffic
       for (int n = 0; n < 2; n++) begin
         if (bench.generate_left[PORT][n] > 0 && bench.pending[bench.lane(PORT, n)].size() < bench.generate_queue[PORT]
-            && $urandom_range(99) < bench.generate_percent[PORT][n]) begin
-          void'(bench.queue_new(model, PORT, n));
+            && rng.range(99) < bench.generate_percent[PORT][n]) begin
+          void'(bench.queue_new(rng, model, PORT, n));
           bench.generate_left[PORT][n]--;
         end
       end
@@ -120,7 +123,7 @@ module mbm_link_partner #(
         record  = bench.bogus[PORT][0];
         void'(bench.bogus[PORT].pop_front());
         sending = 1'b1;
-      end else if ($urandom_range(99) < bench.send_percent[PORT]) begin
+      end else if (rng.range(99) < bench.send_percent[PORT]) begin
         for (int k = 0; k < NETWORKS && !sending; k++) begin
           int n;
           n = (next_network + k) % NETWORKS;
@@ -138,7 +141,7 @@ module mbm_link_partner #(
         rx_flit  <= record.flit;
         rx_valid <= 1'b1;
       end else begin
-        rx_flit  <= {$urandom, $urandom, $urandom, $urandom};
+        rx_flit  <= rng.wide_word();
         rx_valid <= 1'b0;
       end
 

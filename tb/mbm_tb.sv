@@ -53,6 +53,8 @@ module mbm_tb;
   string  test;
   int     seed;
 
+  mbm_random rng;
+
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.111;
@@ -373,12 +375,57 @@ module mbm_tb;
   end
 
   // ------------------------------------------------------------------
+  // Output digest
+  // ------------------------------------------------------------------
+
+  // Transfers are taken from the pins alone, so that a run on RTL and on a
+  // netlist of one seed must print the same digest. Nothing is taken while
+  // rst_n is low, because a netlist starts from a random state.
+  mbm_digest dispatch_digest;
+  mbm_digest nak_digest;
+  mbm_digest axi_digest;
+
+  initial begin
+    dispatch_digest = new();
+    nak_digest      = new();
+    axi_digest      = new();
+  end
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b1) begin
+      // Dispatch, refusals included
+      if (dispatch_req_valid === 1'b1 && (dispatch_req_ready === 1'b1 || dispatch_req_block === 1'b1))
+        dispatch_digest.fold(8'h00, cycle, {31'h0, dispatch_req_block}, dispatch_req_flit);
+      if (dispatch_rsp_valid === 1'b1 && dispatch_rsp_ready === 1'b1)
+        dispatch_digest.fold(8'h01, cycle, 32'h0, dispatch_rsp_flit);
+
+      // NAKs
+      for (int p = 0; p < PORTS; p++) begin
+        if (link_tx_valid[p] === 1'b1)
+          nak_digest.fold(8'(p), cycle, 32'h0, link_tx_flit[p]);
+      end
+
+      // AXI4 requests
+      if (axi_awvalid === 1'b1 && axi_awready === 1'b1)
+        axi_digest.fold(8'h00, cycle, {axi_awid, axi_awlen, axi_awsize, axi_awburst}, 128'(axi_awaddr));
+      if (axi_wvalid === 1'b1 && axi_wready === 1'b1)
+        axi_digest.fold(8'h01, cycle, {axi_wstrb, 15'h0, axi_wlast}, axi_wdata);
+      if (axi_arvalid === 1'b1 && axi_arready === 1'b1)
+        axi_digest.fold(8'h02, cycle, {axi_arid, axi_arlen, axi_arsize, axi_arburst}, 128'(axi_araddr));
+    end
+  end
+
+  // ------------------------------------------------------------------
   // Register access
   // ------------------------------------------------------------------
 
+  // Accesses end on a pclk edge, which can fall on a clk edge. The caller
+  // resumes at the next falling edge of clk, so that the models never see
+  // a setting change in the same time step as their own clock edge.
   task automatic apb_read(input logic [11:0] address, output logic [31:0] data, output bit error);
     bit done;
     u_apb.access(1'b0, address, 32'h0, data, error, done);
+    @(negedge clk);
     if (!done)
       model.error($sformatf("APB read of %h never completed", address));
   endtask
@@ -388,6 +435,7 @@ module mbm_tb;
     bit          error;
     bit          done;
     u_apb.access(1'b1, address, data, unused, error, done);
+    @(negedge clk);
     if (!done)
       model.error($sformatf("APB write of %h never completed", address));
     else if (error != expect_error)
@@ -513,6 +561,8 @@ module mbm_tb;
     if (u_apb.timeouts != 0)
       model.error($sformatf("%0d APB transfers timed out", u_apb.timeouts));
     $display("BENCH end of run %s, %0d cycles, %0d errors", test, cycle, model.errors);
+    $display("DIGEST dispatch %s nak %s axi %s", dispatch_digest.text(), nak_digest.text(),
+             axi_digest.text());
     if (model.errors == 0)
       $display("BENCH PASS");
     else
@@ -593,7 +643,8 @@ module mbm_tb;
   function automatic void collect(int port, int net, int unsigned first, ref mbm_record found [$]);
     found.delete();
     foreach (model.records[serial]) begin
-      if (serial >= first && model.records[serial].port == port && model.records[serial].net == net
+      if (model.records[serial].order >= first && model.records[serial].port == port
+          && model.records[serial].net == net
           && model.records[serial].state != FLIT_BOGUS)
         found.push_back(model.records[serial]);
     end
@@ -602,13 +653,13 @@ module mbm_tb;
   // One queue with a backlog in the store must leave at one flit per cycle
   task automatic check_store_stream(int port, int net, int count);
     mbm_record   flits [$];
-    int unsigned first_serial;
+    int unsigned first_order;
     longint      first;
     longint      last;
     int          lane;
 
     lane = bench.lane(port, net);
-    first_serial = model.next_serial;
+    first_order = model.created;
     if (net == int'(NET_RSP)) begin
       bench.hold_replies = 1;
       for (int q = 0; q < PORTS; q++)
@@ -617,8 +668,8 @@ module mbm_tb;
       bench.hold_replies      = 0;
       bench.rsp_ready_percent = 0;
       bench.reply_port        = port;
-      first_serial = model.next_serial;
-      bench.release_held(count, 0, cycle);
+      first_order = model.created;
+      bench.release_held(rng, count, 0, cycle);
     end else begin
       bench.req_ready_percent = 0;
       stream(port, net, count, 100);
@@ -634,7 +685,7 @@ module mbm_tb;
     drain(3000);
     bench.reply_port = -1;
 
-    collect(port, net, first_serial, flits);
+    collect(port, net, first_order, flits);
     if (flits.size() != count) begin
       model.error($sformatf("port %0d network %0d: %0d flits in the backlog, expected %0d", port, net,
                             flits.size(), count));
@@ -674,7 +725,7 @@ module mbm_tb;
       stream(p, NET_REQ, 1000000, 100);
       stream(p, NET_FWD, 1000000, 1);
     end
-    bench.release_held(REPLY_SLOTS, 0, cycle);
+    bench.release_held(rng, REPLY_SLOTS, 0, cycle);
     wait_cycles(80);
 
     bench.measuring = 1;
@@ -719,7 +770,7 @@ module mbm_tb;
     foreach (probe_ports[i]) begin
       for (int n = 0; n < 2; n++) begin
         bench.last_reply = null;
-        probe = bench.queue_new(model, probe_ports[i], n);
+        probe = bench.queue_new(rng, model, probe_ports[i], n);
         wait_presented(probe, 100);
         worst = (latency_of(probe) > worst) ? latency_of(probe) : worst;
         if (n == int'(NET_REQ)) begin
@@ -744,10 +795,10 @@ module mbm_tb;
     wait_cycles(40);
     if (model.credits[2][NET_REQ] != 0)
       model.error($sformatf("port 2 holds %0d request credits with its quota in use", model.credits[2][NET_REQ]));
-    probe = bench.queue_new(model, 2, NET_REQ);
+    probe = bench.queue_new(rng, model, 2, NET_REQ);
     bench.request_credit_cycles[2].delete();
     bench.rsp_presented_cycle = -1;
-    bench.release_held(1, 0, cycle);
+    bench.release_held(rng, 1, 0, cycle);
     for (int k = 0; k < 200 && (bench.rsp_presented_cycle < 0 || bench.request_credit_cycles[2].size() == 0); k++)
       @(posedge clk);
     if (bench.rsp_presented_cycle < 0 || bench.request_credit_cycles[2].size() == 0) begin
@@ -759,7 +810,7 @@ module mbm_tb;
         model.error($sformatf("reply slot return %0d cycles, limit %0d", slot_cycles, SLOT_RETURN_LIMIT));
     end
     bench.hold_replies = 0;
-    bench.release_held(REPLY_SLOTS, 0, cycle);
+    bench.release_held(rng, REPLY_SLOTS, 0, cycle);
     drain(2000);
 
     // Every queue of every port streams alone from the store
@@ -812,13 +863,13 @@ module mbm_tb;
       model.error($sformatf("%0d requests accepted on a pool of %0d", accepted_total(), REPLY_SLOTS));
 
     // Slot releases and replies let them resume
-    bench.release_held(40, 1, cycle);
+    bench.release_held(rng, 40, 1, cycle);
     wait_held(REPLY_SLOTS, 1000);
     wait_cycles(150);
     if (accepted_total() != REPLY_SLOTS + 40)
       model.error($sformatf("%0d requests accepted after 40 releases, expected %0d", accepted_total(),
                             REPLY_SLOTS + 40));
-    bench.release_held(40, 0, cycle);
+    bench.release_held(rng, 40, 0, cycle);
     wait_held(REPLY_SLOTS, 1000);
     wait_cycles(150);
     if (accepted_total() != REPLY_SLOTS + 80)
@@ -831,7 +882,7 @@ module mbm_tb;
     bench.source_mask[0] = 16'hFFFF;
     bench.hold_replies    = 0;
     bench.release_percent = 25;
-    bench.release_held(REPLY_SLOTS, 0, cycle);
+    bench.release_held(rng, REPLY_SLOTS, 0, cycle);
     wait_cycles(400);
     start = bench.accepted_requests[0];
     wait_cycles(600);
@@ -857,7 +908,7 @@ module mbm_tb;
 
     // Reply into an empty pool
     model.slots_in_use++;
-    reply = bench.queue_new(model, 1, NET_RSP);
+    reply = bench.queue_new(rng, model, 1, NET_RSP);
     wait_presented(reply, 200);
     wait_cycles(20);
     apb_check(REG_POOL, 32'd1, 32'hFF);
@@ -875,7 +926,7 @@ module mbm_tb;
     apb_check(REG_POOL, REPLY_SLOTS, 32'hFF);
     apb_check(REG_STATUS, 32'h1 << STATUS_RELEASE_NO_SLOT, 32'h7F);
     model.slots_in_use++;
-    reply = bench.queue_new(model, 5, NET_RSP);
+    reply = bench.queue_new(rng, model, 5, NET_RSP);
     wait_presented(reply, 200);
     wait_cycles(20);
     apb_check(REG_POOL, REPLY_SLOTS, 32'hFF);
@@ -910,7 +961,7 @@ module mbm_tb;
     end
     wait_cycles(100);
     bench.block_next_forward = 1;
-    void'(bench.queue_new(model, 6, NET_FWD));
+    void'(bench.queue_new(rng, model, 6, NET_FWD));
     drain(12000);
     bench.block_percent = 0;
     for (int p = 0; p < PORTS; p++) begin
@@ -960,11 +1011,11 @@ module mbm_tb;
     bench.block_sources[port]    = 16'h0001 << port;
     fork
       for (int i = 0; i < 16; i++) begin
-        void'(bench.queue_new(model, port, NET_REQ, port));
+        void'(bench.queue_new(rng, model, port, NET_REQ, port));
         wait_cycles(8);
       end
       for (int i = 0; i < 12; i++) begin
-        other.push_back(bench.queue_new(model, port, NET_REQ, port + 8));
+        other.push_back(bench.queue_new(rng, model, port, NET_REQ, port + 8));
         wait_cycles(11);
       end
     join
@@ -994,7 +1045,7 @@ module mbm_tb;
     bench.egress_return_delay[port] = 400;
     bench.block_sources[port]       = 16'h0001 << port;
     for (int k = 0; k < 7; k++)
-      void'(bench.queue_new(model, port, NET_REQ, port));
+      void'(bench.queue_new(rng, model, port, NET_REQ, port));
     wait_cycles(300);
     bench.block_sources[port] = '0;
     drain(6000);
@@ -1035,15 +1086,15 @@ module mbm_tb;
     bench.req_ready_percent = 60;
     fork
       for (int i = 0; i < 24; i++) begin
-        void'(bench.queue_new(model, 0, NET_REQ, 0));
+        void'(bench.queue_new(rng, model, 0, NET_REQ, 0));
         if (i % 6 == 5) begin
           for (int k = 0; k < 4; k++)
-            void'(bench.queue_new(model, 0, NET_REQ, 0));
+            void'(bench.queue_new(rng, model, 0, NET_REQ, 0));
         end
         wait_cycles(6);
       end
       for (int i = 0; i < 20; i++) begin
-        other.push_back(bench.queue_new(model, 0, NET_REQ, 8));
+        other.push_back(bench.queue_new(rng, model, 0, NET_REQ, 8));
         if (i % 4 == 3)
           bench.block_serials[other[other.size() - 1].serial] = 1;
         wait_cycles(12);
@@ -1060,7 +1111,7 @@ module mbm_tb;
     bench.block_percent      = 30;
     stream(1, NET_REQ, 40, 40);
     for (int i = 0; i < 10; i++) begin
-      void'(bench.queue_new(model, 0, NET_REQ, 0));
+      void'(bench.queue_new(rng, model, 0, NET_REQ, 0));
       wait_cycles(10);
     end
     wait_cycles(300);
@@ -1080,12 +1131,12 @@ module mbm_tb;
     bench.read_latency_min  = 40;
     bench.read_latency_max  = 60;
     for (int i = 0; i < 6; i++)
-      void'(bench.queue_new(model, 0, NET_REQ, 0));
+      void'(bench.queue_new(rng, model, 0, NET_REQ, 0));
     for (int i = 0; i < 800 && model.ring_in_use(0) < 2; i++)
       @(posedge clk);
     set_spill(0);
     for (int i = 0; i < 6; i++)
-      late.push_back(bench.queue_new(model, 0, NET_REQ, 0));
+      late.push_back(bench.queue_new(rng, model, 0, NET_REQ, 0));
     wait_cycles(600);
     bench.block_sources[0] = '0;
     drain(8000);
@@ -1123,9 +1174,9 @@ module mbm_tb;
     bench.block_sources[2]   = 16'h0004;
     bench.refill_block_count = 1;
     for (int i = 0; i < 30; i++) begin
-      void'(bench.queue_new(model, 2, NET_REQ, 2));
+      void'(bench.queue_new(rng, model, 2, NET_REQ, 2));
       if (i % 3 == 0)
-        void'(bench.queue_new(model, 2, NET_REQ, 10));
+        void'(bench.queue_new(rng, model, 2, NET_REQ, 10));
     end
     wait_cycles(600);
     bench.block_sources[2] = '0;
@@ -1183,9 +1234,9 @@ module mbm_tb;
     end
     for (int i = 0; i < 12; i++) begin
       foreach (ports[k]) begin
-        void'(bench.queue_new(model, ports[k], NET_REQ, ports[k]));
+        void'(bench.queue_new(rng, model, ports[k], NET_REQ, ports[k]));
         if (i % 2 == 0)
-          void'(bench.queue_new(model, ports[k], NET_REQ, ports[k] + 8));
+          void'(bench.queue_new(rng, model, ports[k], NET_REQ, ports[k] + 8));
       end
       wait_cycles(5);
     end
@@ -1217,7 +1268,7 @@ module mbm_tb;
       bench.never_spill[ports[i]] = 16'hFFFF;
     for (int i = 0; i < 10; i++) begin
       foreach (ports[k])
-        after.push_back(bench.queue_new(model, ports[k], NET_REQ, ports[k]));
+        after.push_back(bench.queue_new(rng, model, ports[k], NET_REQ, ports[k]));
       wait_cycles(10);
     end
     drain(3000);
@@ -1252,7 +1303,7 @@ module mbm_tb;
     bench.block_sources[2]  = 16'h0004;
     bench.write_error_at[bench.writes_done + 5] = 1;
     for (int i = 0; i < 8; i++) begin
-      void'(bench.queue_new(model, 2, NET_REQ, 2));
+      void'(bench.queue_new(rng, model, 2, NET_REQ, 2));
       wait_cycles((i == 3) ? 200 : 4);
     end
     wait_cycles(300);
@@ -1272,7 +1323,7 @@ module mbm_tb;
     bench.block_sources[0]  = 16'h0001;
     bench.write_error_at[bench.writes_done + 2] = 1;
     for (int i = 0; i < 8; i++)
-      void'(bench.queue_new(model, 0, NET_REQ, 0));
+      void'(bench.queue_new(rng, model, 0, NET_REQ, 0));
     wait_cycles(400);
     bench.block_sources[0]  = '0;
     drain(3000);
@@ -1288,8 +1339,8 @@ module mbm_tb;
     set_ring(3, 32'h0005_8000, 4);
     set_spill(1);
     bench.read_error_at[bench.reads_done + 2] = 1;
-    first  = bench.queue_new(model, 3, NET_REQ, 3);
-    second = bench.queue_new(model, 3, NET_REQ, 11);
+    first  = bench.queue_new(rng, model, 3, NET_REQ, 3);
+    second = bench.queue_new(rng, model, 3, NET_REQ, 11);
     bench.block_serials[first.serial]  = 1;
     bench.block_serials[second.serial] = 1;
     for (int i = 0; i < 1000 && !(first.spilled && second.spilled); i++)
@@ -1306,8 +1357,8 @@ module mbm_tb;
     set_spill(0);
     bench.never_spill[3] = 16'hFFFF;
     for (int i = 0; i < 4; i++) begin
-      after.push_back(bench.queue_new(model, 3, NET_REQ, 3));
-      after.push_back(bench.queue_new(model, 3, NET_REQ, 11));
+      after.push_back(bench.queue_new(rng, model, 3, NET_REQ, 3));
+      after.push_back(bench.queue_new(rng, model, 3, NET_REQ, 11));
       wait_cycles(10);
     end
     drain(2000);
@@ -1422,8 +1473,8 @@ module mbm_tb;
 
     // Flit errors: no credit yet on port 3, network 3 on port 5
     wait_cycles(30);
-    bench.bogus[3].push_back(model.create_bogus(3, int'(NET_FWD), 3));
-    bench.bogus[5].push_back(model.create_bogus(5, int'(NET_ERR), 5));
+    bench.bogus[3].push_back(model.create_bogus(rng, 3, int'(NET_FWD), 3));
+    bench.bogus[5].push_back(model.create_bogus(rng, 5, int'(NET_ERR), 5));
     wait_cycles(30);
 
     // Defaults
@@ -1478,7 +1529,7 @@ module mbm_tb;
     apb_check(REG_STATUS, 32'h1 << STATUS_FLIT_ERROR, 32'h7F);
     apb_write(REG_STATUS, 32'h1 << STATUS_FLIT_ERROR);
     apb_check(REG_STATUS, 32'h0, 32'h7F);
-    bench.bogus[5].push_back(model.create_bogus(5, int'(NET_ERR), 13));
+    bench.bogus[5].push_back(model.create_bogus(rng, 5, int'(NET_ERR), 13));
     wait_cycles(40);
     apb_check(REG_STATUS, 32'h1 << STATUS_FLIT_ERROR, 32'h7F);
     apb_write(REG_STATUS, 32'h1 << STATUS_FLIT_ERROR);
@@ -1491,8 +1542,8 @@ module mbm_tb;
     set_spill(1);
     bench.aw_ready_percent = 0;
     bench.block_sources[0] = 16'h0001;
-    void'(bench.queue_new(model, 0, NET_REQ, 0));
-    void'(bench.queue_new(model, 0, NET_REQ, 0));
+    void'(bench.queue_new(rng, model, 0, NET_REQ, 0));
+    void'(bench.queue_new(rng, model, 0, NET_REQ, 0));
     data = 0;
     for (int i = 0; i < 40 && data[0] == 1'b0; i++)
       apb_read(REG_RING_BUSY, data, error);
@@ -1516,11 +1567,15 @@ module mbm_tb;
   // ------------------------------------------------------------------
 
   task automatic run_random();
+    int limit;
+    int backoff;
     power_on();
     wait_credits_full(600);
-    set_retry($urandom_range(2, 1), $urandom_range(20));
+    limit   = rng.range(2, 1);
+    backoff = rng.range(20);
+    set_retry(limit, backoff);
     for (int p = 0; p < PORTS; p++)
-      set_ring(p, 32'h0010_0000 + 32'h1000 * p, $urandom_range(16, 2));
+      set_ring(p, 32'h0010_0000 + 32'h1000 * p, rng.range(16, 2));
     set_spill(1);
     bench.req_ready_percent  = 70;
     bench.rsp_ready_percent  = 80;
@@ -1530,11 +1585,11 @@ module mbm_tb;
     bench.aw_ready_percent   = 70;
     bench.write_latency_max  = 15;
     bench.read_latency_max   = 15;
-    bench.write_error_at[$urandom_range(20, 5)] = 1;
-    bench.read_error_at[$urandom_range(20, 5)]  = 1;
+    bench.write_error_at[rng.range(20, 5)] = 1;
+    bench.read_error_at[rng.range(20, 5)]  = 1;
     for (int p = 0; p < PORTS; p++) begin
-      bench.egress_return_delay[p] = $urandom_range(20);
-      bench.send_percent[p]        = $urandom_range(100, 70);
+      bench.egress_return_delay[p] = rng.range(20);
+      bench.send_percent[p]        = rng.range(100, 70);
       stream(p, NET_REQ, 120, 40);
       stream(p, NET_FWD, 80, 30);
     end
@@ -1567,7 +1622,7 @@ module mbm_tb;
     bench.req_ready_percent = 0;
     bench.rsp_ready_percent = 0;
     bench.hold_replies      = 0;
-    bench.release_held(SLOT_QUOTA, 0, cycle);
+    bench.release_held(rng, SLOT_QUOTA, 0, cycle);
     wait_cycles(150);
     bench.req_ready_percent = 100;
     bench.rsp_ready_percent = 100;
@@ -1631,11 +1686,10 @@ module mbm_tb;
     presetn = 1'b0;
     if (!$value$plusargs("test=%s", test))
       test = "workload";
-    if (!$value$plusargs("seed=%d", seed))
-      seed = 1;
+    seed = run_seed();
+    rng  = new(seed, STREAM_TEST);
     if (!$value$plusargs("trace=%d", model.trace_port))
       model.trace_port = -2;
-    void'($urandom(seed));
     $display("BENCH run %s seed %0d period %0.3f ns", test, seed, period_ns);
     case (test)
       "workload":   run_workload();

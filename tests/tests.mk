@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# tests.mk : scan shift and reset checks on routed netlists
+# tests.mk : scan, reset and replay checks on routed netlists
 # ------------------------------------------------------------------
 
 TESTS_ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
@@ -19,7 +19,7 @@ sram_model    := $(TESTS_ROOT)/tb/fakeram_256x64_model.sv
 
 gate_common = --macro-model $(sram_model) --simulator '$(SIM_GATE_RUN)' --flow-home $(FLOW_HOME)
 
-.PHONY: scan-check scan-check-port scan-check-top xprop-check xprop-check-port xprop-check-top
+.PHONY: scan-check scan-check-port scan-check-top xprop-check xprop-check-port xprop-check-top replay-check
 
 # ==================================================================
 # Routed netlists
@@ -66,3 +66,15 @@ xprop-check-top: $(port_netlist) $(top_netlist)
 	$(PYTHON) $(tests_dir)/xprop/xprop_check.py --top mbm_top --netlist $(top_netlist) --netlist $(port_netlist) \
 	  --bench $(tests_dir)/xprop/xprop_top_tb.sv --clock clk=tb_clock --clock pclk=tb_pclock $(gate_common) \
 	  --out $(TESTS_BUILD)/xprop/mbm_top
+
+# ==================================================================
+# Seeded runs replayed on the routed top
+# ==================================================================
+
+# Both forms run with the gate-level simulator command, so that they share
+# one time scale and start from the same unknown state.
+REPLAY_SEEDS := 3 11
+
+replay-check: $(port_netlist) $(top_netlist)
+	$(PYTHON) $(tests_dir)/replay/replay_check.py --netlist $(top_netlist) --netlist $(port_netlist) \
+	  --test random $(addprefix --seed ,$(REPLAY_SEEDS)) $(gate_common) --out $(TESTS_BUILD)/replay

@@ -10,13 +10,13 @@ import time
 LOG_LIMIT_BYTES = 20 * 1024 * 1024
 
 
-def run(command, top, sources, workdir, timeout_s, log_path):
-    """Run command TOP SOURCES in workdir; return exit code, seconds and log text.
+def run(command, top, sources, workdir, timeout_s, log_path, plusargs=()):
+    """Run command TOP SOURCES PLUSARGS in workdir; return exit code, seconds and log text.
 
     The exit code is None when the run was stopped at the time limit or the
     log limit.
     """
-    words = shlex.split(command) + [top] + [os.path.abspath(source) for source in sources]
+    words = shlex.split(command) + [top] + [os.path.abspath(source) for source in sources] + list(plusargs)
     start = time.monotonic()
     with open(log_path, "wb") as log:
         log.write((" ".join(words) + "\n").encode())
