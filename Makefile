@@ -31,6 +31,7 @@ help:
 	@echo "make handoff           hand-off files of both levels and revisions"
 	@echo "make scan-check        scan shift through every chain of both levels"
 	@echo "make xprop-check       control outputs known after reset, both levels"
+	@echo "make replay-check      seeded random runs on RTL and routed top, equal digests"
 	@echo "make hier-checks       flat timing, clock, Vt, utilization, channel and IR checks"
 	@echo "make revb-checks       the same scan, reset and hierarchy checks on revision B"
 	@echo "make model             protocol models (outside CI)"
@@ -70,7 +71,7 @@ signoff: port-final top-final port-revb-final top-revb-final
 	signoff run signoff/mbm_top.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/mbm_top || status=1; \
 	signoff run signoff/mbm_port_revb.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/mbm_port_revb || status=1; \
 	signoff run signoff/mbm_top_revb.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/mbm_top_revb || status=1; \
-	$(MAKE) --no-print-directory -k scan-check xprop-check hier-checks || status=1; \
+	$(MAKE) --no-print-directory -k scan-check xprop-check replay-check hier-checks || status=1; \
 	$(MAKE) --no-print-directory revb-checks || status=1; \
 	exit $$status
 
@@ -85,7 +86,7 @@ release:
 revb-checks:
 	@status=0; \
 	$(MAKE) --no-print-directory port-revb-compare || status=1; \
-	$(MAKE) --no-print-directory -f tests/tests.mk -k scan-check xprop-check \
+	$(MAKE) --no-print-directory -f tests/tests.mk -k scan-check xprop-check replay-check \
 	  PORT_BUILD=$(PORT_REVB_BUILD) TOP_BUILD=$(TOP_REVB_BUILD) TESTS_BUILD=$(BUILD)/tests_revb || status=1; \
 	$(MAKE) --no-print-directory -f flow/checks/checks.mk -k hier-checks CHECKS_BUILD=$(BUILD)/checks_revb \
 	  CHECKS_PORT_SIGNOFF=$(BUILD)/signoff/mbm_port_revb CHECKS_TOP_SIGNOFF=$(BUILD)/signoff/mbm_top_revb \
