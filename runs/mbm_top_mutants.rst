@@ -85,6 +85,46 @@ Since the bench models draw from their own generators (MBM top-level
 testbench, section 4), the run ``random`` sees the same traffic in the
 bench, mutant and gate-level checks of one simulator. With the new
 generators the top's draw caught 26 of 30 and 19 of 20, because mutant 22
-was caught before only by the traffic of the old ``random`` run. The SKIP beat is not visible at the
-pins, so the model cannot tell a write into a failed entry before its SKIP
-beat from one after it.
+was caught before only by the traffic of the old ``random`` run. The SKIP
+beat is not visible at the pins, so the model cannot tell a write into a
+failed entry before its SKIP beat from one after it.
+
+6. Mutant 22
+------------
+
+Mutant 22 (``rtl/mbm_queue_store.sv:92``, bit 0 of ``data_net_q[b]``
+stuck at 0 in the forward count of ``transit`` of port 6) drops a forward
+that waits in the read-data register of bank 1 from the count. For that
+cycle the store looks idle, and a forward accepted in the same cycle is
+bypassed into the look-ahead while the stored one is taken. The stored
+forward is lost and the new one is dispatched twice. No run had a forward
+arrive in the one cycle in which the last stored forward sits in bank 1.
+
+The ``latency`` run gained a case on every port: a backlog of 21 forwards
+with dispatch held, then one more forward 0 to 20 cycles after dispatch
+resumes, in two passes so that the last stored forward ends in either
+bank. It checks arrival order of forwards per port (MBM Interface
+Specification, section 2), and the reference model checks
+that each flit leaves once. ``latency`` then takes 3.1 s of CPU time in Verilator with
+the mutant, against the 16 s limit of a mutant run. In the same rerun the
+bench models were seeded correctly for the first time (MBM top-level
+testbench, section 4), and ``core_reset`` also catches the mutant.
+
+The mutant's rerun of ``latency`` in the sign-off command's build printed::
+
+    BENCH FAIL cycle 55652: port 6 overtaken: serial 184549663 left before older serial 100665327
+    BENCH FAIL cycle 55653: flit dispatched in state FLIT_DISPATCHED (net 1 src 6 dst 5 type c tag 6e4 serial 184549663)
+
+The top's function check before and after is compared below.
+
+================  ==========  ==========
+Check             Before      After
+================  ==========  ==========
+mutants, all      26 of 30    27 of 30
+mutants, control  19 of 20    19 of 20
+lines, branches   100%        100%
+mutants, seconds  313         357
+================  ==========  ==========
+
+The survivors are now 13, 14 and 21 of the full draw and 101 of the
+control draw.

@@ -196,40 +196,50 @@ well-formed digest line, when the simulator does not start, when the two
 forms of one seed differ, and when the two seeds give one digest, which
 would show that the seed does not reach the stimulus.
 
-``make -f tests/tests.mk replay-check`` passed in 7.3 s of wall time, the
-netlist runs taking 2.8 s each. The digests of both forms are
+``make -f tests/tests.mk replay-check`` passed in 7 s of wall time, the
+netlist runs taking 2.2 s to 3.0 s each. The digests of both forms are
 listed below.
 
 ====  =======  ==========================  =======================  ========================
 Seed  Form     Dispatch                    NAK                      AXI4
 ====  =======  ==========================  =======================  ========================
-3     RTL      2,368 ``83fd3a4a66ba9b5c``  25 ``2f6622519fe0c0b9``  689 ``3ed4790983c59f9a``
-3     Netlist  2,368 ``83fd3a4a66ba9b5c``  25 ``2f6622519fe0c0b9``  689 ``3ed4790983c59f9a``
-11    RTL      2,431 ``4153e3814f8a6077``  2 ``6e75e0219efe84c2``   164 ``6510953879eb6535``
-11    Netlist  2,431 ``4153e3814f8a6077``  2 ``6e75e0219efe84c2``   164 ``6510953879eb6535``
+3     RTL      2,396 ``9b1f50dd628a8a68``  16 ``5f890dfa2590c276``  716 ``50c99214d438bf2f``
+3     Netlist  2,396 ``9b1f50dd628a8a68``  16 ``5f890dfa2590c276``  716 ``50c99214d438bf2f``
+11    RTL      2,423 ``316de8282efef2e5``  2 ``b839e4df408468ed``   101 ``f3a31b406648176f``
+11    Netlist  2,423 ``316de8282efef2e5``  2 ``b839e4df408468ed``   101 ``f3a31b406648176f``
 ====  =======  ==========================  =======================  ========================
 
 With revision B (``PORT_BUILD=build/mbm_port_revb``,
 ``TOP_BUILD=build/mbm_top_revb``, ``TESTS_BUILD`` in its own folder) the
-check passed in 7.1 s with the same digests. The same runs with the
-simulator's own seed set to 7 also gave the same digests, so a reseed of
-``$urandom`` changes nothing.
+check passed in 7 s with the same digests. Verilator gives the same
+digests for both seeds on the RTL (MBM top-level testbench, section 4).
+Before the bench fixes of that section, the link partners, the engine and
+the memory drew from seed 0 in Verilator whatever ``+seed`` said, and every
+run gave other digests there than in the four-state simulator.
 
 The gate-level check of the sign-off command, which runs every sign-off
 run in Verilator on the synthesized and the routed netlists from four
 starts, gave the digests below against the RTL bench of the same
-simulator. At the partition level every run matched on both netlists.
+simulator. At the partition level all 88 netlist runs matched.
 
-=========================  ===========================  ======================
-Top netlist                Runs with the RTL digest     Runs that differ
-=========================  ===========================  ======================
-Routed (``6_final.v``)     All 11 runs, all 4 starts    None
-Synthesized                10 runs, all 4 starts        ``spill``
-=========================  ===========================  ======================
+=========================  ===========================  ======================  ======================
+Top netlist                Runs with the RTL digest     Before the fix          After the fix
+=========================  ===========================  ======================  ======================
+Routed (``6_final.v``)     All 11 runs, all 4 starts    None differ             None differ
+Synthesized                All 11 runs, all 4 starts    ``spill`` differs       None differ
+=========================  ===========================  ======================  ======================
 
-In ``spill`` on the synthesized top, the counts and the NAK hash match and
-the dispatch and AXI4 hashes differ, so some transfers leave in other
-cycles. The run passes all its checks, and the cause is not yet known.
+In ``spill`` on the synthesized top, the counts and the NAK hash matched
+and the dispatch and AXI4 hashes differed, so some transfers left in other
+cycles. The likely cause is in the bench. The AXI4 memory model queued the
+request that it sends during a refill read straight into the link
+partner's queue at the rising edge of ``clk``, where the partner takes its
+queue heads, and only ``spill`` makes such requests. Whether the request
+left in that cycle or the next then followed the order in which Verilator
+scheduled the two blocks, which can change with the netlist it compiles.
+The memory now hands the request over at the falling edge. The same rerun
+also carried the other bench fixes of that section, and which of them
+removed the difference was not isolated.
 
 The check was made to fail with the inputs below, each exiting 1 (make
 exit 2). The simulator command was replaced by wrapper scripts outside the
@@ -270,4 +280,5 @@ on instance names, and the partition behind a top chain is found by the
 number in its instance name.
 
 The replay check compares runs of one simulator only, and covers the
-``random`` run and not the directed runs.
+``random`` run and not the directed runs. The comparison of the two
+simulators over every run was made by hand and is not part of a check.

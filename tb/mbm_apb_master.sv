@@ -24,7 +24,7 @@ module mbm_apb_master (
   int        timeouts;
 
   initial begin
-    rng      = new(run_seed(), STREAM_APB);
+    rng      = stream_generator(STREAM_APB);
     paddr    = '0;
     psel     = 1'b0;
     penable  = 1'b0;

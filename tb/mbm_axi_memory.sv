@@ -64,9 +64,10 @@ module mbm_axi_memory (
   logic [31:0]  aw_last;
   logic [127:0] w_last;
   logic [31:0]  ar_last;
+  mbm_record    injected [$];
 
   initial begin
-    rng        = new(run_seed(), STREAM_MEMORY);
+    rng        = stream_generator(STREAM_MEMORY);
     awready    = 1'b0;
     wready     = 1'b0;
     arready    = 1'b0;
@@ -201,7 +202,7 @@ module mbm_axi_memory (
           dst    = rng.range(15);
           kind   = rng.range(14);
           record = model.create(rng, port, int'(NET_REQ), int'(flit_src(stored)), dst, kind);
-          bench.pending[bench.lane(port, NET_REQ)].push_front(record);
+          injected.push_back(record);
         end
       end
 
@@ -229,6 +230,18 @@ module mbm_axi_memory (
       awready <= rng.range(99) < bench.aw_ready_percent;
       wready  <= rng.range(99) < bench.aw_ready_percent;
       arready <= rng.range(99) < bench.aw_ready_percent;
+    end
+  end
+
+  // Requests made at a read go to the link partner at the falling edge.
+  // Pushed at the rising edge, they raced the partner's own block there.
+  always @(negedge clk) begin
+    if (!rst_n || bench == null || !bench.armed || bench.in_reset) begin
+      injected.delete();
+    end else begin
+      foreach (injected[i])
+        bench.pending[bench.lane(injected[i].port, NET_REQ)].push_front(injected[i]);
+      injected.delete();
     end
   end
 

@@ -22,6 +22,16 @@ package mbm_bench_pkg;
     return seed;
   endfunction
 
+  // The seed is read into a variable first. Verilator passed 0 to the
+  // constructor when run_seed() was its argument.
+  function automatic mbm_random stream_generator(int unsigned stream);
+    mbm_random   generator;
+    int unsigned seed;
+    seed      = run_seed();
+    generator = new(seed, stream);
+    return generator;
+  endfunction
+
   // FNV-1a over what the design drives out, for comparing runs
   class mbm_digest;
     longint          count;

@@ -27,7 +27,7 @@ module mbm_engine_model (
   bit    rsp_open;
 
   initial begin
-    rng                 = new(run_seed(), STREAM_ENGINE);
+    rng                 = stream_generator(STREAM_ENGINE);
     req_ready           = 1'b0;
     req_block           = 1'b0;
     rsp_ready           = 1'b0;
@@ -116,6 +116,27 @@ module mbm_engine_model (
         rsp_open = 0;
       end
       rsp_ready = rng.range(99) < bench.rsp_ready_percent;
+
+      // Replies that fell due enter the link partner of the replying port.
+      // They are queued at the falling edge, because a queue filled at the
+      // rising edge raced the partner's own block there.
+      for (int i = 0; i < bench.reply_jobs.size(); i++) begin
+        mbm_reply_job job;
+        mbm_record    reply;
+        int           src;
+        int           kind;
+        job = bench.reply_jobs[i];
+        if (job.due_cycle < cycle) begin
+          src   = bench.random_source(rng, job.port);
+          kind  = rng.range(15);
+          reply = model.create(rng, job.port, int'(NET_RSP), src, job.request.src, kind,
+                               int'(flit_tag(job.request.flit)));
+          bench.queue_flit(reply);
+          bench.last_reply = reply;
+          bench.reply_jobs.delete(i);
+          i--;
+        end
+      end
     end
   end
 
@@ -168,32 +189,6 @@ module mbm_engine_model (
         // Owed by no request, so the model's slot count is left alone
         bench.extra_releases--;
         slot_release <= 1'b1;
-      end
-    end
-  end
-
-  // Replies enter the link partner of the replying port. They are queued at
-  // the falling edge, a cycle after they fall due, because a queue filled at
-  // the rising edge raced the partner's own block and let one simulator send
-  // every reply a cycle earlier than another.
-  always @(negedge clk) begin
-    if (rst_n && bench != null && bench.armed && !bench.in_reset) begin
-      for (int i = 0; i < bench.reply_jobs.size(); i++) begin
-        mbm_reply_job job;
-        mbm_record    reply;
-        int           src;
-        int           kind;
-        job = bench.reply_jobs[i];
-        if (job.due_cycle < cycle) begin
-          src   = bench.random_source(rng, job.port);
-          kind  = rng.range(15);
-          reply = model.create(rng, job.port, int'(NET_RSP), src, job.request.src, kind,
-                               int'(flit_tag(job.request.flit)));
-          bench.queue_flit(reply);
-          bench.last_reply = reply;
-          bench.reply_jobs.delete(i);
-          i--;
-        end
       end
     end
   end

@@ -31,7 +31,7 @@ module mbm_link_partner #(
   longint egress_returns [$];
 
   initial begin
-    rng            = new(run_seed(), PORT);
+    rng            = stream_generator(PORT);
     rx_flit        = '0;
     rx_valid       = 1'b0;
     rx_ready       = 1'b0;

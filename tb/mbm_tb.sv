@@ -420,12 +420,12 @@ module mbm_tb;
   // ------------------------------------------------------------------
 
   // Accesses end on a pclk edge, which can fall on a clk edge. The caller
-  // resumes at the next falling edge of clk, so that the models never see
-  // a setting change in the same time step as their own clock edge.
+  // resumes in the test phase of the next clk cycle, so that the models
+  // never see a setting change in the same time step as their own edges.
   task automatic apb_read(input logic [11:0] address, output logic [31:0] data, output bit error);
     bit done;
     u_apb.access(1'b0, address, 32'h0, data, error, done);
-    @(negedge clk);
+    next_cycle();
     if (!done)
       model.error($sformatf("APB read of %h never completed", address));
   endtask
@@ -435,7 +435,7 @@ module mbm_tb;
     bit          error;
     bit          done;
     u_apb.access(1'b1, address, data, unused, error, done);
-    @(negedge clk);
+    next_cycle();
     if (!done)
       model.error($sformatf("APB write of %h never completed", address));
     else if (error != expect_error)
@@ -476,8 +476,16 @@ module mbm_tb;
   // Run control
   // ------------------------------------------------------------------
 
+  // The test thread acts a quarter period after the rising edge of clk,
+  // where no model runs. Settings written at the edge itself raced the
+  // models, and the simulators ordered them differently.
+  task automatic next_cycle();
+    @(posedge clk);
+    #(period_ns * 0.25ns);
+  endtask
+
   task automatic wait_cycles(int count);
-    repeat (count) @(posedge clk);
+    repeat (count) next_cycle();
   endtask
 
   task automatic power_on();
@@ -493,8 +501,10 @@ module mbm_tb;
   endtask
 
   // Core reset in mid-traffic, with the link layer and memory port reset too
+  // Both reset edges fall between the test phase and the falling edge of
+  // clk, where the engine model decides.
   task automatic core_reset(int low_cycles);
-    #0.3ns;
+    #0.1ns;
     rst_n          = 1'b0;
     bench.in_reset = 1;
     model.clear_state();
@@ -513,7 +523,7 @@ module mbm_tb;
   task automatic wait_credits_full(int timeout);
     bit full;
     for (int i = 0; i < timeout; i++) begin
-      @(posedge clk);
+      next_cycle();
       full = 1;
       for (int p = 0; p < PORTS; p++)
         full &= credits_full(p);
@@ -537,7 +547,7 @@ module mbm_tb;
     int quiet;
     quiet = 0;
     for (int i = 0; i < timeout && quiet < 60; i++) begin
-      @(posedge clk);
+      next_cycle();
       quiet = drained() ? quiet + 1 : 0;
     end
     if (quiet < 60)
@@ -595,7 +605,7 @@ module mbm_tb;
 
   task automatic wait_held(int count, int timeout);
     for (int i = 0; i < timeout && bench.held_requests.size() < count; i++)
-      @(posedge clk);
+      next_cycle();
     if (bench.held_requests.size() < count)
       model.error($sformatf("cycle %0d: %0d requests accepted and held, expected %0d", cycle,
                             bench.held_requests.size(), count));
@@ -603,7 +613,7 @@ module mbm_tb;
 
   task automatic wait_presented(mbm_record record, int timeout);
     for (int i = 0; i < timeout && record.presented_cycle < 0; i++)
-      @(posedge clk);
+      next_cycle();
     if (record.presented_cycle < 0)
       model.error($sformatf("cycle %0d: port %0d flit never reached dispatch (%s)", cycle, record.port,
                             flit_text(record.flit)));
@@ -678,7 +688,7 @@ module mbm_tb;
     // Backlog in place once the partner has sent it all
     for (int i = 0; i < 3000 && (bench.pending[lane].size() != 0 || bench.generate_left[port][net] != 0
                                  || bench.reply_jobs.size() != 0); i++)
-      @(posedge clk);
+      next_cycle();
     wait_cycles(40);
     bench.req_ready_percent = 100;
     bench.rsp_ready_percent = 100;
@@ -775,7 +785,7 @@ module mbm_tb;
         worst = (latency_of(probe) > worst) ? latency_of(probe) : worst;
         if (n == int'(NET_REQ)) begin
           for (int k = 0; k < 100 && bench.last_reply == null; k++)
-            @(posedge clk);
+            next_cycle();
           if (bench.last_reply != null) begin
             wait_presented(bench.last_reply, 100);
             worst = (latency_of(bench.last_reply) > worst) ? latency_of(bench.last_reply) : worst;
@@ -800,7 +810,7 @@ module mbm_tb;
     bench.rsp_presented_cycle = -1;
     bench.release_held(rng, 1, 0, cycle);
     for (int k = 0; k < 200 && (bench.rsp_presented_cycle < 0 || bench.request_credit_cycles[2].size() == 0); k++)
-      @(posedge clk);
+      next_cycle();
     if (bench.rsp_presented_cycle < 0 || bench.request_credit_cycles[2].size() == 0) begin
       model.error("reply slot never returned to port 2");
     end else begin
@@ -838,6 +848,10 @@ module mbm_tb;
       stream(p, NET_FWD, 120, 50 + 50 * (p % 2));
       drain(3000);
     end
+
+    // One forward arrives as a backlog's last forward lands from the store
+    for (int p = 0; p < PORTS; p++)
+      forward_after_backlog(p);
     check_idle(32'h0);
   endtask
 
@@ -1009,16 +1023,16 @@ module mbm_tb;
     bench.never_spill[port]      = 16'h0100 << port;
     bench.inject_on_refill[port] = 3;
     bench.block_sources[port]    = 16'h0001 << port;
-    fork
-      for (int i = 0; i < 16; i++) begin
+
+    // Two sources on one schedule, so that draws and queue order are fixed
+    for (int c = 0; c < 16 * 8; c++) begin
+      if (c % 8 == 0)
         void'(bench.queue_new(rng, model, port, NET_REQ, port));
-        wait_cycles(8);
-      end
-      for (int i = 0; i < 12; i++) begin
+      if (c % 11 == 0 && c < 12 * 11)
         other.push_back(bench.queue_new(rng, model, port, NET_REQ, port + 8));
-        wait_cycles(11);
-      end
-    join
+      next_cycle();
+    end
+    wait_cycles(12 * 11 - 16 * 8);
     wait_cycles(100);
     bench.block_sources[port] = '0;
     drain(6000);
@@ -1084,22 +1098,21 @@ module mbm_tb;
     // Bursts of the marked source, with other requests in flight and refused
     bench.block_sources[0]  = 16'h0001;
     bench.req_ready_percent = 60;
-    fork
-      for (int i = 0; i < 24; i++) begin
+    for (int c = 0; c < 20 * 12; c++) begin
+      if (c % 6 == 0 && c < 24 * 6) begin
         void'(bench.queue_new(rng, model, 0, NET_REQ, 0));
-        if (i % 6 == 5) begin
+        if (c % 36 == 30) begin
           for (int k = 0; k < 4; k++)
             void'(bench.queue_new(rng, model, 0, NET_REQ, 0));
         end
-        wait_cycles(6);
       end
-      for (int i = 0; i < 20; i++) begin
+      if (c % 12 == 0) begin
         other.push_back(bench.queue_new(rng, model, 0, NET_REQ, 8));
-        if (i % 4 == 3)
+        if (c % 48 == 36)
           bench.block_serials[other[other.size() - 1].serial] = 1;
-        wait_cycles(12);
       end
-    join
+      next_cycle();
+    end
     wait_cycles(200);
     bench.block_sources[0]  = '0;
     bench.req_ready_percent = 100;
@@ -1133,7 +1146,7 @@ module mbm_tb;
     for (int i = 0; i < 6; i++)
       void'(bench.queue_new(rng, model, 0, NET_REQ, 0));
     for (int i = 0; i < 800 && model.ring_in_use(0) < 2; i++)
-      @(posedge clk);
+      next_cycle();
     set_spill(0);
     for (int i = 0; i < 6; i++)
       late.push_back(bench.queue_new(rng, model, 0, NET_REQ, 0));
@@ -1344,10 +1357,10 @@ module mbm_tb;
     bench.block_serials[first.serial]  = 1;
     bench.block_serials[second.serial] = 1;
     for (int i = 0; i < 1000 && !(first.spilled && second.spilled); i++)
-      @(posedge clk);
+      next_cycle();
     bench.req_ready_percent = 0;
     for (int i = 0; i < 1000 && !second.read_error; i++)
-      @(posedge clk);
+      next_cycle();
     wait_cycles(40);
     bench.req_ready_percent = 100;
     drain(2000);
@@ -1406,7 +1419,7 @@ module mbm_tb;
     if (!error && data != 32'h0)
       model.error($sformatf("CTRL reads %h right after the core reset", data));
     for (int i = 0; i < 100 && bench.request_credit_cycles[1].size() == 0; i++)
-      @(posedge clk);
+      next_cycle();
     $display("INFO first request credit %0d cycles after the release", bench.request_credit_cycles[1].size() > 0 ?
              bench.request_credit_cycles[1][0] - released : -1);
     wait_cycles(60);
@@ -1665,6 +1678,28 @@ module mbm_tb;
     bench.stop_generation();
     drain(3000);
     bench.generate_queue[port] = 2;
+  endtask
+
+  // A forward that finds the store empty while the last stored forward is
+  // still on its way to the look-ahead must queue behind it. A backlog of
+  // 21 fills the look-ahead and the dispatch FIFO and leaves about nine
+  // forwards in the store. The arrival is swept over the cycles after the
+  // release of dispatch, and the second pass puts the last stored forward
+  // in the other bank.
+  task automatic forward_after_backlog(int port);
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int delay = 0; delay <= 20; delay++) begin
+        bench.req_ready_percent = 0;
+        stream(port, NET_FWD, 21, 100);
+        wait_cycles(30);
+        bench.req_ready_percent = 100;
+        wait_cycles(delay);
+        void'(bench.queue_new(rng, model, port, NET_FWD));
+        drain(400);
+      end
+      void'(bench.queue_new(rng, model, port, NET_FWD));
+      drain(400);
+    end
   endtask
 
   task automatic run_two_stream();
