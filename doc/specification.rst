@@ -23,16 +23,18 @@ Integration Notes.
 1.1 Levels and sizes
 --------------------
 
-The planned sizes of the two levels are listed below. The cell counts are
-estimates until the first synthesis.
+The planned sizes of the two levels are listed below. The planned cell
+counts were estimates until the first synthesis, and the plan was then
+corrected to the synthesized counts at look-ahead depth 6, the top of its
+accepted range (section 2.3). Cells are standard cells without the SRAMs.
 
-============  =========  ======================  =====================
-Level         Instances  Cells (estimate)        Macros
-============  =========  ======================  =====================
-``mbm_port``  8          22,000 each             4 ``fakeram_256x64``
-``mbm_top``   1          16,000 (own logic)      8 partitions
-Total                    about 192,000           32 SRAMs
-============  =========  ======================  =====================
+============  =========  ================  ======================  =====================
+Level         Instances  Cells (estimate)  Cells (synthesized)     Macros
+============  =========  ================  ======================  =====================
+``mbm_port``  8          22,000 each       17,113 each             4 ``fakeram_256x64``
+``mbm_top``   1          16,000 (own)      17,882 (own)            8 partitions
+Total                    about 192,000     154,786                 32 SRAMs
+============  =========  ================  ======================  =====================
 
 1.2 Partition units
 -------------------
@@ -137,7 +139,8 @@ Depth  Cells           Area (um2)      Flops
 No depth reaches the estimate of 22,000 cells, so the depth is set to 6,
 the nearest. The partition stays about 28% below the estimate with its
 function complete. The NAK payload, added later, brought the depth-6
-partition to 17,117 cells and 5,124 flops at synthesis.
+partition to 17,113 standard cells and 5,124 flops at synthesis (17,117
+instances with the four SRAMs).
 
 2.4 Dispatch throughput
 -----------------------
