@@ -124,42 +124,101 @@ revision A otherwise.
 6 Hand-off Files
 ================
 
+6.1 Folders
+-----------
+
 ``make handoff`` gathers the files of both revisions into
 ``build/handoff/<revision>/<level>/``, with ``reva`` and ``revb`` as the
-revision and ``mbm_port`` and ``mbm_top`` as the level. ``make
-handoff-reva`` and ``make handoff-revb`` gather one revision. Each level's
-folder holds the files below, named here for ``mbm_port``.
+revision and ``mbm_port`` and ``mbm_top`` as the level, so that each
+revision is delivered as two complete folders. ``make handoff-reva`` and
+``make handoff-revb`` gather one revision. The chip takes revision B only
+when its revised floorplan is approved (section 5), and revision A
+otherwise. The two revisions must never be mixed, because the views of a
+revision carry its own port budgets and pin positions.
 
-=====================================  ==============================================
-File                                   Content
-=====================================  ==============================================
-``mbm_port.gds``                       Final layout (for ``mbm_top``, merged with
-                                       the partitions)
-``mbm_port.lef``                       Abstract
-``mbm_port_slow.lib``                  Timing view at SS
-``mbm_port_fast.lib``                  Timing view at FF
-``mbm_port_typ.lib``                   Timing view at TT
-``mbm_port.v``                         Routed netlist without physical cells
-``mbm_port_SS.spef``                   Parasitics at SS, from the sign-off run
-``mbm_port_FF.spef``                   Parasitics at FF, from the sign-off run
-``mbm_port_func.sdc``                  Constraints of ``func`` as sign-off applied
+6.2 Files of each level
+-----------------------
+
+Each level's folder holds the files below, named here for ``mbm_port``.
+The same set is delivered for ``mbm_top`` in both revisions, together with
+the flat timing of the whole hierarchy.
+
+=====================================  ================================  ==========================
+File                                   Use                               Corners and modes
+=====================================  ================================  ==========================
+``mbm_port.gds``                       Final layout for the chip's GDS   --
+                                       merge (for ``mbm_top``, merged
+                                       with the partitions)
+``mbm_port.lef``                       Abstract for placement and        --
+                                       routing around the block
+``mbm_port_slow.lib``                  Timing view for chip timing       SS, 0.63 V, 100 C
+``mbm_port_fast.lib``                  Timing view for chip hold         FF, 0.77 V, 0 C
+``mbm_port_typ.lib``                   Timing view for power estimates   TT, 0.70 V, 25 C
+``mbm_port.v``                         Routed netlist without physical   --
+                                       cells, for chip netlist and
+                                       gate-level simulation
+``mbm_port_SS.spef``                   Parasitics for flat chip timing   SS (one set of RC rules)
+``mbm_port_FF.spef``                   Parasitics for flat chip timing   FF (one set of RC rules)
+``mbm_port_func.sdc``                  Constraints as sign-off applied   ``func``
                                        them
-``mbm_port_shift.sdc``                 Constraints of ``shift`` as sign-off applied
+``mbm_port_shift.sdc``                 Constraints as sign-off applied   ``shift``
                                        them
-``timing/<mode>_<corner>_setup.rpt``   Worst setup paths per mode, at SS and FF
-``timing/<mode>_<corner>_hold.rpt``    Worst hold paths per mode, at SS and FF
-``MANIFEST.tsv``                       Source and SHA-256 of each file, and the
-                                       verdict of the sign-off run
-=====================================  ==============================================
+``timing/<mode>_<corner>_setup.rpt``   Worst setup paths of the level    ``func``, ``shift`` at SS
+                                                                         and FF
+``timing/<mode>_<corner>_hold.rpt``    Worst hold paths of the level     ``func``, ``shift`` at SS
+                                                                         and FF
+``timing/flat_timing.txt``             Flat setup and hold of the        ``func``, ``shift`` at SS
+(``mbm_top`` only)                     hierarchy with every              and FF
+                                       partition's parasitics
+``MANIFEST.tsv``                       Source and SHA-256 of each file,  --
+                                       and the sign-off verdict
+=====================================  ================================  ==========================
 
-The constraint files are written out by the sign-off run with every
-variable of the mode resolved. Their port budgets refer to the clock pin
-of the register nearest the mean clock arrival of that layout, so they
-apply to the delivered netlist only.
+The kit gives one set of extraction rules for both corners, so the SS and
+FF parasitic files of a level are equal. The constraint files are written
+out by the sign-off run with every variable of the mode resolved. Their
+port budgets refer to the clock pin of the register nearest the mean clock
+arrival of that layout, so they apply to the delivered netlist only.
 
-The parasitics, constraints and timing reports are taken from the
-level's sign-off run. The target fails if any file is missing, or if that
-run did not read the delivered DEF and constraint file, so that no file
-describes another layout or revision. Revision B of ``mbm_top`` comes
-from its own ECO, and ``make handoff-revb`` fails until its layout, its
-constraints and its sign-off run exist.
+The Liberty views are written one corner at a time from constraints that
+give the clock pin no driving cell (section 4). The parasitics, constraints
+and timing reports are taken from the level's sign-off run. The target
+fails if any file is missing, or if that run did not read the delivered
+DEF and constraint file, so that no file describes another layout or
+revision.
+
+6.3 Differences between the revisions
+-------------------------------------
+
+The partition of revision B has the layout of revision A, because it meets
+the revision B budgets without a change. Its GDS, LEF, Liberty views,
+netlist and parasitics therefore equal those of revision A. Its constraint
+files and timing reports carry the revision B link ingress budget of
+610 ps. Every file of ``mbm_top`` differs between the revisions, because
+the top's ECO moves the AXI4 pins and adds and resizes cells. Revision B
+of ``mbm_top`` comes from its own ECO, and ``make handoff-revb`` fails
+until its layout, its constraints and its sign-off run exist.
+
+6.4 Estimates from the SRAM model
+---------------------------------
+
+The SRAM (``fakeram_256x64``) has only a typical timing view, with no
+layout and no power model beyond its Liberty. The figures below rest on
+that model and are estimates at both revisions. The figures are those of
+the release 1.0 run of ``make release`` (release 1.0 run record).
+
+============  ============================================  ====================  ====================
+Level         Figure                                        Revision A            Revision B
+============  ============================================  ====================  ====================
+``mbm_port``  Setup at SS into the SRAMs, out of them       +522.7 ps, +738.4 ps  Equal to A
+``mbm_port``  Hold at FF into the SRAMs, out of them        +32.2 ps, +203.9 ps   Equal to A
+``mbm_port``  Power of the four SRAMs, of the partition     22.2 mW, 29.6 mW      Equal to A
+``mbm_port``  Static IR drop, VDD and VSS                   0.28%, 0.23%          Equal to A
+``mbm_top``   Power of the whole MBM                        247.7 mW              248.4 mW
+``mbm_top``   Static IR drop of the top, VDD and VSS        1.15%, 1.18%          1.15%, 1.18%
+============  ============================================  ====================  ====================
+
+The SRAM paths are timed with the typical view derated by 10% early and
+late at both corners, in the partition's sign-off and in the flat timing
+of the hierarchy. The power of the top counts each partition at the power
+of its own sign-off run, so the SRAM power is part of it.

@@ -41,6 +41,12 @@ Rev B top 2, spread    mbm_top     Signed off   +55.2       0.0          +1.7   
 Flat, rev B top 2      whole       Sign-off     -23.3       -98.2        +1.7         --     --          229,959  hierarchy_checks
 Rev B top 3, sized     mbm_top     Signed off   +55.2       0.0          +1.7         --     5,212       38,383   mbm_top_revb
 Flat, rev B top 3      whole       Sign-off     +4.2        0.0          +1.6         --     --          229,959  hierarchy_checks
+Release 1.0, port      mbm_port    Signed off   +31.4       0.0          +14.7        0      3,556       23,947   release_1_0
+Release 1.0, top       mbm_top     Signed off   +55.5       0.0          +1.1         --     5,099       37,735   release_1_0
+Release 1.0, flat A    whole       Sign-off     +46.9       0.0          +0.7         --     --          229,311  release_1_0
+Release 1.0, B port    mbm_port    Signed off   +31.4       0.0          +14.7        0      3,556       23,947   release_1_0
+Release 1.0, B top     mbm_top     Signed off   +55.2       0.0          +1.7         --     5,212       38,383   release_1_0
+Release 1.0, flat B    whole       Sign-off     +4.2        0.0          +1.6         --     --          229,959  release_1_0
 =====================  ==========  ===========  ==========  ===========  ===========  =====  ==========  =======  ======================
 
 Routed DRC counts were 0 in every routed run of both levels. The overflow
@@ -53,5 +59,7 @@ against 2.0%), and its slack was not read before it was replaced.
 2 Recorded Figures
 ==================
 
-``signoff.csv`` holds the main figures of the last whole sign-off of each
-level, written by the sign-off command with ``--record``.
+``signoff.csv`` holds the main figures of each level, written by the
+sign-off command with ``--record`` in the whole sign-off of commit
+d5049c6. The release 1.0 run found every recorded figure within 2% of
+them, so they were not written again.
