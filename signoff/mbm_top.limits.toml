@@ -87,9 +87,9 @@ figure = "bench_max_reply_slot_return_cycles"        # reply grant to request cr
 max    = 6
 
 # ------------------------------------------------------------------
-# Outline, fixed at RTL freeze
+# Outline
 # ------------------------------------------------------------------
 
 [[goal]]
-figure = "die_area_um2"                              # eight partitions at 56% around the spine
-max    = 160950
+figure = "die_area_um2"                              # eight partitions around a spine set by its routing
+max    = 145000
