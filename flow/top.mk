@@ -231,3 +231,27 @@ top-picture: $(TOP_BUILD)/mbm_top.png
 
 top-clean:
 	rm -rf $(TOP_BUILD)
+
+# ==================================================================
+# Congestion of a saved stage, by region and layer
+# ==================================================================
+
+# $(TOP_BUILD)/congestion/STAGE.txt and .png from a global route of
+# results/STAGE.odb, kept with its overflow
+$(TOP_BUILD)/congestion/%.txt: $(top_results)/%.odb $(TOP_FLOW)/global_route.tcl $(TOP_FLOW)/congestion.py
+	@mkdir -p $(dir $@)
+	STAGE_ODB=$< GUIDE_FILE=$(TOP_BUILD)/congestion/$*.guide CONGESTION_FILE=$(TOP_BUILD)/congestion/$*.rpt \
+	  SDC_FILE=$(TOP_SDC) TIMING_LIBS="$(TOP_SS_LIBS) $(TOP_PORT_SLOW)" FLOW_HOME=$(FLOW_HOME) \
+	  $(if $(filter 3_%,$*),,TREE_BUILT=1) \
+	  $(PNR_RUN) $(TOP_FLOW)/global_route.tcl > $(TOP_BUILD)/congestion/$*.log 2>&1 \
+	  || { tail -30 $(TOP_BUILD)/congestion/$*.log; exit 1; }
+	$(PYTHON) $(TOP_FLOW)/congestion.py --guides $(TOP_BUILD)/congestion/$*.guide \
+	  --plan $(TOP_BUILD)/floorplan/floorplan.json --report $@.new --picture $(TOP_BUILD)/congestion/$*.png \
+	  --overflow $(TOP_BUILD)/congestion/$*.rpt --title "global route of $*" > /dev/null
+	sed -n '/GRT-0096/,/Total wirelength/p' $(TOP_BUILD)/congestion/$*.log >> $@.new
+	grep -h 'GRT-9010\|GRT-9011' $(TOP_BUILD)/congestion/$*.log >> $@.new || true
+	mv $@.new $@
+
+.PRECIOUS: $(TOP_BUILD)/congestion/%.txt
+top-congestion-%: $(TOP_BUILD)/congestion/%.txt
+	@cat $<
