@@ -67,3 +67,48 @@ The findings, by weight:
   arbitration signals) make the 1,163 wires at the centre, against 2,964
   real tracks on M2, M4 and M6 at 46.17 um. They fit, but only if the
   stacks stop cutting M4 and M6.
+
+2. Fixes
+--------
+
+All fixes went into one placement.
+
+* Grid. M3 straps of 90 nm under each M9 strap gather the rails, and
+  narrow M8 straps (0.4 um at a 5.4 um pitch) cross the spine, so the
+  stacks through M4 to M7 stand only where an M3 strap meets an M8 strap,
+  with one row of cuts. The spine has 890 such stacks in place of 10,229.
+  The M9 straps, and so the partitions' supply, are unchanged.
+* Side pins on M4 and M6, six tracks apart on each layer, taken nearest
+  the spine centre. At 46.17 um the dispatch field stands within
+  87.5 to 130.4 um, inside the spine (85.86 to 132.03 um), on 150 M4 and
+  112 M6 slots. The AXI4 field takes the spine's 280 slots and stands
+  beside ports 3 and 7 with the other 114 (76.6 to 141.3 um), where their
+  wires turn into the spine in the 10.15 um east margin.
+* Height. The spine is 46.17 um, the most that meets 145,000 um2 at the
+  same width: 665.28 x 217.89 um, 144,958 um2.
+
+Cell density and repeater spacing were left as they were, because the
+crowded edges lay at the stack columns and no longer overflowed once the
+stacks were thinned.
+
+3. Height gate
+--------------
+
+Each candidate was built from the same netlist through the clock tree
+and hold repair and routed globally by the flow. Setup and hold are
+those of the repair after the tree at SS.
+
+=========  ==========  ===================  ==========  ========  =======  ==========
+Spine      Die (um2)   Overflow M2/M4/M6    Total       Setup ps  Hold ps  Hold cells
+=========  ==========  ===================  ==========  ========  =======  ==========
+70.2 um    160,945     335 / 449 / 529      1,349       +0.0      +10.0    2,053
+46.17 um   144,958     12 / 8 / 3           23          -7.6      +10.0    2,409
+43.47 um   142,983     23 / 23 / 22         68          0.0       +10.0    2,631
+40.77 um   141,187     445 / 338 / 386      1,169       0.0       +10.0    2,496
+=========  ==========  ===================  ==========  ========  =======  ==========
+
+No candidate has a gcell edge above its real tracks (the router's
+GRT-9010 line). The 40.77 um spine is back at the release 1.0 overflow.
+46.17 um was chosen: it meets the outline goal with the least overflow
+and leaves the most room for revision B's AXI4 repeaters, which stand
+along the spine's edge. Only that height was routed in detail.

@@ -22,6 +22,13 @@ M5_OFFSET = 0.012
 PIN_WIDTH = 0.024
 PIN_DEPTH = 0.240
 
+# Horizontal layers of the top's side-edge pins: track pitch, first
+# track and pin width
+SIDE_LAYERS = {
+    "M4": (0.048, 0.012, 0.024),
+    "M6": (0.064, 0.016, 0.032),
+}
+
 SRAM_MASTER = "fakeram_256x64"
 SRAM_WIDTH = 16.720
 SRAM_HEIGHT = 42.000
@@ -324,7 +331,7 @@ TOP_CHANNEL = 6.0
 TOP_EDGE_X = 10.0
 TOP_EDGE_Y = 6.0
 TOP_EDGE_LIMIT = 12.0
-TOP_SPINE = 70.0           # global routing overflowed at 35 and 45 um
+TOP_SPINE = 46.0           # set by the horizontal tracks of the top's global route
 TOP_CORE_MARGIN = 1.08
 TOP_SIDE_TRACKS = 6
 
@@ -353,6 +360,26 @@ TOP_EAST = (
     + bus("axi_rid", 4) + bus("axi_rdata", 128) + bus("axi_rresp", 2)
     + ["axi_rlast", "axi_rvalid", "axi_rready"]
 )
+
+
+def side_slots(low, high):
+    """Pin slots on a side edge from low to high, six tracks apart on M4 and on M6."""
+    slots = []
+    for layer, (pitch, offset, _) in SIDE_LAYERS.items():
+        step = TOP_SIDE_TRACKS * pitch
+        y = offset + math.ceil((low - offset) / pitch - 1e-6) * pitch
+        while y <= high + 1e-6:
+            slots.append((round(y, 4), layer))
+            y += step
+    return sorted(slots)
+
+
+def side_field(names, centre, low, high):
+    """The slots nearest the centre, taken in height order by the names in turn."""
+    slots = sorted(side_slots(low, high), key=lambda slot: (abs(slot[0] - centre), slot[1]))
+    if len(slots) < len(names):
+        sys.exit(f"floorplan.py: {len(names)} side pins and {len(slots)} slots")
+    return dict(zip(names, sorted(slots[:len(names)])))
 
 
 def top_floorplan(figures, partition_plan, expected, port_area):
@@ -435,23 +462,26 @@ def top_floorplan(figures, partition_plan, expected, port_area):
     pins["clk"] = {"edge": "north", "layer": "M5", "x": clock_x, "y": height}
 
     # West edge: dispatch across the spine, APB north of it, test south of it
-    # Pins on the side edges stand six M4 tracks apart, the closest that
-    # pin placement keeps them.
+    # Side pins stand six tracks apart on M4 and on M6, the closest that
+    # pin placement keeps them, so that both horizontal layers carry the
+    # buses from the edge. The dispatch field takes the slots nearest the
+    # spine centre.
     spine_y = (spine[1] + spine[3]) / 2
-    dispatch_half = TOP_SIDE_TRACKS * M5_PITCH * len(TOP_WEST_SPINE) / 2
+    dispatch = side_field(TOP_WEST_SPINE, spine_y, core[1], core[3])
+    for name, (y, layer) in dispatch.items():
+        pins[name] = {"edge": "west", "layer": layer, "x": 0.0, "y": y}
+    field_low = min(y for y, _ in dispatch.values())
+    field_high = max(y for y, _ in dispatch.values())
     west = {}
-    west.update(spread(TOP_WEST_SPINE, spine_y - dispatch_half, spine_y + dispatch_half,
-                       pitch_tracks=TOP_SIDE_TRACKS))
-    west.update(spread(TOP_WEST_NORTH, spine_y + dispatch_half + 2.0, core[3]))
-    west.update(spread(TOP_WEST_SOUTH, core[1], spine_y - dispatch_half - 2.0))
+    west.update(spread(TOP_WEST_NORTH, field_high + 2.0, core[3]))
+    west.update(spread(TOP_WEST_SOUTH, core[1], field_low - 2.0))
     for name, y in west.items():
         pins[name] = {"edge": "west", "layer": "M4", "x": 0.0, "y": y}
 
-    # East edge: the AXI4 port centred on the spine
-    east_half = TOP_SIDE_TRACKS * M5_PITCH * len(TOP_EAST) / 2
-    for name, y in spread(TOP_EAST, spine_y - east_half, spine_y + east_half,
-                          pitch_tracks=TOP_SIDE_TRACKS).items():
-        pins[name] = {"edge": "east", "layer": "M4", "x": width, "y": y}
+    # East edge: the AXI4 port centred on the spine. It has more pins than
+    # the spine has slots, so the rest stand beside ports 3 and 7.
+    for name, (y, layer) in side_field(TOP_EAST, spine_y, core[1], core[3]).items():
+        pins[name] = {"edge": "east", "layer": layer, "x": width, "y": y}
 
     # Pin slots for the AXI4 port of the revised floorplan, in the eastern
     # third of the south edge, are kept free of every pin but the links.
@@ -468,7 +498,7 @@ def top_floorplan(figures, partition_plan, expected, port_area):
         sys.exit(f"floorplan.py: pins missing {missing[:8]} extra {extra[:8]}")
     slots = {}
     for name, pin in pins.items():
-        key = (pin["edge"], pin["x"] if pin["edge"] in ("north", "south") else pin["y"])
+        key = (pin["edge"], pin["layer"], pin["x"] if pin["edge"] in ("north", "south") else pin["y"])
         if key in slots:
             sys.exit(f"floorplan.py: {name} and {slots[key]} share one slot")
         slots[key] = name
@@ -505,6 +535,7 @@ def top_floorplan(figures, partition_plan, expected, port_area):
         "m7_keepout": m7_keepout,
         "reserved_south": reserved,
         "pin_size": [PIN_WIDTH, PIN_DEPTH],
+        "pin_widths": {"M5": PIN_WIDTH, **{layer: width for layer, (_, _, width) in SIDE_LAYERS.items()}},
         "pins": pins,
     }
 
@@ -518,6 +549,8 @@ def write_top_tcl(plan, path):
              f"set floorplan_spine {box(plan['spine'])}",
              f"set floorplan_partition_master {plan['partition_master']}",
              f"set floorplan_pin_size {box(plan['pin_size'])}",
+             "set floorplan_pin_widths {" + " ".join(f"{layer} {width}" for layer, width
+                                                     in sorted(plan["pin_widths"].items())) + "}",
              "set floorplan_partitions {"]
     for slot in plan["partitions"]:
         lines.append(f"    {{{slot['name']} {slot['x']} {slot['y']} {slot['orient']}}}")

@@ -13,21 +13,27 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Spine grid
 # ------------------------------------------------------------------
 
-# Rails of the top's rows join the M9 straps through via stacks, because
-# the top keeps M3 to M7 for signals. M8 stands only over the partitions,
-# since the grid tool takes two parallel layers in a row as a gap.
+# Rails of the top's rows join the M9 straps through M3 straps under
+# them and narrow M8 straps across the spine. A stack on every rail
+# under each M9 strap, as first built, took one M4 and one M6 track in
+# eight at every strap, and 93% of the global route's overflow stood in
+# those columns. The M3 straps gather the rails, so the stacks through
+# M4 to M7 stand only at the M8 straps, one in ten rails.
 define_pdn_grid -name top -voltage_domains CORE -pins {M9}
 
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M3 -width 0.09 -spacing 3.11 -pitch 21.6 -offset 4.755
+add_pdn_stripe -grid top -layer M8 -width 0.4 -spacing 2.3 -pitch 5.4 -offset 1.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
 
 add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M3}
 
-# The stacks under the 1.6 um M9 straps are cut to eight columns at a
-# 78 nm pitch, so that their M7 pads stay under the 640 nm width limit and
-# their V6 cuts keep the 45 nm spacing.
-add_pdn_connect -grid top -layers {M2 M9} -cut_pitch {0.078 0.078} -max_columns 8
+# One row of cuts keeps the pads of the stacks on M4 and M6 to a single
+# track, and the 78 nm pitch keeps the V6 cuts 45 nm apart.
+add_pdn_connect -grid top -layers {M3 M8} -cut_pitch {0.078 0.078} -max_rows 1
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # ------------------------------------------------------------------
 # Partition grid

@@ -5,11 +5,12 @@
 source $::env(FLOORPLAN_PLAN)
 
 # Pins reach into the die along their layer's direction, so those on the
-# west and east edges (M4) are turned. Turned the other way, they left the
-# router no access point.
+# west and east edges (M4 and M6) are turned. Turned the other way, they
+# left the router no access point.
 lassign $floorplan_pin_size pin_width pin_depth
 foreach pin $floorplan_pins {
     lassign $pin name edge layer x y
+    set pin_width [dict get $floorplan_pin_widths $layer]
     set size [expr {$edge in {west east} ? [list $pin_depth $pin_width] : [list $pin_width $pin_depth]}]
     place_pin -pin_name $name -layer $layer -location [list $x $y] \
         -pin_size $size -force_to_die_boundary
