@@ -18,6 +18,16 @@ if {$mbm_mode ni {func shift}} {
 # analysis in each mode.
 set scan_free [expr {[info exists ::env(MBM_SCAN_FREE)] && $::env(MBM_SCAN_FREE) eq "1"}]
 
+# The layout flow also sets MBM_OUTPUT_MARGIN and MBM_INPUT_MARGIN, in ps.
+# Flat timing counts the port budgets from the mean clock arrival over the
+# whole hierarchy, which the partitions' registers set 30 to 40 ps ahead
+# of the top's own, and it read the top's outputs 72 to 79 ps below the
+# top's own timing. The flow therefore meets the output budgets with the
+# first margin to spare, and hold at the inputs that the top's registers
+# take with the second. Sign-off reads the budgets as they stand.
+set output_margin [expr {[info exists ::env(MBM_OUTPUT_MARGIN)] ? $::env(MBM_OUTPUT_MARGIN) : 0}]
+set input_margin  [expr {[info exists ::env(MBM_INPUT_MARGIN)] ? $::env(MBM_INPUT_MARGIN) : 0}]
+
 # ------------------------------------------------------------------
 # Clocks
 # ------------------------------------------------------------------
@@ -86,7 +96,7 @@ set link_outputs [get_ports {link*_rx_credit[*] link*_tx_flit[*] link*_tx_valid}
 
 set_input_delay  {*}$core_outside -max 500 $link_inputs
 set_input_delay  {*}$core_outside -min 0   $link_inputs
-set_output_delay {*}$core_outside -max 500 $link_outputs
+set_output_delay {*}$core_outside -max [expr {500 + $output_margin}] $link_outputs
 set_output_delay {*}$core_outside -min 0   $link_outputs
 
 # Dispatch
@@ -94,8 +104,8 @@ set dispatch_inputs  [get_ports {dispatch_req_ready dispatch_req_block dispatch_
 set dispatch_outputs [get_ports {dispatch_req_valid dispatch_req_flit[*] dispatch_rsp_valid dispatch_rsp_flit[*]}]
 
 set_input_delay  {*}$core_outside -max 445 $dispatch_inputs
-set_input_delay  {*}$core_outside -min 0   $dispatch_inputs
-set_output_delay {*}$core_outside -max 445 $dispatch_outputs
+set_input_delay  {*}$core_outside -min [expr {-$input_margin}] $dispatch_inputs
+set_output_delay {*}$core_outside -max [expr {445 + $output_margin}] $dispatch_outputs
 set_output_delay {*}$core_outside -min 0   $dispatch_outputs
 
 # AXI4 memory port
@@ -107,8 +117,8 @@ set axi_outputs [get_ports {axi_awid[*] axi_awaddr[*] axi_awlen[*] axi_awsize[*]
                             axi_rready}]
 
 set_input_delay  {*}$core_outside -max 500 $axi_inputs
-set_input_delay  {*}$core_outside -min 0   $axi_inputs
-set_output_delay {*}$core_outside -max 500 $axi_outputs
+set_input_delay  {*}$core_outside -min [expr {-$input_margin}] $axi_inputs
+set_output_delay {*}$core_outside -max [expr {500 + $output_margin}] $axi_outputs
 set_output_delay {*}$core_outside -min 0   $axi_outputs
 
 # APB register port
@@ -137,8 +147,8 @@ set core_scan_budget [expr {0.1 * $core_period}]
 set apb_scan_budget  [expr {0.1 * $apb_period}]
 
 set_input_delay  {*}$core_outside -max $core_scan_budget $core_scan_in
-set_input_delay  {*}$core_outside -min 0                 $core_scan_in
-set_output_delay {*}$core_outside -max $core_scan_budget $core_scan_out
+set_input_delay  {*}$core_outside -min [expr {-$input_margin}] $core_scan_in
+set_output_delay {*}$core_outside -max [expr {$core_scan_budget + $output_margin}] $core_scan_out
 set_output_delay {*}$core_outside -min 0                 $core_scan_out
 
 set_input_delay  {*}$apb_outside -max $apb_scan_budget [get_ports {scan_in[36]}]

@@ -25,6 +25,8 @@ export OBJECTS_DIR      = $(TOP_BUILD)/objects
 export VERILOG_FILES    = $(RESULTS_DIR)/1_2_yosys.v
 export SDC_FILE         = $(TOP_FLOW)/../constraints/mbm_top.sdc
 export MBM_SCAN_FREE    = 1
+export MBM_OUTPUT_MARGIN = 80
+export MBM_INPUT_MARGIN  = 20
 
 export NUM_CORES        = 4
 
@@ -71,6 +73,8 @@ export MACRO_PLACE_HALO     = 3.24 0.54
 # Placement
 # ==================================================================
 
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(TOP_FLOW)/port_regions.tcl
+export PORT_REGION_DEPTH    = 30
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/scan_stitch.tcl
 export SCAN_CORE_CHAINS     = 32 33 34 35
 export SCAN_APB_CHAIN       = 36

@@ -13,18 +13,19 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Spine grid
 # ------------------------------------------------------------------
 
-# Rails of the top's rows join the M9 straps through M3 straps under
-# them and narrow M8 straps across the spine. A stack on every rail
-# under each M9 strap, as first built, took one M4 and one M6 track in
-# eight at every strap, and 93% of the global route's overflow stood in
-# those columns. The M3 straps gather the rails, so the stacks through
-# M4 to M7 stand only at the M8 straps, one in ten rails.
+# Rails of the top's rows join M3 straps every 10.8 um of each net, which
+# join narrow M8 straps every 1.35 um, which cross the M9 straps. The
+# stacks through M4 to M7 are one cut tall and two wide. A stack of eight
+# cuts on every rail under each M9 strap, as first built, blocked the
+# horizontal tracks there, and 93% of the global route's overflow stood
+# in those columns. Wider M3 straps left shorts on M2 beside them, and
+# fewer cuts raised the static drop to 2.1%.
 define_pdn_grid -name top -voltage_domains CORE -pins {M9}
 
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M3 -width 0.09 -spacing 3.11 -pitch 21.6 -offset 4.755
-add_pdn_stripe -grid top -layer M8 -width 0.4 -spacing 2.3 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid top -layer M3 -width 0.162 -spacing 3.038 -pitch 10.8 -offset 4.719
+add_pdn_stripe -grid top -layer M8 -width 0.4 -spacing 0.275 -pitch 1.35 -offset 1.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
 
 add_pdn_connect -grid top -layers {M1 M2}
