@@ -16,7 +16,15 @@ estimate_parasitics -placement
 # before the inner ones, and the registers inside a partition follow
 # its pin by 137 to 163 ps. Across the hierarchy that spread adds to the
 # top's own, so each early pin gets LVT buffers in front of it until it
-# is within CLOCK_PARTITION_WINDOW of the latest pin at the slow corner.
+# is within CLOCK_PARTITION_WINDOW of the target at the slow corner, or
+# until one more buffer would leave it farther from the target.
+#
+# The target is the latest pin, but no earlier than CLOCK_PARTITION_LEAD
+# before the mean arrival at the top's own registers. On the 46 um spine
+# the trunk reaches the pins sooner than the top's leaves reach their
+# registers, and without the lead the partitions' registers came 47 ps
+# ahead of the top's on average and the skew over the hierarchy read
+# 100.6 ps.
 proc partition_pin_arrival {inst} {
     sta::redirect_string_begin
     report_checks -from [get_pins $inst/clk] -path_delay max -corner slow \
@@ -38,19 +46,31 @@ set arrivals [dict create]
 foreach inst $partitions {
     dict set arrivals $inst [partition_pin_arrival $inst]
 }
-set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+set top_mean [mean_clock_arrival clk slow]
+set latest [tcl::mathfunc::max {*}[dict values $arrivals] [expr {$top_mean - $::env(CLOCK_PARTITION_LEAD)}]]
+puts [format "partition clock target: %.1f ps at SS, top registers' mean %.1f ps" $latest $top_mean]
 set window $::env(CLOCK_PARTITION_WINDOW)
 set balance_cells {}
 foreach inst $partitions {
     set count 0
     while {[dict get $arrivals $inst] < $latest - $window && $count < 4} {
+        # A buffer and its wire add 15 to 35 ps. One that would leave the
+        # pin farther from the latest than before is taken back.
+        set before [dict get $arrivals $inst]
+        begin_trial
         set name clk_balance_[string map {u_ {}} $inst]_$count
         set buffer [insert_buffer -buffer_cell $::env(CLOCK_PARTITION_CELL) \
             -load_pins [get_pins $inst/clk] -buffer_name $name -net_name ${name}_net]
-        lappend balance_cells [$buffer getName]
-        incr count
         estimate_parasitics -placement
-        dict set arrivals $inst [partition_pin_arrival $inst]
+        set after [partition_pin_arrival $inst]
+        if {abs($after - $latest) >= abs($latest - $before)} {
+            end_trial -undo
+            break
+        }
+        end_trial -keep
+        lappend balance_cells [$buffer getName]
+        dict set arrivals $inst $after
+        incr count
     }
     puts [format "partition clock pin %s: %.1f ps at SS, %d balance buffers" \
         $inst [dict get $arrivals $inst] $count]
