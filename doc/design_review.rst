@@ -149,3 +149,61 @@ its fix and the test or run that covers it.
 Findings 1 to 10 are from the first review and findings 11 to 16 from the
 second. The bench runs are named by their ``+test`` argument, and the
 protocol models are in ``model/murphi/``.
+
+2 Release 1.1 Review
+====================
+
+The plan for release 1.1, which narrows the top's spine to meet a die of
+at most 145,000 um2, was reviewed in the same way against the as-built
+release 1.0. Findings 17 to 20 below are findings 11 to 14 of that review
+(Design review of the architecture plan, section Review of the release
+1.1 plan).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 17
+     - At a 46 um spine M6 has about 540 usable tracks against the 625
+       wires along the spine centre, before the clock trunk and the pads
+       of the grid's via stacks, so the buses cannot stay on M6.
+     - High
+     - A track budget per layer and height, the buses shared between M4
+       and M6, side pins on both layers, and a grid whose stacks no
+       longer stand on every rail.
+     - Per-layer usage of the global route after the tree at 70.2, 46.17,
+       43.47 and 40.77 um (``make top-congestion-STAGE``,
+       ``runs/mbm_top_area.rst``)
+   * - 18
+     - A height judged on a placement-stage route against a figure read
+       after the clock tree passes with gcells above capacity, and
+       detailed routing then fails after the tree and hold buffers.
+     - High
+     - Each height is judged on the flow's global route after the tree
+       and hold repair, with no gcell above its real tracks, and
+       placement routes only against a placement route of the current
+       RTL at 70.2 um.
+     - Global route after the tree in ``runs/mbm_top_area.rst``, and the
+       routing and DRC checks of the ``mbm_top`` sign-off
+   * - 19
+     - The 394 AXI4 pins need 64.8 um of edge at six tracks a pin, more
+       than a 46 um spine, and the east margin cannot widen past 12 um.
+     - Medium
+     - 280 AXI4 pins stand within the spine on M4 and M6 and 114 beside
+       ports 3 and 7 in the 10.15 um east margin, counted in the height
+       routes.
+     - Pin check of ``flow/floorplan/floorplan.py``, the east end of the
+       global route, and the top-channels check of ``make hier-checks``
+   * - 20
+     - A change to the top's RTL draws new mutants, and a survivor cannot
+       get a better test while the testbench is locked.
+     - Medium
+     - The RTL stays as frozen. A survivor of a justified change is
+       listed open with the test it needs.
+     - No RTL change in release 1.1; the mutants check of the ``mbm_top``
+       sign-off

@@ -36,8 +36,9 @@ them, except where a status bit is named.
 ===========
 
 The pins of each interface are placed on the die edges below. Positions are
-given in um from the south-west corner of the 665.28 x 241.92 um die of the
-routed layout.
+given in um from the south-west corner of the 665.28 x 217.89 um die of the
+routed layout (release 1.1). Side-edge pins stand on M4 and M6, link and
+clock pins on M5.
 
 ============================================  ==============  ==================================
 Pins                                          Edge            Position (um)
@@ -46,11 +47,12 @@ Pins                                          Edge            Position (um)
                                                               395.1 to 432.8, 558.0 to 595.7
 ``link4_*`` to ``link7_*``                    South           Same x ranges as ports 0 to 3
 ``clk``                                       North           x = 332.5, between ports 1 and 2
-``dispatch_*``                                West            y = 83.4 to 158.6, centred on the
-                                                              spine
-``apb_*``, ``rst_n``, ``pclk``, ``presetn``   West            y = 162.9 to 238.6
-``scan_en``, ``test_mode``, ``scan_*``        West            y = 3.4 to 79.0
-``axi_*``, revision A                         East            y = 64.4 to 177.6
+``dispatch_*``                                West            y = 87.5 to 130.4, within the
+                                                              spine (85.9 to 132.0)
+``apb_*``, ``rst_n``, ``pclk``, ``presetn``   West            y = 134.8 to 214.5
+``scan_en``, ``test_mode``, ``scan_*``        West            y = 3.7 to 82.9
+``axi_*``, revision A                         East            y = 76.6 to 141.3, 280 of them
+                                                              within the spine
 ``axi_*``, revision B                         South           x = 453.7 to 663.2, on both sides
                                                               of port 7's link pins
 ============================================  ==============  ==================================

@@ -504,34 +504,50 @@ APB block are at the west end, the arbiter at the die centre, and the spill
 engine with the AXI registers at the east end.
 
 The spine height is set by the horizontal signal tracks, because the top's
-cells (about 2,400 um2 after growth) fill only 11% of it. The horizontal
-signal layers of the top are M4 (48 nm pitch) and M6 (64 nm), with M2 left
-to the cells. A spine of 35 um gives 729 + 547 = 1,276 tracks, of which the
-625 wires take 49%. The height is confirmed by global routing of the first
-top placement.
+cells fill only 11 to 20% of it. The horizontal signal layers of the top
+are M2 (36 nm pitch, mostly taken by the cells), M4 (48 nm) and M6 (64 nm).
+Over the partitions the top has only M7, so every wire along the spine
+stays within it. The long buses and the local wiring of the arbiter and
+the crossbar put about 1,160 wires across the die centre.
 
 The die outline follows from the partition outline. Channels between
-partitions are 6 um wide and carry only power and, between ports 1 and 2,
-the clock trunk. The margins at the die edges are 10 um on the west and
-east, where the dispatch, APB and AXI pins escape into the spine, and 6 um
-on the north and south, where the link wires run straight to the partition
-pins. Both stay within the limit of 12 um for plain top channels.
+partitions are 6.26 um wide and carry only power and, between ports 1 and
+2, the clock trunk. The margins at the die edges are 9.94 um on the west
+and 10.15 um on the east, where the dispatch, APB and AXI pins escape into
+the spine, and 5.94 um on the north and south, where the link wires run
+straight to the partition pins. All stay within the limit of 12 um for
+plain top channels.
 
-====================  =====================================  ==========
-Dimension             Arithmetic                             Value (um)
-====================  =====================================  ==========
-Width                 2 x 10 + 4 x 150 + 3 x 6               638
-Height                2 x 6 + 2 x 75 + 35                    197
-====================  =====================================  ==========
+The spine was planned at 35 um, overflowed in the first global routes and
+was built at 70.2 um in release 1.0. Release 1.1 sets it at 46.17 um, the
+largest height that meets the outline limit of section 6.6 at the same
+width. Three changes made room for it.
 
-The partition origins follow from these figures. The north row starts at
-y = 116 and the south row at y = 6, and the columns start at x = 10, 166,
-322 and 478.
+* The spine's power grid joins its rails to the M9 straps through M3 and
+  M8 straps (section 6.5). The via stacks of release 1.0, one on every
+  rail under each M9 strap, held 93% of the global route's overflow.
+* The side-edge pins stand six tracks apart on both M4 and M6, so the
+  dispatch field (262 pins) fits within the spine and 280 of the 394 AXI4
+  pins do. The other 114 stand beside ports 3 and 7 in the east margin.
+* An inclusive placement region holds the AXI4 output registers in the
+  last 30 um of the spine and in the east margin beside it.
 
-Global routing of the first top placement overflowed with a 35 um spine,
-and the spine was widened to 70.2 um. With the routed partition outline of
-156.6 x 79.92 um, the die is 665.28 x 241.92 um, the channels between
-partitions are 6.26 um and the widest edge margin is 10.15 um.
+The as-built floorplan of release 1.1 is given below.
+
+==============================  ==========================================
+Item                            Value
+==============================  ==========================================
+Die                             665.28 x 217.89 um
+South row (ports 4 to 7)        y = 5.94 to 85.86 um, MX
+Spine                           y = 85.86 to 132.03 um (46.17 um)
+North row (ports 0 to 3)        y = 132.03 to 211.95 um, R0
+Columns                         x = 9.936, 172.8, 335.664 and 498.528 um
+Dispatch pins                   West, y = 87.5 to 130.4 um
+AXI4 pins (revision A)          East, y = 76.6 to 141.3 um
+AXI4 output register region     x = 625.1 to 664.2 um in the spine, and
+                                x = 655.1 to 664.2 um, y = 70.9 to
+                                147.0 um beside ports 3 and 7
+==============================  ==========================================
 
 6.5 Layers and power
 --------------------
@@ -541,6 +557,23 @@ M5 and M6 straps, with M5 over the macros to reach their M4 power pins, and
 their power pins are on the M6 straps. The top routes signals on M2 to M7
 and carries power on M8 and M9. M7 power straps are used only for the via
 stacks down to the partitions' M6 pins.
+
+The top's rows are fed as given below. The grid reaches M9 without a
+stack on every rail, because such stacks block one M4 and one M6 track at
+each rail and the spine's height rests on those tracks.
+
+=========  ================================  ==============================
+Layer      Shape                             Joined to
+=========  ================================  ==============================
+M1, M2     Rails of every row                M3 at each crossing
+M3         162 nm straps, every 10.8 um      M8 by stacks one cut tall and
+           of each net                       two wide
+M8         0.4 um straps, every 1.35 um      M9 at each crossing
+           of each net, outside the
+           partitions
+M9         1.6 um straps, every 21.6 um      Supply bumps
+           of each net
+=========  ================================  ==============================
 
 Static IR drop is limited to 3% per rail. Because the drops of the two
 levels add, the limit is shared as 1.0% inside a partition and 2.0% at the
@@ -571,33 +604,53 @@ and the sign-off limits of both levels hold the die area to them.
 Level         Die (um)                  Area (um2)    Upper limit (um2)
 ============  ========================  ============  =================
 mbm_port      156.6 x 79.92             12,515.5      12,520
-mbm_top       665.28 x 241.92           160,944.5     160,950
+mbm_top       665.28 x 217.89           144,957.9     145,000
 ============  ========================  ============  =================
 
 The partition limit is the outline that 56% partition utilization gives
-(section 6.1); the top limit is that of eight such partitions around the
-70.2 um spine (section 6.4).
+(section 6.1). The top's width follows from four partitions, three 6.26 um
+channels and the side margins, and is that of release 1.0. Its height is
+derived below. The height is a whole number of 0.27 um rows.
+
+==============================  ==============================  ==========
+Item                            Arithmetic                      Value (um)
+==============================  ==============================  ==========
+Height allowed by the limit     145,000 / 665.28                217.95
+Two partition rows              2 x 79.92                       159.84
+North and south margins         2 x 5.94                        11.88
+Spine                           217.95 - 159.84 - 11.88,        46.17
+                                down to the row grid
+Die height                      807 rows of 0.27 um             217.89
+==============================  ==============================  ==========
+
+Release 1.0 had a die of 665.28 x 241.92 um (160,944.5 um2) with a 70.2 um
+spine, against a limit of 160,950 um2 at that time.
 
 7 Clock Tree
 ============
 
 The clock enters at ``clk`` on the north edge, in the channel between ports
-1 and 2 (x = 319 um), which is also the centre line of the die. The trunk runs down the
-channel to the spine centre and then forms an H-tree along the spine to the
-eight partition clock pins, each at the centre of its partition's spine edge
-(x = 85, 241, 397 and 553 um). The first branch points are at x = 163 and
-475 um, midway between the column pairs, so all eight pins are reached over
-the same length of wire.
+1 and 2 (x = 332.5 um), which is also the centre line of the die. The trunk
+runs down the channel to the spine centre (y = 108.9 um) and then forms an
+H-tree along the spine to four column taps under the partitions' clock
+pins, each at the centre of its partition's spine edge (x = 88.2, 251.1,
+414.0 and 576.8 um). The branch points stand at x = 169.7 and 495.4 um,
+midway between the column pairs, so all eight pins are reached over the
+same length of wire. The as-built lengths of release 1.1 are given below.
 
 ==============================  ==============================  ==========
 Segment                         Arithmetic                      Wire (um)
 ==============================  ==============================  ==========
-North edge to spine centre      197 - 98.5                      98.5
-Die centre to branch point      319 - 163                       156
-Branch point to column          163 - 85                        78
-Spine centre to partition pin   35 / 2                          17.5
-Root to each partition pin                                      350
+North edge to spine centre      217.89 - 108.9                  109.0
+Die centre to branch point      332.5 - 169.7                   162.8
+Branch point to column tap      169.7 - 88.2                    81.5
+Spine centre to partition pin   46.17 / 2                       23.1
+Root to each partition pin                                      376.4
 ==============================  ==============================  ==========
+
+The 70.2 um spine of release 1.0 put the spine centre at y = 121.0 um and
+the root 400.5 um from each pin. The 46.17 um spine takes 12.0 um off the
+trunk and 24.0 um off each root-to-pin path.
 
 The trunk is routed on M6 and M7 with a double-width rule and LVT buffers.
 The top's registers are fed by leaf trees from the trunk, tuned to the
@@ -626,7 +679,13 @@ Each column tap drives the clock pins of its two partitions and the top
 registers beneath it through a leaf tree, so the pins of the outer columns
 are reached earlier than those of the inner ones. After the tree is built,
 LVT buffers are added in front of each early partition clock pin until it
-is within 10 ps of the latest pin at SS.
+is within 10 ps of a target at SS, or until one more buffer would take it
+farther from the target. The target is the latest pin, but no earlier than
+150 ps before the mean arrival at the top's own registers. A partition's
+tree puts its registers' mean about 137 ps after its pin, so the lead sets
+the partitions' registers about 13 ps ahead of the top's on average. On
+the shorter trunk of the 46.17 um spine the pins were otherwise reached
+early enough to take the skew over the hierarchy to 100.6 ps.
 
 8 Timing Budgets
 ================
@@ -650,10 +709,13 @@ Ports                                                Revision A  Revision B  Clo
 ``apb_*``                                            5 ns        5 ns        ``pclk``
 ===================================================  ==========  ==========  ========
 
-The link receive register is the first cell behind each link input, and the
-dispatch outputs come straight from flops at the west end. Both paths keep
-at least 110 ps of setup slack at SS in revision A, which is the tightening
-of revision B on each. The link layer is far away and the protocol engine
+The link receive register is the first cell behind each link input, and
+every dispatch and AXI4 output comes straight from a flop. The layout
+flow meets the output budgets with 80 ps to spare and the hold of the
+dispatch, AXI4 and scan inputs with 20 ps, because flat timing counts the
+budgets from the mean clock arrival over the whole hierarchy, which lies
+about 30 ps ahead of that of the top's own registers. Sign-off reads the
+budgets as given above. The link layer is far away and the protocol engine
 adjacent, hence the different budgets.
 
 8.2 Partition ports
@@ -739,10 +801,11 @@ A, with the RTL unchanged.
 
 Revision A is built for the change from the start.
 
-* The 110 ps of setup slack kept on the link inputs and dispatch outputs
-  (section 8.1) absorbs the tighter budgets.
-* The AXI registers sit at the east end of the spine, within about 150 um
-  of wire of both the east and the south edge.
+* The link inputs and dispatch outputs keep at least 110 ps of setup
+  slack at SS, which absorbs the tighter budgets.
+* The AXI output registers are held at the east end of the spine by a
+  placement region (section 6.4), within about 150 um of wire of both the
+  east and the south edge.
 * Port 7's link pins take 50 um of the eastern third. The remaining 163 um
   are kept free of pins for the 394 AXI pins (0.41 um each).
 * M7 over ports 6 and 7 is kept free of signal wires, so the AXI wires can

@@ -47,6 +47,14 @@ Release 1.0, flat A    whole       Sign-off     +46.9       0.0          +0.7   
 Release 1.0, B port    mbm_port    Signed off   +31.4       0.0          +14.7        0      3,556       23,947   release_1_0
 Release 1.0, B top     mbm_top     Signed off   +55.2       0.0          +1.7         --     5,212       38,383   release_1_0
 Release 1.0, flat B    whole       Sign-off     +4.2        0.0          +1.6         --     --          229,959  release_1_0
+Gate, 70.2 um, 1.1     mbm_top     Tree         +0.0        --           +10.0        1349   --          --       mbm_top_area
+Gate, 46.17 um         mbm_top     Tree         -7.6        --           +10.0        23     --          --       mbm_top_area
+Gate, 43.47 um         mbm_top     Tree         0.0         --           +10.0        68     --          --       mbm_top_area
+Gate, 40.77 um         mbm_top     Tree         0.0         --           +10.0        1169   --          --       mbm_top_area
+Area 1, first grid     mbm_top     Sign-off     +10.6       0.0          +8.7         23     --          38,514   mbm_top_area
+Area 2, wide M3        mbm_top     Routed       not read    not read     not read     44     --          --       mbm_top_area
+Area 5, M8 every 1.35  mbm_top     Routed       0.0         0.0          +11.1        103    --          --       mbm_top_area
+Area 10, clock lead    mbm_top     Sign-off     +25.6       0.0          +11.9        2      --          --       mbm_top_area
 =====================  ==========  ===========  ==========  ===========  ===========  =====  ==========  =======  ======================
 
 Routed DRC counts were 0 in every routed run of both levels. The overflow

@@ -71,19 +71,19 @@ The findings, by weight:
 2. Fixes
 --------
 
-All fixes went into one placement.
+The fixes of the first placement at the new height are listed below. The
+runs after it (section 4) changed the grid, the placement of the AXI4
+output registers, the flow's port margins and the partition clock
+balancing, each for a cause read from the run before.
 
-* Grid. M3 straps of 90 nm under each M9 strap gather the rails, and
-  narrow M8 straps (0.4 um at a 5.4 um pitch) cross the spine, so the
-  stacks through M4 to M7 stand only where an M3 strap meets an M8 strap,
-  with one row of cuts. The spine has 890 such stacks in place of 10,229.
-  The M9 straps, and so the partitions' supply, are unchanged.
+* Grid. The rails join M3 straps, and the M3 straps join narrow M8
+  straps that cross the M9 straps, so no stack stands on every rail.
 * Side pins on M4 and M6, six tracks apart on each layer, taken nearest
-  the spine centre. At 46.17 um the dispatch field stands within
-  87.5 to 130.4 um, inside the spine (85.86 to 132.03 um), on 150 M4 and
-  112 M6 slots. The AXI4 field takes the spine's 280 slots and stands
-  beside ports 3 and 7 with the other 114 (76.6 to 141.3 um), where their
-  wires turn into the spine in the 10.15 um east margin.
+  the spine centre. At 46.17 um the dispatch field stands within 87.5 to
+  130.4 um, inside the spine (85.86 to 132.03 um), on 150 M4 and 112 M6
+  slots. The AXI4 field takes the spine's 280 slots and stands beside
+  ports 3 and 7 with the other 114 (76.6 to 141.3 um), where their wires
+  turn into the spine in the 10.15 um east margin.
 * Height. The spine is 46.17 um, the most that meets 145,000 um2 at the
   same width: 665.28 x 217.89 um, 144,958 um2.
 
@@ -94,9 +94,11 @@ stacks were thinned.
 3. Height gate
 --------------
 
-Each candidate was built from the same netlist through the clock tree
-and hold repair and routed globally by the flow. Setup and hold are
-those of the repair after the tree at SS.
+Each candidate was built from the same netlist, with the first grid
+(90 nm M3 straps under the M9 straps, 0.4 um M8 straps every 5.4 um)
+and the side pins, through the clock tree and hold repair, and routed
+globally by the flow. Setup and hold are those of the repair after the
+tree at SS.
 
 =========  ==========  ===================  ==========  ========  =======  ==========
 Spine      Die (um2)   Overflow M2/M4/M6    Total       Setup ps  Hold ps  Hold cells
@@ -112,3 +114,81 @@ GRT-9010 line). The 40.77 um spine is back at the release 1.0 overflow.
 46.17 um was chosen: it meets the outline goal with the least overflow
 and leaves the most room for revision B's AXI4 repeaters, which stand
 along the spine's edge. Only that height was routed in detail.
+
+4. Runs at 46.17 um
+-------------------
+
+The table gives each run's change against the run before, the overflow of
+the flow's global route after the tree, the routed DRC count, and the
+worst setup and hold. Setup and hold are the flow's own routed timing at
+SS and FF unless the column names the sign-off (SO) or flat timing on the
+flow's parasitics (flat). Own cells are the top's standard cells after
+routing, without taps, fillers and decaps.
+
+===  ==========================================  ========  ====  ===================  =================  =========
+Run  Change                                      Overflow  DRC   Setup ps             Hold ps            Own cells
+===  ==========================================  ========  ====  ===================  =================  =========
+1    First grid, side pins, 46.17 um             23        0     -0.8; SO +10.6;      +11.0; SO +8.7;    38,514
+                                                                 flat -47.0           flat -12.6
+2    M3 straps of 306 nm every 10.8 um, M8       44        2     not read             not read           --
+     every 2.7 um, dispatch and AXI4 output
+     registers held at the spine's ends
+3    As 2 with a site of padding in global and   1,003     0     0.0; flat -30.4      +10.6; flat +10.6  --
+     detailed placement
+4    As 2, padding in detailed placement only    --        1     not read             not read           --
+5    M3 straps of 162 nm, M8 of 0.4 um every     103       0     0.0                  +11.1              --
+     1.35 um, no padding
+6    As 5 with the flow's port margins (outputs  52        0     0.0; flat +0.6       +11.4; flat +0.6   --
+     80 ps, inputs 40 ps)
+7    As 6, AXI4 output registers held, the       4         0     0.0; flat +4.6       +9.2; flat +9.2    --
+     dispatch output registers free
+8    As 7, input margin 20 ps                    22        0     0.0; flat +53.5      +2.5; flat +4.0    --
+9    Balance buffers taken back where they       5         0     -2.9; flat -2.9      +6.2; flat +7.7    --
+     overshoot
+10   Partition pins no earlier than 150 ps       2         0     0.0; SO +25.6;       +12.8; SO +11.9;   see 5.
+     before the top's mean register arrival                      flat +0.6            flat +12.8
+===  ==========================================  ========  ====  ===================  =================  =========
+
+Run 1 routed clean but failed static IR drop at sign-off, 2.10% on VDD
+and 2.07% on VSS against the top's 2.0%, at clock buffers in the spine
+centre:
+
+.. code-block:: text
+
+   FAIL  ir           0 of 2 items passed, 541 s
+         fail drop/VDD: 2.1016 % (at most 2), 14.7 mV at clkbuf_leaf_65_clk_tap1_out (257.904, 100.71)
+         fail drop/VSS: 2.0749 % (at most 2), 14.5 mV at clkbuf_leaf_0_clk_tap1_out (257.418, 102.06)
+
+Its 890 stacks from M3 to M8 had one cut each, against eight cuts in each
+of 10,229 stacks in release 1.0. Flat timing also failed. Placed by
+connectivity alone, the AXI4 output registers stood near the die centre,
+up to 355 um from their pins (``axi_wvalid``, -47.0 ps), and the inputs
+that the top's registers take missed hold by 12.6 ps, because flat timing
+counts the budgets from the mean arrival over the hierarchy, 41 ps ahead
+of the top's own registers.
+
+Run 2 widened the M3 straps for more cuts, and the router left two shorts
+on M2, each at the pins of an ``OA331x1`` cell within about 1 um of an M3
+strap, whose width took the M3 tracks that their pin access needed. Run 3
+routed clean with padding but spread the centre's logic, and global
+overflow rose to 1,003 tracks; run 4 left one short at the same kind of
+cell. Run 5 went back to narrow M3 straps and made up the cuts with M8
+straps every 1.35 um: 6,256 stacks of two cuts. It routed clean, and the
+flow's drop analysis read 0.82% against 1.26% for release 1.0.
+
+Runs 6 to 8 set the flow's port margins. Holding the dispatch output
+registers at the west end (run 6) moved the whole spine into the path from
+the far crossbar slices to them (+0.6 ps flat), so only the AXI4 registers
+stay held. An input margin of 40 ps padded AXI4 input paths that pass
+through the spill engine's logic, and revision B then missed its AXI4
+inputs by 7.7 ps in the flow's timing; 20 ps cleared both.
+
+Run 8 left the partition clock pins 33 ps apart: the balance loop added a
+buffer of 20 to 35 ps to pins that were only a few ps early. Run 9 takes
+such a buffer back, and the skew over the hierarchy then read 100.6 ps,
+because the shorter trunk reaches the partition pins sooner than the top's
+leaves reach their registers. Run 10 sets the target no earlier than
+150 ps before the top's mean register arrival: the pins stand at 194.7 to
+222.4 ps, and the skew reads 79.5 ps with 444.8 ps of insertion. The flat
+setup of run 10 (+0.6 ps on the flow's parasitics) is the arbiter's grant
+to a crossbar slice, which the top's sign-off reads at +25.6 ps.
