@@ -85,8 +85,11 @@ FORCE:
 # Synthesis
 # ==================================================================
 
+# The layout settings count too, because the flow's synthesis stage writes
+# the constraints as its environment reads them, and the later stages
+# start from that copy.
 $(top_stamps)/synth.sha: FORCE
-	$(call top_stamp,$(TOP_RTL) $(TOOLS_DIR)/synth_top.tcl $(TOP_SDC) $(TOP_PORT_SLOW),$(TOP_SS_LIBS) $(TOP_SYNTH_DONT_USE))
+	$(call top_stamp,$(TOP_RTL) $(TOOLS_DIR)/synth_top.tcl $(TOP_SDC) $(TOP_PORT_SLOW) $(TOP_FLOW)/config.mk,$(TOP_SS_LIBS) $(TOP_SYNTH_DONT_USE))
 
 $(TOP_BUILD)/mbm_top.synth.v: $(top_stamps)/synth.sha
 	@mkdir -p $(top_logs) $(TOP_BUILD)/synth

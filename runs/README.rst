@@ -69,9 +69,9 @@ against 2.0%), and its slack was not read before it was replaced.
 
 ``signoff.csv`` holds the main figures of each level, written by the
 sign-off command with ``--record``. The partition rows come from the
-whole sign-off of commit d5049c6. The top rows of both revisions were
-written again by the whole sign-offs of the 46.17 um spine at commit
-926b42d (run 10 of ``mbm_top_area``), except ``power_mw``. Those runs
-had no partition run on the same GDS in their build, so their power left
-out the eight partitions (10.8 and 11.3 mW), and the rows of d5049c6
-(246.7 and 247.4 mW, partitions included) were kept.
+whole sign-off of commit d5049c6. The top rows of both revisions come
+from whole sign-offs with ``--record`` on the layouts of the first
+release 1.1 run (``runs/release_1_1.rst``), except ``power_mw`` of
+``mbm_top_revb``. That run had started before the revision B partition's
+own run had ended, so its power left out the eight partitions (11.3 mW),
+and the row of d5049c6 (247.4 mW, partitions included) was kept.

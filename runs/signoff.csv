@@ -32,32 +32,32 @@ mbm_port_revb,wire_length_um,193616
 mbm_top,bench_dispatch_flits_per_cycle,2
 mbm_top,bench_empty_queue_latency_cycles,5
 mbm_top,bench_reply_slot_return_cycles,3
-mbm_top,cell_area_um2,5025.16
+mbm_top,cell_area_um2,5036.66
 mbm_top,core_area_um2,143055
 mbm_top,die_area_um2,144958
 mbm_top,excepted_endpoints,1576
 mbm_top,exceptions,8
-mbm_top,hold_slack_ns,0.011875
+mbm_top,hold_slack_ns,0.009971
 mbm_top,max_delays_ns,1.111
 mbm_top,period_ns,1.111
-mbm_top,power_mw,246.7
-mbm_top,setup_slack_ns,0.025614
+mbm_top,power_mw,247.9
+mbm_top,setup_slack_ns,0.053449
 mbm_top,synth_cells,17882
 mbm_top,timed_endpoints,32844
-mbm_top,wire_length_um,839627
+mbm_top,wire_length_um,840873
 mbm_top_revb,bench_dispatch_flits_per_cycle,2
 mbm_top_revb,bench_empty_queue_latency_cycles,5
 mbm_top_revb,bench_reply_slot_return_cycles,3
-mbm_top_revb,cell_area_um2,5104.92
+mbm_top_revb,cell_area_um2,5114.5
 mbm_top_revb,core_area_um2,143055
 mbm_top_revb,die_area_um2,144958
 mbm_top_revb,excepted_endpoints,1576
 mbm_top_revb,exceptions,8
-mbm_top_revb,hold_slack_ns,0.011886
+mbm_top_revb,hold_slack_ns,0.009917
 mbm_top_revb,max_delays_ns,1.111
 mbm_top_revb,period_ns,1.111
 mbm_top_revb,power_mw,247.398
-mbm_top_revb,setup_slack_ns,0.030263
+mbm_top_revb,setup_slack_ns,0.018746
 mbm_top_revb,synth_cells,17882
 mbm_top_revb,timed_endpoints,32844
-mbm_top_revb,wire_length_um,902368
+mbm_top_revb,wire_length_um,903255
