@@ -861,10 +861,10 @@ The dispatch budget counts from the mean clock arrival at the registers.
 At the top, whose partitions are timed by their views, these are the
 top's own registers. Across the whole hierarchy they include the
 partitions' registers, which the tree clocks earlier, and flat timing
-read the outputs 72 ps (revision A) and 79 ps (revision B) below the
-top's sign-off. Under the 555 ps budget of revision B that left
--23.3 ps in flat timing. The ECO therefore sizes the cells of the
+read the outputs of release 1.0 72 ps (revision A) and 79 ps (revision
+B) below the top's sign-off. Under the 555 ps budget of revision B that
+left -23.3 ps in flat timing. The ECO therefore sizes the cells of the
 dispatch output paths against a budget 110 ps tighter, and then times
-them at 555 ps again. It adds or moves 1.62% of the instances of
-revision A (648 repeaters and 75 resized cells moved by legalization),
-resizes 737 cells in all, and removes none.
+them at 555 ps again. In release 1.1 it adds or moves 1.14% of the
+instances of revision A (454 repeaters and 33 resized cells moved by
+legalization), resizes 358 cells in all, and removes none.

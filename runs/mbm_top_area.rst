@@ -192,3 +192,39 @@ leaves reach their registers. Run 10 sets the target no earlier than
 222.4 ps, and the skew reads 79.5 ps with 444.8 ps of insertion. The flat
 setup of run 10 (+0.6 ps on the flow's parasitics) is the arbiter's grant
 to a crossbar slice, which the top's sign-off reads at +25.6 ps.
+
+Runs 8 to 10 were not built as their settings say. The flow's synthesis
+stage writes the constraints as its environment reads them, and the
+placement stages start from that copy, but the stage did not count the
+layout settings among its inputs. After the input margin went from 40 to
+20 ps (run 8), the placement repair of runs 8 to 10 still used 40 ps,
+while the tree and routing stages used 20 ps. The release run from an
+empty build found it: its ``mbm_top`` sign-off read +53.4 ps of setup
+where the record of run 10 held +25.6 ps, and failed the record check.
+The synthesis stage now counts the layout settings, and the figures of
+release 1.1 are those of its clean run (``runs/release_1_1.rst``).
+
+5. Release layout
+-----------------
+
+The first release 1.1 run from an empty build (commit 8fca8d1) gave the
+layout that release 1.1 keeps. Its global route after the tree against
+that of release 1.0 is given below, with the mean wires across one gcell
+edge of the spine centre from ``make top-congestion``'s reading of the
+flow's guides (tracks of one edge: M2 15, M4 11, M6 8).
+
+=================================  ===================  ===================
+Figure                             Release 1.0          Release 1.1
+=================================  ===================  ===================
+Spine                              70.2 um              46.17 um
+Overflow, M2 / M4 / M6             335 / 449 / 529      1 / 0 / 1
+Gcell edges above real tracks      0                    0
+Tightest area                      105% of routable     104% of routable
+Spine centre, M2 / M4 / M6 mean    3.11 / 4.03 / 2.50   4.85 / 5.87 / 4.09
+Wires across the die centre        1,163                1,189
+Total wire length, global route    947,654 um           935,497 um
+=================================  ===================  ===================
+
+M6 now carries 4.09 wires on an edge at the centre against 2.50, so the
+buses are shared between M4 and M6 as finding 17 asks, and the centre's
+wiring fits 46.17 um with 34% fewer tracks than 70.2 um gave it.
