@@ -207,7 +207,7 @@ until its layout, its constraints and its sign-off run exist.
 The SRAM (``fakeram_256x64``) has only a typical timing view, with no
 layout and no power model beyond its Liberty. The figures below rest on
 that model and are estimates at both revisions. The figures are those of
-the release 1.0 run of ``make release`` (release 1.0 run record).
+the release 1.1 run of ``make release`` (release 1.1 run record).
 
 ============  ============================================  ====================  ====================
 Level         Figure                                        Revision A            Revision B
@@ -216,7 +216,7 @@ Level         Figure                                        Revision A          
 ``mbm_port``  Hold at FF into the SRAMs, out of them        +32.2 ps, +203.9 ps   Equal to A
 ``mbm_port``  Power of the four SRAMs, of the partition     22.2 mW, 29.6 mW      Equal to A
 ``mbm_port``  Static IR drop, VDD and VSS                   0.28%, 0.23%          Equal to A
-``mbm_top``   Power of the whole MBM                        247.7 mW              248.4 mW
+``mbm_top``   Power of the whole MBM                        247.9 mW              248.4 mW
 ``mbm_top``   Static IR drop of the top, VDD and VSS        1.15%, 1.18%          1.15%, 1.18%
 ============  ============================================  ====================  ====================
 

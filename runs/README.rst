@@ -55,6 +55,12 @@ Area 1, first grid     mbm_top     Sign-off     +10.6       0.0          +8.7   
 Area 2, wide M3        mbm_top     Routed       not read    not read     not read     44     --          --       mbm_top_area
 Area 5, M8 every 1.35  mbm_top     Routed       0.0         0.0          +11.1        103    --          --       mbm_top_area
 Area 10, clock lead    mbm_top     Sign-off     +25.6       0.0          +11.9        2      --          --       mbm_top_area
+Release 1.1, port      mbm_port    Signed off   +31.4       0.0          +14.7        0      3,556       23,947   release_1_1
+Release 1.1, top       mbm_top     Signed off   +53.4       0.0          +10.0        2      5,037       37,165   release_1_1
+Release 1.1, flat A    whole       Sign-off     +60.8       0.0          +9.9         --     --          228,741  release_1_1
+Release 1.1, B port    mbm_port    Signed off   +31.4       0.0          +14.7        0      3,556       23,947   release_1_1
+Release 1.1, B top     mbm_top     Signed off   +18.7       0.0          +9.9         --     5,115       37,619   release_1_1
+Release 1.1, flat B    whole       Sign-off     +43.2       0.0          +9.9         --     --          229,195  release_1_1
 =====================  ==========  ===========  ==========  ===========  ===========  =====  ==========  =======  ======================
 
 Routed DRC counts were 0 in every routed run of both levels. The overflow
