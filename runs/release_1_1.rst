@@ -41,14 +41,6 @@ The last line of each sign-off run is given below.
    SIGNOFF PASS mbm_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
    SIGNOFF PASS mbm_port_revb: 30 passed; not applicable: antenna, rebuilt, levels, faults
    SIGNOFF PASS mbm_top_revb: 31 passed; not applicable: antenna, rebuilt, faults
-   SIGNOFF_MODE=func HIER_CORNER=SS HIER_OUT=/work/rel12/build/checks/hier/func_SS \
-   SIGNOFF_MODE=func HIER_CORNER=FF HIER_OUT=/work/rel12/build/checks/hier/func_FF \
-   SIGNOFF_MODE=shift HIER_CORNER=SS HIER_OUT=/work/rel12/build/checks/hier/shift_SS \
-   SIGNOFF_MODE=shift HIER_CORNER=FF HIER_OUT=/work/rel12/build/checks/hier/shift_FF \
-   SIGNOFF_MODE=func HIER_CORNER=SS HIER_OUT=/work/rel12/build/checks_revb/hier/func_SS \
-   SIGNOFF_MODE=func HIER_CORNER=FF HIER_OUT=/work/rel12/build/checks_revb/hier/func_FF \
-   SIGNOFF_MODE=shift HIER_CORNER=SS HIER_OUT=/work/rel12/build/checks_revb/hier/shift_SS \
-   SIGNOFF_MODE=shift HIER_CORNER=FF HIER_OUT=/work/rel12/build/checks_revb/hier/shift_FF \
 
 Under the release bars no item may stand open, and ``tb/pending`` is
 empty. The outline goals passed at both levels (12,515 um2 against
