@@ -207,3 +207,80 @@ release 1.0. Findings 17 to 20 below are findings 11 to 14 of that review
        listed open with the test it needs.
      - No RTL change in release 1.1; the mutants check of the ``mbm_top``
        sign-off
+
+3 Release 1.2 Review
+====================
+
+The plan for release 1.2, which adds spare cells, spare partition ports
+and a metal-only ECO stage, was reviewed in the same way against the
+as-built release 1.1. Findings 21 to 25 below are findings 15 to 19 of
+that review (Design review of the architecture plan, section Review of the
+release 1.2 plan).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 21
+     - A spare x1 gate at the reach limit adds 60 to 80 um of wire to the
+       path that takes it, more at SS than the slack of the partition's
+       and the top's worst paths, and the arbiter's one-cycle grant and
+       age update lies in the congested spine centre that the clusters
+       kept out of.
+     - High
+     - A cluster within about 10 um of the pop decode and of the credit
+       and slot logic of the partition, small clusters of x2 gates within
+       about 10 um of the arbiter's grant and age logic, counted in the
+       top's global route after the tree. The spare report gives the
+       worst setup slack within each cluster's reach (Message Buffer
+       Manager Specification, sections 11.3 to 11.5).
+     - Spare report of every level (``make spare-check``), and the top
+       trial on a net of the arbiter with its flat setup at SS
+       (``runs/metal_eco_trials.rst``)
+   * - 22
+     - No signal can be added between a partition and the top in metal,
+       because a new pin changes the ports, LEF and views of all eight
+       instances.
+     - Medium
+     - Four spare inputs and four spare outputs a partition on the spine
+       edge, tied inside and at the top (specification, section 11.6).
+     - The partition trial that wires a spare input pin to a spare gate,
+       with its frozen check, and the ports of the MBM Interface
+       Specification, section 12.7
+   * - 23
+     - The router moves neighbouring nets and the clock trunks whatever
+       their wire type, and the frozen clock-tree item compares cells,
+       places and sinks only, so a patch can change the tree's wiring,
+       and with it hold and skew, with no cell left to repair them.
+     - Medium
+     - The stage routes the patch with every other net held as special
+       wiring, and fails when a net outside the patch was rerouted (MBM
+       Integration Notes, section 7.3).
+     - Nets rerouted, skew over the hierarchy and hold at FF in both
+       modes of each trial (``runs/metal_eco_trials.rst``)
+   * - 24
+     - Revision B has no metal-only path: a patch of revision A followed
+       by a rebuild of revision B reruns its sizing against the 555 ps
+       budget, so its cells leave its masks, and its AXI4 repeaters split
+       nets that a patch for revision A names.
+     - High
+     - Each patch is applied to each revision's own released database,
+       and revision B is never rebuilt from a patched revision A
+       (integration notes, section 7.4).
+     - The trial on the released ``mbm_top_revb`` database, with its
+       base layers checked against that database
+       (``runs/metal_eco_trials.rst``)
+   * - 25
+     - The top's 40 um reach cannot be met from the spine alone: the
+       link port buffers and the clock root stand in the north and south
+       margins, about 80 um from the spine.
+     - Medium
+     - One cluster beside each of the eight link pin fields and one by
+       the clock root (specification, section 11.5).
+     - Spare report of ``mbm_top`` and ``mbm_top_revb`` over every
+       standard cell, the margins' port buffers included

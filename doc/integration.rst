@@ -92,6 +92,7 @@ SPEF                     Extracted parasitics per corner of both levels
 SDC                      Constraints per mode, ``func`` and ``shift``
 Timing reports           Setup and hold per mode and corner, and flat timing
                          across the hierarchy
+Spare list               Every spare cell of each level (section 7.1)
 =======================  =====================================================
 
 The Liberty views are written one corner at a time from constraints that
@@ -172,6 +173,8 @@ File                                   Use                               Corners
 ``timing/flat_timing.txt``             Flat setup and hold of the        ``func``, ``shift`` at SS
 (``mbm_top`` only)                     hierarchy with every              and FF
                                        partition's parasitics
+``mbm_port_spares.tsv``                Spare cells for the next metal    --
+                                       patch (section 7.1)
 ``MANIFEST.tsv``                       Source and SHA-256 of each file,  --
                                        and the sign-off verdict
 =====================================  ================================  ==========================
@@ -199,7 +202,9 @@ files and timing reports carry the revision B link ingress budget of
 610 ps. Every file of ``mbm_top`` differs between the revisions, because
 the top's ECO moves the AXI4 pins and adds and resizes cells. Revision B
 of ``mbm_top`` comes from its own ECO, and ``make handoff-revb`` fails
-until its layout, its constraints and its sign-off run exist.
+until its layout, its constraints and its sign-off run exist. The spare
+lists of the two revisions are equal, because revision B's ECO neither
+uses nor moves a spare.
 
 6.4 Estimates from the SRAM model
 ---------------------------------
@@ -224,3 +229,140 @@ The SRAM paths are timed with the typical view derated by 10% early and
 late at both corners, in the partition's sign-off and in the flat timing
 of the hierarchy. The power of the top counts each partition at the power
 of its own sign-off run, so the SRAM power is part of it.
+
+7 Late Functional Changes
+=========================
+
+A functional change found after the base layers are fixed is made in metal
+alone, with the spare cells of each level and the spare ports of the
+partition (Message Buffer Manager Specification, section 11, and MBM
+Interface Specification, section 12.7). The change is applied by the
+metal-only ECO stage to the routed database released for each level and
+revision.
+
+7.1 Spares and the spare list
+-----------------------------
+
+Every level carries clusters of spare gates and flops, and every standard
+cell is within 30 um of a cluster in the partition and within 40 um at the
+top. ``make spare-check`` gives, for each level and revision, the clusters
+and their positions, the count by function, the largest distance from a
+standard cell to its nearest cluster, the worst setup slack among the
+endpoints within each cluster's reach, and a picture of the spares over the
+layout. It fails when a level misses its reach, and ``make signoff`` runs it.
+
+The hand-off of each level and revision holds its spare list,
+``<level>_spares.tsv``, in ``build/handoff/<revision>/<level>/``
+(section 6.2). It is written from the released database and has one row
+for each spare cell, with the columns below.
+
+============  ==============================================================
+Column        Content
+============  ==============================================================
+instance      Instance name, ``spare_<cluster>_<kind><n>``
+master        Master of the kit
+cluster       Cluster name
+x, y          Centre of the cell, in um from the level's south-west corner
+clock         ``clk`` or ``pclk`` for a flop, ``-`` for a gate or tie cell
+============  ==============================================================
+
+7.2 Writing a change
+--------------------
+
+The RTL of the released design stays as it is, so that make can still
+rebuild its database. A change of RTL is kept as a patch in ``eco/``,
+which make applies to a copy, and the changed copy is synthesized to give
+the reference that equivalence checks the patched netlist against.
+
+The metal patch names, for each new gate or flop of the change, the spare
+that takes its place and its new connections, that is the net that each of
+its pins joins. It also names each pin of an existing cell that moves to
+another net. A spare input that is connected leaves its cluster's tie-low
+net, and a tie-high output can be used where a constant 1 is needed. The
+following rules apply.
+
+* Spares are taken from the cluster nearest the logic that changes. The
+  spare report gives the worst setup slack within each cluster's reach,
+  and a change whose added wire costs more than that slack needs timing
+  work as well.
+* A spare flop keeps its clock, ``scan_en`` and scan connections, so it
+  stays in its chain. Only its ``D`` and the functional loads of ``QN``
+  change. The clock tree is frozen, so a change needs a flop of the right
+  domain (``pclk`` only beside the APB slave at the top).
+* A signal between a partition and the top uses a spare port. The
+  partition patch connects the spare pin to a spare inside, and the top
+  patch moves the instance's ``spare_in`` from its tie to the new net or
+  connects its ``spare_out``.
+* A partition patch changes the one layout of all eight instances. A
+  change needed at one port only is enabled by a signal from the top
+  through a spare input.
+
+7.3 Metal-only ECO stage
+------------------------
+
+The stage is started as below, with the variables of the table that
+follows::
+
+    make eco ECO_LEVEL=mbm_top ECO_START=<routed DEF> ECO_PATCH=eco/<change>.patch
+
+============  ==============================================================
+Variable      Value
+============  ==============================================================
+ECO_LEVEL     ``mbm_port``, ``mbm_top``, ``mbm_port_revb`` or
+              ``mbm_top_revb``
+ECO_START     The routed database released for that level and revision, as
+              rebuilt by make from the release's tag
+ECO_PATCH     The metal patch of section 7.2
+============  ==============================================================
+
+The stage reads the start database and makes the connections of the patch.
+Cells, their places and the fill stay as they are, and the M8 and M9 supply
+shapes are not touched. The router would otherwise move neighbouring nets
+and the clock trunks, so the touched nets are routed with every other net
+held as fixed special wiring, and their new wiring is then joined to the
+patched database. The patched DEF, GDS and reports of the level are
+written to ``build/eco/<level>/``.
+
+The stage fails when any of the following holds:
+
+* the patch names a cell that is not an unused spare of the level, or a
+  pin or net that the start database lacks
+* a cell was added, removed, moved or resized, or the fill changed
+* a net outside the patch was rerouted
+* an M8 or M9 shape changed
+* the router left an open, a short or a DRC violation
+
+The stage's own checks are not the judgement. Each patched level is judged
+by a sign-off configuration with the level's limits and a ``[frozen]``
+table whose start is that revision's released routed database and which
+keeps the base layers, the pins, the outline and the clock tree. Its
+equivalence, routing, timing and DRC checks must pass. Each change reports
+hold at FF in ``func`` and ``shift``, the skew and insertion over the
+hierarchy, the nets rerouted, the masks that changed and the setup slack
+lost.
+
+7.4 Revisions
+-------------
+
+A change is written and applied once for each revision, to that revision's
+own released database and with the net names of its own netlist. Revision B
+is never rebuilt from a patched revision A, because its ECO would then
+resize and add cells against the 555 ps dispatch budget again and move its
+cells off its masks, and because its AXI4 repeaters split nets that a patch
+for revision A names. The partition of revision B has the layout of
+revision A (section 6.3), so the two partition patches are the same, and
+each is still applied to the database released for its revision.
+
+7.5 Trials
+----------
+
+The stage is tried on scratch builds of three levels with logically
+equivalent changes, which leave the function and the RTL as released:
+at ``mbm_port`` a net taken through a pair of spare inverters and a spare
+input wired to a spare gate whose output stays open, and at ``mbm_top``
+and ``mbm_top_revb`` a net of the arbiter taken through a pair of spare
+inverters, written for each revision's own netlist. Each is started by
+``make eco-trial-<level>`` and judged by the sign-off command with a
+``[frozen]`` table whose start is that revision's released routed
+database. The trials, with the figures of section 7.3, are recorded in
+``runs/metal_eco_trials.rst`` and are not released.

@@ -579,7 +579,7 @@ is counted as the first ``clk`` cycle in which a signal is seen.
 --------------
 
 The partition ``mbm_port`` has no parameters and the ports below, all on
-``clk``. All outputs are driven from flops.
+``clk``. All outputs except ``spare_out`` are driven from flops.
 
 =========================  =====  =====  ===================================================
 Port                       Dir    Width  Description
@@ -627,6 +627,8 @@ Port                       Dir    Width  Description
 ``cfg_ring_size``          in     7      RING_SIZE_p
 ``status_flit_error``      out    1      Pulse for each dropped flit (section 3.4)
 ``status_ring_busy``       out    1      The port's ring count is not 0
+``spare_in``               in     4      Spare input, drives nothing (section 12.7)
+``spare_out``              out    4      Spare output, tied low (section 12.7)
 =========================  =====  =====  ===================================================
 
 The link ports follow sections 3 and 6.4. ``scan_out`` is stitched by the
@@ -736,3 +738,42 @@ NAK has left for the egress buffer, and when a SKIP or DROP is done.
 inputs come from the top's registers. ``status_flit_error`` is a one-cycle
 pulse, which the top turns into ``STATUS.FLIT_ERROR``. ``status_ring_busy``
 drives bit p of ``RING_BUSY``.
+
+12.7 Spare ports
+----------------
+
+Each partition has four spare inputs and four spare outputs, so that a
+later change can add a signal between a partition and the top in metal
+alone. They carry no function in this release. Their ports are listed
+below.
+
+=========================  =====  =====  ===================================================
+Port                       Dir    Width  Description
+=========================  =====  =====  ===================================================
+``spare_in``               in     4      Drives nothing inside the partition. Tied low at
+                                         the top on every instance
+``spare_out``              out    4      Tied low inside the partition, so it reads 0 in
+                                         every mode and during reset. Left open at the top
+=========================  =====  =====  ===================================================
+
+The spare pins stand on M5 on the spine edge, four tracks (0.192 um) apart
+beside the arbitration pins, with ``spare_in`` west of the arbitration
+cluster and ``spare_out`` east of it. Their positions are given below in
+um from the partition's west edge. They hold in both partition rows,
+because the south row is mirrored about the x axis.
+
+======================================================  ==================
+Pins, west to east                                      x (um)
+======================================================  ==================
+``spare_in[0]`` to ``spare_in[3]``                      75.420 to 75.996
+``slot_grant`` to ``grant_req`` (arbitration, west)     76.188 to 78.108
+``clk``                                                 78.300
+``grant_fwd`` to ``head_rsp_next_valid`` (arbitration,  78.492 to 79.452
+east)
+``spare_out[0]`` to ``spare_out[3]``                    79.644 to 80.220
+======================================================  ==================
+
+A spare input has no effect on any output or register of the partition,
+and a spare output never changes. At the top each ``spare_in`` is tied
+low and each ``spare_out`` is left open, within reach of a spine cluster
+of spare cells. The top's own ports do not change (section 1).

@@ -409,7 +409,8 @@ buffer, and its four chains hold under 1,300 flops each. The top's four
 ``clk`` chains hold about 1,540 flops each. Partition chain c of port p is
 reached through ``scan_in[4p+c]`` and ``scan_out[4p+c]``. Chains are
 stitched by location after the first global placement and do not end on the
-first stage of a synchronizer.
+first stage of a synchronizer. The spare flops of section 11 join the
+chains of their domain and are not counted in the table.
 
 5.4 Clock gating
 ----------------
@@ -450,7 +451,8 @@ A core of 150 x 75 um (11,250 um2) has the required ratio of about 1:2.
 It gives 56.0% at 16% growth, 54.0% at 8% and 58.1% at 24%. The outline was
 derived again from the first routed partition and is fixed since RTL freeze
 (section 6.6). The routed partition must
-reach at least 55.0% and stay at or below 56.0%.
+reach at least 55.0% and stay at or below 56.0%, with its spare cells
+counted (section 11.4).
 
 6.2 Partition outline and macros
 --------------------------------
@@ -475,7 +477,8 @@ southward into this band without passing around a macro corner.
 6.3 Partition pins
 ------------------
 
-The link edge carries 263 pins and the spine edge 567. The link pins stand
+The link edge carries 263 pins and the spine edge 575, of which eight are
+the spare ports of section 11.6. The link pins stand
 in the middle third of the north edge, above the gap between the banks.
 The spine pins are spread along the south edge above the look-ahead band,
 with the clock pin at its centre. The pin density on each edge is derived
@@ -485,7 +488,7 @@ below.
 Edge         Pins    Length (um)     Pitch (um)   M5 tracks per pin (48 nm)
 ===========  ======  ==============  ===========  ===========================
 Link         263     50              0.19         4
-Spine        567     150             0.26         5.5
+Spine        575     150             0.26         5.4
 ===========  ======  ==============  ===========  ===========================
 
 6.4 Top outline
@@ -744,7 +747,8 @@ Four kinds of path cross the partition boundary in one cycle: head valid
 to grant, grant to the partition's pop, grant to the crossbar slices, and
 the pool's slot grant to a port. The longest head-valid wire runs from the
 spine-edge centre of port 0 or 3 to the arbiter, 234 + 17.5 = about 250 um.
-Partition outputs are driven from flops.
+Partition outputs are driven from flops, except the spare outputs, which
+are tied low (section 11.6).
 
 The grant-to-pop path is shared as below.
 
@@ -868,3 +872,322 @@ dispatch output paths against a budget 110 ps tighter, and then times
 them at 555 ps again. In release 1.1 it adds or moves 1.14% of the
 instances of revision A (454 repeaters and 33 resized cells moved by
 legalization), resizes 358 cells in all, and removes none.
+
+11 Spare Cells
+==============
+
+Both levels carry spare gates and flops near the logic that a late change
+is likely to touch, and each partition has spare ports to the top, so that
+a functional change found after the base layers are fixed can be made in
+metal alone. How such a change is made is given in the MBM Integration
+Notes, section 7. The spares are base cells. Revision B has the same
+spares in the same places as revision A, and its own ECO does not use
+them.
+
+11.1 Clusters
+-------------
+
+Spares are placed in clusters. A full cluster holds the 20 cells below,
+all LVT (suffix ``_ASAP7_75t_L``). Every master is of drive x1 or x2, and
+none is on the flow's don't-use lists, which bar the xp and x1p sizes, the
+scan and clock-gate cells and the flops without a scan twin. ``SDFHx1`` is
+the design's own scan flop. The flow lets no tool choose it and creates
+it only by script, as the scan swap does. Widths are those of the kit's
+LEF, and each area is the count times the width times the 0.27 um row
+height.
+
+=======================  ============  =====  ============  ===========
+Function                 Master        Count  Width (um)    Area (um2)
+=======================  ============  =====  ============  ===========
+Inverter                 ``INVx1``     2      0.162         0.087
+Buffer                   ``BUFx2``     2      0.270         0.146
+NAND2                    ``NAND2x1``   2      0.324         0.175
+NOR2                     ``NOR2x1``    2      0.324         0.175
+AND2                     ``AND2x2``    1      0.324         0.087
+OR2                      ``OR2x2``     1      0.324         0.087
+XOR2                     ``XOR2x1``    1      0.648         0.175
+AND-OR-invert            ``AOI22x1``   2      0.540         0.292
+OR-AND-invert            ``OAI22x1``   2      0.540         0.292
+AND-OR, 2:1 select       ``AO22x1``    1      0.486         0.131
+Scan flop                ``SDFHx1``    2      1.350         0.729
+Tie high                 ``TIEHIx1``   1      0.162         0.044
+Tie low                  ``TIELOx1``   1      0.162         0.044
+Full cluster                           20     9.126 (row)   2.464
+=======================  ============  =====  ============  ===========
+
+The top's arbiter also gets small clusters of x2 gates without flops,
+because its grant and age update must close in one cycle and an x2 gate
+drives the wire to its load faster. A small cluster holds the 14 cells
+below.
+
+=======================  ============  =====  ============  ===========
+Function                 Master        Count  Width (um)    Area (um2)
+=======================  ============  =====  ============  ===========
+Inverter                 ``INVx2``     2      0.216         0.117
+Buffer                   ``BUFx2``     2      0.270         0.146
+NAND2                    ``NAND2x2``   2      0.540         0.292
+NOR2                     ``NOR2x2``    2      0.540         0.292
+AND2                     ``AND2x2``    1      0.324         0.087
+OR2                      ``OR2x2``     1      0.324         0.087
+XOR2                     ``XOR2x2``    1      0.594         0.160
+AND-OR, 2:1 select       ``AO22x2``    1      0.540         0.146
+Tie high                 ``TIEHIx1``   1      0.162         0.044
+Tie low                  ``TIELOx1``   1      0.162         0.044
+Small cluster                          14     5.238 (row)   1.414
+=======================  ============  =====  ============  ===========
+
+The cells of a full cluster stand in three adjoining rows and those of a
+small cluster in two, with one free site on each side. The centre of a
+cluster is the centre of the bounding box of its cells.
+
+11.2 Names and connections
+--------------------------
+
+A spare is named ``spare_<cluster>_<kind><n>``, where kind is one of
+``inv``, ``buf``, ``nand``, ``nor``, ``and``, ``or``, ``xor``, ``aoi``,
+``oai``, ``ao``, ``flop``, ``tiehi`` and ``tielo``, and n counts from 0
+within the cluster (``spare_c03_inv1``, ``spare_c03_flop0``). The clusters
+are named as below.
+
+=========================  =============  ===================================
+Clusters                   Level          Position
+=========================  =============  ===================================
+``c00``, ``c01``, ...      ``mbm_port``   Over the logic (section 11.4)
+``s00``, ``s01``, ...      ``mbm_top``    Along the spine and at its ends
+``l0`` to ``l7``           ``mbm_top``    Beside the link pin field of
+                                          ports 0 to 7
+``r0``                     ``mbm_top``    By the clock root
+``e0``, ``e1``, ...        ``mbm_top``    In the margins, where cells remain
+                                          out of reach (section 11.5)
+``a0``, ``a1``             ``mbm_top``    Small clusters by the arbiter's
+                                          grant and age logic
+=========================  =============  ===================================
+
+The pins of the spares are connected as below. ``spare_<cluster>_lo`` is
+the net of the cluster's tie-low cell.
+
+=========================  ====================================================
+Pin                        Connection
+=========================  ====================================================
+Gate inputs                ``spare_<cluster>_lo``
+Gate outputs               Open, with no net
+``TIEHIx1`` output         Open until a change uses it
+Flop ``D``                 ``spare_<cluster>_lo``
+Flop ``SE``                ``scan_en``
+Flop ``SI``, ``QN``        The scan chain of the flop's clock domain
+Flop ``CLK``               The clock tree of ``clk``, or of ``pclk`` in the
+                           clusters beside the APB slave
+=========================  ====================================================
+
+The gates, tie cells and tie nets are ``dont_touch`` and the gates are
+placed FIXED, so that timing repair, resizing and legalization leave them
+alone. The flops are not ``dont_touch``, because the clock tree builder
+stops on a ``dont_touch`` sink. They are clocked and balanced by the tree
+like every other register and count in the skew and insertion over the
+hierarchy (section 7).
+
+A spare flop carries no functional path. Its ``D`` is low, so it holds 0
+from the first clock edge, and its output reaches only the scan input of
+the next flop in its chain. It is stitched into the chains of its domain
+by location like every other flop, so a flop taken into use stays in a
+chain and full scan holds. Its scan path is timed in ``shift``. The chains
+stay within 2,000 flops (section 5.3).
+
+11.3 Placement
+--------------
+
+The clusters are created after the first global placement, which the scan
+stitch runs, and before the chains are stitched. Their points are computed
+from the placed cells, and each cluster is put on the nearest free block
+of rows within 15 um of its point and fixed. Free rows
+exclude the macros' row cuts and the placement blockages, such as the
+mouths of the bank channels.
+
+A level's reach is the largest distance from the centre of any standard
+cell of the routed layout to the centre of its nearest cluster. Taps,
+fillers, decaps, SRAMs and partitions are not counted. The clock tree,
+timing repair and legalization still add and move cells after the
+clusters are placed, so the points are computed for a reach below the
+limit, as given below.
+
+=============  ============  ===============  ====================================
+Level          Reach limit   Aim at placing   Clusters
+=============  ============  ===============  ====================================
+``mbm_port``   30 um         24 um            10            full
+``mbm_top``    40 um         33 um            At least 33 full, the edge clusters
+                                              and the small clusters
+=============  ============  ===============  ====================================
+
+A spare at the reach limit adds up to twice that distance of wire to the
+path that takes it, which can cost more at SS than the slack of the
+partition's and the top's worst paths. The spare report therefore gives,
+for each cluster, the worst setup slack among the endpoints within its
+reach, so that a change that also needs timing work is known before it is
+written.
+
+11.4 Partition spares
+---------------------
+
+The spares count in the partition's utilization, which must stay within
+55.0% to 56.0% of its fixed core (section 6.1). The room in that band is
+derived below from the routed partition of release 1.1.
+
+=================================  ==============================  ==========
+Item                               Arithmetic                      Value
+=================================  ==============================  ==========
+Core                               152.28 x 75.6 um                11,512 um2
+Routed area of release 1.1         55.73% of the core              6,415.6 um2
+Upper end of the band              56.0% of the core               6,446.7 um2
+Room for spares                    6,446.7 - 6,415.6               31.1 um2
+Full clusters that fit             31.1 / 2.464, rounded down      12
+Ten clusters                       10 x 2.464                      24.6 um2
+Utilization with ten clusters      (6,415.6 + 24.6) / 11,512       55.94%
+=================================  ==============================  ==========
+
+Ten clusters leave 6.4 um2 of the band for the clock buffers and hold cells
+that the 20 spare flops may bring. If the band is still missed, area is
+taken back from oversized repair buffers before the count is lowered, and
+a lower count is given with the figure that limits it.
+
+Three clusters are anchored at the logic whose paths keep the least slack,
+each at the centre of the placed cells of that logic and within about
+10 um of them:
+
+* the pop decode, which is the fan-out of ``grant_req``, ``grant_fwd`` and
+  ``grant_rsp`` over two levels of logic
+* the slot logic, the allowance and the slot registers of the ingress and
+  the backoff unit, with the fan-out of ``slot_grant``
+* the credit logic, the egress credit and the outstanding and link credit
+  registers, with the fan-out of ``link_tx_credit``
+
+The other seven are spread over the placed cells so that the farthest cell
+is as near to a cluster as the count allows. The count that reach alone
+needs is derived below from the floorplan of section 6.2, with the
+clusters of each region on a regular grid.
+
+==========================  ================  ====================  ====================
+Region                      Size (um)         Clusters              Farthest cell (um)
+==========================  ================  ====================  ====================
+Look-ahead band             152.28 x 33.6     5 at mid-height,      sqrt(15.2^2 +
+                                              30.5 um apart         16.8^2) = 22.7
+Bank channel                15 x 42 each      1 at the centre       sqrt(7.5^2 +
+                                              of each               21^2) = 22.3
+Between the banks           53.4 x 42         2 at mid-height,      sqrt(13.35^2 +
+                                              26.7 um apart         21^2) = 24.9
+Partition                                     9                     24.9
+==========================  ================  ====================  ====================
+
+Nine clusters on such a grid keep every cell within about the aim of
+24 um. The tenth allows for the three anchored clusters, which stand off
+the grid. The 20 spare flops bring the partition to 5,144 flops, about
+1,286 a chain.
+
+11.5 Top spares
+---------------
+
+The top's spares must be at least 1% of its synthesized cells, which is
+179 of 17,882. The clusters below give at least 33 full and two small
+clusters, 688 cells or 3.8%, and take less than 0.1% of the die, so the
+outline does not change. The derivation of the reach along the spine and
+to the margins is given first.
+
+==========================================  =========================  ==========
+Item                                        Arithmetic                 Value (um)
+==========================================  =========================  ==========
+Spine height                                132.03 - 85.86             46.17
+Spine centre to spine edge                  46.17 / 2                  23.1
+Cluster spacing along the spine centre,     2 x sqrt(40^2 - 23.1^2)    65.3
+at the 40 um limit
+Cluster spacing at the 33 um aim            2 x sqrt(33^2 - 23.1^2)    47.1
+Clusters for the 663.1 um spine at the aim  663.12 / 47.1, rounded up  15
+Spacing of 24 spine clusters                663.12 / 24                27.6
+Farthest spine cell from 24 clusters        sqrt(13.8^2 + 23.1^2)      26.9
+Link margin to spine edge                   217.89 - 5.94 - 132.03     79.9
+Clock root to the nearest link field        332.5 - 251.1              81.4
+centre
+West-edge APB pins to the spine centre      214.5 - 108.9              105.6
+==========================================  =========================  ==========
+
+Reach alone needs 15 spine clusters. The spine carries at least 24, so that
+each of its units has clusters of its own and none has to stand in the
+congested centre. The link port buffers and the clock root lie about 80 um
+from the spine, out of reach of any spine cluster, and so do the port
+buffers of the APB and scan pins on the west edge. The clusters of the top
+are placed as below.
+
+* Spine (``s00`` and on, at least 24). Five are anchored at the centre of
+  the placed cells of a unit: two beside the APB slave, 10 um apart, whose
+  four flops are on ``pclk``, one at the dispatch output stage, one at the
+  centre of the crossbar slices and one at the spill engine. The rest are spread
+  over the spine's cells as in the partition. A point inside the region of
+  the spine centre that carried the global route's overflow in release
+  1.1 (x = 270 to 395 um, y = 97 to 121 um) moves 3 um beyond its nearer
+  north or south edge.
+* Link fields (``l0`` to ``l7``). One at the centre of each port's link
+  pin field, 4 um inside the die edge, among the port buffers of the
+  5.94 um margin.
+* Clock root (``r0``). 8 um east of the ``clk`` pin and 4 um inside the
+  north edge, beside the root buffer.
+* Edges (``e0`` and on). Any cell still farther than the aim from every
+  cluster gets a cluster at the centre of the cells within 33 um of it.
+  These stand in the side margins beside the APB, scan and AXI4 pin
+  fields and at the die corners. More than 20 of them fail the flow.
+* Arbiter (``a0``, ``a1``). A small cluster at the centre of the grant
+  registers and one at the centre of the age matrices, within about 10 um
+  of that logic. They stand inside the congested region and are counted
+  in the top's global route after the clock tree, which must keep every
+  gcell within its real tracks and its overflow within tens of tracks of
+  the 2 tracks of release 1.1.
+
+All spare flops but the four on ``pclk`` are on ``clk``. The ``pclk``
+chain grows from 86 to 90 flops. The top's four ``clk`` chains share 62
+spare flops and two more for each edge cluster, which takes the longest
+from the 1,538 flops of release 1.1 to about 1,560.
+
+11.6 Spare ports
+----------------
+
+A change that needs one more signal between a partition and the top cannot
+be made in metal unless the partition already has the pins, because the
+ports, LEF and views of ``mbm_port`` are shared by all eight instances.
+Each partition therefore has four spare inputs ``spare_in[3:0]`` and four
+spare outputs ``spare_out[3:0]``, made in its RTL. Their pins stand on the
+spine edge beside the arbitration pins, the inputs west of the arbitration
+cluster and the outputs east of it, within reach of the spine clusters
+below each partition.
+
+Inside the partition a spare input drives nothing and a spare output is
+tied low. At the top each spare input is tied low and each spare output
+is left open. The spare outputs are the only partition outputs that are
+not driven from flops. The top's own ports do not change, so the
+testbench does not. The ports are listed in the MBM Interface
+Specification, section 12.7.
+
+11.7 Limits and as-built figures
+--------------------------------
+
+The spare targets that the project's spare report checks (``make
+spare-check``, run in ``make signoff``) are given below. The report fails
+when a level misses its reach.
+
+=========================================  ==============================
+Target                                     Limit
+=========================================  ==============================
+Reach, ``mbm_port``                        <= 30 um
+Reach, ``mbm_top`` (both revisions)        <= 40 um
+Clusters, ``mbm_port``                     10, or fewer with the figure
+                                           that limits them
+Spine clusters, ``mbm_top``                >= 24
+Link field and clock root clusters         8 and 1
+Spare cells of the top                     >= 1% of its synthesized cells
+Spare flops on ``pclk``                    >= 4
+Anchored clusters to their logic           about 10 um
+Partition utilization with the spares      55.0% to 56.0%
+Scan chain length with the spares          <= 2,000 flops
+=========================================  ==============================
+
+The spare report writes, for each level and revision, the clusters with
+their positions and counts, the reach, and a picture of the spares over
+the layout. The as-built figures of a release are given in the README and
+in the release's run record. Revision B's partition is revision A's
+layout, and revision B's top keeps revision A's spares in their places.
