@@ -52,11 +52,19 @@ module mbm_port
   input  logic [7:0]           cfg_backoff,
   input  logic [6:0]           cfg_ring_size,
   output logic                 status_flit_error,
-  output logic                 status_ring_busy
+  output logic                 status_ring_busy,
+
+  // Spare signals to and from the top, for a later metal-only change
+  input  logic [3:0]           spare_in,
+  output logic [3:0]           spare_out
 );
 
   // Chains are stitched after placement
   assign scan_out = '0;
+
+  // Spare signals: an input drives nothing and an output is tied low
+  // until a metal-only change wires them to spare cells.
+  assign spare_out = '0;
 
   // ----------------------------------------------------------------
   // Ingress

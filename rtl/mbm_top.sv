@@ -270,7 +270,9 @@ module mbm_top
     .cfg_backoff         (column_backoff[0]),
     .cfg_ring_size       (port_ring_size[0]),
     .status_flit_error   (status_flit_error[0]),
-    .status_ring_busy    (status_ring_busy[0])
+    .status_ring_busy    (status_ring_busy[0]),
+    .spare_in            (4'b0000),
+    .spare_out           ()
   );
 
   mbm_port u_port1 (
@@ -316,7 +318,9 @@ module mbm_top
     .cfg_backoff         (column_backoff[1]),
     .cfg_ring_size       (port_ring_size[1]),
     .status_flit_error   (status_flit_error[1]),
-    .status_ring_busy    (status_ring_busy[1])
+    .status_ring_busy    (status_ring_busy[1]),
+    .spare_in            (4'b0000),
+    .spare_out           ()
   );
 
   mbm_port u_port2 (
@@ -362,7 +366,9 @@ module mbm_top
     .cfg_backoff         (column_backoff[2]),
     .cfg_ring_size       (port_ring_size[2]),
     .status_flit_error   (status_flit_error[2]),
-    .status_ring_busy    (status_ring_busy[2])
+    .status_ring_busy    (status_ring_busy[2]),
+    .spare_in            (4'b0000),
+    .spare_out           ()
   );
 
   mbm_port u_port3 (
@@ -408,7 +414,9 @@ module mbm_top
     .cfg_backoff         (column_backoff[3]),
     .cfg_ring_size       (port_ring_size[3]),
     .status_flit_error   (status_flit_error[3]),
-    .status_ring_busy    (status_ring_busy[3])
+    .status_ring_busy    (status_ring_busy[3]),
+    .spare_in            (4'b0000),
+    .spare_out           ()
   );
 
   mbm_port u_port4 (
@@ -454,7 +462,9 @@ module mbm_top
     .cfg_backoff         (column_backoff[0]),
     .cfg_ring_size       (port_ring_size[4]),
     .status_flit_error   (status_flit_error[4]),
-    .status_ring_busy    (status_ring_busy[4])
+    .status_ring_busy    (status_ring_busy[4]),
+    .spare_in            (4'b0000),
+    .spare_out           ()
   );
 
   mbm_port u_port5 (
@@ -500,7 +510,9 @@ module mbm_top
     .cfg_backoff         (column_backoff[1]),
     .cfg_ring_size       (port_ring_size[5]),
     .status_flit_error   (status_flit_error[5]),
-    .status_ring_busy    (status_ring_busy[5])
+    .status_ring_busy    (status_ring_busy[5]),
+    .spare_in            (4'b0000),
+    .spare_out           ()
   );
 
   mbm_port u_port6 (
@@ -546,7 +558,9 @@ module mbm_top
     .cfg_backoff         (column_backoff[2]),
     .cfg_ring_size       (port_ring_size[6]),
     .status_flit_error   (status_flit_error[6]),
-    .status_ring_busy    (status_ring_busy[6])
+    .status_ring_busy    (status_ring_busy[6]),
+    .spare_in            (4'b0000),
+    .spare_out           ()
   );
 
   mbm_port u_port7 (
@@ -592,7 +606,9 @@ module mbm_top
     .cfg_backoff         (column_backoff[3]),
     .cfg_ring_size       (port_ring_size[7]),
     .status_flit_error   (status_flit_error[7]),
-    .status_ring_busy    (status_ring_busy[7])
+    .status_ring_busy    (status_ring_busy[7]),
+    .spare_in            (4'b0000),
+    .spare_out           ()
   );
   // Top chains are stitched by the flow
   assign scan_out[SCAN_CHAINS-1:PORTS*PORT_SCAN_CHAINS] = '0;

@@ -152,6 +152,9 @@ PORT_ASPECT = 0.5
 PORT_GROWTH = 1.20
 PORT_MARGIN = 2.16
 PORT_HEIGHT_GRID = 8 * ROW_HEIGHT
+# Core of the frozen outline (156.6 x 79.92 um die). Later netlists change
+# the derived size by a site or two, which would move every pin and macro.
+PORT_CORE = (152.28, 75.6)
 BANK_CHANNEL = 16.0
 MACRO_KEEPOUT = 0.5
 MOUTH_DEPTH = 4.32
@@ -163,7 +166,8 @@ LINK_PINS = (
 
 # West to east along the spine. The arbitration pins stand in one cluster
 # around the clock pin, the point of the spine edge nearest the arbiter at
-# the die centre. The flit buses and the slow pins take the rest of the edge.
+# the die centre, with the spare inputs west of it and the spare outputs
+# east of it. The flit buses and the slow pins take the rest of the edge.
 SPINE_WEST = (
     bus("cfg_retry_limit", 4) + bus("cfg_backoff", 8) + bus("cfg_ring_size", 7)
     + ["cfg_spill_enable", "status_flit_error", "status_ring_busy"]
@@ -171,7 +175,7 @@ SPINE_WEST = (
     + bus("head_req_flit", 128)
     + bus("head_fwd_flit", 64)
 )
-SPINE_CENTRE_WEST = [
+SPINE_CENTRE_WEST = bus("spare_in", 4) + [
     "slot_grant", "slot_used", "slot_return",
     "spill_valid", "spill_grant", "outcome_valid", "outcome_block",
     "head_req_epoch", "head_req_next_valid", "head_req_valid", "grant_req",
@@ -179,7 +183,7 @@ SPINE_CENTRE_WEST = [
 SPINE_CENTRE_EAST = [
     "grant_fwd", "head_fwd_valid", "head_fwd_next_valid",
     "grant_rsp", "head_rsp_valid", "head_rsp_next_valid",
-]
+] + bus("spare_out", 4)
 SPINE_EAST = (
     bus("head_fwd_flit", 128)[64:]
     + bus("head_rsp_flit", 128)
@@ -223,7 +227,13 @@ def port_outline(figures):
     if height < SRAM_HEIGHT + 20.0:
         sys.exit(f"floorplan.py: core {width} x {height} um leaves no look-ahead band")
 
+    derived = (width, height)
+    if abs(width * height / (PORT_CORE[0] * PORT_CORE[1]) - 1) > 0.02:
+        sys.exit(f"floorplan.py: derived core {width} x {height} um is off the fixed outline")
+    width, height = PORT_CORE
+
     return {
+        "derived_core_um": list(derived),
         "scan_cell_area_um2": round(scan_cells, 1),
         "routed_cell_area_um2": round(routed_cells, 1),
         "tap_area_um2": round(taps, 1),

@@ -54,6 +54,7 @@ module xprop_port_tb;
     check("slot_return", slot_return, counted);
     check("status_flit_error", status_flit_error, counted);
     check("status_ring_busy", status_ring_busy, counted);
+    check("spare_out", spare_out, counted);
   endtask
 
   // Idle inputs
@@ -78,6 +79,7 @@ module xprop_port_tb;
     refill_flit      = '0;
     slot_grant       = 1'b0;
     cfg_spill_enable = 1'b0;
+    spare_in         = '0;
     cfg_retry_limit  = 4'd3;
     cfg_backoff      = 8'd16;
     cfg_ring_size    = '0;
