@@ -999,9 +999,12 @@ stay within 2,000 flops (section 5.3).
 The clusters are created after the first global placement, which the scan
 stitch runs, and before the chains are stitched. Their points are computed
 from the placed cells, and each cluster is put on the nearest free block
-of rows within 15 um of its point and fixed. Free rows
-exclude the macros' row cuts and the placement blockages, such as the
-mouths of the bank channels.
+of rows within 15 um of its point and fixed. Where the margin between tap
+cells is too narrow, the cells are spread over three more rows, and where
+no block is free within 15 um, the search widens to 30 um. Free rows exclude the macros' row cuts, the placement
+blockages, such as the mouths of the bank channels, and at the top the
+columns of the M3 supply straps, on which the flops and XOR gates have
+shapes of their own.
 
 A level's reach is the largest distance from the centre of any standard
 cell of the routed layout to the centre of its nearest cluster. Taps,
@@ -1013,7 +1016,7 @@ limit, as given below.
 =============  ============  ===============  ====================================
 Level          Reach limit   Aim at placing   Clusters
 =============  ============  ===============  ====================================
-``mbm_port``   30 um         24 um            10            full
+``mbm_port``   30 um         24 um            10 full
 ``mbm_top``    40 um         33 um            At least 33 full, the edge clusters
                                               and the small clusters
 =============  ============  ===============  ====================================
@@ -1060,7 +1063,8 @@ each at the centre of the placed cells of that logic and within about
 * the credit logic, the egress credit and the outstanding and link credit
   registers, with the fan-out of ``link_tx_credit``
 
-The other seven are spread over the placed cells so that the farthest cell
+They are ``c00``, ``c01`` and ``c02`` in that order. The other seven are
+spread over the placed cells so that the farthest cell
 is as near to a cluster as the count allows. The count that reach alone
 needs is derived below from the floorplan of section 6.2, with the
 clusters of each region on a regular grid.
@@ -1116,9 +1120,10 @@ buffers of the APB and scan pins on the west edge. The clusters of the top
 are placed as below.
 
 * Spine (``s00`` and on, at least 24). Five are anchored at the centre of
-  the placed cells of a unit: two beside the APB slave, 10 um apart, whose
-  four flops are on ``pclk``, one at the dispatch output stage, one at the
-  centre of the crossbar slices and one at the spill engine. The rest are spread
+  the placed cells of a unit: ``s00`` and ``s01`` beside the APB slave,
+  10 um apart, whose four flops are on ``pclk``, ``s02`` at the dispatch
+  output stage, ``s03`` at the centre of the crossbar slices and ``s04``
+  at the spill engine. The rest are spread
   over the spine's cells as in the partition. A point inside the region of
   the spine centre that carried the global route's overflow in release
   1.1 (x = 270 to 395 um, y = 97 to 121 um) moves 3 um beyond its nearer
@@ -1128,16 +1133,21 @@ are placed as below.
   5.94 um margin.
 * Clock root (``r0``). 8 um east of the ``clk`` pin and 4 um inside the
   north edge, beside the root buffer.
-* Edges (``e0`` and on). Any cell still farther than the aim from every
-  cluster gets a cluster at the centre of the cells within 33 um of it.
-  These stand in the side margins beside the APB, scan and AXI4 pin
-  fields and at the die corners. More than 20 of them fail the flow.
 * Arbiter (``a0``, ``a1``). A small cluster at the centre of the grant
   registers and one at the centre of the age matrices, within about 10 um
   of that logic. They stand inside the congested region and are counted
   in the top's global route after the clock tree, which must keep every
   gcell within its real tracks and its overflow within tens of tracks of
   the 2 tracks of release 1.1.
+* Edges (``e0`` and on). The port buffers and the repair buffers of nets
+  along the die edge are added after the clusters, in the margins round
+  the core, and revision B puts its AXI4 pins and their buffers on the
+  south edge. The margins are therefore sampled every 5 um, 2 um inside
+  the core. The channels between the partitions have no rows. Any cell or
+  sample still farther
+  than the aim from every cluster, the small ones included, gets a
+  cluster at the uncovered point that brings the most others within the
+  aim. More than 40 of them fail the flow.
 
 All spare flops but the four on ``pclk`` are on ``clk``. The ``pclk``
 chain grows from 86 to 90 flops. The top's four ``clk`` chains share 62

@@ -131,7 +131,8 @@ port-floorplan: $(results)/2_floorplan.odb
 # ==================================================================
 
 $(stamps)/gpl.sha: $(stamps)/floorplan.sha FORCE
-	$(call port_stamp,$(stamps)/floorplan.sha $(PORT_FLOW)/scan_stitch.tcl $(PORT_FLOW)/config.mk,)
+	$(call port_stamp,$(stamps)/floorplan.sha $(PORT_FLOW)/scan_stitch.tcl $(PORT_FLOW)/config.mk \
+	  $(PORT_ROOT)/flow/spares/spares.tcl $(PORT_ROOT)/flow/spares/clusters.py,)
 
 $(results)/3_3_place_gp.odb: $(stamps)/gpl.sha $(results)/2_floorplan.odb
 	$(port_flow) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp

@@ -132,7 +132,8 @@ top-floorplan: $(top_results)/2_floorplan.odb
 
 $(top_stamps)/place.sha: $(top_stamps)/floorplan.sha FORCE
 	$(call top_stamp,$(top_stamps)/floorplan.sha $(TOP_FLOW)/port_regions.tcl $(TOP_FLOW)/scan_stitch.tcl \
-	  $(TOP_FLOW)/repair_place.tcl $(TOP_FLOW)/config.mk,)
+	  $(TOP_FLOW)/repair_place.tcl $(TOP_FLOW)/config.mk $(TOP_ROOT)/flow/spares/spares.tcl \
+	  $(TOP_ROOT)/flow/spares/clusters.py,)
 
 $(top_results)/3_place.odb: $(top_stamps)/place.sha $(top_results)/2_floorplan.odb
 	$(top_flow) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp

@@ -66,6 +66,20 @@ stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
 # ------------------------------------------------------------------
+# Spare ports
+# ------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["spare_out[0]", "spare_out[1]", "spare_out[2]", "spare_out[3]"]
+reason = "spare outputs are tied low until a metal-only change wires them to spare cells"
+
+[[allow]]
+what   = "unread_input"
+names  = ["spare_in[0]", "spare_in[1]", "spare_in[2]", "spare_in[3]"]
+reason = "spare inputs drive nothing until a metal-only change wires them to spare cells"
+
+# ------------------------------------------------------------------
 # Coverage
 # ------------------------------------------------------------------
 

@@ -62,6 +62,13 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL   =  $(PORT_FLOW)/scan_stitch.tcl
 export SCAN_CHAINS                     =  4
 export SCAN_CHAIN_LIMIT                =  2000
 
+# Spare clusters, placed by the scan stitch hook before it stitches
+export SPARE_TCL                       =  $(PORT_FLOW)/../spares/spares.tcl
+export SPARE_CLUSTERS                  =  $(PORT_FLOW)/../spares/clusters.py
+export SPARE_PLAN                      =  $(PORT_BUILD)/floorplan.json
+export SPARE_CONE_PORTS                =  grant_req grant_fwd grant_rsp slot_grant link_tx_credit
+export SPARE_STRAP_LAYERS              =
+
 export PLACE_DENSITY                   =  0.60
 export GPL_TIMING_DRIVEN               =  1
 export GPL_ROUTABILITY_DRIVEN          =  1
@@ -104,3 +111,9 @@ export PRE_GLOBAL_ROUTE_TCL            =  $(PORT_FLOW)/grt_pre.tcl
 # than this repair does, and flat timing reads hold inside the partition a
 # few ps worse again.
 export ROUTED_HOLD_MARGIN              =  15
+
+# That repair also sizes down cells on paths with slack. The repairs after
+# the tree leave about 1% of the core in oversized buffers and gates, and
+# the spare clusters need 0.2% of it within the utilization band of 55 to
+# 56%. The flow reads the routed setup slack about 12 ps below sign-off.
+export ROUTED_RECOVER                  =  1

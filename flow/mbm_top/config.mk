@@ -80,6 +80,13 @@ export SCAN_CORE_CHAINS     = 32 33 34 35
 export SCAN_APB_CHAIN       = 36
 export SCAN_CHAIN_LIMIT     = 2000
 
+# Spare clusters, placed by the scan stitch hook before it stitches
+export SPARE_TCL            = $(TOP_FLOW)/../spares/spares.tcl
+export SPARE_CLUSTERS       = $(TOP_FLOW)/../spares/clusters.py
+export SPARE_PLAN           = $(TOP_BUILD)/floorplan/floorplan.json
+export SPARE_CONE_PORTS     =
+export SPARE_STRAP_LAYERS   = M3
+
 export PLACE_DENSITY        = 0.40
 # Timing-driven global placement rebuffered the spine buses on the fly,
 # which added 10,600 cells and left a worse slack after repair than a

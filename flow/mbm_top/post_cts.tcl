@@ -38,7 +38,7 @@ proc partition_pin_arrival {inst} {
     utl::error FLW 272 "no clock arrival found at $inst/clk"
 }
 
-set partitions [lsort [lmap inst [get_cells -quiet u_port*] { get_full_name $inst }]]
+set partitions [lsort [lmap inst [get_cells -quiet -filter "ref_name == mbm_port" u_port*] { get_full_name $inst }]]
 if {[llength $partitions] != 8} {
     utl::error FLW 273 "expected eight partitions, found [llength $partitions]"
 }

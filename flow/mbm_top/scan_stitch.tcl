@@ -7,6 +7,9 @@
 # here. A quick placement without timing gives the flop locations.
 global_placement -density $::env(PLACE_DENSITY)
 
+# Spare clusters go in first, so that their flops join the chains
+source $::env(SPARE_TCL)
+
 set block [ord::get_db_block]
 set core_chains $::env(SCAN_CORE_CHAINS)
 set apb_chain $::env(SCAN_APB_CHAIN)
