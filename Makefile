@@ -10,6 +10,7 @@ include flow/port.mk
 include flow/port_revb.mk
 include flow/top.mk
 include flow/top_revb.mk
+include flow/spares/spares.mk
 include flow/handoff.mk
 include tests/tests.mk
 include flow/checks/checks.mk
@@ -34,6 +35,7 @@ help:
 	@echo "make replay-check      seeded random runs on RTL and routed top, equal digests"
 	@echo "make hier-checks       flat timing, clock, Vt, utilization, channel and IR checks"
 	@echo "make revb-checks       the same scan, reset and hierarchy checks on revision B"
+	@echo "make spare-check       spare clusters, reach and slack of both levels and revisions"
 	@echo "make model             protocol models (outside CI)"
 	@echo "make depth-check       two-stream workload at look-ahead depths 2 and 6"
 
@@ -73,6 +75,7 @@ signoff: port-final top-final port-revb-final top-revb-final
 	signoff run signoff/mbm_top_revb.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/mbm_top_revb || status=1; \
 	$(MAKE) --no-print-directory -k scan-check xprop-check replay-check hier-checks || status=1; \
 	$(MAKE) --no-print-directory revb-checks || status=1; \
+	$(MAKE) --no-print-directory spare-check || status=1; \
 	exit $$status
 
 # A release holds every level to the sign-off command's release bars,

@@ -30,6 +30,9 @@ HANDOFF_REVB_TOP_SDC ?= $(TOP_REVB_SDC)
 HANDOFF_REVA_FLAT ?= $(HANDOFF_ROOT)/build/checks/hier_timing.txt
 HANDOFF_REVB_FLAT ?= $(HANDOFF_ROOT)/build/checks_revb/hier_timing.txt
 
+# Spare lists, from the spare report of each level and revision
+HANDOFF_SPARES ?= $(HANDOFF_ROOT)/build/spares
+
 handoff_run = $(PYTHON) $(HANDOFF_ROOT)/flow/handoff.py
 
 # ==================================================================
@@ -50,9 +53,13 @@ handoff_files = \
   $(foreach mode,$(handoff_modes),$(foreach corner,SS FF,$(foreach check,setup hold, \
     timing/$(mode)_$(corner)_$(check).rpt=$(3)/timing/$(mode)/$(corner)/$(check).rpt)))
 
+# The spare list must come from the report of the delivered layout.
+handoff_spares = $(HANDOFF_SPARES)/$(2)$(if $(filter revb,$(1)),_revb)/spares.tsv
+
 # $(call handoff_level,revision,level,layout folder,sign-off folder,constraints[,more files])
 handoff_level = $(handoff_run) --out $(HANDOFF_DIR)/$(1)/$(2) --report $(4)/report.json \
-                  --layout $(3)/results/6_final.def --constraints $(5) $(call handoff_files,$(2),$(3),$(4)) $(6)
+                  --layout $(3)/results/6_final.def --constraints $(5) \
+                  --spare-list $(2)_spares.tsv=$(handoff_spares) $(call handoff_files,$(2),$(3),$(4)) $(6)
 
 # ==================================================================
 # Views of the top

@@ -54,7 +54,27 @@ def signoff_verdict(report_path, layout, constraints):
     return verdict
 
 
-def gather(out, files, report, layout, constraints):
+# The spare report writes the list with the hash of the layout it read,
+# and the columns of the MBM Integration Notes, section 7.1.
+SPARE_LIST_COLUMNS = ["instance", "master", "cluster", "x", "y", "clock"]
+
+
+def check_spare_list(path, layout):
+    lines = path.read_text().splitlines()
+    if not lines or lines[0].split("\t") != SPARE_LIST_COLUMNS:
+        raise HandoffError(f"{path} does not start with the columns {' '.join(SPARE_LIST_COLUMNS)}")
+    rows = [line.split("\t") for line in lines[1:]]
+    if not rows or any(len(row) != len(SPARE_LIST_COLUMNS) for row in rows):
+        raise HandoffError(f"{path} has no rows or a row of the wrong width")
+    stamp = path.with_name("layout.sha256")
+    if not stamp.is_file() or stamp.read_text().split()[:1] != [sha256(layout)]:
+        raise HandoffError(f"{path} was not written from {layout}")
+    return len(rows)
+
+
+def gather(out, files, report, layout, constraints, spare_list):
+    if spare_list:
+        files = files + [spare_list]
     missing = [str(source) for _, source in files if not source.is_file() or source.stat().st_size == 0]
     for path in [report, layout] + constraints:
         if not Path(path).is_file():
@@ -62,6 +82,8 @@ def gather(out, files, report, layout, constraints):
     if missing:
         raise HandoffError("missing inputs:\n  " + "\n  ".join(sorted(set(missing))))
     verdict = signoff_verdict(report, layout, constraints)
+    if spare_list:
+        check_spare_list(spare_list[1], layout)
 
     # A new set replaces the old one only once it is complete.
     staging = out.with_name(out.name + ".new")
@@ -88,10 +110,13 @@ def main():
     parser.add_argument("--layout", required=True, help="DEF that the sign-off run must have read")
     parser.add_argument("--constraints", required=True, action="append",
                         help="constraint file that the sign-off run must have read")
+    parser.add_argument("--spare-list", help="NAME=SOURCE of the spare list written from the layout")
     parser.add_argument("files", nargs="+", help="NAME=SOURCE, NAME relative to the folder")
     args = parser.parse_args()
     try:
-        verdict, count = gather(args.out, parse_files(args.files), args.report, args.layout, args.constraints)
+        files = parse_files(args.files + ([args.spare_list] if args.spare_list else []))
+        spare_list = files.pop() if args.spare_list else None
+        verdict, count = gather(args.out, files, args.report, args.layout, args.constraints, spare_list)
     except HandoffError as error:
         print(f"FAIL handoff {args.out}: {error}", file=sys.stderr)
         return 1
