@@ -1090,9 +1090,10 @@ the grid. The 20 spare flops bring the partition to 5,144 flops, about
 ---------------
 
 The top's spares must be at least 1% of its synthesized cells, which is
-179 of 17,882. The clusters below give at least 33 full and two small
-clusters, 688 cells or 3.8%, and take less than 0.1% of the die, so the
-outline does not change. The derivation of the reach along the spine and
+180 of the 17,907 cells that synthesis gives with the spare ports' ties.
+The clusters below give at least 33 full and two small clusters, 688
+cells or 3.8%, before the edge clusters, and take less than 0.1% of the
+die, so the outline does not change. The derivation of the reach along the spine and
 to the margins is given first.
 
 ==========================================  =========================  ==========
@@ -1151,8 +1152,9 @@ are placed as below.
 
 All spare flops but the four on ``pclk`` are on ``clk``. The ``pclk``
 chain grows from 86 to 90 flops. The top's four ``clk`` chains share 62
-spare flops and two more for each edge cluster, which takes the longest
-from the 1,538 flops of release 1.1 to about 1,560.
+spare flops and two more for each edge cluster. Release 1.2 has 21 edge
+clusters, 56 clusters and 1,108 spare cells in all, and its longest
+``clk`` chain holds 1,564 flops against the 1,538 of release 1.1.
 
 11.6 Spare ports
 ----------------

@@ -2,62 +2,62 @@ name,figure,value
 mbm_port,bench_dispatch_flits_per_cycle,2
 mbm_port,bench_empty_queue_latency_cycles,5
 mbm_port,bench_reply_slot_return_cycles,3
-mbm_port,cell_area_um2,3556.3
+mbm_port,cell_area_um2,3547.8
 mbm_port,core_area_um2,11512.4
 mbm_port,die_area_um2,12515.5
 mbm_port,excepted_endpoints,0
 mbm_port,exceptions,4
-mbm_port,hold_slack_ns,0.014746
+mbm_port,hold_slack_ns,0.016393
 mbm_port,period_ns,1.111
-mbm_port,power_mw,29.527
-mbm_port,setup_slack_ns,0.031364
-mbm_port,synth_cells,17113
-mbm_port,timed_endpoints,22174
-mbm_port,wire_length_um,193616
+mbm_port,power_mw,29.7151
+mbm_port,setup_slack_ns,0.012685
+mbm_port,synth_cells,17193
+mbm_port,timed_endpoints,22214
+mbm_port,wire_length_um,196723
 mbm_port_revb,bench_dispatch_flits_per_cycle,2
 mbm_port_revb,bench_empty_queue_latency_cycles,5
 mbm_port_revb,bench_reply_slot_return_cycles,3
-mbm_port_revb,cell_area_um2,3556.3
+mbm_port_revb,cell_area_um2,3547.8
 mbm_port_revb,core_area_um2,11512.4
 mbm_port_revb,die_area_um2,12515.5
 mbm_port_revb,excepted_endpoints,0
 mbm_port_revb,exceptions,4
-mbm_port_revb,hold_slack_ns,0.014746
+mbm_port_revb,hold_slack_ns,0.016393
 mbm_port_revb,period_ns,1.111
-mbm_port_revb,power_mw,29.5245
-mbm_port_revb,setup_slack_ns,0.031364
-mbm_port_revb,synth_cells,17113
-mbm_port_revb,timed_endpoints,22174
-mbm_port_revb,wire_length_um,193616
+mbm_port_revb,power_mw,29.7151
+mbm_port_revb,setup_slack_ns,0.012685
+mbm_port_revb,synth_cells,17193
+mbm_port_revb,timed_endpoints,22214
+mbm_port_revb,wire_length_um,196723
 mbm_top,bench_dispatch_flits_per_cycle,2
 mbm_top,bench_empty_queue_latency_cycles,5
 mbm_top,bench_reply_slot_return_cycles,3
-mbm_top,cell_area_um2,5036.66
+mbm_top,cell_area_um2,5194.82
 mbm_top,core_area_um2,143055
 mbm_top,die_area_um2,144958
 mbm_top,excepted_endpoints,1576
 mbm_top,exceptions,8
-mbm_top,hold_slack_ns,0.009971
+mbm_top,hold_slack_ns,0.010763
 mbm_top,max_delays_ns,1.111
 mbm_top,period_ns,1.111
-mbm_top,power_mw,247.9
-mbm_top,setup_slack_ns,0.053449
-mbm_top,synth_cells,17882
-mbm_top,timed_endpoints,32844
-mbm_top,wire_length_um,840873
+mbm_top,power_mw,248.886
+mbm_top,setup_slack_ns,0.038939
+mbm_top,synth_cells,17907
+mbm_top,timed_endpoints,33060
+mbm_top,wire_length_um,851687
 mbm_top_revb,bench_dispatch_flits_per_cycle,2
 mbm_top_revb,bench_empty_queue_latency_cycles,5
 mbm_top_revb,bench_reply_slot_return_cycles,3
-mbm_top_revb,cell_area_um2,5114.5
+mbm_top_revb,cell_area_um2,5268.53
 mbm_top_revb,core_area_um2,143055
 mbm_top_revb,die_area_um2,144958
 mbm_top_revb,excepted_endpoints,1576
 mbm_top_revb,exceptions,8
-mbm_top_revb,hold_slack_ns,0.009917
+mbm_top_revb,hold_slack_ns,0.010858
 mbm_top_revb,max_delays_ns,1.111
 mbm_top_revb,period_ns,1.111
-mbm_top_revb,power_mw,247.398
-mbm_top_revb,setup_slack_ns,0.018746
-mbm_top_revb,synth_cells,17882
-mbm_top_revb,timed_endpoints,32844
-mbm_top_revb,wire_length_um,903255
+mbm_top_revb,power_mw,249.37
+mbm_top_revb,setup_slack_ns,0.045208
+mbm_top_revb,synth_cells,17907
+mbm_top_revb,timed_endpoints,33060
+mbm_top_revb,wire_length_um,917304

@@ -105,13 +105,34 @@ proc settle_end {order} {
     utl::error FLW 243 "chain holds only synchronizer first stages"
 }
 
+# A spare flop at a chain end is timed as a port register, and those in
+# the margins are clocked well after the mean, so a spare at either end
+# trades places with the nearest flop that is not a spare.
+proc spares_inside {order} {
+    set last [expr {[llength $order] - 1}]
+    foreach {end step} [list 0 1 $last -1] {
+        if {![string match spare_* [[lindex $order $end] getName]]} {
+            continue
+        }
+        for {set index [expr {$end + $step}]} {$index >= 0 && $index <= $last} {incr index $step} {
+            if {![string match spare_* [[lindex $order $index] getName]]} {
+                set swap [lindex $order $index]
+                lset order $index [lindex $order $end]
+                lset order $end $swap
+                break
+            }
+        }
+    }
+    return $order
+}
+
 set plan {}
 set orders [chain_order [dict get $domains clk] [llength $core_chains]]
 foreach chain $core_chains order $orders {
-    lappend plan $chain [settle_end $order]
+    lappend plan $chain [settle_end [spares_inside $order]]
 }
 set orders [chain_order [dict get $domains pclk] 1]
-lappend plan $apb_chain [settle_end [lindex $orders 0]]
+lappend plan $apb_chain [settle_end [spares_inside [lindex $orders 0]]]
 
 # Links
 set order_file [open $::env(RESULTS_DIR)/scan_chains.txt w]
