@@ -14,6 +14,7 @@ include flow/spares/spares.mk
 include flow/handoff.mk
 include tests/tests.mk
 include flow/checks/checks.mk
+include flow/eco/eco.mk
 -include model/murphi/model.mk
 
 .DEFAULT_GOAL := help
@@ -30,6 +31,9 @@ help:
 	@echo "make port-revb-final   partition revision B as an ECO on revision A"
 	@echo "make top-revb-final    top level revision B as an ECO on revision A"
 	@echo "make handoff           hand-off files of both levels and revisions"
+	@echo "make eco               metal patch on a released layout (ECO_LEVEL, ECO_START, ECO_PATCH)"
+	@echo "make eco-trial-LEVEL   trial patch and its sign-off checks, LEVEL mbm_port, mbm_top or mbm_top_revb"
+	@echo "make eco-reject-check  the ECO stage refuses bad patches and nets rerouted outside the patch"
 	@echo "make scan-check        scan shift through every chain of both levels"
 	@echo "make xprop-check       control outputs known after reset, both levels"
 	@echo "make replay-check      seeded random runs on RTL and routed top, equal digests"

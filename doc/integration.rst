@@ -296,6 +296,39 @@ following rules apply.
 * A partition patch changes the one layout of all eight instances. A
   change needed at one port only is enabled by a signal from the top
   through a spare input.
+* A spare input enters the partition through a spare buffer, and a spare
+  output leaves it from one, because sign-off asks for a buffer at every
+  port that switches. The spare ports have none in the released layout.
+
+The metal patch is a plain text file with one statement a line. A ``#``
+starts a comment, and words are separated by spaces. The statements are
+given below.
+
+===================================  ==========================================================
+Statement                            Meaning
+===================================  ==========================================================
+``net NAME``                         A new net, which the start layout must not hold
+``spare INSTANCE PIN=NET ...``       A spare taken into use, with the net that each of its
+                                     changed pins joins. Pins not named keep their connection,
+                                     and a spare flop may change ``D`` only.
+``pin INSTANCE PIN NET``             A pin of an existing cell that moves to another net
+===================================  ==========================================================
+
+A spare is unused when each gate input is on its cluster's tie-low net
+and its output is open, or, for a flop, when ``D`` is on the tie-low net.
+The tie-low cell itself cannot be taken. A pin may be named once, and no
+statement may name a supply, clock or special net. The nets of the patch
+are all the nets that gain or lose a pin, and each of them must keep
+exactly one driver and at least one load. The trial at ``mbm_port``
+reads as below.
+
+::
+
+    net    eco_07674_inverted
+    net    eco_07674_restored
+    spare  spare_c07_inv0   A=_07674_             Y=eco_07674_inverted
+    spare  spare_c07_inv1   A=eco_07674_inverted  Y=eco_07674_restored
+    pin    _19853_          A1                    eco_07674_restored
 
 7.3 Metal-only ECO stage
 ------------------------
@@ -310,18 +343,39 @@ Variable      Value
 ============  ==============================================================
 ECO_LEVEL     ``mbm_port``, ``mbm_top``, ``mbm_port_revb`` or
               ``mbm_top_revb``
-ECO_START     The routed database released for that level and revision, as
-              rebuilt by make from the release's tag
+ECO_START     The routed DEF (``6_final.def``) released for that level and
+              revision, as rebuilt by make from the release's tag. The GDS
+              beside it is the start of the mask comparison.
 ECO_PATCH     The metal patch of section 7.2
 ============  ==============================================================
 
-The stage reads the start database and makes the connections of the patch.
+The stage reads the start DEF and makes the connections of the patch.
 Cells, their places and the fill stay as they are, and the M8 and M9 supply
 shapes are not touched. The router would otherwise move neighbouring nets
 and the clock trunks, so the touched nets are routed with every other net
-held as fixed special wiring, and their new wiring is then joined to the
-patched database. The patched DEF, GDS and reports of the level are
-written to ``build/eco/<level>/``.
+held as fixed special wiring. This is done in a scratch session, in which
+the wire of every other net is copied shape by shape into special wiring
+before the nets of the patch are routed in the level's routing layers.
+The routed entries of the patch nets are then written into a copy of the
+start DEF in place of their old entries, and every other line of it is
+kept. The GDS is merged from the patched DEF by the flow's own GDS step,
+with the released partition GDS at the top.
+
+The patched DEF and GDS are written to ``build/eco/<level>/results/`` and
+the reports below to ``build/eco/<level>/reports/``.
+
+===================  =========================================================
+Report               Content
+===================  =========================================================
+``nets.txt``         Sections of the patched DEF against the start, the nets
+                     rerouted with their wire length before and after, and
+                     the routing layers that they use
+``masks.txt``        GDS layers whose shapes differ from the start GDS, which
+                     are the masks that the change needs
+``route_drc.rpt``    Violations that the router left in the scratch session
+``verify_drc.rpt``   Design rule check of the patched DEF around each patch
+                     net, with every net regular again
+===================  =========================================================
 
 The stage fails when any of the following holds:
 
@@ -329,8 +383,17 @@ The stage fails when any of the following holds:
   pin or net that the start database lacks
 * a cell was added, removed, moved or resized, or the fill changed
 * a net outside the patch was rerouted
-* an M8 or M9 shape changed
-* the router left an open, a short or a DRC violation
+* an M8 or M9 shape changed, or a GDS layer other than a metal or via
+  layer changed
+* the router left an open, a short or a DRC violation, or the check of the
+  patched DEF finds one around a patch net
+
+``make eco-reject-check`` shows the stage refusing a patch that takes a
+logic cell as a spare (``tests/cases/eco_not_spare.patch``) and one that
+names a net the layout lacks (``tests/cases/eco_unknown_net.patch``), and
+the comparison refusing the partition trial's DEF once one segment of a
+net outside the patch is moved. It passes only when all three are
+refused, and it reads the output of ``make eco-trial-mbm_port``.
 
 The stage's own checks are not the judgement. Each patched level is judged
 by a sign-off configuration with the level's limits and a ``[frozen]``
@@ -366,3 +429,14 @@ inverters, written for each revision's own netlist. Each is started by
 ``[frozen]`` table whose start is that revision's released routed
 database. The trials, with the figures of section 7.3, are recorded in
 ``runs/metal_eco_trials.rst`` and are not released.
+
+The sign-off configurations of the trials are ``signoff/trials/<level>_eco.toml``.
+Each is the level's configuration with the patched DEF and GDS as its
+files and a ``[frozen]`` table that keeps the base layers, pins, outline,
+clock tree, ports and logic, and the M8 and M9 layers. The target runs the
+frozen, equivalence, routing, timing and DRC checks one to a run, each
+into ``build/signoff/eco_<level>_<check>/``, and at the tops the flat
+timing and clock checks of ``make hier-checks`` on the patched top with
+the released partition. ``make eco-slack-<level>`` gives the setup slack
+at SS and the hold slack at FF through the moved pins of the patch, from
+the timing runs of the start and of the patched layout.

@@ -1,0 +1,73 @@
+# ------------------------------------------------------------------
+# patch_slack.tcl : slack through the moved pins of a patch
+# ------------------------------------------------------------------
+
+proc input_file {name} {
+    if {![info exists ::env($name)] || ![file readable $::env($name)]} {
+        error "input $name is missing or unreadable"
+    }
+    return $::env($name)
+}
+
+# ==================================================================
+# Design from a sign-off timing run
+# ==================================================================
+
+foreach lib $::env(SLACK_LIBS) {
+    if {![file readable $lib]} {
+        error "library $lib is missing"
+    }
+    read_liberty $lib
+}
+read_verilog [input_file SLACK_NETLIST]
+link_design $::env(SLACK_TOP)
+
+unset -nocomplain ::env(MBM_SCAN_FREE)
+set ::clock_tree_built 1
+read_sdc [input_file SLACK_SDC]
+set_propagated_clock [all_clocks]
+
+# Derates as sign-off sets them, twice that on the typical-only SRAM
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+set sram_cells [get_lib_cells -quiet */fakeram_256x64]
+if {[llength $sram_cells]} {
+    set_timing_derate -early 0.90 -cell_delay $sram_cells
+    set_timing_derate -late  1.10 -cell_delay $sram_cells
+}
+read_spef [input_file SLACK_SPEF]
+
+# ==================================================================
+# Moved pins of the patch
+# ==================================================================
+
+set handle [open [input_file SLACK_PATCH]]
+set pins {}
+foreach line [split [read $handle] "\n"] {
+    set words [regexp -all -inline {\S+} [regsub {#.*$} $line ""]]
+    if {[lindex $words 0] eq "pin"} {
+        lappend pins [lindex $words 1]/[lindex $words 2]
+    }
+}
+close $handle
+if {![llength $pins]} {
+    error "the patch moves no pin"
+}
+
+set side [expr {$::env(SLACK_SIDE) eq "setup" ? "max" : "min"}]
+set out [open $::env(SLACK_OUT) w]
+puts $out "pin\t$::env(SLACK_SIDE)_slack_ps"
+foreach name $pins {
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+        error "pin $name is not in [input_file SLACK_NETLIST]"
+    }
+    set paths [find_timing_paths -through $pin -path_delay $side -group_path_count 1]
+    if {![llength $paths]} {
+        error "no $::env(SLACK_SIDE) path through $name"
+    }
+    puts $out "$name\t[format %.1f [get_property [lindex $paths 0] slack]]"
+}
+close $out

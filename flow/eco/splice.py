@@ -1,0 +1,64 @@
+#!/usr/bin/env python3
+# ------------------------------------------------------------------
+# splice.py : patch nets joined to the released DEF
+# ------------------------------------------------------------------
+
+import argparse
+import sys
+
+from defsections import DefError, DefFile, unescape
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Join the routed patch nets of the scratch layout to the start DEF.")
+    parser.add_argument("--start", required=True, help="released routed DEF")
+    parser.add_argument("--scratch", required=True, help="DEF of the ECO session")
+    parser.add_argument("--nets", required=True, help="nets of the patch, one a line")
+    parser.add_argument("--out", required=True, help="patched DEF")
+    args = parser.parse_args()
+
+    try:
+        start = DefFile(args.start)
+        scratch = DefFile(args.scratch)
+    except (OSError, DefError) as error:
+        sys.exit(f"ECO FAIL {error}")
+
+    with open(args.nets) as handle:
+        patch_nets = {unescape(line.strip()) for line in handle if line.strip()}
+    if not patch_nets:
+        sys.exit(f"ECO FAIL {args.nets} names no net")
+
+    # The session must leave cells, fill and pins as they were.
+    for section in ("COMPONENTS", "PINS"):
+        if start.section_text(section) != scratch.section_text(section):
+            sys.exit(f"ECO FAIL the ECO session changed the {section} section")
+
+    routed = {unescape(name): lines for name, lines in scratch.nets() if unescape(name) in patch_nets}
+    missing = sorted(patch_nets - set(routed))
+    if missing:
+        sys.exit(f"ECO FAIL the scratch layout lacks the patch nets {' '.join(missing)}")
+
+    # Every other line of the start DEF is kept as it is.
+    entries = []
+    placed = set()
+    for name, lines in start.nets():
+        key = unescape(name)
+        if key in patch_nets:
+            entries.extend(routed[key])
+            placed.add(key)
+        else:
+            entries.extend(lines)
+    added = sorted(patch_nets - placed)
+    for key in added:
+        entries.extend(routed[key])
+
+    before, after = start.outside_nets()
+    count = len(start.nets()) + len(added)
+    text = before + [f"NETS {count} ;"] + entries + ["END NETS"] + after
+    with open(args.out, "w") as handle:
+        handle.write("\n".join(text))
+    print(f"splice: {len(placed)} nets replaced and {len(added)} added in {args.out}")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,88 @@
+# ------------------------------------------------------------------
+# mbm_port_eco.toml : partition metal-only ECO trial
+# ------------------------------------------------------------------
+
+include = "signoff/mbm_port.limits.toml"
+design  = "designs/mbm_port.json"
+
+[files]
+synth = "build/mbm_port/results/1_2_yosys.v"
+def   = "build/eco/mbm_port/results/6_final.def"
+gds   = "build/eco/mbm_port/results/6_final.gds"
+
+# ------------------------------------------------------------------
+# Frozen against the released layout
+# ------------------------------------------------------------------
+
+# A metal-only change: the cells, their places and the fill, the pins,
+# the outline and the clock tree stay as released. The logic differs by
+# an inverter pair and by a spare gate whose output is open.
+[frozen]
+start  = "build/mbm_port/results/6_final.def"
+keep   = ["base_layers", "pins", "outline", "clock_tree", "ports", "logic"]
+layers = ["M8", "M9"]
+reason = "trial of the metal-only ECO stage on the released partition"
+
+# ------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["flow/constraints/mbm_port.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/constraints/mbm_port.sdc"]
+
+# ------------------------------------------------------------------
+# Port budgets of the partition, derived from the top's
+# ------------------------------------------------------------------
+
+[[timing.port]]
+name      = "link_*"              # top's 500 ps plus the wire from the die edge
+input_ns  = [0.0, 0.54]
+output_ns = [0.0, 0.54]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 3
+
+[[timing.port]]
+name      = "*"                   # spine edge: inputs from the top by 320 ps, outputs valid by 200 ps
+input_ns  = [0.0, 0.32]
+output_ns = [0.0, 0.911]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 3
+
+[[timing.port]]
+name      = "scan_*"              # scan shift at 100 MHz
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 3
+
+# ------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------
+
+[[macro]]
+name = "fakeram_256x64"
+
+# ------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# ------------------------------------------------------------------
+# Coverage
+# ------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "mbm_queue_store"
+text   = ["if (want[n] && !read_demand[n]"]
+reason = "spare reads exist only at look-ahead depths of 4 and below; at depth 6 the read budget equals the depth"
