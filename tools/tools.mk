@@ -29,6 +29,9 @@ PNR_ROUTE_HOOK  = $(TOOLS_DIR)/route_repair.tcl
 # extraction rules
 PNR_ESTIMATE_HOOK = $(TOOLS_DIR)/eco_estimate.tcl
 
+# Wiring check of the metal-only ECO stage, on the nets of the patch
+PNR_WIRING_HOOK = $(TOOLS_DIR)/eco_wiring.tcl
+
 # Pictures come from OpenROAD, because the layout tool draws none.
 PICTURE_RUN     = QT_QPA_PLATFORM=offscreen openroad -exit -no_init
 
