@@ -1169,7 +1169,9 @@ cluster and the outputs east of it, within reach of the spine clusters
 below each partition.
 
 Inside the partition a spare input drives nothing and a spare output is
-tied low. At the top each spare input is tied low and each spare output
+tied low. A change that uses a spare input takes it through a spare
+buffer first, because every switching port needs a buffer between it and
+the logic, and the released spare inputs have none. At the top each spare input is tied low and each spare output
 is left open. The spare outputs are the only partition outputs that are
 not driven from flops. The top's own ports do not change, so the
 testbench does not. The ports are listed in the MBM Interface

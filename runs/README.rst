@@ -61,6 +61,16 @@ Release 1.1, flat A    whole       Sign-off     +60.8       0.0          +9.9   
 Release 1.1, B port    mbm_port    Signed off   +31.4       0.0          +14.7        0      3,556       23,947   release_1_1
 Release 1.1, B top     mbm_top     Signed off   +18.7       0.0          +9.9         --     5,115       37,619   release_1_1
 Release 1.1, flat B    whole       Sign-off     +43.2       0.0          +9.9         --     --          229,195  release_1_1
+Spares, no recovery    mbm_port    Routed       +17.0       0.0          +16.3        0      3,629       24,563   spares_1_2
+Spares, recovery       mbm_port    Routed       +5.4        0.0          +16.3        0      3,547       24,586   spares_1_2
+Top, 40 clusters       mbm_top     Routed       0.0         0.0          +10.4        290    --          --       spares_1_2
+Top, no spares         mbm_top     Routed       0.0         0.0          not read     121    --          --       spares_1_2
+Release 1.2, port      mbm_port    Signed off   +12.7       0.0          +16.4        0      3,548       24,614   release_1_2
+Release 1.2, top       mbm_top     Signed off   +38.9       0.0          +10.8        29     5,195       38,455   release_1_2
+Release 1.2, flat A    whole       Sign-off     +38.9       0.0          +10.8        --     --          235,367  release_1_2
+Release 1.2, B port    mbm_port    Signed off   +12.7       0.0          +16.4        0      3,548       24,614   release_1_2
+Release 1.2, B top     mbm_top     Signed off   +45.2       0.0          +10.9        --     5,269       38,923   release_1_2
+Release 1.2, flat B    whole       Sign-off     +48.7       0.0          +10.9        --     --          235,835  release_1_2
 =====================  ==========  ===========  ==========  ===========  ===========  =====  ==========  =======  ======================
 
 Routed DRC counts were 0 in every routed run of both levels. The overflow
@@ -74,10 +84,9 @@ against 2.0%), and its slack was not read before it was replaced.
 ==================
 
 ``signoff.csv`` holds the main figures of each level, written by the
-sign-off command with ``--record``. The partition rows come from the
-whole sign-off of commit d5049c6. The top rows of both revisions come
-from whole sign-offs with ``--record`` on the layouts of the first
-release 1.1 run (``runs/release_1_1.rst``), except ``power_mw`` of
-``mbm_top_revb``. That run had started before the revision B partition's
-own run had ended, so its power left out the eight partitions (11.3 mW),
-and the row of d5049c6 (247.4 mW, partitions included) was kept.
+sign-off command with ``--record``. Every row comes from the whole
+sign-offs of the release 1.2 layouts, run with ``--record`` before the
+release run, which built the same layouts again from a clean checkout
+and passed the record check against them (``runs/release_1_2.rst``).
+Each top was signed off after its partition's own run, so the power rows
+of both tops count the eight partitions.
