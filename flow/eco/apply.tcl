@@ -46,6 +46,8 @@ close $handle
 set new_nets {}
 set edits {}
 set spares {}
+set opens {}
+set ports {}
 set line_number 0
 foreach line $lines {
     incr line_number
@@ -82,12 +84,26 @@ foreach line $lines {
             lassign $words -> instance pin net
             lappend edits [list $instance $pin $net $line_number pin]
         }
+        open {
+            if {[llength $words] != 3} {
+                fail "$patch_file:$line_number: open takes an instance and a pin"
+            }
+            lassign $words -> instance pin
+            lappend opens [list $instance $pin $line_number]
+        }
+        port {
+            if {[llength $words] != 3} {
+                fail "$patch_file:$line_number: port takes a port and a net"
+            }
+            lassign $words -> name net
+            lappend ports [list $name $net $line_number]
+        }
         default {
             fail "$patch_file:$line_number: unknown keyword '$keyword'"
         }
     }
 }
-if {![llength $edits]} {
+if {![llength $edits] && ![llength $opens] && ![llength $ports]} {
     fail "$patch_file holds no connection"
 }
 
@@ -159,6 +175,69 @@ proc held_net {net} {
 
 set touched [dict create]
 set changed_pins [dict create]
+
+# Tie outputs left open
+foreach entry $opens {
+    lassign $entry name pin line_number
+    set where "$patch_file:$line_number"
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        fail "$where: instance $name is not in the start layout"
+    }
+    set master [[$inst getMaster] getName]
+    if {![regexp {^TIE(HI|LO)} $master]} {
+        fail "$where: $name is a $master, and only the output of a tie cell may be left open"
+    }
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || ![$iterm isOutputSignal]} {
+        fail "$where: $name has no output $pin"
+    }
+    set old [$iterm getNet]
+    if {$old eq "NULL"} {
+        fail "$where: $name/$pin is already open"
+    }
+    if {[held_net $old]} {
+        fail "$where: $name/$pin is on the supply, clock or special net [$old getName]"
+    }
+    dict set changed_pins $name/$pin 1
+    dict set touched [$old getName] $old
+    $iterm disconnect
+}
+
+# Ports moved to other nets
+set moved_ports {}
+foreach entry $ports {
+    lassign $entry name net_name line_number
+    set where "$patch_file:$line_number"
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        fail "$where: port $name is not in the start layout"
+    }
+    if {[dict exists $changed_pins port/$name]} {
+        fail "$where: port $name is moved twice"
+    }
+    dict set changed_pins port/$name 1
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+        fail "$where: net $net_name is neither in the start layout nor new"
+    }
+    if {[held_net $net]} {
+        fail "$where: net $net_name is a supply, clock or special net"
+    }
+    set old [$bterm getNet]
+    if {$old eq $net} {
+        fail "$where: port $name is already on $net_name"
+    }
+    if {[held_net $old]} {
+        fail "$where: port $name is on the supply, clock or special net [$old getName]"
+    }
+    dict set touched [$old getName] $old
+    lappend moved_ports [list $name [$old getName] $net_name]
+    $bterm disconnect
+    $bterm connect $net
+    dict set touched $net_name $net
+}
+
 foreach edit $edits {
     lassign $edit name pin net_name line_number keyword
     set where "$patch_file:$line_number"
@@ -202,8 +281,14 @@ foreach edit $edits {
     dict set touched $net_name $net
 }
 
-# Each net of the patch keeps exactly one driver and at least one load.
+# Each net of the patch keeps exactly one driver and at least one load,
+# or is left with no pin at all, as the net of a moved port can be.
+set empty_nets {}
 dict for {name net} $touched {
+    if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+        lappend empty_nets $name
+        continue
+    }
     set drivers 0
     set loads 0
     foreach iterm [$net getITerms] {
@@ -224,7 +309,8 @@ dict for {name net} $touched {
         fail "net $name has $drivers drivers and $loads loads after the patch"
     }
 }
-puts "eco: [llength $edits] connections, [dict size $touched] nets of the patch"
+puts "eco: [llength $edits] connections, [llength $opens] pins left open, [llength $ports] ports moved,\
+    [dict size $touched] nets of the patch, [llength $empty_nets] left without pins"
 
 # ==================================================================
 # Other nets held as special wiring
@@ -309,6 +395,11 @@ write_def [required ECO_SCRATCH_DEF]
 set handle [open [required ECO_NETS] w]
 foreach name [lsort [dict keys $touched]] {
     puts $handle $name
+}
+close $handle
+set handle [open [required ECO_PORTS] w]
+foreach move $moved_ports {
+    puts $handle [join $move " "]
 }
 close $handle
 puts "eco: routed [dict size $touched] nets"

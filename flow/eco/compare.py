@@ -7,7 +7,7 @@ import argparse
 import re
 import sys
 
-from defsections import DefError, DefFile, route_summary, unescape
+from defsections import DefError, DefFile, pins_with_moves, read_moved_ports, route_summary, unescape
 
 SECTION_NAMES = {
     "COMPONENTS": "cells, places and fill",
@@ -34,7 +34,19 @@ def compare_def(args):
     faults = []
     lines = [f"start    {args.start}", f"patched  {args.patched}", ""]
 
-    # Everything outside NETS must be equal, line for line.
+    # Everything outside NETS must be equal, line for line, but for the
+    # nets of the ports that the patch moved.
+    try:
+        moved = read_moved_ports(args.ports)
+        if moved:
+            first, last = start.sections["PINS"]
+            start.lines[first:last + 1] = pins_with_moves(start.section_text("PINS"), moved)
+    except (OSError, DefError) as error:
+        sys.exit(f"ECO FAIL {error}")
+    for name, (old, new) in sorted(moved.items()):
+        lines.append(f"{'port moved':<28} {name} from {old} to {new}")
+    if moved:
+        lines.append("")
     start_before, start_after = start.outside_nets()
     patched_before, patched_after = patched.outside_nets()
     for section, label in SECTION_NAMES.items():
@@ -210,6 +222,7 @@ def main():
     def_parser.add_argument("--start", required=True)
     def_parser.add_argument("--patched", required=True)
     def_parser.add_argument("--nets", required=True, help="nets of the patch, one a line")
+    def_parser.add_argument("--ports", help="ports that the patch moved, as PORT OLD NEW lines")
     def_parser.add_argument("--held-layers", nargs="+", default=["M8", "M9"])
     def_parser.add_argument("--dbu", type=int, default=1000)
     def_parser.add_argument("--report", required=True)

@@ -74,6 +74,45 @@ class DefFile:
         return entries
 
 
+def read_moved_ports(path):
+    """Ports that the patch moved, as port name to (old net, new net)."""
+    moved = {}
+    if path is None:
+        return moved
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if len(words) != 3:
+                raise DefError(f"{path}: '{line.strip()}' is not PORT OLD NEW")
+            moved[unescape(words[0])] = (unescape(words[1]), unescape(words[2]))
+    return moved
+
+
+PIN_NET = re.compile(r"^(    - (\S+) \+ NET )(\S+)(.*)$")
+
+
+def pins_with_moves(lines, moved):
+    """PINS section lines with the net of each moved port replaced."""
+    result = []
+    seen = set()
+    for line in lines:
+        match = PIN_NET.match(line)
+        if match and unescape(match.group(2)) in moved:
+            name = unescape(match.group(2))
+            old, new = moved[name]
+            if unescape(match.group(3)) != old:
+                raise DefError(f"port {name} is on {match.group(3)}, not on {old}")
+            seen.add(name)
+            line = match.group(1) + new + match.group(4)
+        result.append(line)
+    missing = sorted(set(moved) - seen)
+    if missing:
+        raise DefError(f"PINS holds no entry for the moved ports {' '.join(missing)}")
+    return result
+
+
 ROUTE_TOKEN = re.compile(r"\(\s*([-\d*]+)\s+([-\d*]+)(?:\s+[-\d]+)?\s*\)|RECT\s*\([^)]*\)|[A-Za-z_][\w.\[\]]*")
 
 

@@ -25,8 +25,13 @@ eco_cell_lefs := $(filter-out %/fakeram_256x64.lef,$(PORT_LEFS))
 
 eco_lefs_mbm_port      := $(PORT_TECH_LEF) $(PORT_LEFS)
 eco_lefs_mbm_port_revb := $(eco_lefs_mbm_port)
-eco_lefs_mbm_top       := $(PORT_TECH_LEF) $(eco_cell_lefs) $(TOP_PORT_LEF)
-eco_lefs_mbm_top_revb  := $(PORT_TECH_LEF) $(eco_cell_lefs) $(TOP_REVB_PORT_VIEWS)/mbm_port.lef
+
+# The partition that a top takes, its LEF and GDS, can be a patched one.
+ECO_PORT_VIEWS ?= $(if $(filter mbm_top_revb,$(ECO_LEVEL)),$(TOP_REVB_PORT_VIEWS),$(TOP_PORT_VIEWS))
+ECO_PORT_GDS   ?= $(if $(filter mbm_top_revb,$(ECO_LEVEL)),$(TOP_REVB_PORT_GDS),$(TOP_PORT_GDS))
+
+eco_lefs_mbm_top        = $(PORT_TECH_LEF) $(eco_cell_lefs) $(ECO_PORT_VIEWS)/mbm_port.lef
+eco_lefs_mbm_top_revb   = $(eco_lefs_mbm_top)
 
 eco_config_mbm_port      := $(PORT_FLOW)/config.mk
 eco_config_mbm_port_revb := $(PORT_FLOW)/config.mk
@@ -42,23 +47,23 @@ eco_setting = $(if $(eco_config_$(ECO_LEVEL)),,$(error ECO FAIL ECO_LEVEL must b
 eco_gds_mbm_port      = DESIGN_CONFIG=$(PORT_FLOW)/config.mk PORT_BUILD=$(eco_build)
 eco_gds_mbm_port_revb = $(eco_gds_mbm_port) SDC_FILE=$(PORT_REVB_SDC)
 eco_gds_mbm_top       = DESIGN_CONFIG=$(TOP_FLOW)/config.mk TOP_BUILD=$(eco_build) \
-                        PORT_VIEWS=$(TOP_PORT_VIEWS) TOP_PORT_GDS=$(TOP_PORT_GDS)
-eco_gds_mbm_top_revb  = DESIGN_CONFIG=$(TOP_FLOW)/config.mk TOP_BUILD=$(eco_build) \
-                        PORT_VIEWS=$(TOP_REVB_PORT_VIEWS) TOP_PORT_GDS=$(TOP_REVB_PORT_GDS) \
-                        SDC_FILE=$(TOP_REVB_SDC)
+                        PORT_VIEWS=$(ECO_PORT_VIEWS) TOP_PORT_GDS=$(ECO_PORT_GDS)
+eco_gds_mbm_top_revb  = $(eco_gds_mbm_top) SDC_FILE=$(TOP_REVB_SDC)
 
 eco_gds_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(eco_gds_$(ECO_LEVEL)) \
                  RESULTS_DIR=$(eco_build)/results LOG_DIR=$(eco_build)/logs \
                  REPORTS_DIR=$(eco_build)/reports OBJECTS_DIR=$(eco_build)/objects \
                  FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(OPENROAD_EXE)
 
-.PHONY: eco eco-trial-mbm_port eco-trial-mbm_top eco-trial-mbm_top_revb eco-reject-check
+.PHONY: eco eco-trial-mbm_port eco-trial-mbm_top eco-trial-mbm_top_revb eco-trial-spare-output \
+        eco-reject-check
 
 # ==================================================================
 # Stage
 # ==================================================================
 
-eco_env = ECO_LEFS="$(eco_lefs_$(ECO_LEVEL))" ECO_NETS=$(eco_build)/scratch/nets.txt
+eco_env = ECO_LEFS="$(eco_lefs_$(ECO_LEVEL))" ECO_NETS=$(eco_build)/scratch/nets.txt \
+          ECO_PORTS=$(eco_build)/scratch/ports.txt
 
 eco:
 	@case " $(eco_levels) " in *" $(ECO_LEVEL) "*) ;; \
@@ -80,10 +85,13 @@ eco:
 	grep '^eco:' $(eco_build)/logs/apply.log
 
 	$(PYTHON) $(ECO_FLOW)/splice.py --start $(ECO_START) --scratch $(eco_build)/scratch/scratch.def \
-	  --nets $(eco_build)/scratch/nets.txt --out $(eco_build)/results/6_final.def
+	  --nets $(eco_build)/scratch/nets.txt --ports $(eco_build)/scratch/ports.txt \
+	  --out $(eco_build)/results/6_final.def
 	$(PYTHON) $(ECO_FLOW)/compare.py def --start $(ECO_START) --patched $(eco_build)/results/6_final.def \
-	  --nets $(eco_build)/scratch/nets.txt --report $(eco_build)/reports/nets.txt
+	  --nets $(eco_build)/scratch/nets.txt --ports $(eco_build)/scratch/ports.txt \
+	  --report $(eco_build)/reports/nets.txt
 	$(eco_env) ECO_PATCHED_DEF=$(eco_build)/results/6_final.def ECO_VERIFY_DRC=$(eco_build)/reports/verify_drc.rpt \
+	  ECO_PATCHED_ODB=$(eco_build)/results/6_final.odb ECO_PATCHED_NETLIST=$(eco_build)/results/6_final.v \
 	  $(PNR_RUN) $(ECO_FLOW)/verify.tcl > $(eco_build)/logs/verify.log 2>&1 \
 	  || { grep -h '^ECO FAIL' $(eco_build)/logs/verify.log || tail -20 $(eco_build)/logs/verify.log; exit 1; }
 	grep '^eco:' $(eco_build)/logs/verify.log
@@ -120,17 +128,29 @@ eco_hier = $(MAKE) --no-print-directory -f flow/checks/checks.mk -k hier-timing 
 
 eco-trial-mbm_port:
 	$(MAKE) --no-print-directory eco ECO_LEVEL=mbm_port ECO_START=$(results)/6_final.def \
-	  ECO_PATCH=eco/trials/mbm_port.patch
+	  ECO_PATCH=eco/trials/mbm_port.patch ECO_OUT=$(BUILD)/eco/trial_mbm_port
 	@mkdir -p $(BUILD)/signoff
 	@$(call eco_signoff,mbm_port)
 
 eco-trial-mbm_top:
 	$(MAKE) --no-print-directory eco ECO_LEVEL=mbm_top ECO_START=$(top_results)/6_final.def \
-	  ECO_PATCH=eco/trials/mbm_top.patch
+	  ECO_PATCH=eco/trials/mbm_top.patch ECO_OUT=$(BUILD)/eco/trial_mbm_top
 	@mkdir -p $(BUILD)/signoff
 	@status=0; ( $(call eco_signoff,mbm_top) ) || status=1; \
 	$(call eco_hier,mbm_top,$(BUILD)/signoff/mbm_port,$(TOP_PORT_LEF),$(TOP_SDC)) || status=1; \
 	exit $$status
+
+# A spare flop and a spare output: spare_in[1] registered and driven
+# out on spare_out[1], through a moved port and a tie left open. The
+# function changes, so only the frozen check judges it.
+eco-trial-spare-output:
+	$(MAKE) --no-print-directory eco ECO_LEVEL=mbm_port ECO_START=$(results)/6_final.def \
+	  ECO_PATCH=eco/trials/mbm_port_spare_output.patch ECO_OUT=$(BUILD)/eco/trial_spare_output
+	@mkdir -p $(BUILD)/signoff
+	signoff run signoff/trials/mbm_port_spare_output_eco.toml -j 4 --only frozen \
+	  --out $(BUILD)/signoff/eco_spare_output_frozen > $(BUILD)/signoff/eco_spare_output_frozen.log 2>&1 \
+	  || { tail -5 $(BUILD)/signoff/eco_spare_output_frozen.log; exit 1; }
+	@tail -2 $(BUILD)/signoff/eco_spare_output_frozen.log
 
 # Revision B's partition has the layout of revision A, so its flat timing
 # can also read revision A's partition sign-off run.
@@ -138,7 +158,7 @@ ECO_REVB_PORT_SIGNOFF ?= $(BUILD)/signoff/mbm_port_revb
 
 eco-trial-mbm_top_revb:
 	$(MAKE) --no-print-directory eco ECO_LEVEL=mbm_top_revb ECO_START=$(top_revb_results)/6_final.def \
-	  ECO_PATCH=eco/trials/mbm_top_revb.patch
+	  ECO_PATCH=eco/trials/mbm_top_revb.patch ECO_OUT=$(BUILD)/eco/trial_mbm_top_revb
 	@mkdir -p $(BUILD)/signoff
 	@status=0; ( $(call eco_signoff,mbm_top_revb) ) || status=1; \
 	$(call eco_hier,mbm_top_revb,$(ECO_REVB_PORT_SIGNOFF),$(TOP_REVB_PORT_VIEWS)/mbm_port.lef,$(TOP_REVB_SDC)) \
@@ -191,10 +211,12 @@ eco-slack-mbm_top_revb: $(call checks_seq,SS) $(call checks_seq,FF)
 # The stage must refuse a patch that takes a cell other than an unused
 # spare or names a net that the layout lacks, and the comparison must
 # refuse a net rerouted outside the patch. Each case passes only when the
-# stage or the comparison fails. The last case reads the partition trial.
-ECO_REJECT_PATCHES := tests/cases/eco_not_spare.patch tests/cases/eco_unknown_net.patch
+# stage or the comparison fails. The last case reads the spare output
+# trial, which also moves a port.
+ECO_REJECT_PATCHES := tests/cases/eco_not_spare.patch tests/cases/eco_unknown_net.patch \
+                      tests/cases/eco_open_logic.patch tests/cases/eco_port_two_drivers.patch
 ECO_REJECT_OUT     := $(BUILD)/eco/reject
-eco_trial_port     := $(BUILD)/eco/mbm_port
+eco_trial_port     := $(BUILD)/eco/trial_spare_output
 
 eco-reject-check:
 	@rm -rf $(ECO_REJECT_OUT) && mkdir -p $(ECO_REJECT_OUT)
@@ -209,11 +231,12 @@ eco-reject-check:
 	  echo "refused $$patch: $$(grep -h -m1 '^ECO FAIL' $(ECO_REJECT_OUT)/$$case.log)"; \
 	done
 	@test -s $(eco_trial_port)/results/6_final.def \
-	  || { echo "FAIL eco-reject-check: no partition trial, run make eco-trial-mbm_port first"; exit 1; }
+	  || { echo "FAIL eco-reject-check: no spare output trial, run make eco-trial-spare-output first"; exit 1; }
 	@$(PYTHON) tests/eco/move_net.py --def $(eco_trial_port)/results/6_final.def \
 	  --nets $(eco_trial_port)/scratch/nets.txt --out $(ECO_REJECT_OUT)/moved_net.def
 	@if $(PYTHON) $(ECO_FLOW)/compare.py def --start $(results)/6_final.def --patched $(ECO_REJECT_OUT)/moved_net.def \
-	     --nets $(eco_trial_port)/scratch/nets.txt --report $(ECO_REJECT_OUT)/moved_net.txt > /dev/null; then \
+	     --nets $(eco_trial_port)/scratch/nets.txt --ports $(eco_trial_port)/scratch/ports.txt \
+	     --report $(ECO_REJECT_OUT)/moved_net.txt > /dev/null; then \
 	  echo "FAIL eco-reject-check: a net rerouted outside the patch was accepted"; exit 1; \
 	fi
 	@grep -q '^FAIL .* outside the patch rerouted' $(ECO_REJECT_OUT)/moved_net.txt \

@@ -6,7 +6,7 @@
 import argparse
 import sys
 
-from defsections import DefError, DefFile, unescape
+from defsections import DefError, DefFile, pins_with_moves, read_moved_ports, unescape
 
 
 def main():
@@ -14,6 +14,7 @@ def main():
     parser.add_argument("--start", required=True, help="released routed DEF")
     parser.add_argument("--scratch", required=True, help="DEF of the ECO session")
     parser.add_argument("--nets", required=True, help="nets of the patch, one a line")
+    parser.add_argument("--ports", help="ports that the patch moved, as PORT OLD NEW lines")
     parser.add_argument("--out", required=True, help="patched DEF")
     args = parser.parse_args()
 
@@ -28,10 +29,17 @@ def main():
     if not patch_nets:
         sys.exit(f"ECO FAIL {args.nets} names no net")
 
-    # The session must leave cells, fill and pins as they were.
-    for section in ("COMPONENTS", "PINS"):
-        if start.section_text(section) != scratch.section_text(section):
-            sys.exit(f"ECO FAIL the ECO session changed the {section} section")
+    # The session must leave cells, fill and pins as they were, but for the
+    # nets of the ports that the patch moved.
+    try:
+        moved = read_moved_ports(args.ports)
+        pins = pins_with_moves(start.section_text("PINS"), moved)
+    except (OSError, DefError) as error:
+        sys.exit(f"ECO FAIL {error}")
+    if start.section_text("COMPONENTS") != scratch.section_text("COMPONENTS"):
+        sys.exit("ECO FAIL the ECO session changed the COMPONENTS section")
+    if pins != scratch.section_text("PINS"):
+        sys.exit("ECO FAIL the ECO session changed the PINS section beyond the moved ports")
 
     routed = {unescape(name): lines for name, lines in scratch.nets() if unescape(name) in patch_nets}
     missing = sorted(patch_nets - set(routed))
@@ -53,6 +61,9 @@ def main():
         entries.extend(routed[key])
 
     before, after = start.outside_nets()
+    if moved:
+        first, last = start.sections["PINS"]
+        before = before[:first] + pins + before[last + 1:]
     count = len(start.nets()) + len(added)
     text = before + [f"NETS {count} ;"] + entries + ["END NETS"] + after
     with open(args.out, "w") as handle:

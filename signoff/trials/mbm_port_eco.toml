@@ -7,8 +7,8 @@ design  = "designs/mbm_port.json"
 
 [files]
 synth = "build/mbm_port/results/1_2_yosys.v"
-def   = "build/eco/mbm_port/results/6_final.def"
-gds   = "build/eco/mbm_port/results/6_final.gds"
+def   = "build/eco/trial_mbm_port/results/6_final.def"
+gds   = "build/eco/trial_mbm_port/results/6_final.gds"
 
 # ------------------------------------------------------------------
 # Frozen against the released layout

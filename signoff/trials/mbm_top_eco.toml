@@ -8,8 +8,8 @@ patience = 3
 
 [files]
 synth = "build/mbm_top/mbm_top.synth.v"
-def   = "build/eco/mbm_top/results/6_final.def"
-gds   = "build/eco/mbm_top/results/6_final.gds"
+def   = "build/eco/trial_mbm_top/results/6_final.def"
+gds   = "build/eco/trial_mbm_top/results/6_final.gds"
 
 # ------------------------------------------------------------------
 # Frozen against the released layout

@@ -12,8 +12,8 @@ port_build = "build/mbm_port_revb"
 
 [files]
 synth = "build/mbm_top/mbm_top.synth.v"
-def   = "build/eco/mbm_top_revb/results/6_final.def"
-gds   = "build/eco/mbm_top_revb/results/6_final.gds"
+def   = "build/eco/trial_mbm_top_revb/results/6_final.def"
+gds   = "build/eco/trial_mbm_top_revb/results/6_final.gds"
 
 # ------------------------------------------------------------------
 # Modes
