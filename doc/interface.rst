@@ -209,6 +209,27 @@ A flit with network 3, or a flit of a network for which the partner holds
 no credit, is dropped and sets ``STATUS.FLIT_ERROR``. No credit is
 returned for it.
 
+From release 1.3 a flit of network 0, 1 or 2 that is dropped because the
+partner held no credit of its network is a credit overrun, and it also sets
+``STATUS.CREDIT_OVERRUN``. A flit with network 3 sets only
+``FLIT_ERROR``. A dropped flit is seen at the registers in the cycles
+below, where c is the cycle in which it is valid on ``link<p>_rx_flit``
+and ``link<p>_rx_valid``.
+
+=====  ===================================================================
+Cycle  Event
+=====  ===================================================================
+c      Flit valid at the link pins
+c+1    Flit in the link receive register, where it is dropped
+c+2    Flit-error pulse at the top, and for a credit overrun the
+       credit-drop pulse (sections 12.6 and 12.7)
+c+3    ``FLIT_ERROR`` reads 1, and for a credit overrun ``CREDIT_OVERRUN``
+=====  ===================================================================
+
+Both bits are loaded at the end of cycle c+2, two ``clk`` cycles after the
+drop. For a credit overrun they are set on the same ``clk`` edge, so no
+STATUS read can see one of them set by that overrun before the other.
+
 4 Reply Slots
 =============
 
@@ -452,18 +473,36 @@ Offset  Register         Bits    Access  Reset         Field and function
 0x008   STATUS           [4]     RW1C    0             SPILL_READ_ERROR
 0x008   STATUS           [5]     RW1C    0             FORWARD_BLOCKED
 0x008   STATUS           [6]     RW1C    0             AXI_PROTOCOL_ERROR
+0x008   STATUS           [7]     RW1C    0             CREDIT_OVERRUN (from 1.3)
 0x00C   POOL             [7:0]   RO      192           Free reply slots in the pool
 0x010   RING_BUSY        [7:0]   RO      0             Bit p is 1 while ring p is in use
 0x100   RING_BASE_p      [31:4]  RW      0             Ring base address, at 0x100 + 8p
 0x104   RING_SIZE_p      [6:0]   RW      0             Ring entries, at 0x104 + 8p
 ======  ===============  ======  ======  ============  ==============================
 
-The reset values of the whole registers are CTRL 0x00000000, RETRY
-0x00001003 and POOL 0x000000C0, and all others are 0.
+The implemented bits and the reset value of each whole register are given
+below. STATUS has seven bits up to release 1.2 and eight from release 1.3,
+and its reset value is 0 in both.
+
+===============  ===============  ============
+Register         Bits             Reset value
+===============  ===============  ============
+CTRL             [0]              0x00000000
+RETRY            [15:8], [3:0]    0x00001003
+STATUS           [7:0]            0x00000000
+POOL             [7:0]            0x000000C0
+RING_BUSY        [7:0]            0x00000000
+RING_BASE_p      [31:4]           0x00000000
+RING_SIZE_p      [6:0]            0x00000000
+===============  ===============  ============
 
 The fields follow these rules:
 
-* STATUS bits are sticky, and writing 1 to a bit clears it.
+* STATUS bits are sticky, and writing 1 to a bit clears it. Writing 1 to
+  bit 7 clears ``CREDIT_OVERRUN`` alone, and writing 1 to bit 2 leaves it
+  set. If a bit is set in the cycle of a write that clears it, the set
+  wins. A core reset clears every STATUS bit, bit 7 included, and an APB
+  reset alone clears none.
 * A ring is in use while any of its entries holds a spilled request or a
   failed write that has not yet been freed.
 * ``RING_BASE_p`` bits [3:0] read as 0, so rings are 16-byte aligned.
@@ -536,6 +575,8 @@ APB access while traffic runs                       Completes normally, except f
 APB access during a core reset                      ``apb_pslverr``, no effect
 Ring register write while any ring is busy          ``apb_pslverr``, write discarded
 STATUS event and clearing write in one cycle        The bit stays set
+Credit overruns at several ports in one cycle       ``CREDIT_OVERRUN`` and ``FLIT_ERROR`` are set,
+                                                    as for one overrun
 Reply grant and slot release in one cycle           Both slots are returned
 Two or more ports return slots in one cycle         All slots are returned
 Returns of one cycle overflow the pool              The pool stays at 192. Returns are counted
@@ -579,7 +620,7 @@ is counted as the first ``clk`` cycle in which a signal is seen.
 --------------
 
 The partition ``mbm_port`` has no parameters and the ports below, all on
-``clk``. All outputs except ``spare_out`` are driven from flops.
+``clk``. All outputs except ``spare_out[3:1]`` are driven from flops.
 
 =========================  =====  =====  ===================================================
 Port                       Dir    Width  Description
@@ -628,7 +669,8 @@ Port                       Dir    Width  Description
 ``status_flit_error``      out    1      Pulse for each dropped flit (section 3.4)
 ``status_ring_busy``       out    1      The port's ring count is not 0
 ``spare_in``               in     4      Spare input, drives nothing (section 12.7)
-``spare_out``              out    4      Spare output, tied low (section 12.7)
+``spare_out``              out    4      Bit 0 carries the credit-drop pulse from release
+                                         1.3, bits 3:1 are tied low (section 12.7)
 =========================  =====  =====  ===================================================
 
 The link ports follow sections 3 and 6.4. ``scan_out`` is stitched by the
@@ -737,22 +779,32 @@ NAK has left for the egress buffer, and when a SKIP or DROP is done.
 ``slot_used`` and ``slot_return`` are one-cycle pulses. The ``cfg_*``
 inputs come from the top's registers. ``status_flit_error`` is a one-cycle
 pulse, which the top turns into ``STATUS.FLIT_ERROR``. ``status_ring_busy``
-drives bit p of ``RING_BUSY``.
+drives bit p of ``RING_BUSY``. From release 1.3 ``spare_out[0]`` is a
+one-cycle pulse for each credit overrun, in the same cycle as its
+``status_flit_error`` pulse, and the top turns the OR of the eight
+partitions' pulses into ``STATUS.CREDIT_OVERRUN`` (section 3.4).
 
 12.7 Spare ports
 ----------------
 
 Each partition has four spare inputs and four spare outputs, so that a
 later change can add a signal between a partition and the top in metal
-alone. They carry no function in this release. Their ports are listed
-below.
+alone. Release 1.2 gives them no function. From release 1.3
+``spare_out[0]`` carries the credit-drop pulse, and ``spare_out[3:1]`` and
+``spare_in[3:0]`` remain spare. The ports are listed below as of release
+1.3.
 
 =========================  =====  =====  ===================================================
 Port                       Dir    Width  Description
 =========================  =====  =====  ===================================================
-``spare_in``               in     4      Drives nothing inside the partition. Tied low at
+``spare_in[3:0]``          in     4      Drives nothing inside the partition. Tied low at
                                          the top on every instance
-``spare_out``              out    4      Tied low inside the partition, so it reads 0 in
+``spare_out[0]``           out    1      Credit-drop pulse from release 1.3 (section
+                                         12.6), 0 during reset. At the top the eight
+                                         pulses are ORed into ``STATUS.CREDIT_OVERRUN``.
+                                         Tied low and left open at the top up to
+                                         release 1.2
+``spare_out[3:1]``         out    3      Tied low inside the partition, so they read 0 in
                                          every mode and during reset. Left open at the top
 =========================  =====  =====  ===================================================
 
@@ -774,6 +826,6 @@ east)
 ======================================================  ==================
 
 A spare input has no effect on any output or register of the partition,
-and a spare output never changes. At the top each ``spare_in`` is tied
-low and each ``spare_out`` is left open, within reach of a spine cluster
-of spare cells. The top's own ports do not change (section 1).
+and ``spare_out[3:1]`` never change. At the top each ``spare_in`` is tied
+low and each ``spare_out[3:1]`` is left open, within reach of a spine
+cluster of spare cells. The top's own ports do not change (section 1).

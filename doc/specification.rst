@@ -45,7 +45,8 @@ The partition contains the five units below.
 Unit                 Function
 ===================  ==========================================================
 ``mbm_ingress``      Link receive register at the pins, network decode, link
-                     credits per network, reply slot allowance
+                     credits per network, reply slot allowance, flit-error
+                     and credit-drop pulses (section 12.1)
 ``mbm_queue_store``  Two banks of two ``fakeram_256x64``, regions per
                      network, bank scheduler, entries kept until commit
 ``mbm_lookahead``    Look-ahead buffer per network in flops, empty-queue
@@ -68,7 +69,9 @@ Unit              Function
 ``mbm_crossbar``  One slice per partition column, OR chains to the two
                   dispatch output FIFOs and to the spill engine, outcomes
 ``mbm_spill``     Spill rings in memory, AXI4 master, refill bus
-``mbm_apb_regs``  APB slave on ``pclk``, register storage on ``clk``
+``mbm_apb_regs``  APB slave on ``pclk``, register storage on ``clk``,
+                  sticky STATUS bits with ``CREDIT_OVERRUN`` as bit 7
+                  (section 12.1)
 ================  =============================================================
 
 SRAMs, clock gates and synchronizers are used only through the wrappers
@@ -738,7 +741,13 @@ Link outputs, output delay                     540 ps        540 ps
 Spine inputs and ``rst``, arrival              320 ps        320 ps
 Spine outputs, valid after the clock           200 ps        200 ps
 Spine outputs, output delay (1,111 - 200)      911 ps        911 ps
+``spare_out[0]``, valid after the clock        about 170 ps  about 170 ps
 =============================================  ============  ============
+
+``spare_out[0]`` carries the credit-drop pulse from release 1.3. Its budget
+comes from the top's path to STATUS bit 7 (section 12.2), which leaves about
+170 ps inside the partition from the pulse flop to the pin. The exact
+output delay is set in the partition's constraints.
 
 8.3 Paths across the boundary
 -----------------------------
@@ -747,8 +756,10 @@ Four kinds of path cross the partition boundary in one cycle: head valid
 to grant, grant to the partition's pop, grant to the crossbar slices, and
 the pool's slot grant to a port. The longest head-valid wire runs from the
 spine-edge centre of port 0 or 3 to the arbiter, 234 + 17.5 = about 250 um.
-Partition outputs are driven from flops, except the spare outputs, which
-are tied low (section 11.6).
+Partition outputs are driven from flops, except ``spare_out[3:1]``, which
+are tied low (section 11.6). From release 1.3 a fifth path crosses in one
+cycle, from the partition's credit-drop pulse flop through ``spare_out[0]``
+and the OR along the spine to STATUS bit 7 (section 12.2).
 
 The grant-to-pop path is shared as below.
 
@@ -880,9 +891,10 @@ Both levels carry spare gates and flops near the logic that a late change
 is likely to touch, and each partition has spare ports to the top, so that
 a functional change found after the base layers are fixed can be made in
 metal alone. How such a change is made is given in the MBM Integration
-Notes, section 7. The spares are base cells. Revision B has the same
-spares in the same places as revision A, and its own ECO does not use
-them.
+Notes, section 7. The spares are base cells. Release 1.3 is the first
+change that takes some of them into use (section 12). Revision B has the
+same spares in the same places as revision A, and its own ECO does not
+use them.
 
 11.1 Clusters
 -------------
@@ -1169,13 +1181,17 @@ cluster and the outputs east of it, within reach of the spine clusters
 below each partition.
 
 Inside the partition a spare input drives nothing and a spare output is
-tied low. A change that uses a spare input takes it through a spare
-buffer first, because every switching port needs a buffer between it and
-the logic, and the released spare inputs have none. At the top each spare input is tied low and each spare output
-is left open. The spare outputs are the only partition outputs that are
-not driven from flops. The top's own ports do not change, so the
-testbench does not. The ports are listed in the MBM Interface
+tied low. A change that uses a spare input takes it through a spare buffer
+first, because every switching port needs a buffer between it and the
+logic, and the released spare inputs have none. At the top each spare
+input is tied low and each spare output is left open. The spare outputs
+are the only partition outputs that are not driven from flops. The top's
+own ports do not change. The ports are listed in the MBM Interface
 Specification, section 12.7.
+
+Release 1.3 takes ``spare_out[0]`` for the credit-drop pulse, drives it
+from a flop through a spare buffer, and connects it at the top
+(section 12). The other seven spare ports stay as described here.
 
 11.7 Limits and as-built figures
 --------------------------------
@@ -1202,6 +1218,132 @@ Scan chain length with the spares          <= 2,000 flops
 
 The spare report writes, for each level and revision, the clusters with
 their positions and counts, the reach, and a picture of the spares over
-the layout. The as-built figures of a release are given in the README and
-in the release's run record. Revision B's partition is revision A's
+the layout. From release 1.3 it lists the spares that a change has used
+apart from the others, and counts only the unused ones in the reach. The
+as-built figures of a release are given in the README and in the
+release's run record. Revision B's partition is revision A's
 layout, and revision B's top keeps revision A's spares in their places.
+
+12 Credit Overrun
+=================
+
+``STATUS.FLIT_ERROR`` is set both by a flit of network 3 and by a flit of
+a network for which the link partner held no credit, so software cannot
+tell a malformed flit from a partner that overran its credits. Release 1.3
+adds ``STATUS[7]`` ``CREDIT_OVERRUN`` for the second case. The change is
+built in metal alone on each revision's own release 1.2 layouts, and the
+die, the partition outline, the cells, their places, the clock tree and the
+fill stay as released in 1.2. Every target of release 1.2 is held.
+
+12.1 Function
+-------------
+
+The ingress unit ``mbm_ingress`` registers a credit-drop pulse,
+``status_credit_drop``, beside its flit-error pulse and with the same
+reset. It is 1 for one cycle after a flit in the link receive register is
+dropped and its network is not 3 (``rx_valid_q && !accept && net !=
+2'd3``). ``mbm_port`` drives the pulse on ``spare_out[0]``, while
+``spare_out[3:1]`` stay tied low and ``spare_in`` stays unread.
+
+At the top, each partition's ``spare_out[0]`` feeds the input
+``credit_drop[PORTS-1:0]`` of ``mbm_apb_regs``. STATUS grows to eight bits
+(``STATUS_WIDTH`` = 8), and bit 7 is set in any cycle in which
+``credit_drop`` is not 0. It follows the rules of the other STATUS bits
+and is read back at STATUS. ``FLIT_ERROR`` keeps its meaning and is still
+set by both kinds of drop. The top's ports do not change.
+
+A credit drop reaches STATUS through the three register edges below,
+with no stage between the partition's pulse flop and the register block.
+
+====  ==========================================  ==================================
+Edge  Register loaded                             Location
+====  ==========================================  ==================================
+1     Link receive register                       Partition, at the link pins
+2     Flit-error and credit-drop pulse flops      Partition, ingress unit
+3     STATUS bits 2 and 7                         Top, register block at the west
+                                                  end of the spine
+====  ==========================================  ==================================
+
+Bits 2 and 7 are therefore loaded on the same ``clk`` edge. The cycles at
+the pins are given in the MBM Interface Specification, section 3.4.
+
+12.2 Timing of the OR
+---------------------
+
+The farthest partition's ``spare_out[0]`` pin is about 530 um of spine
+from the register block. The eight pulses are ORed along the spine with
+spare gates, with spare buffers as repeaters. If that path
+could not close in one cycle from the partition's pulse flop, it would
+need one more stage on spare ``clk`` flops along the spine, and the set of
+``FLIT_ERROR`` from a credit drop would have to be delayed by the same
+stage to keep both bits on one edge.
+
+The path was estimated on the routed release 1.2 top at SS with the
+sign-off's parasitics, through the spine clusters that the patch would
+use. From that estimate the OR closes in one cycle, so the RTL has no
+extra stage. The estimate and the decision are recorded in the run record
+"Credit overrun timing estimate". The partition's share of the path is
+about 170 ps from the pulse flop to the pin (section 8.2).
+
+12.3 Base layers
+----------------
+
+A release 1.3 layout is the release 1.2 layout of the same level and
+revision with a metal patch. The design of record is release 1.3 in
+``rtl/``, ``tb/`` and ``model/``. The release 1.2 versions of the files
+that 1.3 changes are kept as a committed snapshot in ``base/``
+(``base/rtl/<file>.sv`` and the partition constraints in
+``base/constraints/``, under their names in ``rtl/`` and
+``flow/constraints/``). The snapshot is committed because a clean
+checkout need not hold the release tags, and only the base build reads
+it.
+
+The base build uses the configurations and settings of the release 1.2
+flow unchanged and never reads the 1.3 RTL. Its synthesized netlists are
+compared by full SHA-256 with those of release 1.2 before placement, and
+each routed DEF is compared again before a patch is applied. The expected
+hashes are kept in ``base/release_1_2.sha256``, and a mismatch stops the
+build.
+
+12.4 Partition patch
+--------------------
+
+The credit-drop pulse is built from nets of the 1.2 netlist, the ``D``
+net of the flit-error pulse flop and the network field of the registered
+flit. It is kept off the accept path, which holds the partition's worst
+setup slack of +12.7 ps at SS in the release 1.2 sign-off. It uses spare
+gates of the cluster nearest the ingress logic and one spare ``clk`` flop.
+The flop's only output is ``QN``, so the gates allow for the inversion.
+It stays on its branch of the clock tree and in its scan chain, with only
+``D`` and its loads changed, and it is reset through ``D`` because
+``SDFHx1`` has no reset pin.
+
+``spare_out[0]`` is driven by its own tie cell in release 1.2. The patch
+moves the port net off the tie, whose output is left open, and drives it
+through a spare buffer near the spine edge. The same patch is applied to
+``mbm_port`` and to ``mbm_port_revb``, each on its own 1.2 layout.
+
+12.5 Top patch
+--------------
+
+Eight routes run from the partitions' ``spare_out[0]`` pins along the
+spine to the register block, with spare buffers of the spine clusters as
+repeaters. The OR is built from spare gates where the routes meet, first
+for the north and south partition of each column and then along the
+spine. It ends in one spare ``clk`` flop near the register block, taken
+from a ``clk`` cluster because the clusters beside the APB slave hold the
+``pclk`` flops. Its ``D`` carries the synchronous reset, the set and the
+held value less its write-1 clear, with the set winning, and its output
+joins the read-back of bit 7.
+
+The spine centre is the hot region of the top's global route, so the
+routes keep to the layers and sides that the release 1.2 congestion
+reading shows free. The read-back path from the bit-7 flop is short and
+near the leaves of the tree, so its hold at FF is read against the top's
++10.8 ps of the release 1.2 sign-off before routing.
+
+Each revision's patch is written for its own netlist and applied to its
+own 1.2 routed database, and revision B is never made from a patched
+revision A. Revision B's patch takes the same spares with the same
+connections as revision A's where the netlists allow. How the patches are
+applied and judged is given in the MBM Integration Notes, section 7.
