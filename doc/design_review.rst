@@ -284,3 +284,113 @@ release 1.2 plan).
        the clock root (specification, section 11.5).
      - Spare report of ``mbm_top`` and ``mbm_top_revb`` over every
        standard cell, the margins' port buffers included
+
+4 Release 1.3 Review
+====================
+
+The plan for release 1.3, which adds ``STATUS[7]`` ``CREDIT_OVERRUN`` as a
+change built in metal alone on the release 1.2 layouts of both revisions,
+was reviewed in the same way against the as-built release 1.2, and read a
+second time for the same kinds of failure. Findings 26 to 32 below are
+findings 20 to 26 of that review (Design review of the architecture plan,
+section Review of the release 1.3 plan).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 26
+     - Each spare output of the 1.2 partition is driven by its own tie
+       cell. Joining a spare buffer to the port net gives it two drivers,
+       and moving the tie's output leaves a net with no load, so the stage
+       refuses the patch either way. No trial had used a spare output or a
+       spare flop.
+     - High
+     - Patch statements ``open`` and ``port`` to leave a tie output open
+       and move a port net, each with a reject case, and a trial of a
+       spare flop and a spare output through the stage and the frozen
+       check before the release patches (MBM Integration Notes, sections
+       7.2 and 7.5).
+     - ``make eco-reject-check``, and the trial's record
+       (``runs/metal_eco_trials.rst``)
+   * - 27
+     - The 1.3 top would merge the 1.2 partition GDS, which must stay for
+       the base rebuild of the tops. The shipped top would hold partitions
+       with ``spare_out[0]`` still tied low, bit 7 would never set, and the
+       top's LVS, which traces only to the partition pins, would not see
+       it.
+     - High
+     - The patched partition in its own build folder with its GDS, LEF and
+       views, and both tops' ECO stages, GDS merges, sign-off macro
+       entries and hand-off pointed at it (integration notes, section
+       7.6).
+     - Sign-off of both tops on the merged GDS, and the gate-level runs
+       that set bit 7 from every port
+   * - 28
+     - The ``registers`` run sends a forward flit on port 3 before its
+       credits and expects STATUS to read exactly ``0x04``. On 1.3 it
+       reads ``0x84``, so the bench, the gate-level runs and the mutants
+       fail, while every other STATUS check masks bit 7 away.
+     - Medium
+     - An expected value that the 1.3 specification changes is updated to
+       it, the masks are widened to all eight bits, and each edit is
+       listed with its reason.
+     - The bench at both levels, and the gate-level runs on both final
+       netlists
+   * - 29
+     - ``SDFHx1`` has no reset pin and the core resets synchronously, but
+       the bit-7 flop had only a clear gate and a read-back gate. After an
+       overrun and a core reset bit 7 would read 1, gate-level runs from
+       all ones would see it set, and equivalence would fail.
+     - Medium
+     - The flop's ``D`` carries the reset, the set and the held value less
+       its write-1 clear, with the set winning, and the flop comes from a
+       ``clk`` cluster (specification, section 12.5).
+     - Reset simulation of both tops, and a core-reset run that reads
+       STATUS after an overrun
+   * - 30
+     - With 1.3 in ``rtl/`` and 1.2 copies kept for the base, the base
+       synthesis reads other files and could change its netlist, which
+       would only show as a DEF mismatch at the end of a 40-minute layout.
+     - Medium
+     - The design of record moves to 1.3, the base synthesis reads a
+       committed snapshot of the touched 1.2 files, and its netlist is
+       compared by full SHA-256 with 1.2's before placement, the routed
+       DEF again before a patch (specification, section 12.3).
+     - The base-rebuild check in ``make signoff``
+   * - 31
+     - With one more register stage on the OR along the spine, bit 2 sets
+       one edge before bit 7. A read between them shows a credit drop as a
+       plain flit error, and a write of ``0x84`` on the second edge clears
+       bit 2 while bit 7's set wins.
+     - Medium
+     - With such a stage the set of ``FLIT_ERROR`` from a credit drop is
+       delayed by the same stage. The routed estimate found the OR closes
+       in one cycle, so there is no stage and both bits load on one edge
+       (specification, section 12.2).
+     - A bench check that reads STATUS on every cycle after a credit drop
+       until both bits are set, and the run record "Credit overrun timing
+       estimate" (``runs/credit_overrun_timing.rst``)
+   * - 32
+     - Revision B's judgment against revision A with the logic kept fails
+       from revision A's 1.2 base on the OR chain and bit 7, and at the
+       partition the two DEFs are byte-equal, which the sign-off command
+       refuses as a start.
+     - Medium
+     - The top starts from revision A's 1.3 patched DEF and the partition
+       from revision A's 1.3 netlist, and revision B's patch takes the
+       same spares and connections as revision A's (integration notes,
+       section 7.6).
+     - The second frozen configurations of both revision B levels in
+       ``make signoff``
+
+The review's minor points are covered as follows. The partition's pulse
+flop and its buffer stand near the spine edge, within the budget of about
+170 ps (specification, section 8.2). The base hashes are kept in full
+rather than as the 12-digit prefixes of the 1.2 run record, and a frozen
+table that keeps the logic is not used to judge the change.

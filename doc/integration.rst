@@ -92,7 +92,8 @@ SPEF                     Extracted parasitics per corner of both levels
 SDC                      Constraints per mode, ``func`` and ``shift``
 Timing reports           Setup and hold per mode and corner, and flat timing
                          across the hierarchy
-Spare list               Every spare cell of each level (section 7.1)
+Spare list               Every spare cell of each level, used or unused
+                         (section 7.1)
 =======================  =====================================================
 
 The Liberty views are written one corner at a time from constraints that
@@ -202,9 +203,11 @@ files and timing reports carry the revision B link ingress budget of
 610 ps. Every file of ``mbm_top`` differs between the revisions, because
 the top's ECO moves the AXI4 pins and adds and resizes cells. Revision B
 of ``mbm_top`` comes from its own ECO, and ``make handoff-revb`` fails
-until its layout, its constraints and its sign-off run exist. The spare
-lists of the two revisions are equal, because revision B's ECO neither
-uses nor moves a spare.
+until its layout, its constraints and its sign-off run exist. Revision B's
+own ECO neither uses nor moves a spare. In release 1.3 each revision's
+patch takes the same spares as revision A's where the netlists allow
+(section 7.4), and each spare list marks the spares that its own patch
+took.
 
 6.4 Estimates from the SRAM model
 ---------------------------------
@@ -238,7 +241,9 @@ alone, with the spare cells of each level and the spare ports of the
 partition (Message Buffer Manager Specification, section 11, and MBM
 Interface Specification, section 12.7). The change is applied by the
 metal-only ECO stage to the routed database released for each level and
-revision.
+revision. Release 1.3 is the first such change (``credit_overrun``, the
+credit overrun status bit of the Message Buffer Manager Specification,
+section 12).
 
 7.1 Spares and the spare list
 -----------------------------
@@ -264,15 +269,37 @@ master        Master of the kit
 cluster       Cluster name
 x, y          Centre of the cell, in um from the level's south-west corner
 clock         ``clk`` or ``pclk`` for a flop, ``-`` for a gate or tie cell
+state         ``unused``, or ``used`` once a change has taken the cell
+change        Name of the change that took the cell (``credit_overrun``),
+              or ``-`` for an unused cell
 ============  ==============================================================
+
+The ``state`` and ``change`` columns are present from release 1.3. The
+spare report counts only unused spares in a level's reach, so a cluster
+whose spares are all used no longer serves its area.
 
 7.2 Writing a change
 --------------------
 
-The RTL of the released design stays as it is, so that make can still
-rebuild its database. A change of RTL is kept as a patch in ``eco/``,
-which make applies to a copy, and the changed copy is synthesized to give
-the reference that equivalence checks the patched netlist against.
+Up to release 1.2 the released RTL stayed as it was and a change of RTL
+was kept as a patch in ``eco/``. From release 1.3 the design of record
+moves with the change. ``rtl/``, ``tb/`` and ``model/`` hold the 1.3
+sources, and the base layers are rebuilt from a committed snapshot of the
+release 1.2 files that the change touches, in ``base/``, with the
+configurations and settings of the 1.2 flow unchanged. The base build
+never reads the 1.3 RTL. Its synthesized netlists are checked by full
+SHA-256 against those of release 1.2 before placement, and its routed
+DEFs before a patch is applied (Message Buffer Manager Specification,
+section 12.3). The 1.3 RTL is synthesized on its own, into
+``build/reference/<level>/<level>.v`` for ``mbm_port`` and ``mbm_top``,
+to give the reference that equivalence checks the patched netlists
+against.
+
+The metal patches of a change are kept in ``eco/<change>/``, one for each
+netlist that it is written for. Release 1.3 has
+``eco/credit_overrun/mbm_port.patch``, applied to both partition
+revisions, ``eco/credit_overrun/mbm_top.patch`` and
+``eco/credit_overrun/mbm_top_revb.patch``.
 
 The metal patch names, for each new gate or flop of the change, the spare
 that takes its place and its new connections, that is the net that each of
@@ -290,9 +317,10 @@ following rules apply.
   change. The clock tree is frozen, so a change needs a flop of the right
   domain (``pclk`` only beside the APB slave at the top).
 * A signal between a partition and the top uses a spare port. The
-  partition patch connects the spare pin to a spare inside, and the top
-  patch moves the instance's ``spare_in`` from its tie to the new net or
-  connects its ``spare_out``.
+  partition patch connects a spare input pin to a spare inside, or leaves
+  a spare output's tie cell open and moves the port onto a net driven by
+  a spare (``open`` and ``port``). The top patch moves the instance's
+  ``spare_in`` from its tie to the new net or connects its ``spare_out``.
 * A partition patch changes the one layout of all eight instances. A
   change needed at one port only is enabled by a signal from the top
   through a spare input.
@@ -312,6 +340,10 @@ Statement                            Meaning
                                      changed pins joins. Pins not named keep their connection,
                                      and a spare flop may change ``D`` only.
 ``pin INSTANCE PIN NET``             A pin of an existing cell that moves to another net
+``open INSTANCE PIN``                A pin of a tie cell left open. Its net keeps its other
+                                     pins and must get a driver from the patch (from 1.3)
+``port PORT NET``                    A port of the level moved onto another net. The old net
+                                     may be left with no pin (from 1.3)
 ===================================  ==========================================================
 
 A spare is unused when each gate input is on its cluster's tie-low net
@@ -319,8 +351,9 @@ and its output is open, or, for a flop, when ``D`` is on the tie-low net.
 The tie-low cell itself cannot be taken. A pin may be named once, and no
 statement may name a supply, clock or special net. The nets of the patch
 are all the nets that gain or lose a pin, and each of them must keep
-exactly one driver and at least one load. The trial at ``mbm_port``
-reads as below.
+exactly one driver and at least one load, an output port counting as a
+load. The only exception is the old net of a ``port`` statement, which
+may be left with no pin. The first trial at ``mbm_port`` reads as below.
 
 ::
 
@@ -344,8 +377,9 @@ Variable      Value
 ECO_LEVEL     ``mbm_port``, ``mbm_top``, ``mbm_port_revb`` or
               ``mbm_top_revb``
 ECO_START     The routed DEF (``6_final.def``) released for that level and
-              revision, as rebuilt by make from the release's tag. The GDS
-              beside it is the start of the mask comparison.
+              revision, as rebuilt by make from the base snapshot
+              (section 7.2). The GDS beside it is the start of the mask
+              comparison.
 ECO_PATCH     The metal patch of section 7.2
 ============  ==============================================================
 
@@ -358,8 +392,9 @@ the wire of every other net is copied shape by shape into special wiring
 before the nets of the patch are routed in the level's routing layers.
 The routed entries of the patch nets are then written into a copy of the
 start DEF in place of their old entries, and every other line of it is
-kept. The GDS is merged from the patched DEF by the flow's own GDS step,
-with the released partition GDS at the top.
+kept. The GDS is merged from the patched DEF by the flow's own GDS step.
+At the top it is merged with the patched partition GDS of the same
+revision from release 1.3, and with the released one before.
 
 The patched DEF and GDS are written to ``build/eco/<level>/results/`` and
 the reports below to ``build/eco/<level>/reports/``.
@@ -392,14 +427,19 @@ The stage fails when any of the following holds:
 logic cell as a spare (``tests/cases/eco_not_spare.patch``) and one that
 names a net the layout lacks (``tests/cases/eco_unknown_net.patch``), and
 the comparison refusing the partition trial's DEF once one segment of a
-net outside the patch is moved. It passes only when all three are
-refused, and it reads the output of ``make eco-trial-mbm_port``.
+net outside the patch is moved. From release 1.3 it also holds one
+refused patch for each of the ``open`` and ``port`` statements. It passes
+only when every case is refused, and it reads the output of ``make
+eco-trial-mbm_port``.
 
 The stage's own checks are not the judgement. Each patched level is judged
 by a sign-off configuration with the level's limits and a ``[frozen]``
 table whose start is that revision's released routed database and which
 keeps the base layers, the pins, the outline and the clock tree. Its
-equivalence, routing, timing and DRC checks must pass. Each change reports
+equivalence, routing, timing and DRC checks must pass. A change of
+function cannot keep the logic in that table, so the logic is left to the
+equivalence, which compares the patched netlist with the synthesized RTL
+of the change (section 7.6). Each change reports
 hold at FF in ``func`` and ``shift``, the skew and insertion over the
 hierarchy, the nets rerouted, the masks that changed and the setup slack
 lost.
@@ -413,8 +453,8 @@ is never rebuilt from a patched revision A, because its ECO would then
 resize and add cells against the 555 ps dispatch budget again and move its
 cells off its masks, and because its AXI4 repeaters split nets that a patch
 for revision A names. The partition of revision B has the layout of
-revision A (section 6.3), so the two partition patches are the same, and
-each is still applied to the database released for its revision.
+revision A (section 6.3), so one partition patch serves both, and it is
+still applied to the database released for each revision.
 
 7.5 Trials
 ----------
@@ -430,6 +470,12 @@ inverters, written for each revision's own netlist. Each is started by
 database. The trials, with the figures of section 7.3, are recorded in
 ``runs/metal_eco_trials.rst`` and are not released.
 
+Release 1.3 adds one more trial, made before its release patches are
+written. It takes a spare ``clk`` flop and a spare output through the
+stage and the frozen check on a scratch build of the partition, with the
+``open`` and ``port`` statements. It is recorded in the same run record
+and is not released either.
+
 The sign-off configurations of the trials are ``signoff/trials/<level>_eco.toml``.
 Each is the level's configuration with the patched DEF and GDS as its
 files and a ``[frozen]`` table that keeps the base layers, pins, outline,
@@ -440,3 +486,66 @@ timing and clock checks of ``make hier-checks`` on the patched top with
 the released partition. ``make eco-slack-<level>`` gives the setup slack
 at SS and the hold slack at FF through the moved pins of the patch, from
 the timing runs of the start and of the patched layout.
+
+7.6 Release 1.3 layouts and judgments
+-------------------------------------
+
+Each release 1.3 layout has its own build folder, ``build/eco/<level>/``.
+The release 1.2 base layouts stay in ``build/<level>/``, because the base
+rebuild of the tops reads the 1.2 partition from there. The folders are
+listed below.
+
+====================  =============================  ========================================
+Level                 Base layout (release 1.2)      Patched layout (release 1.3)
+====================  =============================  ========================================
+``mbm_port``          ``build/mbm_port/``            ``build/eco/mbm_port/``
+``mbm_port_revb``     ``build/mbm_port_revb/``       ``build/eco/mbm_port_revb/``
+``mbm_top``           ``build/mbm_top/``             ``build/eco/mbm_top/``
+``mbm_top_revb``      ``build/mbm_top_revb/``        ``build/eco/mbm_top_revb/``
+====================  =============================  ========================================
+
+Every patched folder holds ``results/6_final.def``, ``6_final.gds`` and
+``6_final.odb``. The partition folders also hold ``views/`` with
+``mbm_port.lef``, ``mbm_port_slow.lib``, ``mbm_port_fast.lib`` and
+``mbm_port_typ.lib``, whose pins and outline equal those of release 1.2.
+Each top takes the patched partition of its own revision from there, in
+its ECO stage, its GDS merge, the ``[[macro]]`` entry of its sign-off
+configuration and its hand-off. Flat timing, hold at FF in both modes and
+the skew and insertion over the hierarchy are read with the patched
+partition under the patched top.
+
+The equivalence of each level compares its patched final netlist with the
+synthesized 1.3 RTL in ``build/reference/``. The new flops keep their
+spare names, and an instance is renamed only if the frozen check still
+sees no cell added, removed or moved.
+
+Every level and revision signs off whole, DRC included and at the tops on
+the merged GDS, with the configurations below. The first four judge the 1.3 layouts against their
+own revision's 1.2 routed DEF. The last two judge revision B once more by
+the revision B rules against revision A of release 1.3 (clock tree
+frozen, at most 3% of instances added or moved, and the RTL equal to
+revision A's). Both groups run in ``make signoff``.
+
+===========================================  ==========================================  ===================================
+Configuration                                Frozen start                                Items kept
+===========================================  ==========================================  ===================================
+``signoff/mbm_port.toml``                    ``build/mbm_port/results/6_final.def``      ``base_layers``, ``pins``,
+                                                                                         ``outline``, ``clock_tree``,
+                                                                                         ``ports``
+``signoff/mbm_port_revb.toml``               ``build/mbm_port_revb/results/``            As ``mbm_port``
+                                             ``6_final.def``
+``signoff/mbm_top.toml``                     ``build/mbm_top/results/6_final.def``       As ``mbm_port``
+``signoff/mbm_top_revb.toml``                ``build/mbm_top_revb/results/``             As ``mbm_port``
+                                             ``6_final.def``
+``signoff/mbm_port_revb_against_a.toml``     ``build/eco/mbm_port/results/6_final.v``    ``ports``, ``netlist``,
+                                             (revision A's 1.3 netlist)                  ``clock_tree``, ``logic``
+``signoff/mbm_top_revb_against_a.toml``      ``build/eco/mbm_top/results/6_final.def``   ``ports``, ``clock_tree``,
+                                             (revision A's 1.3 routed DEF)               ``logic``, ``outline``
+===========================================  ==========================================  ===================================
+
+The partition's second judgment starts from revision A's netlist because
+the two partition DEFs are byte-equal, and the sign-off command refuses
+an equal DEF as a start. From revision A's 1.2 base the OR chain and
+bit 7 would fail the kept logic, so the top's second judgment starts from
+revision A's patched layout. Revision B's patch takes the same spares
+with the same connections as revision A's for the same reason.
