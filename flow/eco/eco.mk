@@ -205,6 +205,41 @@ eco-slack-mbm_top_revb: $(call checks_seq,SS) $(call checks_seq,FF)
 	$(call eco_patch_slack,mbm_top_revb,mbm_top,$(TOP_REVB_SDC),$(BUILD)/signoff/mbm_top_revb,$(BUILD)/signoff/eco_mbm_top_revb_timing,eco/trials/mbm_top_revb.patch,$$(test $$corner = SS && echo $(TOP_REVB_PORT_VIEWS)/mbm_port_slow.lib || echo $(TOP_REVB_PORT_VIEWS)/mbm_port_fast.lib))
 
 # ==================================================================
+# Routed estimate of the credit overrun paths
+# ==================================================================
+
+# The top patch on the routed release 1.2 top, with the patched
+# partition's views, timed on the sign-off's parasitics at SS and FF
+# through the moved pins. It decided that STATUS bit 7 needs no extra
+# register stage (runs/credit_overrun_timing.rst).
+ECO_ESTIMATE := $(BUILD)/eco/estimate_mbm_top
+
+.PHONY: eco-estimate-credit-overrun
+
+eco-estimate-credit-overrun: $(call checks_seq,SS) $(call checks_seq,FF)
+	$(MAKE) --no-print-directory eco ECO_LEVEL=mbm_top ECO_START=$(top_results)/6_final.def \
+	  ECO_PATCH=eco/credit_overrun/mbm_top.patch ECO_OUT=$(ECO_ESTIMATE)
+	@mkdir -p $(BUILD)/signoff
+	signoff run signoff/trials/mbm_top_credit_estimate.toml -j 4 --only timing \
+	  --out $(BUILD)/signoff/estimate_top_timing > $(BUILD)/signoff/estimate_top_timing.log 2>&1 \
+	  || { tail -5 $(BUILD)/signoff/estimate_top_timing.log; exit 1; }
+	@mkdir -p $(ECO_ESTIMATE)/reports/slack
+	@for side in setup hold; do \
+	  corner=$$(test $$side = setup && echo SS || echo FF); \
+	  SIGNOFF_MODE=func SLACK_SIDE=$$side SLACK_TOP=mbm_top SLACK_SDC=$(TOP_SDC) \
+	    SLACK_PATCH=eco/credit_overrun/mbm_top.patch \
+	    SLACK_LIBS="$$(test $$corner = SS && echo $(call checks_libs,SS) $(ROOT)/build/eco/mbm_port/views/mbm_port_slow.lib \
+	                                      || echo $(call checks_libs,FF) $(ROOT)/build/eco/mbm_port/views/mbm_port_fast.lib)" \
+	    SLACK_NETLIST=$(BUILD)/signoff/estimate_top_timing/layout/final.v \
+	    SLACK_SPEF=$(BUILD)/signoff/estimate_top_timing/parasitics/$$corner.spef \
+	    SLACK_OUT=$(ECO_ESTIMATE)/reports/slack/$$side.tsv \
+	    $(PNR_RUN) $(ECO_FLOW)/patch_slack.tcl > $(ECO_ESTIMATE)/logs/slack_$$side.log 2>&1 \
+	    || { tail -20 $(ECO_ESTIMATE)/logs/slack_$$side.log; exit 1; }; \
+	done
+	@echo "setup at SS and hold at FF (ps), func mode:"
+	@paste $(ECO_ESTIMATE)/reports/slack/setup.tsv $(ECO_ESTIMATE)/reports/slack/hold.tsv | cut -f1,2,4
+
+# ==================================================================
 # Rejected patches
 # ==================================================================
 
