@@ -31,6 +31,7 @@ module mbm_apb_regs
   input  logic [7:0]                            pool_count,
   input  logic [PORTS-1:0]                      ring_busy,
   input  logic [PORTS-1:0]                      flit_error,
+  input  logic [PORTS-1:0]                      credit_drop,
   input  logic                                  reply_no_slot,
   input  logic                                  release_no_slot,
   input  logic                                  spill_write_error,
@@ -40,7 +41,7 @@ module mbm_apb_regs
 );
 
   localparam int SIZE_WIDTH   = $clog2(RING_MAX) + 1;
-  localparam int STATUS_WIDTH = 7;
+  localparam int STATUS_WIDTH = 8;
 
   // Offsets
   localparam logic [APB_ADDR_WIDTH-1:0] ADDR_CTRL      = 12'h000;
@@ -261,7 +262,8 @@ module mbm_apb_regs
   end
 
   // Sticky status
-  assign status_set = {axi_protocol_error,
+  assign status_set = {credit_drop != '0,
+                       axi_protocol_error,
                        forward_blocked,
                        spill_read_error,
                        spill_write_error,

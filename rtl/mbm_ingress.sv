@@ -17,6 +17,7 @@ module mbm_ingress
   input  logic                  slot_grant,
   output logic                  slot_used,
   output logic                  status_flit_error,
+  output logic                  status_credit_drop,
 
   output logic [FLIT_WIDTH-1:0] rx_flit,
   output logic                  rx_accept,
@@ -136,10 +137,12 @@ module mbm_ingress
       link_rx_credit    <= '0;
       slot_used         <= 1'b0;
       status_flit_error <= 1'b0;
+      status_credit_drop <= 1'b0;
     end else begin
       link_rx_credit    <= send;
       slot_used         <= arrive[NET_REQ];
       status_flit_error <= rx_valid_q && !accept;
+      status_credit_drop <= rx_valid_q && !accept && net != 2'd3;
     end
   end
 

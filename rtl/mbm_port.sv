@@ -62,9 +62,12 @@ module mbm_port
   // Chains are stitched after placement
   assign scan_out = '0;
 
-  // Spare signals: an input drives nothing and an output is tied low
-  // until a metal-only change wires them to spare cells.
-  assign spare_out = '0;
+  // Spare signals: spare_out[0] carries the credit-drop pulse from
+  // release 1.3. The other outputs stay tied low and spare_in is unread.
+  logic credit_drop;
+
+  assign spare_out[0]   = credit_drop;
+  assign spare_out[3:1] = '0;
 
   // ----------------------------------------------------------------
   // Ingress
@@ -81,19 +84,20 @@ module mbm_port
   assign entry_free[NET_RSP] = grant_rsp;
 
   mbm_ingress u_ingress (
-    .clk               (clk),
-    .rst               (rst),
-    .link_rx_flit      (link_rx_flit),
-    .link_rx_valid     (link_rx_valid),
-    .link_rx_ready     (link_rx_ready),
-    .link_rx_credit    (link_rx_credit),
-    .entry_free        (entry_free),
-    .slot_grant        (slot_grant),
-    .slot_used         (slot_used),
-    .status_flit_error (status_flit_error),
-    .rx_flit           (rx_flit),
-    .rx_accept         (rx_accept),
-    .rx_net            (rx_net)
+    .clk                (clk),
+    .rst                (rst),
+    .link_rx_flit       (link_rx_flit),
+    .link_rx_valid      (link_rx_valid),
+    .link_rx_ready      (link_rx_ready),
+    .link_rx_credit     (link_rx_credit),
+    .entry_free         (entry_free),
+    .slot_grant         (slot_grant),
+    .slot_used          (slot_used),
+    .status_flit_error  (status_flit_error),
+    .status_credit_drop (credit_drop),
+    .rx_flit            (rx_flit),
+    .rx_accept          (rx_accept),
+    .rx_net             (rx_net)
   );
 
   // ----------------------------------------------------------------

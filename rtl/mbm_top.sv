@@ -206,6 +206,7 @@ module mbm_top
   logic [PORTS-1:0][SIZE_WIDTH-1:0]  port_ring_size;
   logic [PORTS-1:0]                  status_flit_error;
   logic [PORTS-1:0]                  status_ring_busy;
+  logic [PORTS-1:0][3:0]             port_spare_out;
 
   logic [COLUMNS-1:0][1:0]           column_refill_kind;
   logic [COLUMNS-1:0][FLIT_WIDTH-1:0] column_refill_flit;
@@ -272,7 +273,7 @@ module mbm_top
     .status_flit_error   (status_flit_error[0]),
     .status_ring_busy    (status_ring_busy[0]),
     .spare_in            (4'b0000),
-    .spare_out           ()
+    .spare_out           (port_spare_out[0])
   );
 
   mbm_port u_port1 (
@@ -320,7 +321,7 @@ module mbm_top
     .status_flit_error   (status_flit_error[1]),
     .status_ring_busy    (status_ring_busy[1]),
     .spare_in            (4'b0000),
-    .spare_out           ()
+    .spare_out           (port_spare_out[1])
   );
 
   mbm_port u_port2 (
@@ -368,7 +369,7 @@ module mbm_top
     .status_flit_error   (status_flit_error[2]),
     .status_ring_busy    (status_ring_busy[2]),
     .spare_in            (4'b0000),
-    .spare_out           ()
+    .spare_out           (port_spare_out[2])
   );
 
   mbm_port u_port3 (
@@ -416,7 +417,7 @@ module mbm_top
     .status_flit_error   (status_flit_error[3]),
     .status_ring_busy    (status_ring_busy[3]),
     .spare_in            (4'b0000),
-    .spare_out           ()
+    .spare_out           (port_spare_out[3])
   );
 
   mbm_port u_port4 (
@@ -464,7 +465,7 @@ module mbm_top
     .status_flit_error   (status_flit_error[4]),
     .status_ring_busy    (status_ring_busy[4]),
     .spare_in            (4'b0000),
-    .spare_out           ()
+    .spare_out           (port_spare_out[4])
   );
 
   mbm_port u_port5 (
@@ -512,7 +513,7 @@ module mbm_top
     .status_flit_error   (status_flit_error[5]),
     .status_ring_busy    (status_ring_busy[5]),
     .spare_in            (4'b0000),
-    .spare_out           ()
+    .spare_out           (port_spare_out[5])
   );
 
   mbm_port u_port6 (
@@ -560,7 +561,7 @@ module mbm_top
     .status_flit_error   (status_flit_error[6]),
     .status_ring_busy    (status_ring_busy[6]),
     .spare_in            (4'b0000),
-    .spare_out           ()
+    .spare_out           (port_spare_out[6])
   );
 
   mbm_port u_port7 (
@@ -608,7 +609,7 @@ module mbm_top
     .status_flit_error   (status_flit_error[7]),
     .status_ring_busy    (status_ring_busy[7]),
     .spare_in            (4'b0000),
-    .spare_out           ()
+    .spare_out           (port_spare_out[7])
   );
   // Top chains are stitched by the flow
   assign scan_out[SCAN_CHAINS-1:PORTS*PORT_SCAN_CHAINS] = '0;
@@ -817,6 +818,16 @@ module mbm_top
   // Registers
   // ================================================================
 
+  // The credit drops cross the spine unregistered, so that STATUS bits
+  // 2 and 7 load on the same edge for one drop.
+  logic [PORTS-1:0] credit_drop;
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      credit_drop[p] = port_spare_out[p][0];
+    end
+  end
+
   mbm_apb_regs u_apb_regs (
     .clk                (clk),
     .rst                (regs_rst),
@@ -841,6 +852,7 @@ module mbm_top
     .pool_count         (pool_count),
     .ring_busy          (status_ring_busy),
     .flit_error         (status_flit_error),
+    .credit_drop        (credit_drop),
     .reply_no_slot      (reply_no_slot),
     .release_no_slot    (release_no_slot),
     .spill_write_error  (spill_write_error),
