@@ -10,14 +10,22 @@ PYTHON     ?= python3
 
 PORT_BUILD ?= $(PORT_ROOT)/build/mbm_port
 PORT_FLOW  := $(PORT_ROOT)/flow/mbm_port
-PORT_SDC   := $(PORT_ROOT)/flow/constraints/mbm_port.sdc
 PORT_PLAN  := $(PORT_ROOT)/flow/floorplan/floorplan.py
 PORT_CHECK := $(PORT_ROOT)/flow/check_layout.py
 
+# Sources of the current release, for the patched layout and the hand-off
+PORT_SDC   := $(PORT_ROOT)/flow/constraints/mbm_port.sdc
 PORT_RTL   ?= $(addprefix $(PORT_ROOT)/rtl/, \
                 mbm_pkg.sv mbm_sram_256x64.sv mbm_clock_gate.sv mbm_sync.sv \
                 mbm_ingress.sv mbm_queue_store.sv mbm_lookahead.sv mbm_backoff.sv \
                 mbm_egress.sv mbm_port.sv)
+
+# Release 1.2 base. Every stage below builds the layout that the metal
+# patches start from, so it reads the 1.2 snapshot of each file that a
+# later release changed and rtl/ or flow/ for the rest.
+include $(PORT_ROOT)/base/base.mk
+PORT_BASE_SDC := $(BASE_DIR)/constraints/mbm_port.sdc
+PORT_BASE_RTL := $(foreach file,$(PORT_RTL),$(or $(wildcard $(BASE_DIR)/rtl/$(notdir $(file))),$(file)))
 
 results    := $(PORT_BUILD)/results
 logs       := $(PORT_BUILD)/logs
@@ -56,6 +64,7 @@ port_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
               DESIGN_CONFIG=$(PORT_FLOW)/config.mk PORT_BUILD=$(PORT_BUILD) \
               RESULTS_DIR=$(results) LOG_DIR=$(logs) REPORTS_DIR=$(PORT_BUILD)/reports \
               OBJECTS_DIR=$(PORT_BUILD)/objects POST_DETAIL_ROUTE_TCL=$(PNR_ROUTE_HOOK) \
+              SDC_FILE=$(PORT_BASE_SDC) PORT_SDC_FILE=$(PORT_BASE_SDC) \
               FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(OPENROAD_EXE) \
               'DONT_USE_CELLS=$(PORT_FLOW_DONT_USE)'
 
@@ -66,10 +75,10 @@ port_def = STAGE_ODB=$(results)/$(1).odb STAGE_DEF=$(results)/$(1).def \
 # port budgets count from the register nearest the mean clock arrival of
 # the layout at hand. A written SDC keeps the reference register of the
 # stage that wrote it, and OpenSTA cannot replace such a delay later.
-port_sdc_after_tree = printf 'set ::clock_tree_built 1\nsource %s\n' $(PORT_SDC) > $(results)/$(1).sdc
+port_sdc_after_tree = printf 'set ::clock_tree_built 1\nsource %s\n' $(PORT_BASE_SDC) > $(results)/$(1).sdc
 
 # $(call port_timing,stage,corner,libraries,parasitics)
-port_timing = STAGE_ODB=$(results)/$(1).odb SDC_FILE=$(PORT_SDC) \
+port_timing = STAGE_ODB=$(results)/$(1).odb SDC_FILE=$(PORT_BASE_SDC) \
                 REPORT=$(PORT_BUILD)/reports/$(1)_timing_$(2).rpt TIMING_CORNER=$(2) \
                 TIMING_LIBS="$(3)" PARASITICS=$(4) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
                 $(PNR_RUN) $(PORT_FLOW)/report_timing.tcl > $(logs)/$(1)_timing_$(2).log 2>&1 \
@@ -78,10 +87,12 @@ port_timing = STAGE_ODB=$(results)/$(1).odb SDC_FILE=$(PORT_SDC) \
 
 # A stamp holds the hash of a stage's inputs and settings, and is written
 # only when that hash changes, so a stage reruns on changed content alone.
+# Stamps are written under make -n as well, because make would otherwise
+# take every stamp as new and list the whole flow.
 define port_stamp
-	@mkdir -p $(stamps)
-	@{ sha256sum $(1) | sed 's| .*/| |'; echo '$(2)'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+	+@mkdir -p $(@D)
+	+@{ sha256sum $(1) | sed 's| .*/| |'; echo '$(2)'; } | sha256sum > $@.new
+	+@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
 .PHONY: port-synth port-floorplan port-gpl port-place port-cts port-route port-gds port-views \
@@ -93,18 +104,18 @@ FORCE:
 # ==================================================================
 
 $(stamps)/synth.sha: FORCE
-	$(call port_stamp,$(PORT_RTL) $(TOOLS_DIR)/synth.tcl $(PORT_SDC),$(PORT_SS_LIBS) $(PORT_SYNTH_DONT_USE))
+	$(call port_stamp,$(PORT_BASE_RTL) $(TOOLS_DIR)/synth.tcl $(PORT_BASE_SDC),$(PORT_SS_LIBS) $(PORT_SYNTH_DONT_USE))
 
 $(results)/1_synth.odb: $(stamps)/synth.sha
 	@mkdir -p $(results) $(logs) $(PORT_BUILD)/synth
 	rm -rf $(PORT_BUILD)/synth/stages
-	SYNTH_TOP=mbm_port SYNTH_RTL="$(PORT_RTL)" SYNTH_LIBS="$(PORT_SS_LIBS)" \
-	  SYNTH_SDC=$(PORT_SDC) SYNTH_DONT_USE="$(PORT_SYNTH_DONT_USE)" SYNTH_THREADS=4 \
+	SYNTH_TOP=mbm_port SYNTH_RTL="$(PORT_BASE_RTL)" SYNTH_LIBS="$(PORT_SS_LIBS)" \
+	  SYNTH_SDC=$(PORT_BASE_SDC) SYNTH_DONT_USE="$(PORT_SYNTH_DONT_USE)" SYNTH_THREADS=4 \
 	  SYNTH_NETLIST=$(PORT_BUILD)/synth/mbm_port.v SYNTH_STAGES=$(PORT_BUILD)/synth/stages \
 	  SYNTH_REPORTS=$(PORT_BUILD)/synth \
 	  $(SYNTH_RUN) > $(logs)/1_synth_netlist.log 2>&1 || { tail -30 $(logs)/1_synth_netlist.log; exit 1; }
 	cp $(PORT_BUILD)/synth/mbm_port.v $(results)/1_2_yosys.v
-	cp $(PORT_SDC) $(results)/1_2_yosys.sdc
+	cp $(PORT_BASE_SDC) $(results)/1_2_yosys.sdc
 	$(port_flow) do-1_synth
 
 port-synth: $(results)/1_synth.odb
@@ -118,7 +129,9 @@ $(stamps)/floorplan.sha: $(stamps)/synth.sha FORCE
 	  $(PORT_FLOW)/pins.tcl $(PORT_FLOW)/scan_swap.tcl $(PORT_FLOW)/macros.tcl \
 	  $(PORT_FLOW)/pdn.tcl,$(PORT_FLOW_DONT_USE))
 
+# The netlist must be that of release 1.2 before any layout is built on it.
 $(results)/2_floorplan.odb: $(stamps)/floorplan.sha $(results)/1_synth.odb
+	$(call base_hash_check,mbm_port/results/1_2_yosys.v,$(results)/1_2_yosys.v,mbm_port_netlist)
 	$(PYTHON) $(PORT_PLAN) --level mbm_port --netlist $(results)/1_2_yosys.v \
 	  --libs $(PORT_SS_LIBS) --out $(PORT_BUILD)
 	$(port_flow) do-floorplan
@@ -141,7 +154,7 @@ $(results)/3_3_place_gp.odb: $(stamps)/gpl.sha $(results)/2_floorplan.odb
 $(PORT_BUILD)/checks/gpl.pass: $(results)/3_3_place_gp.odb $(PORT_FLOW)/check_gpl.tcl $(PORT_CHECK)
 	@mkdir -p $(dir $@)
 	for mode in func shift; do \
-	  STAGE_ODB=$< SDC_FILE=$(PORT_SDC) FLOORPLAN_PLAN=$(PORT_BUILD)/floorplan.tcl \
+	  STAGE_ODB=$< SDC_FILE=$(PORT_BASE_SDC) FLOORPLAN_PLAN=$(PORT_BUILD)/floorplan.tcl \
 	    SLOW_LIBS="$(PORT_SS_LIBS)" CHECK_MODE=$$mode \
 	    $(PNR_RUN) $(PORT_FLOW)/check_gpl.tcl > $(logs)/3_3_check_$$mode.log 2>&1 \
 	    || { grep -A3 '^FAIL' $(logs)/3_3_check_$$mode.log | head -40; exit 1; }; \
@@ -162,7 +175,7 @@ $(PORT_BUILD)/eq/pass: $(results)/3_3_place_gp.odb
 	STAGE_ODB=$< NETLIST=$(port_eq)/in/net.v \
 	  $(PNR_RUN) $(PORT_FLOW)/eq_netlist.tcl > $(logs)/eq_netlist.log 2>&1
 	$(SYNTH_REFERENCE) mbm_port $(addprefix --lib ,$(PORT_SS_LIBS)) --remove-port scan_out \
-	  -o $(port_eq)/in/ref.v $(PORT_RTL) > $(logs)/eq_reference.log 2>&1
+	  -o $(port_eq)/in/ref.v $(PORT_BASE_RTL) > $(logs)/eq_reference.log 2>&1
 	cp -r $(PORT_BUILD)/synth/stages $(port_eq)/in/stages
 	$(call EQ_JOB,$(port_eq),mbm_port,$(PORT_SS_LIBS),clk)
 	cd $(port_eq) && $(EQ_RUN) > $(logs)/eq.log 2>&1 || { tail -20 $(logs)/eq.log; exit 1; }
@@ -193,7 +206,7 @@ port-place: $(results)/3_place.odb
 
 $(stamps)/cts.sha: $(stamps)/place.sha FORCE
 	$(call port_stamp,$(stamps)/place.sha $(PORT_FLOW)/config.mk $(PORT_FLOW)/cts_pre.tcl \
-	  $(PORT_FLOW)/cts_post.tcl $(PORT_SDC),)
+	  $(PORT_FLOW)/cts_post.tcl $(PORT_BASE_SDC),)
 
 $(results)/4_cts.odb: $(stamps)/cts.sha $(results)/3_place.odb
 	$(port_flow) do-cts > $(logs)/4_cts_make.log 2>&1 || { tail -30 $(logs)/4_cts_make.log; exit 1; }
@@ -271,10 +284,10 @@ define port_views
 endef
 
 $(stamps)/views.sha: $(stamps)/route.sha FORCE
-	$(call port_stamp,$(stamps)/route.sha $(PORT_FLOW)/views.tcl $(PORT_SDC),)
+	$(call port_stamp,$(stamps)/route.sha $(PORT_FLOW)/views.tcl $(PORT_BASE_SDC),)
 
 $(PORT_BUILD)/views/mbm_port.lef: $(stamps)/views.sha $(results)/6_final.gds
-	$(call port_views,$(PORT_BUILD),$(PORT_SDC))
+	$(call port_views,$(PORT_BUILD),$(PORT_BASE_SDC))
 
 port-views: $(PORT_BUILD)/views/mbm_port.lef
 
@@ -297,3 +310,15 @@ port-picture: $(PORT_BUILD)/mbm_port.png
 
 port-clean:
 	rm -rf $(PORT_BUILD)
+
+# ==================================================================
+# Routed DEF against release 1.2
+# ==================================================================
+
+# Metal patches start from this DEF, so their stages take this check as an
+# order-only prerequisite. BASE_PORT_DEF may name another file to test it.
+BASE_PORT_DEF ?= $(results)/6_final.def
+
+.PHONY: base-check-mbm_port
+base-check-mbm_port: $(results)/6_final.gds
+	$(call base_hash_check,mbm_port/results/6_final.def,$(BASE_PORT_DEF),mbm_port)

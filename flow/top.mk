@@ -22,11 +22,16 @@ TOP_PORT_SLOW := $(TOP_PORT_VIEWS)/mbm_port_slow.lib
 TOP_PORT_FAST := $(TOP_PORT_VIEWS)/mbm_port_fast.lib
 TOP_PORT_GDS  ?= $(TOP_ROOT)/build/mbm_port/results/6_final.gds
 
-# The partition's RTL is read for its ports alone.
+# Sources of the current release. The partition's RTL is read for its
+# ports alone.
 TOP_RTL    ?= $(addprefix $(TOP_ROOT)/rtl/, \
                 mbm_pkg.sv mbm_clock_gate.sv mbm_sync.sv mbm_reset_sync.sv \
                 mbm_arbiter.sv mbm_crossbar.sv mbm_spill.sv mbm_apb_regs.sv \
                 mbm_port.sv mbm_top.sv)
+
+# Release 1.2 base, built from the 1.2 snapshot of each changed file
+include $(TOP_ROOT)/base/base.mk
+TOP_BASE_RTL := $(foreach file,$(TOP_RTL),$(or $(wildcard $(BASE_DIR)/rtl/$(notdir $(file))),$(file)))
 
 top_results := $(TOP_BUILD)/results
 top_logs    := $(TOP_BUILD)/logs
@@ -72,10 +77,11 @@ top_def = STAGE_ODB=$(top_results)/$(1).odb STAGE_DEF=$(top_results)/$(1).def \
 
 # A stamp holds the hash of a stage's inputs and settings, and is written
 # only when that hash changes, so a stage reruns on changed content alone.
+# Stamps are written under make -n too, as in port.mk.
 define top_stamp
-	@mkdir -p $(top_stamps)
-	@{ sha256sum $(1) | sed 's| .*/| |'; echo '$(2)'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+	+@mkdir -p $(@D)
+	+@{ sha256sum $(1) | sed 's| .*/| |'; echo '$(2)'; } | sha256sum > $@.new
+	+@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-gds top-final top-timing top-final-timing top-picture top-clean FORCE
@@ -89,12 +95,12 @@ FORCE:
 # the constraints as its environment reads them, and the later stages
 # start from that copy.
 $(top_stamps)/synth.sha: FORCE
-	$(call top_stamp,$(TOP_RTL) $(TOOLS_DIR)/synth_top.tcl $(TOP_SDC) $(TOP_PORT_SLOW) $(TOP_FLOW)/config.mk,$(TOP_SS_LIBS) $(TOP_SYNTH_DONT_USE))
+	$(call top_stamp,$(TOP_BASE_RTL) $(TOOLS_DIR)/synth_top.tcl $(TOP_SDC) $(TOP_PORT_SLOW) $(TOP_FLOW)/config.mk,$(TOP_SS_LIBS) $(TOP_SYNTH_DONT_USE))
 
 $(TOP_BUILD)/mbm_top.synth.v: $(top_stamps)/synth.sha
 	@mkdir -p $(top_logs) $(TOP_BUILD)/synth
 	rm -rf $(TOP_BUILD)/synth/stages
-	SYNTH_RTL="$(TOP_RTL)" SYNTH_LIBS="$(TOP_SS_LIBS)" SYNTH_PORT_LIB=$(TOP_PORT_SLOW) \
+	SYNTH_RTL="$(TOP_BASE_RTL)" SYNTH_LIBS="$(TOP_SS_LIBS)" SYNTH_PORT_LIB=$(TOP_PORT_SLOW) \
 	  SYNTH_SDC=$(TOP_SDC) SYNTH_DONT_USE="$(TOP_SYNTH_DONT_USE)" SYNTH_THREADS=4 \
 	  SYNTH_NETLIST=$@.new SYNTH_STAGES=$(TOP_BUILD)/synth/stages \
 	  SYNTH_REPORTS=$(TOP_BUILD)/synth \
@@ -118,7 +124,9 @@ $(top_stamps)/floorplan.sha: $(top_stamps)/synth.sha FORCE
 	  $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/scan_swap.tcl $(TOP_FLOW)/partitions.tcl \
 	  $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/blockages.tcl $(TOP_FLOW)/dont_use.tcl,$(TOP_FLOW_DONT_USE))
 
+# The floorplan reads the copy in results, which must be the 1.2 netlist.
 $(top_results)/2_floorplan.odb: $(top_stamps)/floorplan.sha $(top_results)/1_synth.odb
+	$(call base_hash_check,mbm_top/results/1_2_yosys.v,$(top_results)/1_2_yosys.v,mbm_top_netlist)
 	$(PYTHON) $(TOP_PLAN) --level mbm_top --netlist $(top_results)/1_2_yosys.v \
 	  --libs $(TOP_SS_LIBS) $(TOP_PORT_SLOW) --partition $(TOP_PORT_PLAN) --out $(TOP_BUILD)/floorplan
 	$(top_flow) do-floorplan
@@ -259,3 +267,15 @@ $(TOP_BUILD)/congestion/%.txt: $(top_results)/%.odb $(TOP_FLOW)/global_route.tcl
 .PRECIOUS: $(TOP_BUILD)/congestion/%.txt
 top-congestion-%: $(TOP_BUILD)/congestion/%.txt
 	@cat $<
+
+# ==================================================================
+# Routed DEF against release 1.2
+# ==================================================================
+
+# Metal patches start from this DEF, so their stages take this check as an
+# order-only prerequisite. BASE_TOP_DEF may name another file to test it.
+BASE_TOP_DEF ?= $(top_results)/6_final.def
+
+.PHONY: base-check-mbm_top
+base-check-mbm_top: $(top_results)/6_final.gds
+	$(call base_hash_check,mbm_top/results/6_final.def,$(BASE_TOP_DEF),mbm_top)
