@@ -6,14 +6,20 @@
 PORT_REVB_ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 
 PORT_REVB_BUILD    ?= $(PORT_REVB_ROOT)/build/mbm_port_revb
-PORT_REVB_SDC      := $(PORT_REVB_ROOT)/flow/constraints/mbm_port_revb.sdc
 PORT_REVB_ECO      := $(PORT_FLOW)/eco_revb.tcl
 PORT_REVB_LEGALIZE := $(PORT_REVB_ROOT)/flow/eco/legalize.tcl
 PORT_REVB_CHECK    ?= $(PORT_REVB_ROOT)/build/signoff/mbm_port_revb_check
 
+# Constraints of the current release, for the patched layout and the
+# hand-off. The base layout reads the 1.2 snapshot, whose revision B file
+# sources the revision A file beside it.
+PORT_REVB_SDC      := $(PORT_REVB_ROOT)/flow/constraints/mbm_port_revb.sdc
+PORT_REVB_BASE_SDC := $(BASE_DIR)/constraints/mbm_port_revb.sdc
+
 port_revb_results := $(PORT_REVB_BUILD)/results
 port_revb_logs    := $(PORT_REVB_BUILD)/logs
 port_revb_reports := $(PORT_REVB_BUILD)/reports
+port_revb_stamps  := $(PORT_REVB_BUILD)/stamps
 
 # Routing layers and the routed hold margin come from the partition's
 # layout settings, so that the ECO routes and repairs as the flow did.
@@ -22,11 +28,12 @@ port_revb_setting = $(or $(shell sed -n 's/^export $(1) *= *//p' $(PORT_FLOW)/co
 port_revb_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
               DESIGN_CONFIG=$(PORT_FLOW)/config.mk PORT_BUILD=$(PORT_REVB_BUILD) \
               RESULTS_DIR=$(port_revb_results) LOG_DIR=$(port_revb_logs) REPORTS_DIR=$(port_revb_reports) \
-              OBJECTS_DIR=$(PORT_REVB_BUILD)/objects SDC_FILE=$(PORT_REVB_SDC) \
+              OBJECTS_DIR=$(PORT_REVB_BUILD)/objects SDC_FILE=$(PORT_REVB_BASE_SDC) \
+              PORT_SDC_FILE=$(PORT_BASE_SDC) \
               FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(OPENROAD_EXE) \
               'DONT_USE_CELLS=$(PORT_FLOW_DONT_USE)'
 
-port_revb_sdc = printf 'set ::clock_tree_built 1\nsource %s\n' $(PORT_REVB_SDC) > $(port_revb_results)/$(1).sdc
+port_revb_sdc = printf 'set ::clock_tree_built 1\nsource %s\n' $(PORT_REVB_BASE_SDC) > $(port_revb_results)/$(1).sdc
 
 .PHONY: port-revb-eco port-revb-gds port-revb-views port-revb-timing port-revb-final port-revb-check \
         port-revb-compare
@@ -35,12 +42,19 @@ port_revb_sdc = printf 'set ::clock_tree_built 1\nsource %s\n' $(PORT_REVB_SDC) 
 # ECO on the routed revision A layout
 # ==================================================================
 
+# Stages decide on the stamps of their scripts and constraints, as in
+# port.mk, and on the dates of the layouts they read.
+$(port_revb_stamps)/eco.sha: FORCE
+	$(call port_stamp,$(PORT_REVB_ECO) $(PORT_REVB_LEGALIZE) $(PORT_REVB_BASE_SDC) $(PORT_BASE_SDC), \
+	  $(foreach setting,ROUTED_HOLD_MARGIN MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER, \
+	    $(setting)=$(call port_revb_setting,$(setting))))
+
 # The ECO writes its layout as the fill stage of the revision B folder,
 # so that the flow's final report and GDS steps take it from there.
-$(port_revb_results)/6_1_fill.odb: $(results)/6_final.gds $(PORT_REVB_ECO) $(PORT_REVB_LEGALIZE) $(PORT_REVB_SDC) $(PORT_SDC)
+$(port_revb_results)/6_1_fill.odb: $(port_revb_stamps)/eco.sha $(results)/6_final.gds | base-check-mbm_port
 	@mkdir -p $(port_revb_results) $(port_revb_logs) $(port_revb_reports)
 	rm -f $@ $(port_revb_reports)/6_eco_drc.rpt
-	ECO_START=$(results)/6_final.odb ECO_RESULT=$@.new SDC_FILE=$(PORT_REVB_SDC) \
+	ECO_START=$(results)/6_final.odb ECO_RESULT=$@.new SDC_FILE=$(PORT_REVB_BASE_SDC) \
 	  ECO_REPORT=$(port_revb_reports)/6_eco.rpt ECO_DRC=$(port_revb_reports)/6_eco_drc.rpt ECO_SPEF=$(port_revb_results)/6_eco.spef \
 	  ECO_HOLD_MARGIN=$(call port_revb_setting,ROUTED_HOLD_MARGIN) \
 	  MIN_ROUTING_LAYER=$(call port_revb_setting,MIN_ROUTING_LAYER) \
@@ -72,8 +86,11 @@ port-revb-gds: $(port_revb_results)/6_final.gds
 # Views for the top
 # ==================================================================
 
-$(PORT_REVB_BUILD)/views/mbm_port.lef: $(port_revb_results)/6_final.gds $(PORT_FLOW)/views.tcl $(PORT_REVB_SDC)
-	$(call port_views,$(PORT_REVB_BUILD),$(PORT_REVB_SDC))
+$(port_revb_stamps)/views.sha: FORCE
+	$(call port_stamp,$(PORT_FLOW)/views.tcl $(PORT_REVB_BASE_SDC) $(PORT_BASE_SDC),)
+
+$(PORT_REVB_BUILD)/views/mbm_port.lef: $(port_revb_stamps)/views.sha $(port_revb_results)/6_final.gds
+	$(call port_views,$(PORT_REVB_BUILD),$(PORT_REVB_BASE_SDC))
 
 port-revb-views: $(PORT_REVB_BUILD)/views/mbm_port.lef
 
@@ -81,8 +98,11 @@ port-revb-views: $(PORT_REVB_BUILD)/views/mbm_port.lef
 # Routed timing at each corner
 # ==================================================================
 
-$(port_revb_reports)/6_final_timing_%.rpt: $(port_revb_results)/6_final.gds $(PORT_FLOW)/report_timing.tcl
-	STAGE_ODB=$(port_revb_results)/6_final.odb SDC_FILE=$(PORT_REVB_SDC) REPORT=$@ TIMING_CORNER=$* \
+$(port_revb_stamps)/timing.sha: FORCE
+	$(call port_stamp,$(PORT_FLOW)/report_timing.tcl $(PORT_REVB_BASE_SDC) $(PORT_BASE_SDC),)
+
+$(port_revb_reports)/6_final_timing_%.rpt: $(port_revb_stamps)/timing.sha $(port_revb_results)/6_final.gds
+	STAGE_ODB=$(port_revb_results)/6_final.odb SDC_FILE=$(PORT_REVB_BASE_SDC) REPORT=$@ TIMING_CORNER=$* \
 	  TIMING_LIBS="$(if $(filter fast,$*),$(PORT_FF_LIBS),$(PORT_SS_LIBS))" PARASITICS=extracted \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  $(PNR_RUN) $(PORT_FLOW)/report_timing.tcl > $(port_revb_logs)/6_final_timing_$*.log 2>&1 \
@@ -120,3 +140,14 @@ port-revb-compare: $(port_revb_results)/6_final.gds
 	  echo "FAIL port-revb-compare: $(port_revb_results)/6_final.def differs from $(PORT_REVB_START_DEF)"; \
 	  exit 1; \
 	fi
+
+# ==================================================================
+# Routed DEF against release 1.2
+# ==================================================================
+
+# BASE_PORT_REVB_DEF may name another file to test the check.
+BASE_PORT_REVB_DEF ?= $(port_revb_results)/6_final.def
+
+.PHONY: base-check-mbm_port_revb
+base-check-mbm_port_revb: $(port_revb_results)/6_final.gds
+	$(call base_hash_check,mbm_port_revb/results/6_final.def,$(BASE_PORT_REVB_DEF),mbm_port_revb)
