@@ -115,6 +115,10 @@ set_output_delay {*}$outside -max 540 $link_outputs
 set_input_delay  {*}$outside -max 320 $spine_inputs
 set_output_delay {*}$outside -max [expr {$func_period - 200}] $spine_outputs
 
+# The credit-drop pulse gets 170 ps, because the top's OR of the eight
+# partitions and STATUS bit 7 take up to 353 ps of spine behind the pin.
+set_output_delay {*}$outside -max [expr {$func_period - 170}] [get_ports {spare_out[0]}]
+
 # Test ports
 # Scan data crosses the die along the spine at shift speed, so each side
 # gets 40% of the shift period. In func the chains take the spine budgets.
