@@ -55,8 +55,9 @@ def signoff_verdict(report_path, layout, constraints):
 
 
 # The spare report writes the list with the hash of the layout it read,
-# and the columns of the MBM Integration Notes, section 7.1.
-SPARE_LIST_COLUMNS = ["instance", "master", "cluster", "x", "y", "clock"]
+# and the columns of the MBM Integration Notes, section 7.1. A used spare
+# names the change that took it, and an unused one names none.
+SPARE_LIST_COLUMNS = ["instance", "master", "cluster", "x", "y", "clock", "state", "change"]
 
 
 def check_spare_list(path, layout):
@@ -66,6 +67,11 @@ def check_spare_list(path, layout):
     rows = [line.split("\t") for line in lines[1:]]
     if not rows or any(len(row) != len(SPARE_LIST_COLUMNS) for row in rows):
         raise HandoffError(f"{path} has no rows or a row of the wrong width")
+    state = SPARE_LIST_COLUMNS.index("state")
+    change = SPARE_LIST_COLUMNS.index("change")
+    for row in rows:
+        if (row[state], row[change] == "-") not in (("unused", True), ("used", False)):
+            raise HandoffError(f"{path}: {row[0]} is '{row[state]}' with change '{row[change]}'")
     stamp = path.with_name("layout.sha256")
     if not stamp.is_file() or stamp.read_text().split()[:1] != [sha256(layout)]:
         raise HandoffError(f"{path} was not written from {layout}")

@@ -19,14 +19,20 @@ gui::set_display_controls "Misc/Scale bar" visible true
 gui::set_display_controls "Misc/Detailed view" visible true
 gui::set_display_controls "Rulers" visible true
 
-# Spares, cluster names and the farthest cell
-select -type Inst -name spare_* -highlight 0
+# Spares by state, cluster names and the farthest cell. Used spares take
+# the red highlight group, and a cluster with no spare left gets a red
+# label because it no longer counts for reach.
 set marks [open $::env(SPARE_MARKS)]
 foreach line [split [read $marks] "\n"] {
     switch [lindex $line 0] {
+        spare {
+            lassign $line - name state
+            select -type Inst -name $name -highlight [expr {$state eq "used" ? 4 : 0}]
+        }
         cluster {
-            lassign $line - name x y
-            gui::add_label $x [expr {$y + 1.0}] $name "bottom center" yellow 16
+            lassign $line - name x y state
+            set colour [expr {$state eq "serving" ? "yellow" : "red"}]
+            gui::add_label $x [expr {$y + 1.0}] $name "bottom center" $colour 16
         }
         reach {
             lassign $line - x0 y0 x1 y1 distance

@@ -53,7 +53,12 @@ PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 LOGIC_CLASSES = {"CORE", "CORE TIEHIGH", "CORE TIELOW"}
 PLACEMENT = re.compile(r"\+\s*(PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)")
 SWAPPED = {"E", "W", "FE", "FW"}
-SPARE_LIST_COLUMNS = ["instance", "master", "cluster", "x", "y", "clock"]
+CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
+SPARE_LIST_COLUMNS = ["instance", "master", "cluster", "x", "y", "clock", "state", "change"]
+
+# Output pin of each kind, the gates' being Y
+OUTPUTS = {"flop": "QN", "tiehi": "H", "tielo": "L"}
+PATCH_WORDS = {"net": (2, 2), "spare": (3, None), "pin": (4, 4), "open": (3, 3), "port": (3, 3)}
 
 
 class ReportError(Exception):
@@ -80,19 +85,26 @@ def sha256(path):
 # ==================================================================
 
 def read_lefs(paths):
-    """Size and class of every macro of the given LEF files."""
+    """Size, class and signal pins of every macro of the given LEF files."""
     macros = {}
     for path in paths:
-        name = None
+        name = pin = None
         with open_text(path) as stream:
             for line in stream:
                 words = line.split()
                 if words[:1] == ["MACRO"] and len(words) > 1:
                     name = words[1]
-                    macros[name] = {"class": "", "size": None}
-                elif name and words[:1] == ["CLASS"]:
+                    macros[name] = {"class": "", "size": None, "pins": {}}
+                elif name and words[:1] == ["PIN"] and len(words) > 1:
+                    pin = words[1]
+                    macros[name]["pins"][pin] = "SIGNAL"
+                elif name and pin and words[:1] == ["USE"] and len(words) > 1:
+                    macros[name]["pins"][pin] = words[1].rstrip(";")
+                elif name and pin and words[:2] == ["END", pin]:
+                    pin = None
+                elif name and not pin and words[:1] == ["CLASS"]:
                     macros[name]["class"] = " ".join(words[1:]).rstrip(";").strip()
-                elif name and words[:1] == ["SIZE"] and len(words) >= 4:
+                elif name and not pin and words[:1] == ["SIZE"] and len(words) >= 4:
                     macros[name]["size"] = (float(words[1]), float(words[3]))
                 elif name and words[:2] == ["END", name]:
                     name = None
@@ -152,6 +164,36 @@ def read_components(path, design, macros):
     return (die[2] - die[0]) / units, (die[3] - die[1]) / units, cells
 
 
+def read_spare_nets(path):
+    """Net of every connected pin of every spare, by instance and pin."""
+    nets = {}
+    inside = False
+    statement = ""
+    with open_text(path) as stream:
+        for line in stream:
+            if not inside:
+                inside = line.startswith("NETS ")
+                continue
+            if line.startswith("END NETS"):
+                break
+            if statement or line.lstrip().startswith("- "):
+                statement += line
+
+            # Connections come before the first property, so the wiring of
+            # a routed net is not read.
+            if statement and ("+" in line or ";" in line):
+                head = statement.split("+")[0].split(";")[0]
+                if "spare_" in head:
+                    name = head.split()[1]
+                    for instance, pin in CONNECTION.findall(head):
+                        if instance.startswith("spare_"):
+                            nets.setdefault(instance, {})[pin] = name
+                statement = ""
+        else:
+            raise ReportError(f"{path} has no complete NETS section")
+    return nets
+
+
 def counted(master, macros):
     """Standard cells that count for reach: no taps, fillers, decaps or blocks."""
     return macros[master]["class"] in LOGIC_CLASSES and not PHYSICAL.match(master)
@@ -180,6 +222,53 @@ def find_spares(cells, top):
     return spares
 
 
+def mark_state(spares, nets, macros):
+    """Used or unused, by the rule that the metal-only ECO stage applies."""
+    for spare in spares:
+        low = f"spare_{spare['cluster']}_lo"
+        output = OUTPUTS.get(spare["kind"], "Y")
+        pins = {pin: nets.get(spare["instance"], {}).get(pin) for pin, use in
+                macros[spare["master"]]["pins"].items() if use in ("SIGNAL", "CLOCK")}
+        if output not in pins:
+            raise ReportError(f"spare {spare['instance']} ({spare['master']}) has no pin {output}")
+        if spare["kind"] == "tielo":
+            used = False
+        elif spare["kind"] == "flop":
+            used = pins.get("D") != low
+        elif spare["kind"] == "tiehi":
+            used = pins[output] is not None
+        else:
+            used = pins[output] is not None or any(net != low for pin, net in pins.items() if pin != output)
+
+        # A flop keeps its clock and scan nets, so only D and QN are shown.
+        shown = ["D", output] if spare["kind"] == "flop" else sorted(pins)
+        spare["used"] = used
+        spare["joined"] = [f"{pin}={pins[pin]}" for pin in shown if pins.get(pin) not in (None, low)]
+
+
+def read_patch(path):
+    """Spares that a metal patch takes, with the line that names each."""
+    taken = {}
+    with open_text(path) as stream:
+        for number, line in enumerate(stream, 1):
+            words = line.split("#", 1)[0].split()
+            if not words:
+                continue
+            if words[0] not in PATCH_WORDS:
+                raise ReportError(f"{path}:{number}: unknown statement '{words[0]}'")
+            least, most = PATCH_WORDS[words[0]]
+            if len(words) < least or (most and len(words) > most):
+                raise ReportError(f"{path}:{number}: '{words[0]}' with {len(words) - 1} words")
+            if words[0] != "spare":
+                continue
+            if words[1] in taken:
+                raise ReportError(f"{path}:{number}: spare {words[1]} is named twice")
+            if not all(re.match(r"[^=]+=.+$", pair) for pair in words[2:]):
+                raise ReportError(f"{path}:{number}: spare takes PIN=NET pairs")
+            taken[words[1]] = number
+    return taken
+
+
 def cluster_order(name):
     found = re.match(r"([a-z]+)(\d+)$", name)
     return ("cslrea".find(found.group(1)[0]), found.group(1), int(found.group(2)))
@@ -203,9 +292,21 @@ def make_clusters(spares):
                           for spare in members if spare["kind"] in table)
             if counts == expected and masters:
                 contents = label
-        result.append({"name": name, "cells": len(members), "counts": counts, "contents": contents,
-                       "x": (boxes[:, 0].min() + boxes[:, 2].max()) / 2,
-                       "y": (boxes[:, 1].min() + boxes[:, 3].max()) / 2})
+        cluster = {"name": name, "cells": len(members), "counts": counts, "contents": contents,
+                   "x": (boxes[:, 0].min() + boxes[:, 2].max()) / 2,
+                   "y": (boxes[:, 1].min() + boxes[:, 3].max()) / 2}
+
+        # The tie-low cell is the cluster's tie and never a spare to take,
+        # but it stays in the centre so that a cluster without a used spare
+        # keeps the centre of all its cells.
+        left = [spare for spare in members if not spare["used"]]
+        cluster["used"] = len(members) - len(left)
+        cluster["serving"] = any(spare["kind"] != "tielo" for spare in left)
+        if cluster["serving"]:
+            boxes = numpy.array([spare["box"] for spare in left])
+            cluster["x"] = (boxes[:, 0].min() + boxes[:, 2].max()) / 2
+            cluster["y"] = (boxes[:, 1].min() + boxes[:, 3].max()) / 2
+        result.append(cluster)
     return result
 
 
@@ -245,7 +346,7 @@ def read_endpoints(path):
         except ValueError:
             raise ReportError(f"{path}: cannot read the figures of {name}")
         instance = name.rsplit("/", 1)[0] if kind == "pin" else ""
-        endpoints.append({"name": name, "spare": bool(SPARE.match(instance)), "slack": value,
+        endpoints.append({"name": name, "instance": instance, "slack": value,
                           "x": place[0], "y": place[1]})
     if not any(endpoint["slack"] is not None for endpoint in endpoints):
         raise ReportError(f"{path} gives no endpoint a slack")
@@ -335,7 +436,11 @@ def build(args):
     macros = read_lefs(args.lef)
     width, height, cells = read_components(args.def_file, settings["design"], macros)
     spares = find_spares(cells, settings["top"])
+    mark_state(spares, read_spare_nets(args.def_file), macros)
     clusters = make_clusters(spares)
+    serving = [cluster for cluster in clusters if cluster["serving"]]
+    if not serving:
+        raise ReportError("no cluster has an unused spare left")
     endpoints = read_endpoints(args.endpoints)
     clocks = read_clocks(args.clocks)
 
@@ -351,35 +456,52 @@ def build(args):
         flops = {spare["clock"] for spare in spares if spare["cluster"] == cluster["name"] and spare["kind"] == "flop"}
         cluster["clock"] = ",".join(sorted(flops)) or "-"
 
-    # Reach over the standard cells
+    # Reach over the standard cells, from clusters with a spare left
     logic = [cell for cell in cells if counted(cell[1], macros)]
     if not logic:
         raise ReportError(f"{args.def_file} has no standard cell")
     points = numpy.array([((cell[2] + cell[4]) / 2, (cell[3] + cell[5]) / 2) for cell in logic])
-    centres = numpy.array([(cluster["x"], cluster["y"]) for cluster in clusters])
+    centres = numpy.array([(cluster["x"], cluster["y"]) for cluster in serving])
     distance, owner = nearest(points, centres)
     far = int(distance.argmax())
     reach = float(distance[far])
-    for index, cluster in enumerate(clusters):
+    for cluster in clusters:
+        cluster["nearest"] = 0
+        cluster["farthest"] = None
+        cluster["endpoints"] = 0
+        cluster["slack"] = None
+        cluster["worst"] = "-"
+    for index, cluster in enumerate(serving):
         mine = owner == index
         cluster["nearest"] = int(mine.sum())
         cluster["farthest"] = float(distance[mine].max()) if mine.any() else 0.0
 
-    # Worst setup slack within the reach limit of each cluster centre. The
-    # spare flops' own scan inputs are left out.
-    timed = [endpoint for endpoint in endpoints if endpoint["slack"] is not None and not endpoint["spare"]]
+    # Worst setup slack within the reach limit of each serving cluster. The
+    # scan inputs of unused spare flops are left out, while the pins of a
+    # used spare are endpoints of the change.
+    unused = {spare["instance"] for spare in spares if not spare["used"]}
+    timed = [endpoint for endpoint in endpoints
+             if endpoint["slack"] is not None and endpoint["instance"] not in unused]
     places = numpy.array([(endpoint["x"], endpoint["y"]) for endpoint in timed])
     slacks = numpy.array([endpoint["slack"] for endpoint in timed])
-    for cluster in clusters:
+    for cluster in serving:
         inside = numpy.hypot(places[:, 0] - cluster["x"], places[:, 1] - cluster["y"]) <= limit
         cluster["endpoints"] = int(inside.sum())
         if inside.any():
             worst = int(numpy.flatnonzero(inside)[slacks[inside].argmin()])
             cluster["slack"] = float(slacks[worst])
             cluster["worst"] = timed[worst]["name"]
-        else:
-            cluster["slack"] = None
-            cluster["worst"] = "-"
+
+    # Spares that the layout uses against those that the patch takes. A
+    # used spare that the patch does not name gets no change, which the
+    # hand-off refuses.
+    used = [spare for spare in spares if spare["used"]]
+    taken = read_patch(args.patch) if args.patch else {}
+    for spare in spares:
+        spare["named"] = taken.get(spare["instance"])
+        spare["change"] = args.change if spare["used"] and spare["named"] else "-"
+    unnamed = [spare["instance"] for spare in used if spare["named"] is None]
+    missing = sorted(set(taken) - {spare["instance"] for spare in used})
 
     # Targets
     targets = [("Reach", f"<= {limit:g} um", f"{reach:.2f} um", reach <= limit)]
@@ -405,20 +527,34 @@ def build(args):
     else:
         targets.append(("Clusters", f"<= {PORT_CLUSTERS_MAX}", f"{len(clusters)}",
                         len(clusters) <= PORT_CLUSTERS_MAX))
+    if args.patch:
+        targets.append(("Used spares named by the patch", f"all {len(used)}, and no other",
+                        f"{len(unnamed)} unnamed, {len(missing)} not used", not unnamed and not missing))
+    else:
+        targets.append(("Used spares, without a patch", "0", f"{len(used)}", not used))
+
+    # Revision B keeps the spares of revision A in their places, while the
+    # use of each follows its own patch.
     rows = spare_rows(spares)
+    differing = []
     if settings["base"]:
         base = read_spare_list(args.base)
-        moved = len(set(map(tuple, base)) ^ set(map(tuple, rows)))
-        targets.append((f"Spares as in {settings['base']}", f"{len(base)} rows", f"{moved} differ", moved == 0))
+        places = len(set(tuple(row[:6]) for row in base) ^ set(tuple(row[:6]) for row in rows))
+        targets.append((f"Spares as in {settings['base']}", f"{len(base)} rows", f"{places} differ", places == 0))
+        states = {row[0]: row[6] for row in base}
+        differing = [row[0] for row in rows if states.get(row[0], row[6]) != row[6]]
 
     return {"level": args.level, "limit": limit, "size": (width, height), "spares": spares,
-            "clusters": clusters, "reach": reach, "far": logic[far], "far_cluster": clusters[int(owner[far])],
-            "counted": len(logic), "timed": len(timed), "targets": targets, "rows": rows}
+            "clusters": clusters, "serving": serving, "reach": reach, "far": logic[far],
+            "far_cluster": serving[int(owner[far])], "counted": len(logic), "timed": len(timed),
+            "targets": targets, "rows": rows, "used": used, "unnamed": unnamed, "missing": missing,
+            "differing": differing}
 
 
 def spare_rows(spares):
+    ordered = sorted(spares, key=lambda spare: (cluster_order(spare["cluster"]), spare["instance"]))
     return [[spare["instance"], spare["master"], spare["cluster"], f"{spare['x']:.3f}", f"{spare['y']:.3f}",
-             spare["clock"]] for spare in sorted(spares, key=lambda s: (cluster_order(s["cluster"]), s["instance"]))]
+             spare["clock"], "used" if spare["used"] else "unused", spare["change"]] for spare in ordered]
 
 
 def read_spare_list(path):
@@ -444,7 +580,10 @@ def write_outputs(result, args):
         stream.write(f"{sha256(args.def_file)}  {Path(args.def_file).resolve()}\n")
     with open(out / "marks.txt", "w") as stream:
         for cluster in clusters:
-            stream.write(f"cluster {cluster['name']} {cluster['x']:.3f} {cluster['y']:.3f}\n")
+            stream.write(f"cluster {cluster['name']} {cluster['x']:.3f} {cluster['y']:.3f} "
+                         f"{'serving' if cluster['serving'] else 'spent'}\n")
+        for spare in result["spares"]:
+            stream.write(f"spare {spare['instance']} {'used' if spare['used'] else 'unused'}\n")
         far = result["far"]
         stream.write(f"reach {(far[2] + far[4]) / 2:.3f} {(far[3] + far[5]) / 2:.3f} "
                      f"{result['far_cluster']['x']:.3f} {result['far_cluster']['y']:.3f} {result['reach']:.2f}\n")
@@ -453,26 +592,35 @@ def write_outputs(result, args):
     lines += [f"Layout      {Path(args.def_file).resolve()}",
               f"Outline     {result['size'][0]:.3f} x {result['size'][1]:.3f} um",
               f"Timing      func mode, slow corner, sign-off parasitics, the router's timer, {result['timed']} endpoints with a setup slack",
+              f"Change      {args.change or 'none'}{f' ({Path(args.patch).resolve()})' if args.patch else ''}",
               ""]
 
     lines += ["1. Clusters", "",
-              f"Centres are those of the bounding box of each cluster's cells. Slack is the worst setup "
-              f"slack of the endpoints within {result['limit']:g} um of the centre.", ""]
-    rows = [[c["name"], c["contents"], c["clock"], f"{c['x']:.2f}", f"{c['y']:.2f}", c["cells"], c["nearest"],
-             f"{c['farthest']:.2f}", c["endpoints"], format_slack(c["slack"]), c["worst"]] for c in clusters]
-    lines += table(rows, ["Cluster", "Contents", "Clock", "x (um)", "y (um)", "Cells", "Nearest cells",
+              f"Centres are those of the bounding box of each cluster's unused cells. A cluster with no "
+              f"unused spare beside its tie-low cell serves no area. Slack is the worst setup slack of "
+              f"the endpoints within {result['limit']:g} um of the centre.", ""]
+    rows = [[c["name"], c["contents"], c["clock"], f"{c['x']:.2f}", f"{c['y']:.2f}", c["cells"], c["used"],
+             c["nearest"], "-" if c["farthest"] is None else f"{c['farthest']:.2f}", c["endpoints"],
+             format_slack(c["slack"]), c["worst"]] for c in clusters]
+    lines += table(rows, ["Cluster", "Contents", "Clock", "x (um)", "y (um)", "Cells", "Used", "Nearest cells",
                           "Farthest (um)", "Endpoints", "Slack (ps)", "Worst endpoint"],
-                   "lllrrrrrrrl")
+                   "lllrrrrrrrrl")
     lines.append("")
 
-    lines += ["2. Spare cells by function", ""]
-    rows = [[c["name"]] + [c["counts"][kind] for kind in KINDS] + [c["cells"]] for c in clusters]
-    rows.append(["all"] + [sum(c["counts"][kind] for c in clusters) for kind in KINDS]
-                + [len(result["spares"])])
-    lines += table(rows, ["Cluster"] + KINDS + ["Cells"], "l" + "r" * (len(KINDS) + 1))
+    kinds = [kind for kind in KINDS if kind != "tielo"]
+    unused = [spare for spare in result["spares"] if not spare["used"] and spare["kind"] != "tielo"]
+    lines += ["2. Unused spare cells by function", "",
+              "The tie-low cell of each cluster is its tie and is not counted.", ""]
+    rows = []
+    for cluster in clusters:
+        counts = [sum(1 for spare in unused if spare["cluster"] == cluster["name"] and spare["kind"] == kind)
+                  for kind in kinds]
+        rows.append([cluster["name"]] + counts + [sum(counts)])
+    rows.append(["all"] + [sum(row[1 + index] for row in rows) for index in range(len(kinds))] + [len(unused)])
+    lines += table(rows, ["Cluster"] + kinds + ["Cells"], "l" + "r" * (len(kinds) + 1))
     lines.append("")
     masters = {}
-    for spare in result["spares"]:
+    for spare in unused:
         masters.setdefault((spare["kind"], spare["master"]), 0)
         masters[(spare["kind"], spare["master"])] += 1
     rows = [[FUNCTIONS[kind], master, count] for (kind, master), count
@@ -480,15 +628,34 @@ def write_outputs(result, args):
     lines += table(rows, ["Function", "Master", "Count"], "llr")
     lines.append("")
 
+    lines += ["3. Used spares", "",
+              f"A spare is used when a gate input leaves its cluster's tie-low net or its output has a net, "
+              f"or when the D of a flop leaves the tie-low net. The patch line is that of its spare "
+              f"statement.", ""]
+    rows = [[spare["instance"], spare["master"], spare["cluster"], spare["change"],
+             "-" if spare["named"] is None else spare["named"], " ".join(spare["joined"]) or "-"]
+            for spare in result["used"]]
+    if rows:
+        lines += table(rows, ["Instance", "Master", "Cluster", "Change", "Patch line", "Nets"], "llllrl")
+    else:
+        lines.append("None.")
+    lines.append("")
+    for name in result["missing"]:
+        lines.append(f"Taken by the patch but unused in the layout: {name}")
+    for name in result["differing"]:
+        lines.append(f"Used otherwise than in {LEVELS[result['level']]['base']}: {name}")
+    if result["missing"] or result["differing"]:
+        lines.append("")
+
     far = result["far"]
-    lines += ["3. Reach", "",
+    lines += ["4. Reach", "",
               f"Standard cells counted      {result['counted']} (taps, fillers, decaps and blocks left out)",
               f"Reach                       {result['reach']:.2f} um",
               f"Farthest cell               {far[0]} ({far[1]}) at {(far[2] + far[4]) / 2:.2f}, "
               f"{(far[3] + far[5]) / 2:.2f} um",
               f"Its nearest cluster         {result['far_cluster']['name']}", ""]
 
-    lines += ["4. Targets", ""]
+    lines += ["5. Targets", ""]
     rows = [[name, limit, measured, "PASS" if passed else "FAIL"]
             for name, limit, measured, passed in result["targets"]]
     lines += table(rows, ["Target", "Limit", "Measured", "Result"], "llll")
@@ -508,6 +675,8 @@ def main():
     parser.add_argument("--clocks", required=True, help="register_clocks.tsv of the timing session")
     parser.add_argument("--synth-netlist", help="synthesized netlist (top only)")
     parser.add_argument("--base", help="spares.tsv of revision A (revision B only)")
+    parser.add_argument("--change", help="name of the change that the layout's metal patch makes")
+    parser.add_argument("--patch", help="metal patch that the layout was made with")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -517,6 +686,8 @@ def main():
             raise ReportError("the top needs --synth-netlist")
         if settings["base"] and not args.base:
             raise ReportError(f"revision B needs --base, the spare list of {settings['base']}")
+        if bool(args.change) != bool(args.patch):
+            raise ReportError("a change needs its patch, and a patch its change")
         result = build(args)
         passed = write_outputs(result, args)
     except ReportError as error:
@@ -527,7 +698,8 @@ def main():
         if not ok:
             print(f"FAIL spare-check {args.level}: {name.lower()} {measured}, limit {limit}")
     slacks = [c["slack"] for c in result["clusters"] if c["slack"] is not None]
-    summary = (f"{len(result['clusters'])} clusters, {len(result['spares'])} cells, reach "
+    summary = (f"{len(result['clusters'])} clusters ({len(result['serving'])} serving), "
+               f"{len(result['spares'])} cells ({len(result['used'])} used), reach "
                f"{result['reach']:.2f} um (limit {result['limit']:g}), worst slack in reach "
                f"{format_slack(min(slacks) if slacks else None)} ps")
     print(f"{'PASS' if passed else 'FAIL'} spare-check {args.level}: {summary}")

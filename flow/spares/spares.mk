@@ -13,14 +13,27 @@ SPARES_PICTURE_WIDTH ?= 2400
 # Inputs
 # ==================================================================
 
-# Routed layouts of each level and revision
-SPARES_PORT_DEF      ?= $(PORT_BUILD)/results/6_final.def
-SPARES_PORT_REVB_DEF ?= $(PORT_REVB_BUILD)/results/6_final.def
-SPARES_TOP_DEF       ?= $(TOP_BUILD)/results/6_final.def
-SPARES_TOP_REVB_DEF  ?= $(TOP_REVB_BUILD)/results/6_final.def
+# Patched layouts of each level and revision
+SPARES_ECO           ?= $(SPARES_ROOT)/build/eco
+SPARES_PORT_DEF      ?= $(SPARES_ECO)/mbm_port/results/6_final.def
+SPARES_PORT_REVB_DEF ?= $(SPARES_ECO)/mbm_port_revb/results/6_final.def
+SPARES_TOP_DEF       ?= $(SPARES_ECO)/mbm_top/results/6_final.def
+SPARES_TOP_REVB_DEF  ?= $(SPARES_ECO)/mbm_top_revb/results/6_final.def
 
-# Revision B of the top is an ECO on revision A, so both revisions share
-# one synthesized netlist.
+# Change that took spares, and the metal patch of each level. Both
+# partition revisions take the one partition patch. With no change, the
+# report fails on any used spare.
+SPARES_CHANGE          ?= credit_overrun
+SPARES_PATCHES          = $(SPARES_ROOT)/eco/$(SPARES_CHANGE)
+SPARES_PORT_PATCH      ?= $(SPARES_PATCHES)/mbm_port.patch
+SPARES_PORT_REVB_PATCH ?= $(SPARES_PATCHES)/mbm_port.patch
+SPARES_TOP_PATCH       ?= $(SPARES_PATCHES)/mbm_top.patch
+SPARES_TOP_REVB_PATCH  ?= $(SPARES_PATCHES)/mbm_top_revb.patch
+spares_change           = $(if $(SPARES_CHANGE),--change $(SPARES_CHANGE) --patch $(1))
+
+# The netlist gives only the cell count that the top's spare share is
+# taken of. The patch adds no cell, so the count is that of the base
+# synthesis, which both top revisions are built from.
 SPARES_TOP_NETLIST   ?= $(TOP_BUILD)/mbm_top.synth.v
 
 # Parasitics at SS from each level's sign-off run, which make signoff
@@ -30,9 +43,9 @@ SPARES_PORT_REVB_SPEF ?= $(SPARES_ROOT)/build/signoff/mbm_port_revb/parasitics/S
 SPARES_TOP_SPEF       ?= $(SPARES_ROOT)/build/signoff/mbm_top/parasitics/SS.spef
 SPARES_TOP_REVB_SPEF  ?= $(SPARES_ROOT)/build/signoff/mbm_top_revb/parasitics/SS.spef
 
-# Partition views that each top revision was built with
-SPARES_TOP_VIEWS      ?= $(TOP_PORT_VIEWS)
-SPARES_TOP_REVB_VIEWS ?= $(TOP_REVB_PORT_VIEWS)
+# Views of the patched partition that each top revision takes
+SPARES_TOP_VIEWS      ?= $(SPARES_ECO)/mbm_port/views
+SPARES_TOP_REVB_VIEWS ?= $(SPARES_ECO)/mbm_port_revb/views
 
 spares_cell_lefs   := $(PORT_TECH_LEF) $(filter-out %/fakeram_256x64.lef,$(PORT_LEFS))
 spares_port_lefs   := $(PORT_TECH_LEF) $(PORT_LEFS)
@@ -70,18 +83,21 @@ define spares_report
 	exit $$status
 endef
 
-.PHONY: spare-check spare-check-port spare-check-top spare-check-port-revb spare-check-top-revb spare-drop-test
+.PHONY: spare-check spare-check-port spare-check-top spare-check-port-revb spare-check-top-revb spare-drop-test \
+        spare-use-test
 
 # ==================================================================
 # Levels and revisions
 # ==================================================================
 
 spare-check-port: $(SPARES_PORT_DEF)
-	$(call spares_report,mbm_port,$(SPARES_PORT_DEF),$(spares_port_lefs),$(PORT_SS_LIBS),$(PORT_SDC),,$(SPARES_PORT_SPEF))
+	$(call spares_report,mbm_port,$(SPARES_PORT_DEF),$(spares_port_lefs),$(PORT_SS_LIBS),$(PORT_SDC), \
+	  $(call spares_change,$(SPARES_PORT_PATCH)),$(SPARES_PORT_SPEF))
 
 spare-check-top: $(SPARES_TOP_DEF)
 	$(call spares_report,mbm_top,$(SPARES_TOP_DEF),$(spares_top_lefs), \
-	  $(spares_top_libs),$(TOP_SDC),--synth-netlist $(SPARES_TOP_NETLIST),$(SPARES_TOP_SPEF))
+	  $(spares_top_libs),$(TOP_SDC),--synth-netlist $(SPARES_TOP_NETLIST) $(call spares_change,$(SPARES_TOP_PATCH)), \
+	  $(SPARES_TOP_SPEF))
 
 # Revision B is held to the spare list of revision A, so each runs after
 # its revision A report.
@@ -90,11 +106,13 @@ spares_top_b_base  := --base $(SPARES_BUILD)/mbm_top/spares.tsv
 
 spare-check-port-revb: $(SPARES_PORT_REVB_DEF)
 	$(call spares_report,mbm_port_revb,$(SPARES_PORT_REVB_DEF),$(spares_port_lefs), \
-	  $(PORT_SS_LIBS),$(PORT_REVB_SDC),$(spares_port_b_base),$(SPARES_PORT_REVB_SPEF))
+	  $(PORT_SS_LIBS),$(PORT_REVB_SDC),$(spares_port_b_base) $(call spares_change,$(SPARES_PORT_REVB_PATCH)), \
+	  $(SPARES_PORT_REVB_SPEF))
 
 spare-check-top-revb: $(SPARES_TOP_REVB_DEF)
 	$(call spares_report,mbm_top_revb,$(SPARES_TOP_REVB_DEF),$(spares_top_b_lefs), \
-	  $(spares_top_b_libs),$(TOP_REVB_SDC),--synth-netlist $(SPARES_TOP_NETLIST) $(spares_top_b_base),$(SPARES_TOP_REVB_SPEF))
+	  $(spares_top_b_libs),$(TOP_REVB_SDC),--synth-netlist $(SPARES_TOP_NETLIST) $(spares_top_b_base) \
+	  $(call spares_change,$(SPARES_TOP_REVB_PATCH)),$(SPARES_TOP_REVB_SPEF))
 
 # Every level is reported, and the target fails if any of them failed.
 spare-check:
@@ -125,3 +143,50 @@ spare-drop-test: $(SPARES_PORT_DEF)
 	@grep -E '^Reach +<= [0-9.]+ um +[0-9.]+ um +FAIL$$' $(spares_drop)/mbm_port/report.txt \
 	  || { echo "FAIL spare-drop-test: the report failed, but not on its reach"; exit 1; }
 	@echo "PASS spare-drop-test: the partition report fails on its reach without cluster $(SPARES_DROP_CLUSTER)"
+
+# ==================================================================
+# Report on a partition with one cluster used up
+# ==================================================================
+
+# A test patch takes every spare of c07 in a copy of the release 1.2
+# partition, connections only. The report must list the 19 spares as
+# used by the change, give the reach of the layout without c07, and fail
+# once a spare line is taken out of the patch or one is added.
+SPARES_USE_DEF   ?= $(PORT_BUILD)/results/6_final.def
+SPARES_USE_SPEF  ?= $(PORT_BUILD)/results/6_final.spef
+spares_use       := $(SPARES_BUILD)/use_c07
+spares_use_patch := $(SPARES_ROOT)/tests/spares/use_c07.patch
+spares_use_run    = $(PYTHON) $(SPARES_DIR)/spare_report.py --level mbm_port --lef $(spares_port_lefs) \
+                      --endpoints $(spares_use)/mbm_port/endpoints.tsv --clocks $(spares_use)/mbm_port/register_clocks.tsv
+
+spare-use-test: $(SPARES_USE_DEF)
+	rm -rf $(spares_use) && mkdir -p $(spares_use)
+	$(PYTHON) $(SPARES_ROOT)/tests/spares/use_spares.py --def $(SPARES_USE_DEF) --patch $(spares_use_patch) \
+	  --out $(spares_use)/layout.def
+	-$(MAKE) --no-print-directory spare-check-port SPARES_BUILD=$(spares_use) SPARES_PORT_DEF=$(spares_use)/layout.def \
+	  SPARES_PORT_SPEF=$(SPARES_USE_SPEF) SPARES_CHANGE=use_test SPARES_PORT_PATCH=$(spares_use_patch)
+	@test "$$(grep -c '	c07	.*	used	use_test$$' $(spares_use)/mbm_port/spares.tsv)" = 19 \
+	  && test "$$(grep -c '	used	' $(spares_use)/mbm_port/spares.tsv)" = 19 \
+	  || { echo "FAIL spare-use-test: the spare list does not give the 19 spares of c07 as used by use_test"; exit 1; }
+	@grep -Eq '^Used spares named by the patch .* PASS$$' $(spares_use)/mbm_port/report.txt \
+	  || { echo "FAIL spare-use-test: the report does not match the patch to the layout"; exit 1; }
+
+# Same reach as the layout without c07
+	$(PYTHON) $(SPARES_ROOT)/tests/spares/drop_cluster.py --def $(SPARES_USE_DEF) --cluster c07 \
+	  --out $(spares_use)/drop.def
+	-$(spares_use_run) --def $(spares_use)/drop.def --out $(spares_use)/drop
+	@test "$$(grep -E '^Reach +[0-9]' $(spares_use)/mbm_port/report.txt)" = "$$(grep -E '^Reach +[0-9]' $(spares_use)/drop/report.txt)" \
+	  || { echo "FAIL spare-use-test: c07 used up still counts for reach"; exit 1; }
+
+# Patch and layout that disagree
+	grep -v spare_c07_flop1 $(spares_use_patch) > $(spares_use)/short.patch
+	{ cat $(spares_use_patch); echo "spare spare_c06_inv0 A=_07674_"; } > $(spares_use)/long.patch
+	@for patch in short long; do \
+	  if $(spares_use_run) --def $(spares_use)/layout.def --out $(spares_use)/$$patch \
+	      --change use_test --patch $(spares_use)/$$patch.patch > /dev/null; then \
+	    echo "FAIL spare-use-test: the report passed with the $$patch patch"; exit 1; \
+	  fi; \
+	  grep -Eq '^Used spares named by the patch .* FAIL$$' $(spares_use)/$$patch/report.txt \
+	    || { echo "FAIL spare-use-test: the report failed, but not on the $$patch patch"; exit 1; }; \
+	done
+	@echo "PASS spare-use-test: c07 used up is listed, out of reach, and held to its patch"
