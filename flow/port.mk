@@ -151,10 +151,13 @@ $(results)/3_3_place_gp.odb: $(stamps)/gpl.sha $(results)/2_floorplan.odb
 	$(port_flow) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	$(call port_def,3_3_place_gp)
 
-$(PORT_BUILD)/checks/gpl.pass: $(results)/3_3_place_gp.odb $(PORT_FLOW)/check_gpl.tcl $(PORT_CHECK)
+$(stamps)/checks.sha: FORCE
+	$(call port_stamp,$(PORT_FLOW)/check_gpl.tcl $(PORT_CHECK) $(PORT_BASE_SDC),)
+
+$(PORT_BUILD)/checks/gpl.pass: $(stamps)/checks.sha $(results)/3_3_place_gp.odb
 	@mkdir -p $(dir $@)
 	for mode in func shift; do \
-	  STAGE_ODB=$< SDC_FILE=$(PORT_BASE_SDC) FLOORPLAN_PLAN=$(PORT_BUILD)/floorplan.tcl \
+	  STAGE_ODB=$(results)/3_3_place_gp.odb SDC_FILE=$(PORT_BASE_SDC) FLOORPLAN_PLAN=$(PORT_BUILD)/floorplan.tcl \
 	    SLOW_LIBS="$(PORT_SS_LIBS)" CHECK_MODE=$$mode \
 	    $(PNR_RUN) $(PORT_FLOW)/check_gpl.tcl > $(logs)/3_3_check_$$mode.log 2>&1 \
 	    || { grep -A3 '^FAIL' $(logs)/3_3_check_$$mode.log | head -40; exit 1; }; \

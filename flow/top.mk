@@ -214,15 +214,21 @@ top-final: top-gds top-picture top-final-timing
 # Timing at placement and a picture
 # ==================================================================
 
-$(TOP_BUILD)/reports/3_place_timing.rpt: $(top_results)/3_place.odb $(TOP_FLOW)/report_timing.tcl
+$(top_stamps)/timing.sha: FORCE
+	$(call top_stamp,$(TOP_FLOW)/report_timing.tcl $(TOP_SDC),)
+
+$(top_stamps)/picture.sha: FORCE
+	$(call top_stamp,$(TOP_FLOW)/picture.tcl,)
+
+$(TOP_BUILD)/reports/3_place_timing.rpt: $(top_stamps)/timing.sha $(top_results)/3_place.odb
 	@mkdir -p $(dir $@)
-	STAGE_ODB=$< SDC_FILE=$(TOP_SDC) REPORT=$@ TIMING_LIBS="$(TOP_SS_LIBS) $(TOP_PORT_SLOW)" \
+	STAGE_ODB=$(top_results)/3_place.odb SDC_FILE=$(TOP_SDC) REPORT=$@ TIMING_LIBS="$(TOP_SS_LIBS) $(TOP_PORT_SLOW)" \
 	  FLOW_HOME=$(FLOW_HOME) PARASITICS=placement \
 	  $(PNR_RUN) $(TOP_FLOW)/report_timing.tcl > $(top_logs)/3_place_timing.log 2>&1 \
 	  || { tail -30 $(top_logs)/3_place_timing.log; exit 1; }
 
 # Routed timing at each corner, on extracted wires
-$(TOP_BUILD)/reports/6_final_timing_%.rpt: $(top_results)/6_final.gds $(TOP_FLOW)/report_timing.tcl
+$(TOP_BUILD)/reports/6_final_timing_%.rpt: $(top_stamps)/timing.sha $(top_results)/6_final.gds
 	@mkdir -p $(dir $@)
 	STAGE_ODB=$(top_results)/6_final.odb SDC_FILE=$(TOP_SDC) REPORT=$@ FLOW_HOME=$(FLOW_HOME) \
 	  TIMING_LIBS="$(if $(filter fast,$*),$(subst _SS_,_FF_,$(TOP_SS_LIBS)) $(TOP_PORT_FAST),$(TOP_SS_LIBS) $(TOP_PORT_SLOW))" \
@@ -233,7 +239,7 @@ $(TOP_BUILD)/reports/6_final_timing_%.rpt: $(top_results)/6_final.gds $(TOP_FLOW
 top-timing: $(TOP_BUILD)/reports/3_place_timing.rpt
 top-final-timing: $(TOP_BUILD)/reports/6_final_timing_slow.rpt $(TOP_BUILD)/reports/6_final_timing_fast.rpt
 
-$(TOP_BUILD)/mbm_top.png: $(top_results)/6_final.gds $(TOP_FLOW)/picture.tcl
+$(TOP_BUILD)/mbm_top.png: $(top_stamps)/picture.sha $(top_results)/6_final.gds
 	STAGE_DEF=$(top_results)/6_final.def PICTURE=$@ \
 	  TECH_LEF=$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 	  CELL_LEFS="$(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(TOP_PORT_LEF)" \
