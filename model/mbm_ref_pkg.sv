@@ -22,6 +22,16 @@ package mbm_ref_pkg;
   localparam int CHANNEL_REQ = 0;
   localparam int CHANNEL_RSP = 1;
 
+  // STATUS bits
+  localparam int STATUS_REPLY_NO_SLOT      = 0;
+  localparam int STATUS_RELEASE_NO_SLOT    = 1;
+  localparam int STATUS_FLIT_ERROR         = 2;
+  localparam int STATUS_SPILL_WRITE_ERROR  = 3;
+  localparam int STATUS_SPILL_READ_ERROR   = 4;
+  localparam int STATUS_FORWARD_BLOCKED    = 5;
+  localparam int STATUS_AXI_PROTOCOL_ERROR = 6;
+  localparam int STATUS_CREDIT_OVERRUN     = 7;
+
   // Slots returned at a grant or a NAK can run ahead of what the pins show
   // by the dispatch FIFO and the egress buffer, so the slot sum gets this much slack.
   localparam int SLOT_SLACK = DISPATCH_DEPTH + 4;
@@ -199,6 +209,10 @@ package mbm_ref_pkg;
     bit            spill_enable;
     bit            forward_blocked;
 
+    // STATUS bits set by dropped flits. The other bits are checked by the
+    // runs that cause them.
+    logic [7:0]    drop_status;
+
     mbm_record     records [int unsigned];
     int unsigned   streams [int][$];
     int unsigned   tags [int];
@@ -284,10 +298,16 @@ package mbm_ref_pkg;
       backoff         = int'(BACKOFF_RESET);
       spill_enable    = 0;
       forward_blocked = 0;
+      drop_status     = '0;
       for (int p = 0; p < PORTS; p++) begin
         ring_base[p] = 0;
         ring_size[p] = 0;
       end
+    endfunction
+
+    // A write of 1 clears a STATUS bit
+    function void status_written(logic [31:0] data);
+      drop_status &= ~data[7:0];
     endfunction
 
     // A retry limit of 0 acts as 1
@@ -338,9 +358,24 @@ package mbm_ref_pkg;
       return record;
     endfunction
 
+    // A flit on network 3 sets FLIT_ERROR. A flit of network 0 to 2 can only be
+    // dropped when the partner holds no credit of it, and it sets CREDIT_OVERRUN too.
+    function void dropped(mbm_record record, longint cycle);
+      trace(record.port, cycle, {"dropped ", flit_text(record.flit)});
+      drop_status[STATUS_FLIT_ERROR] = 1'b1;
+      if (record.net != int'(NET_ERR)) begin
+        if (credits[record.port][record.net] != 0)
+          error($sformatf("cycle %0d: port %0d flit to be dropped sent while the partner holds %0d credits of network %0d",
+                          cycle, record.port, credits[record.port][record.net], record.net));
+        drop_status[STATUS_CREDIT_OVERRUN] = 1'b1;
+      end
+    endfunction
+
     function void sent(mbm_record record, longint cycle);
-      if (record.state == FLIT_BOGUS)
+      if (record.state == FLIT_BOGUS) begin
+        dropped(record, cycle);
         return;
+      end
       record.state      = FLIT_SENT;
       record.sent_cycle = cycle;
       trace(record.port, cycle, {"sent ", flit_text(record.flit)});

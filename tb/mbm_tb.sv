@@ -18,19 +18,15 @@ module mbm_tb;
   localparam logic [11:0] REG_POOL      = 12'h00C;
   localparam logic [11:0] REG_RING_BUSY = 12'h010;
 
-  localparam int STATUS_REPLY_NO_SLOT     = 0;
-  localparam int STATUS_RELEASE_NO_SLOT   = 1;
-  localparam int STATUS_FLIT_ERROR        = 2;
-  localparam int STATUS_SPILL_WRITE_ERROR = 3;
-  localparam int STATUS_SPILL_READ_ERROR  = 4;
-  localparam int STATUS_FORWARD_BLOCKED   = 5;
-
   localparam real DISPATCH_RATE_MIN  = 1.99;
   localparam int  LATENCY_LIMIT      = 6;
   localparam int  SLOT_RETURN_LIMIT  = 6;
   localparam int  GRANT_TO_DISPATCH  = 2;
   localparam int  RESET_SETTLE       = 10;
   localparam int  WATCHDOG_CYCLES    = 150000;
+  localparam int  OVERRUN_WINDOW     = 60000;
+
+  localparam logic [31:0] STATUS_CREDIT_DROP = (32'h1 << STATUS_FLIT_ERROR) | (32'h1 << STATUS_CREDIT_OVERRUN);
 
   function automatic logic [11:0] reg_ring_base(int port);
     return 12'h100 + 12'(8 * port);
@@ -557,7 +553,7 @@ module mbm_tb;
   endtask
 
   // Idle: every credit back at the link partners, every slot back in the pool
-  task automatic check_idle(logic [31:0] status_expected, logic [31:0] status_mask = 32'h7F);
+  task automatic check_idle(logic [31:0] status_expected, logic [31:0] status_mask = 32'hFF);
     wait_credits_full(800);
     if (model.slots_in_use != 0)
       model.error($sformatf("cycle %0d: %0d reply slots still in use at idle", cycle, model.slots_in_use));
@@ -926,27 +922,27 @@ module mbm_tb;
     wait_presented(reply, 200);
     wait_cycles(20);
     apb_check(REG_POOL, 32'd1, 32'hFF);
-    apb_check(REG_STATUS, 32'h0, 32'h7F);
+    apb_check(REG_STATUS, 32'h0, 32'hFF);
 
     // Releases up to a full pool
     bench.extra_releases = REPLY_SLOTS - 1;
     wait_cycles(REPLY_SLOTS + 20);
     apb_check(REG_POOL, REPLY_SLOTS, 32'hFF);
-    apb_check(REG_STATUS, 32'h0, 32'h7F);
+    apb_check(REG_STATUS, 32'h0, 32'hFF);
 
     // A release and then a reply that find it full
     bench.extra_releases = 1;
     wait_cycles(20);
     apb_check(REG_POOL, REPLY_SLOTS, 32'hFF);
-    apb_check(REG_STATUS, 32'h1 << STATUS_RELEASE_NO_SLOT, 32'h7F);
+    apb_check(REG_STATUS, 32'h1 << STATUS_RELEASE_NO_SLOT, 32'hFF);
     model.slots_in_use++;
     reply = bench.queue_new(rng, model, 5, NET_RSP);
     wait_presented(reply, 200);
     wait_cycles(20);
     apb_check(REG_POOL, REPLY_SLOTS, 32'hFF);
-    apb_check(REG_STATUS, both, 32'h7F);
+    apb_check(REG_STATUS, both, 32'hFF);
     apb_write(REG_STATUS, both);
-    apb_check(REG_STATUS, 32'h0, 32'h7F);
+    apb_check(REG_STATUS, 32'h0, 32'hFF);
 
     // The surplus stays in the pool until a core reset
     core_reset(20);
@@ -995,7 +991,7 @@ module mbm_tb;
       model.error("no forward was refused");
     check_idle(32'h1 << STATUS_FORWARD_BLOCKED);
     apb_write(REG_STATUS, 32'h1 << STATUS_FORWARD_BLOCKED);
-    apb_check(REG_STATUS, 32'h0, 32'h7F);
+    apb_check(REG_STATUS, 32'h0, 32'hFF);
 
     // Lower limit, longer backoff
     set_retry(2, 40);
@@ -1271,9 +1267,9 @@ module mbm_tb;
     if (write_naks != expected_naks || model.drop_count - drops != expected_drops || expected_drops < 3)
       model.error($sformatf("ports %0d and %0d: %0d write-error NAKs and %0d drops, expected %0d and %0d", a, b,
                             write_naks, model.drop_count - drops, expected_naks, expected_drops));
-    apb_check(REG_STATUS, (32'h1 << STATUS_SPILL_WRITE_ERROR) | (32'h1 << STATUS_SPILL_READ_ERROR), 32'h7F);
+    apb_check(REG_STATUS, (32'h1 << STATUS_SPILL_WRITE_ERROR) | (32'h1 << STATUS_SPILL_READ_ERROR), 32'hFF);
     apb_write(REG_STATUS, (32'h1 << STATUS_SPILL_WRITE_ERROR) | (32'h1 << STATUS_SPILL_READ_ERROR));
-    apb_check(REG_STATUS, 32'h0, 32'h7F);
+    apb_check(REG_STATUS, 32'h0, 32'hFF);
 
     // Source counts are back at zero, so nothing spills any more
     set_spill(0);
@@ -1427,7 +1423,7 @@ module mbm_tb;
     apb_check(REG_RETRY, 32'h0000_1003);
     apb_check(reg_ring_size(0), 32'h0);
     apb_check(reg_ring_base(0), 32'h0);
-    apb_check(REG_STATUS, 32'h0, 32'h7F);
+    apb_check(REG_STATUS, 32'h0, 32'hFF);
 
     // Traffic goes on, and source 0 is now NAKed with the ring off
     wait_cycles(600);
@@ -1493,7 +1489,7 @@ module mbm_tb;
     // Defaults
     apb_check(REG_CTRL, 32'h0);
     apb_check(REG_RETRY, 32'h0000_1003);
-    apb_check(REG_STATUS, 32'h1 << STATUS_FLIT_ERROR);
+    apb_check(REG_STATUS, STATUS_CREDIT_DROP);
     apb_check(REG_RING_BUSY, 32'h0);
     for (int p = 0; p < PORTS; p++) begin
       apb_check(reg_ring_base(p), 32'h0);
@@ -1535,16 +1531,16 @@ module mbm_tb;
     apb_check(REG_CTRL, 32'h0);
 
     // Sticky flit error and its clear
-    apb_check(REG_STATUS, 32'h1 << STATUS_FLIT_ERROR, 32'h7F);
+    apb_check(REG_STATUS, STATUS_CREDIT_DROP, 32'hFF);
     apb_write(REG_STATUS, 32'h0);
-    apb_check(REG_STATUS, 32'h1 << STATUS_FLIT_ERROR, 32'h7F);
+    apb_check(REG_STATUS, STATUS_CREDIT_DROP, 32'hFF);
     apb_write(REG_STATUS, ~(32'h1 << STATUS_FLIT_ERROR));
-    apb_check(REG_STATUS, 32'h1 << STATUS_FLIT_ERROR, 32'h7F);
+    apb_check(REG_STATUS, 32'h1 << STATUS_FLIT_ERROR, 32'hFF);
     apb_write(REG_STATUS, 32'h1 << STATUS_FLIT_ERROR);
-    apb_check(REG_STATUS, 32'h0, 32'h7F);
+    apb_check(REG_STATUS, 32'h0, 32'hFF);
     bench.bogus[5].push_back(model.create_bogus(rng, 5, int'(NET_ERR), 13));
     wait_cycles(40);
-    apb_check(REG_STATUS, 32'h1 << STATUS_FLIT_ERROR, 32'h7F);
+    apb_check(REG_STATUS, 32'h1 << STATUS_FLIT_ERROR, 32'hFF);
     apb_write(REG_STATUS, 32'h1 << STATUS_FLIT_ERROR);
     wait_credits_full(1500);
 
@@ -1573,6 +1569,135 @@ module mbm_tb;
     apb_check(reg_ring_base(1), 32'h000A_0000);
     model.ring_base[1] = 32'h000A_0000;
     check_idle(32'h0);
+
+    check_credit_overruns();
+    check_idle(32'h0);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Credit overruns
+  // ------------------------------------------------------------------
+
+  task automatic status_check();
+    apb_check(REG_STATUS, {24'h0, model.drop_status});
+  endtask
+
+  task automatic status_clear(logic [31:0] bits);
+    apb_write(REG_STATUS, bits);
+    model.status_written(bits);
+  endtask
+
+  task automatic send_dropped(int port, int net);
+    bench.bogus[port].push_back(model.create_bogus(rng, port, net, port));
+    wait_cycles(10);
+  endtask
+
+  task automatic apb_reset_pulse();
+    #3.1ns;
+    presetn = 1'b0;
+    repeat (3) @(posedge pclk);
+    #1.3ns;
+    presetn = 1'b1;
+  endtask
+
+  // FLIT_ERROR and CREDIT_OVERRUN must load on one clk edge. Each trial moves
+  // the drop one cycle against back-to-back reads of STATUS, so that some
+  // read samples the edge where both load. Because pclk drifts against clk,
+  // a read now and then starts one cycle earlier or later than the last, and
+  // a sweep that moves the drop the same way as the drift can skip an offset.
+  // The sweep therefore runs in both directions, each over one and a half
+  // read periods.
+  task automatic overrun_read_sweep(int period);
+    logic [31:0] data;
+    bit          error;
+    bit          both;
+    int          steps;
+    steps = period + period / 2;
+    for (int trial = 0; trial < 2 * steps; trial++) begin
+      mbm_record flit;
+      int        offset;
+      int        port;
+      offset = (trial < steps) ? trial : 2 * steps - 1 - trial;
+      port   = trial % PORTS;
+      flit   = model.create_bogus(rng, port, trial % NETWORKS, port);
+      both   = 0;
+      fork
+        begin
+          @(posedge pclk);
+          wait_cycles(offset + 1);
+          bench.bogus[port].push_back(flit);
+        end
+        for (int i = 0; i < 10 && !both; i++) begin
+          apb_read(REG_STATUS, data, error);
+          if (error || (data !== 32'h0 && data !== STATUS_CREDIT_DROP))
+            model.error($sformatf("cycle %0d: STATUS reads %h (pslverr %0d) after a credit drop on port %0d, offset %0d",
+                                  cycle, data, error, port, offset));
+          both = data[STATUS_FLIT_ERROR] && data[STATUS_CREDIT_OVERRUN];
+        end
+      join
+      if (!both)
+        model.error($sformatf("cycle %0d: credit drop on port %0d never set STATUS bits 2 and 7", cycle, port));
+      status_clear(STATUS_CREDIT_DROP);
+      status_check();
+    end
+  endtask
+
+  // The partners hold no credit until link_rx_ready rises, so every flit of
+  // networks 0 to 2 sent before then is a credit drop.
+  task automatic check_credit_overruns();
+    logic [31:0] data;
+    bit          error;
+    longint      opened;
+    longint      start;
+    int          period;
+    for (int p = 0; p < PORTS; p++)
+      bench.ready_delay[p] = OVERRUN_WINDOW;
+    core_reset(20);
+    opened = cycle;
+    wait_cycles(60);
+    apb_check(REG_STATUS, 32'h0);
+
+    // Every partition route to bit 7, and network 3 on every port
+    for (int p = 0; p < PORTS; p++) begin
+      send_dropped(p, p % NETWORKS);
+      status_check();
+      status_clear(32'h1 << STATUS_CREDIT_OVERRUN);
+      status_check();
+      status_clear(32'h1 << STATUS_FLIT_ERROR);
+      status_check();
+      send_dropped(p, NET_ERR);
+      status_check();
+      status_clear(32'h1 << STATUS_FLIT_ERROR);
+    end
+
+    // A clear of bit 2 leaves bit 7
+    send_dropped(4, NET_FWD);
+    status_clear(32'h1 << STATUS_FLIT_ERROR);
+    status_check();
+    status_clear(32'h1 << STATUS_CREDIT_OVERRUN);
+    status_check();
+
+    // Back-to-back reads while a credit drop lands
+    apb_read(REG_STATUS, data, error);
+    start = cycle;
+    apb_read(REG_STATUS, data, error);
+    period = int'(cycle - start);
+    $display("INFO STATUS read period %0d cycles", period);
+    overrun_read_sweep(period);
+
+    // Kept over an APB reset, cleared by a core reset
+    send_dropped(7, NET_REQ);
+    apb_reset_pulse();
+    status_check();
+    if (cycle - opened >= OVERRUN_WINDOW)
+      model.error($sformatf("cycle %0d: credit overrun checks ran past link_rx_ready", cycle));
+    for (int p = 0; p < PORTS; p++)
+      bench.ready_delay[p] = 0;
+    core_reset(20);
+    wait_cycles(60);
+    apb_check(REG_STATUS, 32'h0);
+    status_check();
+    wait_credits_full(1500);
   endtask
 
   // ------------------------------------------------------------------
@@ -1612,7 +1737,7 @@ module mbm_tb;
     set_spill(1);
     drain(20000);
     bench.block_percent = 0;
-    check_idle(32'h0, 32'h67);
+    check_idle(32'h0, 32'hE7);
   endtask
 
   // ------------------------------------------------------------------
