@@ -15,22 +15,26 @@ include flow/handoff.mk
 include tests/tests.mk
 include flow/checks/checks.mk
 include flow/eco/eco.mk
+include flow/patched.mk
 -include model/murphi/model.mk
 
 .DEFAULT_GOAL := help
-.PHONY: help ci function early signoff release revb-checks depth-check
+.PHONY: help ci function early signoff release reva-checks revb-checks depth-check
 
 help:
 	@echo "make ci                checks run on every landing"
 	@echo "make function          bench, mutants and coverage of both levels"
 	@echo "make port-gpl          partition through global placement and equivalence"
 	@echo "make early             early sign-off of both levels"
-	@echo "make signoff           both levels and both revisions to GDS, whole sign-off"
+	@echo "make signoff           1.3 layouts of both levels and revisions, whole sign-off and checks"
 	@echo "make release           make signoff under the release bars, then make handoff"
+	@echo "make reference         synthesis of the 1.3 RTL, the reference of the equivalence"
+	@echo "make patched           1.3 layouts, metal patches on the 1.2 layouts (ECO_CHANGE_DIR)"
+	@echo "make patched-LEVEL     one of them, LEVEL port, port-revb, top or top-revb"
 	@echo "make top-place         top level through placement"
 	@echo "make port-revb-final   partition revision B as an ECO on revision A"
 	@echo "make top-revb-final    top level revision B as an ECO on revision A"
-	@echo "make handoff           hand-off files of both levels and revisions"
+	@echo "make handoff           hand-off files of the 1.3 layouts, both levels and revisions"
 	@echo "make eco               metal patch on a released layout (ECO_LEVEL, ECO_START, ECO_PATCH)"
 	@echo "make eco-trial-LEVEL   trial patch and its sign-off checks, LEVEL mbm_port, mbm_top or mbm_top_revb"
 	@echo "make eco-reject-check  the ECO stage refuses bad patches and nets rerouted outside the patch"
@@ -38,7 +42,8 @@ help:
 	@echo "make xprop-check       control outputs known after reset, both levels"
 	@echo "make replay-check      seeded random runs on RTL and routed top, equal digests"
 	@echo "make hier-checks       flat timing, clock, Vt, utilization, channel and IR checks"
-	@echo "make revb-checks       the same scan, reset and hierarchy checks on revision B"
+	@echo "make reva-checks       scan, reset, replay and hierarchy checks on the 1.3 layouts"
+	@echo "make revb-checks       the same checks on revision B"
 	@echo "make spare-check       spare clusters, reach and slack of both levels and revisions"
 	@echo "make model             protocol models (outside CI)"
 	@echo "make depth-check       two-stream workload at look-ahead depths 2 and 6"
@@ -58,26 +63,45 @@ function:
 # ==================================================================
 
 # The top's early run times the partitions by their views, which the
-# partition flow writes from its routed layout in a few minutes.
+# partition flow writes from its routed layout in a few minutes. It reads
+# the released partition's views, because the patched ones come only from
+# the metal patch, which CI does not run. An early run reads its own
+# database in place of the configuration's files, so the reference
+# synthesis is not needed here.
 early: port-gpl port-views top-synth
 	signoff run signoff/mbm_port.toml --early $(PORT_BUILD)/results/3_3_place_gp.def --out $(BUILD)/signoff/early_port
-	signoff run signoff/mbm_top.toml --early $(TOP_BUILD)/mbm_top.synth.v --out $(BUILD)/signoff/early_top
+	signoff run signoff/mbm_top.toml --early $(TOP_BUILD)/mbm_top.synth.v -D port_build=build/mbm_port \
+	  --out $(BUILD)/signoff/early_top
 
 # ==================================================================
-# Whole sign-off of both levels
+# Whole sign-off of the 1.3 layouts
 # ==================================================================
 
 # Every check runs whatever the verdict of the one before, and the target
 # fails if any of them failed.
 SIGNOFF_ARGS ?=
 
-signoff: port-final top-final port-revb-final top-revb-final
+signoff_bases := base-check-mbm_port base-check-mbm_port_revb base-check-mbm_top base-check-mbm_top_revb
+
+# Revision B's second judgments hold only the revision B rules against
+# revision A of 1.3, so they run the frozen check alone. The release bars
+# refuse --only, so under them a frozen check left open by a pending row
+# fails here.
+# $(call signoff_second,configuration)
+signoff_second = signoff run signoff/$(1).toml --only frozen --out $(BUILD)/signoff/$(1) \
+                   > $(BUILD)/signoff/$(1).log 2>&1; result=$$?; cat $(BUILD)/signoff/$(1).log; \
+                 test $$result = 0 $(if $(filter --release,$(SIGNOFF_ARGS)),&& grep -q '^PASS  *frozen' $(BUILD)/signoff/$(1).log)
+
+signoff: port-final top-final port-revb-final top-revb-final $(signoff_bases) patched reference
+	@mkdir -p $(BUILD)/signoff
 	@status=0; \
 	signoff run signoff/mbm_port.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/mbm_port || status=1; \
 	signoff run signoff/mbm_top.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/mbm_top || status=1; \
 	signoff run signoff/mbm_port_revb.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/mbm_port_revb || status=1; \
 	signoff run signoff/mbm_top_revb.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/mbm_top_revb || status=1; \
-	$(MAKE) --no-print-directory -k scan-check xprop-check replay-check hier-checks || status=1; \
+	$(call signoff_second,mbm_port_revb_against_a) || status=1; \
+	$(call signoff_second,mbm_top_revb_against_a) || status=1; \
+	$(MAKE) --no-print-directory reva-checks || status=1; \
 	$(MAKE) --no-print-directory revb-checks || status=1; \
 	$(MAKE) --no-print-directory spare-check || status=1; \
 	exit $$status
@@ -88,16 +112,36 @@ release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS=--release
 	$(MAKE) --no-print-directory handoff
 
+# ==================================================================
+# Project checks on the 1.3 layouts
+# ==================================================================
+
+# The checks read a level's layout from the folder they are given, so the
+# patched folders are passed to their own makefiles and the base flow's
+# rules never see them.
+reva-checks:
+	@status=0; \
+	$(MAKE) --no-print-directory -f tests/tests.mk -k scan-check xprop-check replay-check \
+	  PORT_BUILD=$(PATCHED_PORT) TOP_BUILD=$(PATCHED_TOP) TESTS_BUILD=$(BUILD)/tests || status=1; \
+	$(MAKE) --no-print-directory -f flow/checks/checks.mk -k hier-checks CHECKS_BUILD=$(BUILD)/checks \
+	  CHECKS_PORT_SIGNOFF=$(BUILD)/signoff/mbm_port CHECKS_TOP_SIGNOFF=$(BUILD)/signoff/mbm_top \
+	  CHECKS_PORT_LEF=$(PATCHED_PORT)/views/mbm_port.lef HIER_SDC=$(TOP_SDC) || status=1; \
+	exit $$status
+
 # Revision B has the scan chains and registers of revision A, and is
-# checked by the same scripts on its own layouts and sign-off runs.
+# checked by the same scripts on its own layouts and sign-off runs. The
+# partition comparison is told not to rebuild the patched layout, which
+# only the metal patch writes.
 revb-checks:
 	@status=0; \
-	$(MAKE) --no-print-directory port-revb-compare || status=1; \
+	$(MAKE) --no-print-directory -f flow/port.mk -f flow/port_revb.mk port-revb-compare \
+	  PORT_REVB_BUILD=$(PATCHED_PORT_REVB) PORT_REVB_START_DEF=$(PATCHED_PORT)/results/6_final.def \
+	  -o $(PATCHED_PORT_REVB)/results/6_final.gds || status=1; \
 	$(MAKE) --no-print-directory -f tests/tests.mk -k scan-check xprop-check replay-check \
-	  PORT_BUILD=$(PORT_REVB_BUILD) TOP_BUILD=$(TOP_REVB_BUILD) TESTS_BUILD=$(BUILD)/tests_revb || status=1; \
+	  PORT_BUILD=$(PATCHED_PORT_REVB) TOP_BUILD=$(PATCHED_TOP_REVB) TESTS_BUILD=$(BUILD)/tests_revb || status=1; \
 	$(MAKE) --no-print-directory -f flow/checks/checks.mk -k hier-checks CHECKS_BUILD=$(BUILD)/checks_revb \
 	  CHECKS_PORT_SIGNOFF=$(BUILD)/signoff/mbm_port_revb CHECKS_TOP_SIGNOFF=$(BUILD)/signoff/mbm_top_revb \
-	  CHECKS_PORT_LEF=$(PORT_REVB_BUILD)/views/mbm_port.lef HIER_SDC=$(TOP_REVB_SDC) || status=1; \
+	  CHECKS_PORT_LEF=$(PATCHED_PORT_REVB)/views/mbm_port.lef HIER_SDC=$(TOP_REVB_SDC) || status=1; \
 	exit $$status
 
 # ==================================================================
