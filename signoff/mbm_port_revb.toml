@@ -5,25 +5,26 @@
 include = "signoff/mbm_port.limits.toml"
 design  = "designs/mbm_port.json"
 
-# The RTL is that of revision A, so its synthesized netlist stays the
-# reference of the equivalence check.
+# The RTL is that of revision A, so the synthesized 1.3 RTL of revision
+# A is the reference of the equivalence check.
 [files]
-synth = "build/mbm_port/results/1_2_yosys.v"
-def   = "build/mbm_port_revb/results/6_final.def"
-gds   = "build/mbm_port_revb/results/6_final.gds"
+synth = "build/reference/mbm_port/mbm_port.v"
+def   = "build/eco/mbm_port_revb/results/6_final.def"
+gds   = "build/eco/mbm_port_revb/results/6_final.gds"
 
 # ------------------------------------------------------------------
-# Change against revision A
+# Frozen against revision B's release 1.2 layout
 # ------------------------------------------------------------------
 
-# The ECO repairs only what misses, and nothing misses under the
-# revision B budgets, so the layout is that of revision A. Sign-off
-# refuses a start DEF that equals the final DEF byte for byte, so the
-# start is revision A's routed netlist, and placement, pins and outline
-# are compared by make port-revb-compare.
+# The metal patch of revision A goes on revision B's own 1.2 layout. The
+# base layers, pins, outline, clock tree, ports and power straps stay as
+# in 1.2, and the logic is judged by the equivalence alone. The revision
+# B rules against revision A are held by mbm_port_revb_against_a.toml.
 [frozen]
-start = "build/mbm_port/results/6_final.v"
-keep  = ["ports", "netlist", "clock_tree", "logic"]
+start  = "build/mbm_port_revb/results/6_final.def"
+keep   = ["base_layers", "pins", "outline", "clock_tree", "ports"]
+layers = ["M8", "M9"]
+reason = "the credit-drop pulse of release 1.3 is a metal-only change of the 1.2 layout"
 
 # ------------------------------------------------------------------
 # Modes
@@ -86,8 +87,8 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 
 [[allow]]
 what   = "constant_output"
-names  = ["spare_out[0]", "spare_out[1]", "spare_out[2]", "spare_out[3]"]
-reason = "spare outputs are tied low until a metal-only change wires them to spare cells"
+names  = ["spare_out[1]", "spare_out[2]", "spare_out[3]"]
+reason = "spare outputs are tied low until a metal-only change wires them to spare cells, and spare_out[0] carries the credit-drop pulse from release 1.3"
 
 [[allow]]
 what   = "unread_input"

@@ -6,10 +6,29 @@ include = "signoff/mbm_top.limits.toml"
 design  = "design.json"
 patience = 3
 
+# Partitions of release 1.3
+[vars]
+port_build = "build/eco/mbm_port"
+
 [files]
-synth = "build/mbm_top/mbm_top.synth.v"
-def   = "build/mbm_top/results/6_final.def"
-gds   = "build/mbm_top/results/6_final.gds"
+synth = "build/reference/mbm_top/mbm_top.v"
+def   = "build/eco/mbm_top/results/6_final.def"
+gds   = "build/eco/mbm_top/results/6_final.gds"
+
+# ------------------------------------------------------------------
+# Frozen against the release 1.2 layout
+# ------------------------------------------------------------------
+
+# Release 1.3 changes the function in metal only. The cells, their places
+# and the fill, the pins, the outline, the clock tree, the ports and the
+# power straps stay as in 1.2. A frozen logic table refuses any change of
+# function, so the logic is judged by the equivalence with the
+# synthesized 1.3 RTL alone.
+[frozen]
+start  = "build/mbm_top/results/6_final.def"
+keep   = ["base_layers", "pins", "outline", "clock_tree", "ports"]
+layers = ["M8", "M9"]
+reason = "CREDIT_OVERRUN of release 1.3 is a metal-only change of the 1.2 layout"
 
 # ------------------------------------------------------------------
 # Modes
@@ -62,9 +81,9 @@ name = "fakeram_256x64"
 
 [[macro]]
 name = "mbm_port"
-lef  = "build/mbm_port/views/mbm_port.lef"
-gds  = "build/mbm_port/results/6_final.gds"
-lib  = { slow = "build/mbm_port/views/mbm_port_slow.lib", fast = "build/mbm_port/views/mbm_port_fast.lib", typical = "build/mbm_port/views/mbm_port_typ.lib" }
+lef  = "$port_build/views/mbm_port.lef"
+gds  = "$port_build/results/6_final.gds"
+lib  = { slow = "$port_build/views/mbm_port_slow.lib", fast = "$port_build/views/mbm_port_fast.lib", typical = "$port_build/views/mbm_port_typ.lib" }
 
 # ------------------------------------------------------------------
 # Scan
