@@ -10,11 +10,12 @@ HANDOFF_DIR  ?= $(HANDOFF_ROOT)/build/handoff
 # Inputs
 # ==================================================================
 
-# Layout folders of each revision and level
-HANDOFF_REVA_PORT ?= $(PORT_BUILD)
-HANDOFF_REVA_TOP  ?= $(TOP_BUILD)
-HANDOFF_REVB_PORT ?= $(PORT_REVB_BUILD)
-HANDOFF_REVB_TOP  ?= $(TOP_REVB_BUILD)
+# Layout folders of each revision and level, the release 1.3 layouts
+# that the metal patches write
+HANDOFF_REVA_PORT ?= $(HANDOFF_ROOT)/build/eco/mbm_port
+HANDOFF_REVA_TOP  ?= $(HANDOFF_ROOT)/build/eco/mbm_top
+HANDOFF_REVB_PORT ?= $(HANDOFF_ROOT)/build/eco/mbm_port_revb
+HANDOFF_REVB_TOP  ?= $(HANDOFF_ROOT)/build/eco/mbm_top_revb
 
 # Sign-off run folders, which give the parasitics, the constraints with
 # each mode resolved, and the timing reports.
@@ -23,8 +24,11 @@ HANDOFF_REVA_TOP_SIGNOFF  ?= $(HANDOFF_ROOT)/build/signoff/mbm_top
 HANDOFF_REVB_PORT_SIGNOFF ?= $(HANDOFF_ROOT)/build/signoff/mbm_port_revb
 HANDOFF_REVB_TOP_SIGNOFF  ?= $(HANDOFF_ROOT)/build/signoff/mbm_top_revb
 
-HANDOFF_REVA_TOP_SDC ?= $(TOP_SDC)
-HANDOFF_REVB_TOP_SDC ?= $(TOP_REVB_SDC)
+# The base flow may read the 1.2 snapshot of the partition's constraints,
+# so the 1.3 file is named here.
+HANDOFF_REVA_PORT_SDC ?= $(HANDOFF_ROOT)/flow/constraints/mbm_port.sdc
+HANDOFF_REVA_TOP_SDC  ?= $(TOP_SDC)
+HANDOFF_REVB_TOP_SDC  ?= $(TOP_REVB_SDC)
 
 # Flat timing of each revision, from the hierarchy checks
 HANDOFF_REVA_FLAT ?= $(HANDOFF_ROOT)/build/checks/hier_timing.txt
@@ -94,7 +98,7 @@ $(eval $(call handoff_top_views,$(HANDOFF_REVB_TOP),$(HANDOFF_REVB_PORT)/views,$
 .PHONY: handoff handoff-reva handoff-revb handoff-reva-port handoff-reva-top handoff-revb-port handoff-revb-top
 
 handoff-reva-port: $(HANDOFF_REVA_PORT)/results/6_final.gds $(HANDOFF_REVA_PORT)/views/mbm_port.lef
-	$(call handoff_level,reva,mbm_port,$(HANDOFF_REVA_PORT),$(HANDOFF_REVA_PORT_SIGNOFF),$(PORT_SDC))
+	$(call handoff_level,reva,mbm_port,$(HANDOFF_REVA_PORT),$(HANDOFF_REVA_PORT_SIGNOFF),$(HANDOFF_REVA_PORT_SDC))
 
 handoff-reva-top: $(HANDOFF_REVA_TOP)/views/mbm_top.lef
 	$(call handoff_level,reva,mbm_top,$(HANDOFF_REVA_TOP),$(HANDOFF_REVA_TOP_SIGNOFF),$(HANDOFF_REVA_TOP_SDC), \
