@@ -35,6 +35,14 @@ define patched_stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
+# The stage's trials write into the same folders, so a layout folder that
+# holds another patch loses its stamp and is patched again.
+# $(call patched_layout_stamp,inputs,settings,patch,layout folder)
+define patched_layout_stamp
+	@cmp -s $(3) $(4)/reports/change.patch || rm -f $@
+	$(call patched_stamp,$(1) $(3),$(2))
+endef
+
 .PHONY: reference reference-port reference-top patched patched-port patched-port-revb \
         patched-top patched-top-revb
 
@@ -102,15 +110,15 @@ endef
 # The same patch goes on each revision's own 1.2 layout, and each start
 # passes its base check before it is read.
 $(patched_stamps)/mbm_port.sha: FORCE | base-check-mbm_port
-	$(call patched_stamp,$(results)/6_final.def $(results)/6_final.gds $(patched_change)/mbm_port.patch \
-	  $(patched_stage) $(PORT_FLOW)/config.mk,mbm_port)
+	$(call patched_layout_stamp,$(results)/6_final.def $(results)/6_final.gds $(patched_stage) \
+	  $(PORT_FLOW)/config.mk,mbm_port,$(patched_change)/mbm_port.patch,$(PATCHED_PORT))
 
 $(PATCHED_PORT)/results/6_final.gds: $(patched_stamps)/mbm_port.sha
 	$(call patched_eco,mbm_port,$(results)/6_final.def,$(patched_change)/mbm_port.patch,$(PATCHED_PORT))
 
 $(patched_stamps)/mbm_port_revb.sha: FORCE | base-check-mbm_port_revb
-	$(call patched_stamp,$(port_revb_results)/6_final.def $(port_revb_results)/6_final.gds \
-	  $(patched_change)/mbm_port.patch $(patched_stage) $(PORT_FLOW)/config.mk,mbm_port_revb)
+	$(call patched_layout_stamp,$(port_revb_results)/6_final.def $(port_revb_results)/6_final.gds $(patched_stage) \
+	  $(PORT_FLOW)/config.mk,mbm_port_revb,$(patched_change)/mbm_port.patch,$(PATCHED_PORT_REVB))
 
 $(PATCHED_PORT_REVB)/results/6_final.gds: $(patched_stamps)/mbm_port_revb.sha
 	$(call patched_eco,mbm_port_revb,$(port_revb_results)/6_final.def,$(patched_change)/mbm_port.patch,$(PATCHED_PORT_REVB))
@@ -139,17 +147,17 @@ patched-port-revb: $(PATCHED_PORT_REVB)/results/6_final.gds $(PATCHED_PORT_REVB)
 # and the GDS merge. Revision B is patched on its own 1.2 layout, never
 # on a patched revision A.
 $(patched_stamps)/mbm_top.sha: $(PATCHED_PORT)/views/mbm_port.lef FORCE | base-check-mbm_top
-	$(call patched_stamp,$(top_results)/6_final.def $(top_results)/6_final.gds $(patched_change)/mbm_top.patch \
-	  $(patched_stage) $(TOP_FLOW)/config.mk $(PATCHED_PORT)/views/mbm_port.lef \
-	  $(PATCHED_PORT)/results/6_final.gds,mbm_top)
+	$(call patched_layout_stamp,$(top_results)/6_final.def $(top_results)/6_final.gds $(patched_stage) \
+	  $(TOP_FLOW)/config.mk $(PATCHED_PORT)/views/mbm_port.lef $(PATCHED_PORT)/results/6_final.gds, \
+	  mbm_top,$(patched_change)/mbm_top.patch,$(PATCHED_TOP))
 
 $(PATCHED_TOP)/results/6_final.gds: $(patched_stamps)/mbm_top.sha
 	$(call patched_eco,mbm_top,$(top_results)/6_final.def,$(patched_change)/mbm_top.patch,$(PATCHED_TOP),$(PATCHED_PORT))
 
 $(patched_stamps)/mbm_top_revb.sha: $(PATCHED_PORT_REVB)/views/mbm_port.lef FORCE | base-check-mbm_top_revb
-	$(call patched_stamp,$(top_revb_results)/6_final.def $(top_revb_results)/6_final.gds \
-	  $(patched_change)/mbm_top_revb.patch $(patched_stage) $(TOP_FLOW)/config.mk \
-	  $(PATCHED_PORT_REVB)/views/mbm_port.lef $(PATCHED_PORT_REVB)/results/6_final.gds,mbm_top_revb)
+	$(call patched_layout_stamp,$(top_revb_results)/6_final.def $(top_revb_results)/6_final.gds $(patched_stage) \
+	  $(TOP_FLOW)/config.mk $(PATCHED_PORT_REVB)/views/mbm_port.lef $(PATCHED_PORT_REVB)/results/6_final.gds, \
+	  mbm_top_revb,$(patched_change)/mbm_top_revb.patch,$(PATCHED_TOP_REVB))
 
 $(PATCHED_TOP_REVB)/results/6_final.gds: $(patched_stamps)/mbm_top_revb.sha
 	$(call patched_eco,mbm_top_revb,$(top_revb_results)/6_final.def,$(patched_change)/mbm_top_revb.patch,$(PATCHED_TOP_REVB),$(PATCHED_PORT_REVB))
