@@ -29,17 +29,18 @@ reference_stamps := $(REFERENCE_BUILD)/stamps
 
 # A stamp holds the hash of a step's inputs and settings, and is written
 # only when that hash changes, so a step reruns on changed content alone.
+# Stamps are written under make -n too, as in port.mk.
 define patched_stamp
-	@mkdir -p $(@D)
-	@{ sha256sum $(1) | sed 's| .*/| |'; echo '$(2)'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+	+@mkdir -p $(@D)
+	+@{ sha256sum $(1) | sed 's| .*/| |'; echo '$(2)'; } | sha256sum > $@.new
+	+@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
 # The stage's trials write into the same folders, so a layout folder that
 # holds another patch loses its stamp and is patched again.
 # $(call patched_layout_stamp,inputs,settings,patch,layout folder)
 define patched_layout_stamp
-	@cmp -s $(3) $(4)/reports/change.patch || rm -f $@
+	+@cmp -s $(3) $(4)/reports/change.patch || rm -f $@
 	$(call patched_stamp,$(1) $(3),$(2))
 endef
 
@@ -108,16 +109,18 @@ endef
 # ==================================================================
 
 # The same patch goes on each revision's own 1.2 layout, and each start
-# passes its base check before it is read.
+# passes its base check before it is read. The start GDS stays out of the
+# stamps, because the stage reads it only for the mask report and a
+# rebuilt base writes a new date into it.
 $(patched_stamps)/mbm_port.sha: FORCE | base-check-mbm_port
-	$(call patched_layout_stamp,$(results)/6_final.def $(results)/6_final.gds $(patched_stage) \
+	$(call patched_layout_stamp,$(results)/6_final.def $(patched_stage) \
 	  $(PORT_FLOW)/config.mk,mbm_port,$(patched_change)/mbm_port.patch,$(PATCHED_PORT))
 
 $(PATCHED_PORT)/results/6_final.gds: $(patched_stamps)/mbm_port.sha
 	$(call patched_eco,mbm_port,$(results)/6_final.def,$(patched_change)/mbm_port.patch,$(PATCHED_PORT))
 
 $(patched_stamps)/mbm_port_revb.sha: FORCE | base-check-mbm_port_revb
-	$(call patched_layout_stamp,$(port_revb_results)/6_final.def $(port_revb_results)/6_final.gds $(patched_stage) \
+	$(call patched_layout_stamp,$(port_revb_results)/6_final.def $(patched_stage) \
 	  $(PORT_FLOW)/config.mk,mbm_port_revb,$(patched_change)/mbm_port.patch,$(PATCHED_PORT_REVB))
 
 $(PATCHED_PORT_REVB)/results/6_final.gds: $(patched_stamps)/mbm_port_revb.sha
@@ -147,7 +150,7 @@ patched-port-revb: $(PATCHED_PORT_REVB)/results/6_final.gds $(PATCHED_PORT_REVB)
 # and the GDS merge. Revision B is patched on its own 1.2 layout, never
 # on a patched revision A.
 $(patched_stamps)/mbm_top.sha: $(PATCHED_PORT)/views/mbm_port.lef FORCE | base-check-mbm_top
-	$(call patched_layout_stamp,$(top_results)/6_final.def $(top_results)/6_final.gds $(patched_stage) \
+	$(call patched_layout_stamp,$(top_results)/6_final.def $(patched_stage) \
 	  $(TOP_FLOW)/config.mk $(PATCHED_PORT)/views/mbm_port.lef $(PATCHED_PORT)/results/6_final.gds, \
 	  mbm_top,$(patched_change)/mbm_top.patch,$(PATCHED_TOP))
 
@@ -155,7 +158,7 @@ $(PATCHED_TOP)/results/6_final.gds: $(patched_stamps)/mbm_top.sha
 	$(call patched_eco,mbm_top,$(top_results)/6_final.def,$(patched_change)/mbm_top.patch,$(PATCHED_TOP),$(PATCHED_PORT))
 
 $(patched_stamps)/mbm_top_revb.sha: $(PATCHED_PORT_REVB)/views/mbm_port.lef FORCE | base-check-mbm_top_revb
-	$(call patched_layout_stamp,$(top_revb_results)/6_final.def $(top_revb_results)/6_final.gds $(patched_stage) \
+	$(call patched_layout_stamp,$(top_revb_results)/6_final.def $(patched_stage) \
 	  $(TOP_FLOW)/config.mk $(PATCHED_PORT_REVB)/views/mbm_port.lef $(PATCHED_PORT_REVB)/results/6_final.gds, \
 	  mbm_top_revb,$(patched_change)/mbm_top_revb.patch,$(PATCHED_TOP_REVB))
 
