@@ -4,8 +4,8 @@
 
 # Read after eco.mk, whose stage builds every layout here from the 1.2
 # layout of the same level and revision.
-PATCHED_ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-PATCHED_BUILD := $(PATCHED_ROOT)/build/eco
+PATCHED_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+PATCHED_BUILD   := $(PATCHED_ROOT)/build/eco
 REFERENCE_BUILD := $(PATCHED_ROOT)/build/reference
 
 PATCHED_PORT      := $(PATCHED_BUILD)/mbm_port
@@ -88,7 +88,7 @@ reference: reference-port reference-top
 # Patch stage runner
 # ==================================================================
 
-patched_stage := $(wildcard $(ECO_FLOW)/*.tcl $(ECO_FLOW)/*.py $(ECO_FLOW)/*.mk) $(PNR_WIRING_HOOK)
+patched_stage   := $(wildcard $(ECO_FLOW)/*.tcl $(ECO_FLOW)/*.py $(ECO_FLOW)/*.mk) $(PNR_WIRING_HOOK)
 patched_results := 6_final.def 6_final.gds 6_final.odb 6_final.v
 
 # The stage empties its folder first, but a run that stops after writing
