@@ -38,12 +38,12 @@ help:
 	@echo "make eco               metal patch on a released layout (ECO_LEVEL, ECO_START, ECO_PATCH)"
 	@echo "make eco-trial-LEVEL   trial patch and its sign-off checks, LEVEL mbm_port, mbm_top or mbm_top_revb"
 	@echo "make eco-reject-check  the ECO stage refuses bad patches and nets rerouted outside the patch"
-	@echo "make scan-check        scan shift through every chain of both levels"
-	@echo "make xprop-check       control outputs known after reset, both levels"
-	@echo "make replay-check      seeded random runs on RTL and routed top, equal digests"
+	@echo "make scan-check        scan shift through every chain of the 1.2 base layouts"
+	@echo "make xprop-check       control outputs known after reset, 1.2 base layouts"
+	@echo "make replay-check      seeded random runs on RTL and the 1.2 base top, equal digests"
 	@echo "make hier-checks       flat timing, clock, Vt, utilization, channel and IR checks"
 	@echo "make reva-checks       scan, reset, replay and hierarchy checks on the 1.3 layouts"
-	@echo "make revb-checks       the same checks on revision B"
+	@echo "make revb-checks       the same checks on the 1.3 layouts of revision B"
 	@echo "make spare-check       spare clusters, reach and slack of both levels and revisions"
 	@echo "make model             protocol models (outside CI)"
 	@echo "make depth-check       two-stream workload at look-ahead depths 2 and 6"
@@ -118,11 +118,13 @@ release:
 
 # The checks read a level's layout from the folder they are given, so the
 # patched folders are passed to their own makefiles and the base flow's
-# rules never see them.
+# rules never see them. The tests decide on file dates, so their netlists
+# are written again from the patched databases on every run.
 reva-checks:
 	@status=0; \
+	rm -rf $(BUILD)/tests_reva/netlist; \
 	$(MAKE) --no-print-directory -f tests/tests.mk -k scan-check xprop-check replay-check \
-	  PORT_BUILD=$(PATCHED_PORT) TOP_BUILD=$(PATCHED_TOP) TESTS_BUILD=$(BUILD)/tests || status=1; \
+	  PORT_BUILD=$(PATCHED_PORT) TOP_BUILD=$(PATCHED_TOP) TESTS_BUILD=$(BUILD)/tests_reva || status=1; \
 	$(MAKE) --no-print-directory -f flow/checks/checks.mk -k hier-checks CHECKS_BUILD=$(BUILD)/checks \
 	  CHECKS_PORT_SIGNOFF=$(BUILD)/signoff/mbm_port CHECKS_TOP_SIGNOFF=$(BUILD)/signoff/mbm_top \
 	  CHECKS_PORT_LEF=$(PATCHED_PORT)/views/mbm_port.lef HIER_SDC=$(TOP_SDC) || status=1; \
@@ -134,6 +136,7 @@ reva-checks:
 # only the metal patch writes.
 revb-checks:
 	@status=0; \
+	rm -rf $(BUILD)/tests_revb/netlist; \
 	$(MAKE) --no-print-directory -f flow/port.mk -f flow/port_revb.mk port-revb-compare \
 	  PORT_REVB_BUILD=$(PATCHED_PORT_REVB) PORT_REVB_START_DEF=$(PATCHED_PORT)/results/6_final.def \
 	  -o $(PATCHED_PORT_REVB)/results/6_final.gds || status=1; \
