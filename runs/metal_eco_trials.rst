@@ -180,7 +180,50 @@ one moved segment of a net outside the patch::
     refused a net rerouted outside the patch: FAIL 1 nets outside the patch rerouted: _00002_
     PASS eco-reject-check
 
-6. What Was Not Run
+6. Spare Flop and Spare Output (Release 1.3)
+--------------------------------------------
+
+Before the release 1.3 patches were written, the stage gained two
+statements, ``open`` for a tie output left open and ``port`` for a port
+moved to another net (MBM Integration Notes, section 7.2), and a spare
+flop and a spare output were taken through it on a scratch build of the
+release 1.2 partition (DEF SHA-256 ``0f68cf9fd6ea``) by ``make
+eco-trial-spare-output``. The patch ``eco/trials/mbm_port_spare_output.patch``
+registers ``spare_in[1]`` in ``spare_c08_flop0`` and drives its ``QN``
+through ``spare_c08_buf0`` onto a new net, moves the port ``spare_out[1]``
+onto that net and leaves the output of its tie cell ``_29088__6`` open.
+The function of the partition changes, so the trial was judged only by the
+sign-off's frozen check (``signoff/trials/mbm_port_spare_output_eco.toml``),
+which keeps the base layers, pins, outline, ports and clock tree::
+
+    eco: 3 connections, 1 pins left open, 1 ports moved, 5 nets of the patch, 1 left without pins
+    eco: 25118 nets held as special wiring, 477664 shapes
+    splice: 4 nets replaced and 1 added
+    port moved                   spare_out[1] from spare_out[1] to eco_trial_out
+    PASS DEF against the start: 5 nets rerouted, 0 outside the patch
+    masks changed                M1 M2 V1 V2 M3 V3 M4 V4 M5 V5 M6
+    PASS  frozen       7 of 7 items passed, 42 s
+
+The stage took 38 s. The flop stayed on its clock branch and in its scan
+chain, and the frozen check read no change in the base layers and the
+clock tree. It gives ``cells_removed`` as 1, although the DEF's components
+and the GDS's cell placements are unchanged; the tie cell whose output was
+left open is no longer connected to any net, and is taken to be the cell
+that the figure counts. That was not confirmed from the check's own
+report. The netlist written by the stage ties the moved port
+by an ``assign`` to its new net. The release patches use ``open`` but not
+``port``, because the partition's ``spare_out[0]`` keeps its net and only
+changes driver.
+
+``make eco-reject-check`` was run after this trial and refused both new
+statements when misused, besides the earlier cases::
+
+    refused tests/cases/eco_open_logic.patch: ECO FAIL tests/cases/eco_open_logic.patch:5: _29039_ is a AND3x1_ASAP7_75t_R, and only the output of a tie cell may be left open
+    refused tests/cases/eco_port_two_drivers.patch: ECO FAIL net _16990_ has 2 drivers and 1 loads after the patch
+    refused a net rerouted outside the patch: FAIL 1 nets outside the patch rerouted: _00002_
+    PASS eco-reject-check
+
+7. What Was Not Run
 -------------------
 
 * DRC of the patched tops was not run. One run on a patched top of an
@@ -195,7 +238,8 @@ one moved segment of a net outside the patch::
 * Antenna, LVS, power, IR drop, the benches and the other sign-off checks
   were not run on any trial, and neither were the scan shift and reset
   simulations.
-* The stage was tried only on patches that add gates. It has not been
-  tried on spare flops or on spare outputs.
+* In release 1.2 the stage was tried only on patches that add gates.
+  Release 1.3 tried a spare flop and a spare output (section 6) and then
+  used both in its own patches.
 * The slack through the moved pins of the tops was read on layouts of an
   earlier build, not on the release layouts.

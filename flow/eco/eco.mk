@@ -240,6 +240,39 @@ eco-estimate-credit-overrun: $(call checks_seq,SS) $(call checks_seq,FF)
 	@paste $(ECO_ESTIMATE)/reports/slack/setup.tsv $(ECO_ESTIMATE)/reports/slack/hold.tsv | cut -f1,2,4
 
 # ==================================================================
+# Slack through the pins of the release patches
+# ==================================================================
+
+# Setup at SS and hold at FF in both modes through every pin that a
+# release patch changes, from the sign-off timing run of each patched
+# level. The paths are new, so there is no start run to compare with.
+# $(call eco_change_slack,level,top,constraints,patch,extra SS library,extra FF library)
+define eco_change_slack
+	@mkdir -p $(BUILD)/eco/$(1)/reports/slack $(BUILD)/eco/$(1)/logs
+	@for mode in func shift; do for corner in SS FF; do \
+	  side=$$(test $$corner = SS && echo setup || echo hold); \
+	  extra=$$(test $$corner = SS && echo $(5) || echo $(6)); \
+	  SIGNOFF_MODE=$$mode SLACK_SIDE=$$side SLACK_TOP=$(2) SLACK_SDC=$(3) SLACK_PATCH=$(4) \
+	    SLACK_LIBS="$(call checks_libs,$${corner}) $$extra" \
+	    SLACK_NETLIST=$(BUILD)/signoff/$(1)/layout/final.v SLACK_SPEF=$(BUILD)/signoff/$(1)/parasitics/$$corner.spef \
+	    SLACK_OUT=$(BUILD)/eco/$(1)/reports/slack/$${mode}_$$corner.tsv \
+	    $(PNR_RUN) $(ECO_FLOW)/patch_slack.tcl > $(BUILD)/eco/$(1)/logs/slack_$${mode}_$$corner.log 2>&1 \
+	    || { tail -20 $(BUILD)/eco/$(1)/logs/slack_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	@echo "$(1): setup at SS and hold at FF (ps), func then shift"
+	@paste $(BUILD)/eco/$(1)/reports/slack/func_SS.tsv $(BUILD)/eco/$(1)/reports/slack/func_FF.tsv \
+	  $(BUILD)/eco/$(1)/reports/slack/shift_SS.tsv $(BUILD)/eco/$(1)/reports/slack/shift_FF.tsv | cut -f1,2,4,6,8
+endef
+
+.PHONY: eco-slack-credit-overrun
+
+eco-slack-credit-overrun: $(call checks_seq,SS) $(call checks_seq,FF)
+	$(call eco_change_slack,mbm_port,mbm_port,$(PORT_SDC),eco/credit_overrun/mbm_port.patch,,)
+	$(call eco_change_slack,mbm_port_revb,mbm_port,$(PORT_REVB_SDC),eco/credit_overrun/mbm_port.patch,,)
+	$(call eco_change_slack,mbm_top,mbm_top,$(TOP_SDC),eco/credit_overrun/mbm_top.patch,$(ROOT)/build/eco/mbm_port/views/mbm_port_slow.lib,$(ROOT)/build/eco/mbm_port/views/mbm_port_fast.lib)
+	$(call eco_change_slack,mbm_top_revb,mbm_top,$(TOP_REVB_SDC),eco/credit_overrun/mbm_top_revb.patch,$(ROOT)/build/eco/mbm_port_revb/views/mbm_port_slow.lib,$(ROOT)/build/eco/mbm_port_revb/views/mbm_port_fast.lib)
+
+# ==================================================================
 # Rejected patches
 # ==================================================================
 

@@ -40,7 +40,7 @@ if {[llength $sram_cells]} {
 read_spef [input_file SLACK_SPEF]
 
 # ==================================================================
-# Moved pins of the patch
+# Moved pins of the patch and changed pins of its spares
 # ==================================================================
 
 set handle [open [input_file SLACK_PATCH]]
@@ -50,10 +50,15 @@ foreach line [split [read $handle] "\n"] {
     if {[lindex $words 0] eq "pin"} {
         lappend pins [lindex $words 1]/[lindex $words 2]
     }
+    if {[lindex $words 0] eq "spare"} {
+        foreach pair [lrange $words 2 end] {
+            lappend pins [lindex $words 1]/[lindex [split $pair =] 0]
+        }
+    }
 }
 close $handle
 if {![llength $pins]} {
-    error "the patch moves no pin"
+    error "the patch changes no pin"
 }
 
 set side [expr {$::env(SLACK_SIDE) eq "setup" ? "max" : "min"}]
