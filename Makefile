@@ -92,13 +92,27 @@ signoff_second = signoff run signoff/$(1).toml --only frozen --out $(BUILD)/sign
                    > $(BUILD)/signoff/$(1).log 2>&1; result=$$?; cat $(BUILD)/signoff/$(1).log; \
                  test $$result = 0 $(if $(filter --release,$(SIGNOFF_ARGS)),&& grep -q '^PASS  *frozen' $(BUILD)/signoff/$(1).log)
 
+# The two revisions of a level are judged side by side, four threads
+# each, and the partitions before the tops, whose levels check reads the
+# partition runs. Each run's output is shown once it ends.
+SIGNOFF_JOBS ?= 4
+
+# $(call signoff_pair,first configuration,second configuration)
+signoff_pair = pids=; \
+	for config in $(1) $(2); do \
+	  signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$$config \
+	    > $(BUILD)/signoff/$$config.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	pair_status=0; for pid in $$pids; do wait $$pid || pair_status=1; done; \
+	cat $(BUILD)/signoff/$(1).log $(BUILD)/signoff/$(2).log; \
+	test $$pair_status = 0
+
 signoff: port-final top-final port-revb-final top-revb-final $(signoff_bases) patched reference
 	@mkdir -p $(BUILD)/signoff
 	@status=0; \
-	signoff run signoff/mbm_port.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/mbm_port || status=1; \
-	signoff run signoff/mbm_top.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/mbm_top || status=1; \
-	signoff run signoff/mbm_port_revb.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/mbm_port_revb || status=1; \
-	signoff run signoff/mbm_top_revb.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/mbm_top_revb || status=1; \
+	( $(call signoff_pair,mbm_port,mbm_port_revb) ) || status=1; \
+	( $(call signoff_pair,mbm_top,mbm_top_revb) ) || status=1; \
 	$(call signoff_second,mbm_port_revb_against_a) || status=1; \
 	$(call signoff_second,mbm_top_revb_against_a) || status=1; \
 	$(MAKE) --no-print-directory reva-checks || status=1; \
