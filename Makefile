@@ -78,10 +78,18 @@ early: port-gpl port-views top-synth
 # ==================================================================
 
 # Every check runs whatever the verdict of the one before, and the target
-# fails if any of them failed.
+# fails if any of them failed. Each run is a recipe line of its own and
+# a failure leaves a mark, because make -n runs every line that starts a
+# sub-make, and one shell line would start the whole sign-off.
 SIGNOFF_ARGS ?=
 
 signoff_bases := base-check-mbm_port base-check-mbm_port_revb base-check-mbm_top base-check-mbm_top_revb
+
+# signoff_mark starts the list of a target's failures, and
+# signoff_verdict fails the target if anything is on it.
+signoff_failed  = $(BUILD)/$@.failed
+signoff_mark    = mkdir -p $(BUILD)/signoff && rm -f $(signoff_failed)
+signoff_verdict = test ! -e $(signoff_failed) || { echo "FAIL $@: $$(cat $(signoff_failed) | tr '\n' ' ')"; exit 1; }
 
 # Revision B's second judgments hold only the revision B rules against
 # revision A of 1.3, so they run the frozen check alone. The release bars
@@ -94,7 +102,8 @@ signoff_second = signoff run signoff/$(1).toml --only frozen --out $(BUILD)/sign
 
 # The two revisions of a level are judged side by side, four threads
 # each, and the partitions before the tops, whose levels check reads the
-# partition runs. Each run's output is shown once it ends.
+# partition runs. Each run's output is shown once it ends, and each run
+# that fails is noted.
 SIGNOFF_JOBS ?= 4
 
 # $(call signoff_pair,first configuration,second configuration)
@@ -102,23 +111,23 @@ signoff_pair = pids=; \
 	for config in $(1) $(2); do \
 	  signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$$config \
 	    > $(BUILD)/signoff/$$config.log 2>&1 & \
-	  pids="$$pids $$!"; \
+	  pids="$$pids $$config:$$!"; \
 	done; \
-	pair_status=0; for pid in $$pids; do wait $$pid || pair_status=1; done; \
-	cat $(BUILD)/signoff/$(1).log $(BUILD)/signoff/$(2).log; \
-	test $$pair_status = 0
+	for entry in $$pids; do \
+	  wait $${entry\#*:} || echo $${entry%%:*} >> $(signoff_failed); \
+	  cat $(BUILD)/signoff/$${entry%%:*}.log; \
+	done
 
 signoff: port-final top-final port-revb-final top-revb-final $(signoff_bases) patched reference
-	@mkdir -p $(BUILD)/signoff
-	@status=0; \
-	( $(call signoff_pair,mbm_port,mbm_port_revb) ) || status=1; \
-	( $(call signoff_pair,mbm_top,mbm_top_revb) ) || status=1; \
-	$(call signoff_second,mbm_port_revb_against_a) || status=1; \
-	$(call signoff_second,mbm_top_revb_against_a) || status=1; \
-	$(MAKE) --no-print-directory reva-checks || status=1; \
-	$(MAKE) --no-print-directory revb-checks || status=1; \
-	$(MAKE) --no-print-directory spare-check || status=1; \
-	exit $$status
+	@$(signoff_mark)
+	@$(call signoff_pair,mbm_port,mbm_port_revb)
+	@$(call signoff_pair,mbm_top,mbm_top_revb)
+	@$(call signoff_second,mbm_port_revb_against_a) || echo mbm_port_revb_against_a >> $(signoff_failed)
+	@$(call signoff_second,mbm_top_revb_against_a) || echo mbm_top_revb_against_a >> $(signoff_failed)
+	$(MAKE) --no-print-directory reva-checks || echo reva-checks >> $(signoff_failed)
+	$(MAKE) --no-print-directory revb-checks || echo revb-checks >> $(signoff_failed)
+	$(MAKE) --no-print-directory spare-check || echo spare-check >> $(signoff_failed)
+	@$(signoff_verdict)
 
 # A release holds every level to the sign-off command's release bars,
 # under which no item may stand open, and then gathers the hand-off files.
@@ -135,31 +144,33 @@ release:
 # rules never see them. The tests decide on file dates, so their netlists
 # are written again from the patched databases on every run.
 reva-checks:
-	@status=0; \
-	rm -rf $(BUILD)/tests_reva/netlist; \
+	@$(signoff_mark) && rm -rf $(BUILD)/tests_reva/netlist
 	$(MAKE) --no-print-directory -f tests/tests.mk -k scan-check xprop-check replay-check \
-	  PORT_BUILD=$(PATCHED_PORT) TOP_BUILD=$(PATCHED_TOP) TESTS_BUILD=$(BUILD)/tests_reva || status=1; \
+	  PORT_BUILD=$(PATCHED_PORT) TOP_BUILD=$(PATCHED_TOP) TESTS_BUILD=$(BUILD)/tests_reva \
+	  || echo tests >> $(signoff_failed)
 	$(MAKE) --no-print-directory -f flow/checks/checks.mk -k hier-checks CHECKS_BUILD=$(BUILD)/checks \
 	  CHECKS_PORT_SIGNOFF=$(BUILD)/signoff/mbm_port CHECKS_TOP_SIGNOFF=$(BUILD)/signoff/mbm_top \
-	  CHECKS_PORT_LEF=$(PATCHED_PORT)/views/mbm_port.lef HIER_SDC=$(TOP_SDC) || status=1; \
-	exit $$status
+	  CHECKS_PORT_LEF=$(PATCHED_PORT)/views/mbm_port.lef HIER_SDC=$(TOP_SDC) \
+	  || echo hier-checks >> $(signoff_failed)
+	@$(signoff_verdict)
 
 # Revision B has the scan chains and registers of revision A, and is
 # checked by the same scripts on its own layouts and sign-off runs. The
 # partition comparison is told not to rebuild the patched layout, which
 # only the metal patch writes.
 revb-checks:
-	@status=0; \
-	rm -rf $(BUILD)/tests_revb/netlist; \
+	@$(signoff_mark) && rm -rf $(BUILD)/tests_revb/netlist
 	$(MAKE) --no-print-directory -f flow/port.mk -f flow/port_revb.mk port-revb-compare \
 	  PORT_REVB_BUILD=$(PATCHED_PORT_REVB) PORT_REVB_START_DEF=$(PATCHED_PORT)/results/6_final.def \
-	  -o $(PATCHED_PORT_REVB)/results/6_final.gds || status=1; \
+	  -o $(PATCHED_PORT_REVB)/results/6_final.gds || echo port-revb-compare >> $(signoff_failed)
 	$(MAKE) --no-print-directory -f tests/tests.mk -k scan-check xprop-check replay-check \
-	  PORT_BUILD=$(PATCHED_PORT_REVB) TOP_BUILD=$(PATCHED_TOP_REVB) TESTS_BUILD=$(BUILD)/tests_revb || status=1; \
+	  PORT_BUILD=$(PATCHED_PORT_REVB) TOP_BUILD=$(PATCHED_TOP_REVB) TESTS_BUILD=$(BUILD)/tests_revb \
+	  || echo tests >> $(signoff_failed)
 	$(MAKE) --no-print-directory -f flow/checks/checks.mk -k hier-checks CHECKS_BUILD=$(BUILD)/checks_revb \
 	  CHECKS_PORT_SIGNOFF=$(BUILD)/signoff/mbm_port_revb CHECKS_TOP_SIGNOFF=$(BUILD)/signoff/mbm_top_revb \
-	  CHECKS_PORT_LEF=$(PATCHED_PORT_REVB)/views/mbm_port.lef HIER_SDC=$(TOP_REVB_SDC) || status=1; \
-	exit $$status
+	  CHECKS_PORT_LEF=$(PATCHED_PORT_REVB)/views/mbm_port.lef HIER_SDC=$(TOP_REVB_SDC) \
+	  || echo hier-checks >> $(signoff_failed)
+	@$(signoff_verdict)
 
 # ==================================================================
 # Project tests
