@@ -22,6 +22,10 @@ foreach lib $::env(SLACK_LIBS) {
 read_verilog [input_file SLACK_NETLIST]
 link_design $::env(SLACK_TOP)
 
+# The port budgets count from the register nearest the mean clock
+# arrival, which the constraints pick from the wires at hand, so the
+# parasitics are read before them as well as after the derates.
+read_spef [input_file SLACK_SPEF]
 unset -nocomplain ::env(MBM_SCAN_FREE)
 set ::clock_tree_built 1
 read_sdc [input_file SLACK_SDC]
