@@ -19,8 +19,12 @@ written.
 The top patch (``eco/credit_overrun/mbm_top.patch``) was applied by the
 metal-only ECO stage to the routed release 1.2 ``mbm_top`` (DEF SHA-256
 ``06be9fe36f62``) in a scratch folder, with the patched partition
-(``eco/credit_overrun/mbm_port.patch`` on the release 1.2 ``mbm_port``) and
-its timing views. The patch has no extra stage: each column's north and
+(the first version of ``eco/credit_overrun/mbm_port.patch``, which loaded
+the network field's flops, on the release 1.2 ``mbm_port``) and its timing
+views. The released partition patch differs only in where it takes the
+network field (``runs/credit_overrun_1_3.rst``), so its pulse flop and
+output buffer, and the partition's arc to ``spare_out[0]``, are those of
+this estimate. The patch has no extra stage: each column's north and
 south pulses meet in an OR2 of the spine cluster under the column (``s07``,
 ``s10``, ``s13``, ``s08``), the columns meet in ``s02`` (west) and ``s16``
 (east), and the last OR2, the bit's next-state gates and its flop are
