@@ -9,11 +9,11 @@ mbm_port,excepted_endpoints,0
 mbm_port,exceptions,4
 mbm_port,hold_slack_ns,0.016393
 mbm_port,period_ns,1.111
-mbm_port,power_mw,29.7151
-mbm_port,setup_slack_ns,0.012685
-mbm_port,synth_cells,17193
-mbm_port,timed_endpoints,22214
-mbm_port,wire_length_um,196723
+mbm_port,power_mw,29.7168
+mbm_port,setup_slack_ns,0.012701
+mbm_port,synth_cells,17865
+mbm_port,timed_endpoints,22218
+mbm_port,wire_length_um,196867
 mbm_port_revb,bench_dispatch_flits_per_cycle,2
 mbm_port_revb,bench_empty_queue_latency_cycles,5
 mbm_port_revb,bench_reply_slot_return_cycles,3
@@ -24,40 +24,40 @@ mbm_port_revb,excepted_endpoints,0
 mbm_port_revb,exceptions,4
 mbm_port_revb,hold_slack_ns,0.016393
 mbm_port_revb,period_ns,1.111
-mbm_port_revb,power_mw,29.7151
-mbm_port_revb,setup_slack_ns,0.012685
-mbm_port_revb,synth_cells,17193
-mbm_port_revb,timed_endpoints,22214
-mbm_port_revb,wire_length_um,196723
+mbm_port_revb,power_mw,29.7168
+mbm_port_revb,setup_slack_ns,0.012701
+mbm_port_revb,synth_cells,17865
+mbm_port_revb,timed_endpoints,22218
+mbm_port_revb,wire_length_um,196867
 mbm_top,bench_dispatch_flits_per_cycle,2
 mbm_top,bench_empty_queue_latency_cycles,5
 mbm_top,bench_reply_slot_return_cycles,3
 mbm_top,cell_area_um2,5194.82
 mbm_top,core_area_um2,143055
 mbm_top,die_area_um2,144958
-mbm_top,excepted_endpoints,1576
+mbm_top,excepted_endpoints,1580
 mbm_top,exceptions,8
 mbm_top,hold_slack_ns,0.010763
 mbm_top,max_delays_ns,1.111
 mbm_top,period_ns,1.111
-mbm_top,power_mw,248.886
-mbm_top,setup_slack_ns,0.038939
-mbm_top,synth_cells,17907
-mbm_top,timed_endpoints,33060
-mbm_top,wire_length_um,851687
+mbm_top,power_mw,248.903
+mbm_top,setup_slack_ns,0.040918
+mbm_top,synth_cells,17915
+mbm_top,timed_endpoints,33062
+mbm_top,wire_length_um,852634
 mbm_top_revb,bench_dispatch_flits_per_cycle,2
 mbm_top_revb,bench_empty_queue_latency_cycles,5
 mbm_top_revb,bench_reply_slot_return_cycles,3
 mbm_top_revb,cell_area_um2,5268.53
 mbm_top_revb,core_area_um2,143055
 mbm_top_revb,die_area_um2,144958
-mbm_top_revb,excepted_endpoints,1576
+mbm_top_revb,excepted_endpoints,1580
 mbm_top_revb,exceptions,8
 mbm_top_revb,hold_slack_ns,0.010858
 mbm_top_revb,max_delays_ns,1.111
 mbm_top_revb,period_ns,1.111
-mbm_top_revb,power_mw,249.37
-mbm_top_revb,setup_slack_ns,0.045208
-mbm_top_revb,synth_cells,17907
-mbm_top_revb,timed_endpoints,33060
-mbm_top_revb,wire_length_um,917304
+mbm_top_revb,power_mw,249.386
+mbm_top_revb,setup_slack_ns,0.042383
+mbm_top_revb,synth_cells,17915
+mbm_top_revb,timed_endpoints,33062
+mbm_top_revb,wire_length_um,918257
