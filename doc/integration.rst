@@ -352,8 +352,10 @@ The tie-low cell itself cannot be taken. A pin may be named once, and no
 statement may name a supply, clock or special net. The nets of the patch
 are all the nets that gain or lose a pin, and each of them must keep
 exactly one driver and at least one load, an output port counting as a
-load. The only exception is the old net of a ``port`` statement, which
-may be left with no pin. The first trial at ``mbm_port`` reads as below.
+load. From release 1.3 a net may instead be left with no pin at all,
+such as the old net of a moved port, or the net that a partition pin
+left open at the top had before the pin moved. The first trial at
+``mbm_port`` reads as below.
 
 ::
 
@@ -396,8 +398,10 @@ kept. The GDS is merged from the patched DEF by the flow's own GDS step.
 At the top it is merged with the patched partition GDS of the same
 revision from release 1.3, and with the released one before.
 
-The patched DEF and GDS are written to ``build/eco/<level>/results/`` and
-the reports below to ``build/eco/<level>/reports/``.
+The patched DEF, GDS, database and netlist are written to the folder
+given by ``ECO_OUT`` (``build/eco/<level>/`` by default; the trials write
+to ``build/eco/trial_<level>/``), under ``results/``, and the reports
+below under ``reports/``.
 
 ===================  =========================================================
 Report               Content
@@ -426,11 +430,12 @@ The stage fails when any of the following holds:
 ``make eco-reject-check`` shows the stage refusing a patch that takes a
 logic cell as a spare (``tests/cases/eco_not_spare.patch``) and one that
 names a net the layout lacks (``tests/cases/eco_unknown_net.patch``), and
-the comparison refusing the partition trial's DEF once one segment of a
-net outside the patch is moved. From release 1.3 it also holds one
-refused patch for each of the ``open`` and ``port`` statements. It passes
-only when every case is refused, and it reads the output of ``make
-eco-trial-mbm_port``.
+the comparison refusing a trial's DEF once one segment of a net outside
+the patch is moved. From release 1.3 it also holds one refused patch for
+each of the ``open`` and ``port`` statements (``tests/cases/eco_open_logic.patch``,
+a logic output left open, and ``tests/cases/eco_port_two_drivers.patch``,
+an input port moved onto a driven net). It passes only when every case
+is refused, and it reads the output of ``make eco-trial-spare-output``.
 
 The stage's own checks are not the judgement. Each patched level is judged
 by a sign-off configuration with the level's limits and a ``[frozen]``
