@@ -10,10 +10,10 @@ mbm_port,exceptions,4
 mbm_port,hold_slack_ns,0.016393
 mbm_port,period_ns,1.111
 mbm_port,power_mw,29.7168
-mbm_port,setup_slack_ns,0.012701
+mbm_port,setup_slack_ns,0.012489
 mbm_port,synth_cells,17865
 mbm_port,timed_endpoints,22218
-mbm_port,wire_length_um,196867
+mbm_port,wire_length_um,196836
 mbm_port_revb,bench_dispatch_flits_per_cycle,2
 mbm_port_revb,bench_empty_queue_latency_cycles,5
 mbm_port_revb,bench_reply_slot_return_cycles,3
@@ -25,10 +25,10 @@ mbm_port_revb,exceptions,4
 mbm_port_revb,hold_slack_ns,0.016393
 mbm_port_revb,period_ns,1.111
 mbm_port_revb,power_mw,29.7168
-mbm_port_revb,setup_slack_ns,0.012701
+mbm_port_revb,setup_slack_ns,0.012489
 mbm_port_revb,synth_cells,17865
 mbm_port_revb,timed_endpoints,22218
-mbm_port_revb,wire_length_um,196867
+mbm_port_revb,wire_length_um,196836
 mbm_top,bench_dispatch_flits_per_cycle,2
 mbm_top,bench_empty_queue_latency_cycles,5
 mbm_top,bench_reply_slot_return_cycles,3
