@@ -74,8 +74,11 @@ foreach name $pins {
         error "pin $name is not in [input_file SLACK_NETLIST]"
     }
     set paths [find_timing_paths -through $pin -path_delay $side -group_path_count 1]
+    # A pin on a crossing that the constraints exclude from hold has no
+    # hold path, which is written as a dash.
     if {![llength $paths]} {
-        error "no $::env(SLACK_SIDE) path through $name"
+        puts $out "$name\t-"
+        continue
     }
     puts $out "$name\t[format %.1f [get_property [lindex $paths 0] slack]]"
 }
