@@ -71,6 +71,17 @@ Release 1.2, flat A    whole       Sign-off     +38.9       0.0          +10.8  
 Release 1.2, B port    mbm_port    Signed off   +12.7       0.0          +16.4        0      3,548       24,614   release_1_2
 Release 1.2, B top     mbm_top     Signed off   +45.2       0.0          +10.9        --     5,269       38,923   release_1_2
 Release 1.2, flat B    whole       Sign-off     +48.7       0.0          +10.9        --     --          235,835  release_1_2
+Credit estimate        mbm_top     Routed       +40.9       0.0          +10.8        --     --          38,455   credit_overrun_timing
+Patch 1, QN tap        mbm_port    Signed off   +12.7       0.0          +16.4        --     3,548       24,614   credit_overrun_1_3
+Patch 1, flat A        whole       Sign-off     +27.3       0.0          +10.8        --     --          235,367  credit_overrun_1_3
+Patch 2, copies        mbm_port    Sign-off     +12.5       0.0          +16.4        --     3,548       24,614   credit_overrun_1_3
+Patch 2, flat A        whole       Sign-off     +40.9       0.0          +10.8        --     --          235,367  credit_overrun_1_3
+Release 1.3, port      mbm_port    Signed off   +12.5       0.0          +16.4        0      3,548       24,614   release_1_3
+Release 1.3, top       mbm_top     Signed off   +40.9       0.0          +10.8        29     5,195       38,455   release_1_3
+Release 1.3, flat A    whole       Sign-off     +40.9       0.0          +10.8        --     --          235,367  release_1_3
+Release 1.3, B port    mbm_port    Signed off   +12.5       0.0          +16.4        0      3,548       24,614   release_1_3
+Release 1.3, B top     mbm_top     Signed off   +42.4       0.0          +10.9        --     5,269       38,923   release_1_3
+Release 1.3, flat B    whole       Sign-off     +45.9       0.0          +10.9        --     --          235,835  release_1_3
 =====================  ==========  ===========  ==========  ===========  ===========  =====  ==========  =======  ======================
 
 Routed DRC counts were 0 in every routed run of both levels. The overflow
@@ -84,9 +95,16 @@ against 2.0%), and its slack was not read before it was replaced.
 ==================
 
 ``signoff.csv`` holds the main figures of each level, written by the
-sign-off command with ``--record``. Every row comes from the whole
-sign-offs of the release 1.2 layouts, run with ``--record`` before the
-release run, which built the same layouts again from a clean checkout
-and passed the record check against them (``runs/release_1_2.rst``).
+sign-off command with ``--record``. Every row comes from sign-offs of the
+release 1.3 layouts in the development checkout, which are byte for byte
+the layouts that the release run built from a clean checkout
+(``runs/release_1_3.rst``). They were first written by whole runs with
+``--record`` on the layouts of the first partition patch. After the
+partition patch changed, the rows were renewed by runs of the checks that
+give figures (``--only bench,size,placement,routing,power,timing``), and
+the tops' power rows were kept from the whole runs, because a top counts
+its partitions' power only from their whole runs. The release run passed
+the record check against them at every level, and its power figures
+equal those rows (248.90 and 249.39 mW).
 Each top was signed off after its partition's own run, so the power rows
 of both tops count the eight partitions.
