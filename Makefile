@@ -16,6 +16,9 @@ include tests/tests.mk
 include flow/checks/checks.mk
 include flow/eco/eco.mk
 include flow/patched.mk
+include flow/grade_1ghz.mk
+-include flow/grade_1ghz_revb.mk
+-include flow/grade_1ghz_checks.mk
 -include model/murphi/model.mk
 
 .DEFAULT_GOAL := help
@@ -26,8 +29,10 @@ help:
 	@echo "make function          bench, mutants and coverage of both levels"
 	@echo "make port-gpl          partition through global placement and equivalence"
 	@echo "make early             early sign-off of both levels"
-	@echo "make signoff           1.3 layouts of both levels and revisions, whole sign-off and checks"
-	@echo "make release           make signoff under the release bars, then make handoff"
+	@echo "make signoff           both grades: signoff-900 and signoff-1ghz"
+	@echo "make signoff-900       1.3 layouts of both levels and revisions, whole sign-off and checks"
+	@echo "make signoff-1ghz      1 GHz grade of both levels and revisions, whole sign-off and checks"
+	@echo "make release           make signoff under the release bars of each grade, then both hand-offs"
 	@echo "make reference         synthesis of the 1.3 RTL, the reference of the equivalence"
 	@echo "make patched           1.3 layouts, metal patches on the 1.2 layouts (ECO_CHANGE_DIR)"
 	@echo "make patched-LEVEL     one of them, LEVEL port, port-revb, top or top-revb"
@@ -74,22 +79,35 @@ early: port-gpl port-views top-synth
 	  --out $(BUILD)/signoff/early_top
 
 # ==================================================================
-# Whole sign-off of the 1.3 layouts
+# Whole sign-off of both grades
 # ==================================================================
 
 # Every check runs whatever the verdict of the one before, and the target
 # fails if any of them failed. Each run is a recipe line of its own and
 # a failure leaves a mark, because make -n runs every line that starts a
 # sub-make, and one shell line would start the whole sign-off.
-SIGNOFF_ARGS ?=
-
 signoff_bases := base-check-mbm_port base-check-mbm_port_revb base-check-mbm_top base-check-mbm_top_revb
+
+grade_900_levels  := mbm_port mbm_port_revb mbm_top mbm_top_revb
+grade_1ghz_levels := mbm_port_1ghz mbm_port_1ghz_revb mbm_top_1ghz mbm_top_1ghz_revb
 
 # signoff_mark starts the list of a target's failures, and
 # signoff_verdict fails the target if anything is on it.
 signoff_failed  = $(BUILD)/$@.failed
 signoff_mark    = mkdir -p $(BUILD)/signoff && rm -f $(signoff_failed)
 signoff_verdict = test ! -e $(signoff_failed) || { echo "FAIL $@: $$(cat $(signoff_failed) | tr '\n' ' ')"; exit 1; }
+
+# Release bars, one grade at a time. A grade with a pending row on any of
+# its levels runs without them and is not signed off, so that the other
+# grade is still judged by them and its hand-off is still gathered.
+# $(call grade_pending,levels) lists the pending rows that name a level.
+grade_pending = $(shell $(PYTHON) flow/grade_pending.py --pending tb/pending --pending signoff/pending $(1))
+
+SIGNOFF_RELEASE ?=
+grade_args = $(if $(SIGNOFF_RELEASE),$(if $(call grade_pending,$(1)),,--release))
+
+SIGNOFF_ARGS_900  ?= $(call grade_args,$(grade_900_levels))
+SIGNOFF_ARGS_1GHZ ?= $(call grade_args,$(grade_1ghz_levels))
 
 # Revision B's second judgments hold only the revision B rules against
 # revision A of 1.3, so they run the frozen check alone. The release bars
@@ -98,18 +116,18 @@ signoff_verdict = test ! -e $(signoff_failed) || { echo "FAIL $@: $$(cat $(signo
 # $(call signoff_second,configuration)
 signoff_second = signoff run signoff/$(1).toml --only frozen --out $(BUILD)/signoff/$(1) \
                    > $(BUILD)/signoff/$(1).log 2>&1; result=$$?; cat $(BUILD)/signoff/$(1).log; \
-                 test $$result = 0 $(if $(filter --release,$(SIGNOFF_ARGS)),&& grep -q '^PASS  *frozen' $(BUILD)/signoff/$(1).log)
+                 test $$result = 0 $(if $(filter --release,$(SIGNOFF_ARGS_900)),&& grep -q '^PASS  *frozen' $(BUILD)/signoff/$(1).log)
 
-# The two revisions of a level are judged side by side, four threads
+# The configurations of a group are judged side by side, four threads
 # each, and the partitions before the tops, whose levels check reads the
 # partition runs. Each run's output is shown once it ends, and each run
 # that fails is noted.
 SIGNOFF_JOBS ?= 4
 
-# $(call signoff_pair,first configuration,second configuration)
-signoff_pair = pids=; \
-	for config in $(1) $(2); do \
-	  signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$$config \
+# $(call signoff_group,arguments,configurations)
+signoff_group = pids=; \
+	for config in $(2); do \
+	  signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(1) --out $(BUILD)/signoff/$$config \
 	    > $(BUILD)/signoff/$$config.log 2>&1 & \
 	  pids="$$pids $$config:$$!"; \
 	done; \
@@ -118,10 +136,25 @@ signoff_pair = pids=; \
 	  cat $(BUILD)/signoff/$${entry%%:*}.log; \
 	done
 
-signoff: port-final top-final port-revb-final top-revb-final $(signoff_bases) patched reference
+# The patched DEFs of the 900 MHz grade must equal those of release 1.3.
+release_1_3_hashes := eco/credit_overrun/release_1_3.sha256
+
+patched-def-check: patched
+	@status=0; while read -r expected key; do \
+	  actual=$$(sha256sum < $(BUILD)/eco/$$key | cut -c1-64); \
+	  if [ "$$actual" = "$$expected" ]; then echo "PATCHED PASS $$key"; \
+	  else echo "PATCHED FAIL $$key: $$actual, release 1.3 $$expected"; status=1; fi; \
+	done < $(release_1_3_hashes); exit $$status
+
+.PHONY: signoff-900 signoff-1ghz patched-def-check grade-status
+
+# 900 MHz grade: the 1.3 layouts of both levels and revisions, the two
+# second judgments of revision B and the project's checks.
+signoff-900: port-final top-final port-revb-final top-revb-final $(signoff_bases) patched reference
 	@$(signoff_mark)
-	@$(call signoff_pair,mbm_port,mbm_port_revb)
-	@$(call signoff_pair,mbm_top,mbm_top_revb)
+	$(MAKE) --no-print-directory patched-def-check || echo patched-def-check >> $(signoff_failed)
+	@$(call signoff_group,$(SIGNOFF_ARGS_900),mbm_port mbm_port_revb)
+	@$(call signoff_group,$(SIGNOFF_ARGS_900),mbm_top mbm_top_revb)
 	@$(call signoff_second,mbm_port_revb_against_a) || echo mbm_port_revb_against_a >> $(signoff_failed)
 	@$(call signoff_second,mbm_top_revb_against_a) || echo mbm_top_revb_against_a >> $(signoff_failed)
 	$(MAKE) --no-print-directory reva-checks || echo reva-checks >> $(signoff_failed)
@@ -129,11 +162,39 @@ signoff: port-final top-final port-revb-final top-revb-final $(signoff_bases) pa
 	$(MAKE) --no-print-directory spare-check || echo spare-check >> $(signoff_failed)
 	@$(signoff_verdict)
 
-# A release holds every level to the sign-off command's release bars,
-# under which no item may stand open, and then gathers the hand-off files.
+# 1 GHz grade: both levels and revisions, each revision B level with its
+# frozen check against the grade's revision A, and the project's checks.
+signoff-1ghz: port-1ghz top-1ghz port-1ghz-revb top-1ghz-revb
+	@$(signoff_mark)
+	@$(call signoff_group,$(SIGNOFF_ARGS_1GHZ),mbm_port_1ghz mbm_port_1ghz_revb)
+	@$(call signoff_group,$(SIGNOFF_ARGS_1GHZ),mbm_top_1ghz mbm_top_1ghz_revb)
+	$(MAKE) --no-print-directory checks-1ghz || echo checks-1ghz >> $(signoff_failed)
+	$(MAKE) --no-print-directory spare-check-1ghz || echo spare-check-1ghz >> $(signoff_failed)
+	@$(signoff_verdict)
+
+# Both grades are judged whatever the verdict of the first.
+signoff:
+	@$(signoff_mark)
+	$(MAKE) --no-print-directory signoff-900 || echo signoff-900 >> $(signoff_failed)
+	$(MAKE) --no-print-directory signoff-1ghz || echo signoff-1ghz >> $(signoff_failed)
+	@$(MAKE) --no-print-directory grade-status
+	@$(signoff_verdict)
+
+# Whether each grade ran under the release bars
+grade_state = $(if $(call grade_pending,$(1)),not signed off (pending rows $(call grade_pending,$(1))),$(if $(SIGNOFF_RELEASE),release bars,no release bars))
+
+grade-status:
+	@echo "grade 900 MHz: $(call grade_state,$(grade_900_levels))"
+	@echo "grade 1 GHz: $(call grade_state,$(grade_1ghz_levels))"
+
+# A release holds each grade to the sign-off command's release bars, under
+# which no item may stand open, unless the grade has pending rows, and
+# then gathers the hand-off files of both grades.
 release:
-	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS=--release
+	$(MAKE) --no-print-directory signoff SIGNOFF_RELEASE=1
 	$(MAKE) --no-print-directory handoff
+	$(MAKE) --no-print-directory handoff-1ghz
+	@$(MAKE) --no-print-directory grade-status SIGNOFF_RELEASE=1
 
 # ==================================================================
 # Project checks on the 1.3 layouts

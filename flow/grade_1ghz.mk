@@ -1,0 +1,70 @@
+# ------------------------------------------------------------------
+# grade_1ghz.mk : 1 GHz speed grade of both levels
+# ------------------------------------------------------------------
+
+# The grade runs the level makefiles in sub-makes with its own build
+# folders, settings, constraints and don't-use lists. The 900 MHz base
+# flow reads the same makefiles with their defaults, so nothing here can
+# reach its layouts. The grade starts from the release 1.3 sources, and
+# the release 1.2 netlist and DEF checks do not apply to it.
+GRADE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+GRADE_PORT_BUILD ?= $(GRADE_ROOT)/build/mbm_port_1ghz
+GRADE_TOP_BUILD  ?= $(GRADE_ROOT)/build/mbm_top_1ghz
+GRADE_PORT_FLOW  := $(GRADE_ROOT)/flow/mbm_port_1ghz
+GRADE_TOP_FLOW   := $(GRADE_ROOT)/flow/mbm_top_1ghz
+GRADE_PORT_SDC   := $(GRADE_ROOT)/flow/constraints/mbm_port_1ghz.sdc
+GRADE_TOP_SDC    := $(GRADE_ROOT)/flow/constraints/mbm_top_1ghz.sdc
+
+GRADE_PORT_RTL := $(addprefix $(GRADE_ROOT)/rtl/, \
+                    mbm_pkg.sv mbm_sram_256x64.sv mbm_clock_gate.sv mbm_sync.sv \
+                    mbm_ingress.sv mbm_queue_store.sv mbm_lookahead.sv mbm_backoff.sv \
+                    mbm_egress.sv mbm_port.sv)
+GRADE_TOP_RTL  := $(addprefix $(GRADE_ROOT)/rtl/, \
+                    mbm_pkg.sv mbm_clock_gate.sv mbm_sync.sv mbm_reset_sync.sv \
+                    mbm_arbiter.sv mbm_crossbar.sv mbm_spill.sv mbm_apb_regs.sv \
+                    mbm_port.sv mbm_top.sv)
+
+# ==================================================================
+# Cells
+# ==================================================================
+
+# Synthesis keeps the 900 MHz lists. Flops without a scan twin stay out.
+GRADE_PORT_SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFASRHQNx1*
+GRADE_TOP_SYNTH_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4*
+
+GRADE_PORT_FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQNx1*
+GRADE_TOP_FLOW_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFASRHQNx1* DFFHQx4* DFFLQx4*
+
+# ==================================================================
+# Level runners
+# ==================================================================
+
+grade_port_make = $(MAKE) --no-print-directory -f $(GRADE_ROOT)/flow/port.mk \
+                    PORT_BUILD=$(GRADE_PORT_BUILD) PORT_FLOW=$(GRADE_PORT_FLOW) \
+                    PORT_SDC=$(GRADE_PORT_SDC) PORT_BASE_SDC=$(GRADE_PORT_SDC) \
+                    'PORT_BASE_RTL=$(GRADE_PORT_RTL)' base_hash_check= \
+                    'PORT_SYNTH_DONT_USE=$(GRADE_PORT_SYNTH_DONT_USE)' \
+                    'PORT_FLOW_DONT_USE=$(GRADE_PORT_FLOW_DONT_USE)'
+
+grade_top_make = $(MAKE) --no-print-directory -f $(GRADE_ROOT)/flow/top.mk \
+                   TOP_BUILD=$(GRADE_TOP_BUILD) TOP_FLOW=$(GRADE_TOP_FLOW) TOP_SDC=$(GRADE_TOP_SDC) \
+                   TOP_PORT_VIEWS=$(GRADE_PORT_BUILD)/views TOP_PORT_PLAN=$(GRADE_PORT_BUILD)/floorplan.json \
+                   TOP_PORT_GDS=$(GRADE_PORT_BUILD)/results/6_final.gds \
+                   'TOP_BASE_RTL=$(GRADE_TOP_RTL)' base_hash_check= \
+                   'TOP_SYNTH_DONT_USE=$(GRADE_TOP_SYNTH_DONT_USE)' \
+                   'TOP_FLOW_DONT_USE=$(GRADE_TOP_FLOW_DONT_USE)'
+
+.PHONY: port-1ghz top-1ghz
+
+# port-1ghz-STAGE and top-1ghz-STAGE run the level's STAGE target, such
+# as place, cts, route, final or views.
+port-1ghz-%:
+	+$(grade_port_make) port-$*
+
+top-1ghz-%:
+	+$(grade_top_make) top-$*
+
+port-1ghz: port-1ghz-final
+top-1ghz: port-1ghz-final
+	+$(grade_top_make) top-final

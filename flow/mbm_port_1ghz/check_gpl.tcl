@@ -1,0 +1,1 @@
+../mbm_port/check_gpl.tcl

@@ -1,0 +1,1 @@
+../mbm_port/eco_revb.tcl

@@ -1,0 +1,1 @@
+../mbm_port/eq_netlist.tcl

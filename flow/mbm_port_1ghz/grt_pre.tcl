@@ -1,0 +1,1 @@
+../mbm_port/grt_pre.tcl

@@ -1,0 +1,1 @@
+../mbm_port/scan_swap.tcl

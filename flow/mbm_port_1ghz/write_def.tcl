@@ -1,0 +1,1 @@
+../mbm_port/write_def.tcl

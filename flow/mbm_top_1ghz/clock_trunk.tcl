@@ -1,0 +1,1 @@
+../mbm_top/clock_trunk.tcl

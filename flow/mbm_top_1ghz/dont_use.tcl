@@ -1,0 +1,1 @@
+../mbm_top/dont_use.tcl

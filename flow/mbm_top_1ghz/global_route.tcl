@@ -1,0 +1,1 @@
+../mbm_top/global_route.tcl

@@ -1,0 +1,1 @@
+../mbm_top/layer_rc.tcl

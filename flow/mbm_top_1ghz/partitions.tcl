@@ -1,0 +1,1 @@
+../mbm_top/partitions.tcl

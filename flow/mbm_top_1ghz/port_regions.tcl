@@ -1,0 +1,1 @@
+../mbm_top/port_regions.tcl

@@ -1,0 +1,1 @@
+../mbm_top/post_cts.tcl

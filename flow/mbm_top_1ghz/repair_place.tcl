@@ -1,0 +1,1 @@
+../mbm_top/repair_place.tcl

@@ -1,0 +1,1 @@
+../mbm_top/report_timing.tcl

@@ -1,0 +1,1 @@
+../mbm_top/write_def.tcl

@@ -1,0 +1,89 @@
+# ------------------------------------------------------------------
+# mbm_port_1ghz.toml : port partition sign-off, 1 GHz grade
+# ------------------------------------------------------------------
+
+include = "signoff/mbm_port_1ghz.limits.toml"
+design  = "designs/mbm_port_1ghz.json"
+
+[files]
+synth = "build/mbm_port_1ghz/synth/mbm_port.v"
+def   = "build/mbm_port_1ghz/results/6_final.def"
+gds   = "build/mbm_port_1ghz/results/6_final.gds"
+
+# ------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["flow/constraints/mbm_port_1ghz.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/constraints/mbm_port_1ghz.sdc"]
+
+# ------------------------------------------------------------------
+# Port budgets of the partition, derived from the top's
+# ------------------------------------------------------------------
+
+[[timing.port]]
+name      = "link_*"              # top's 500 ps plus the wire from the die edge
+input_ns  = [0.0, 0.54]
+output_ns = [0.0, 0.54]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 3
+
+[[timing.port]]
+name      = "*"                   # spine edge: inputs from the top by 320 ps, outputs valid by 200 ps
+input_ns  = [0.0, 0.32]
+output_ns = [0.0, 0.8]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 3
+
+[[timing.port]]
+name      = "scan_*"              # scan shift at 100 MHz
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 3
+
+# ------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------
+
+[[macro]]
+name = "fakeram_256x64"
+
+# ------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# ------------------------------------------------------------------
+# Spare ports
+# ------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["spare_out[1]", "spare_out[2]", "spare_out[3]"]
+reason = "spare outputs are tied low until a metal-only change wires them to spare cells, and spare_out[0] carries the credit-drop pulse from release 1.3"
+
+[[allow]]
+what   = "unread_input"
+names  = ["spare_in[0]", "spare_in[1]", "spare_in[2]", "spare_in[3]"]
+reason = "spare inputs drive nothing until a metal-only change wires them to spare cells"
+
+# ------------------------------------------------------------------
+# Coverage
+# ------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "mbm_queue_store"
+text   = ["if (want[n] && !read_demand[n]"]
+reason = "spare reads exist only at look-ahead depths of 4 and below; at depth 6 the read budget equals the depth"
