@@ -44,6 +44,7 @@ grade_port_make = $(MAKE) --no-print-directory -f $(GRADE_ROOT)/flow/port.mk \
                     PORT_BUILD=$(GRADE_PORT_BUILD) PORT_FLOW=$(GRADE_PORT_FLOW) \
                     PORT_SDC=$(GRADE_PORT_SDC) PORT_BASE_SDC=$(GRADE_PORT_SDC) \
                     'PORT_BASE_RTL=$(GRADE_PORT_RTL)' base_hash_check= \
+                    PORT_BASE_SPARE_CLUSTERS=$(GRADE_ROOT)/flow/spares/clusters.py \
                     'PORT_SYNTH_DONT_USE=$(GRADE_PORT_SYNTH_DONT_USE)' \
                     'PORT_FLOW_DONT_USE=$(GRADE_PORT_FLOW_DONT_USE)'
 
@@ -52,6 +53,7 @@ grade_top_make = $(MAKE) --no-print-directory -f $(GRADE_ROOT)/flow/top.mk \
                    TOP_PORT_VIEWS=$(GRADE_PORT_BUILD)/views TOP_PORT_PLAN=$(GRADE_PORT_BUILD)/floorplan.json \
                    TOP_PORT_GDS=$(GRADE_PORT_BUILD)/results/6_final.gds \
                    'TOP_BASE_RTL=$(GRADE_TOP_RTL)' base_hash_check= \
+                   TOP_BASE_SPARE_CLUSTERS=$(GRADE_ROOT)/flow/spares/clusters.py \
                    'TOP_SYNTH_DONT_USE=$(GRADE_TOP_SYNTH_DONT_USE)' \
                    'TOP_FLOW_DONT_USE=$(GRADE_TOP_FLOW_DONT_USE)'
 
@@ -68,3 +70,26 @@ top-1ghz-%:
 port-1ghz: port-1ghz-final
 top-1ghz: port-1ghz-final
 	+$(grade_top_make) top-final
+
+# ==================================================================
+# Setup slack by class of path
+# ==================================================================
+
+# Flat timing of the grade's routed layouts on the flow's own wires, one
+# session at SS in func mode, with every endpoint below CLASS_SLACK_PS
+# put in a class. GRADE_CLASS_SDC and CLASS_PORT_LOSS let revision B's
+# budgets and its AXI4 wires be read on revision A's layout.
+GRADE_CLASS_SDC  ?= $(GRADE_TOP_SDC)
+GRADE_CLASS_OUT  ?= $(GRADE_TOP_BUILD)/classes
+CLASS_SLACK_PS   ?= 50
+CLASS_PORT_LOSS  ?=
+
+.PHONY: grade-classes
+grade-classes:
+	+$(MAKE) --no-print-directory -f $(GRADE_ROOT)/flow/checks/checks.mk $(GRADE_CLASS_OUT)/hier/func_SS/slack.tsv \
+	  CHECKS_BUILD=$(GRADE_CLASS_OUT) HIER_SDC=$(GRADE_CLASS_SDC) \
+	  HIER_PORT_NETLIST=$(GRADE_PORT_BUILD)/results/6_final.v HIER_TOP_NETLIST=$(GRADE_TOP_BUILD)/results/6_final.v \
+	  HIER_PORT_SPEF_SS=$(GRADE_PORT_BUILD)/results/6_final.spef HIER_TOP_SPEF_SS=$(GRADE_TOP_BUILD)/results/6_final.spef \
+	  HIER_EXTRA=$(GRADE_ROOT)/flow/timing/path_classes.tcl CLASS_SLACK_PS=$(CLASS_SLACK_PS) \
+	  'CLASS_PORT_LOSS=$(CLASS_PORT_LOSS)'
+	$(PYTHON) $(GRADE_ROOT)/flow/timing/path_classes.py $(GRADE_CLASS_OUT)/hier/func_SS/path_classes.tsv

@@ -26,6 +26,7 @@ PORT_RTL   ?= $(addprefix $(PORT_ROOT)/rtl/, \
 include $(PORT_ROOT)/base/base.mk
 PORT_BASE_SDC := $(BASE_DIR)/constraints/mbm_port.sdc
 PORT_BASE_RTL := $(foreach file,$(PORT_RTL),$(or $(wildcard $(BASE_DIR)/rtl/$(notdir $(file))),$(file)))
+PORT_BASE_SPARE_CLUSTERS := $(or $(wildcard $(BASE_DIR)/flow/spares/clusters.py),$(PORT_ROOT)/flow/spares/clusters.py)
 
 results    := $(PORT_BUILD)/results
 logs       := $(PORT_BUILD)/logs
@@ -65,6 +66,7 @@ port_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
               RESULTS_DIR=$(results) LOG_DIR=$(logs) REPORTS_DIR=$(PORT_BUILD)/reports \
               OBJECTS_DIR=$(PORT_BUILD)/objects POST_DETAIL_ROUTE_TCL=$(PNR_ROUTE_HOOK) \
               SDC_FILE=$(PORT_BASE_SDC) PORT_SDC_FILE=$(PORT_BASE_SDC) \
+              SPARE_CLUSTERS=$(PORT_BASE_SPARE_CLUSTERS) \
               FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(OPENROAD_EXE) \
               'DONT_USE_CELLS=$(PORT_FLOW_DONT_USE)'
 
@@ -145,7 +147,7 @@ port-floorplan: $(results)/2_floorplan.odb
 
 $(stamps)/gpl.sha: $(stamps)/floorplan.sha FORCE
 	$(call port_stamp,$(stamps)/floorplan.sha $(PORT_FLOW)/scan_stitch.tcl $(PORT_FLOW)/config.mk \
-	  $(PORT_ROOT)/flow/spares/spares.tcl $(PORT_ROOT)/flow/spares/clusters.py,)
+	  $(PORT_ROOT)/flow/spares/spares.tcl $(PORT_BASE_SPARE_CLUSTERS),)
 
 $(results)/3_3_place_gp.odb: $(stamps)/gpl.sha $(results)/2_floorplan.odb
 	$(port_flow) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp

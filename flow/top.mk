@@ -32,6 +32,7 @@ TOP_RTL    ?= $(addprefix $(TOP_ROOT)/rtl/, \
 # Release 1.2 base, built from the 1.2 snapshot of each changed file
 include $(TOP_ROOT)/base/base.mk
 TOP_BASE_RTL := $(foreach file,$(TOP_RTL),$(or $(wildcard $(BASE_DIR)/rtl/$(notdir $(file))),$(file)))
+TOP_BASE_SPARE_CLUSTERS := $(or $(wildcard $(BASE_DIR)/flow/spares/clusters.py),$(TOP_ROOT)/flow/spares/clusters.py)
 
 top_results := $(TOP_BUILD)/results
 top_logs    := $(TOP_BUILD)/logs
@@ -64,7 +65,7 @@ top_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
              PORT_VIEWS=$(TOP_PORT_VIEWS) \
              RESULTS_DIR=$(top_results) LOG_DIR=$(top_logs) REPORTS_DIR=$(TOP_BUILD)/reports \
              OBJECTS_DIR=$(TOP_BUILD)/objects POST_DETAIL_ROUTE_TCL=$(PNR_ROUTE_HOOK) \
-             TOP_PORT_GDS=$(TOP_PORT_GDS) \
+             TOP_PORT_GDS=$(TOP_PORT_GDS) SPARE_CLUSTERS=$(TOP_BASE_SPARE_CLUSTERS) \
              FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(OPENROAD_EXE) \
              'DONT_USE_CELLS=$(TOP_FLOW_DONT_USE)'
 
@@ -141,7 +142,7 @@ top-floorplan: $(top_results)/2_floorplan.odb
 $(top_stamps)/place.sha: $(top_stamps)/floorplan.sha FORCE
 	$(call top_stamp,$(top_stamps)/floorplan.sha $(TOP_FLOW)/port_regions.tcl $(TOP_FLOW)/scan_stitch.tcl \
 	  $(TOP_FLOW)/repair_place.tcl $(TOP_FLOW)/config.mk $(TOP_ROOT)/flow/spares/spares.tcl \
-	  $(TOP_ROOT)/flow/spares/clusters.py,)
+	  $(TOP_BASE_SPARE_CLUSTERS),)
 
 $(top_results)/3_place.odb: $(top_stamps)/place.sha $(top_results)/2_floorplan.odb
 	$(top_flow) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp

@@ -213,3 +213,8 @@ close $arrivals
 puts $summary "end\t1"
 close $summary
 puts "flat timing $mode $corner written to $out"
+
+# Further reports of the same session, such as the path classes
+if {[info exists ::env(HIER_EXTRA)] && $::env(HIER_EXTRA) ne ""} {
+    source $::env(HIER_EXTRA)
+}

@@ -154,12 +154,22 @@ def port_clusters(settings, cells, cones):
             for index, (x, y) in enumerate(centres)], worst
 
 
-def off_partitions(point, boxes):
-    """The point moved to the nearest edge of a partition it lies over."""
+def off_partitions(point, boxes, channel=12.0):
+    """The point moved to the nearest edge of a partition it lies over.
+
+    A side edge that faces another partition across a channel is left
+    out, because the channels have no rows and legalization moves the
+    cell to the spine or a margin instead.
+    """
     x, y = point
     for box in boxes:
         if box[0] < x < box[2] and box[1] < y < box[3]:
-            edges = [(box[0] - 0.5, y), (box[2] + 0.5, y), (x, box[1] - 0.5), (x, box[3] + 0.5)]
+            edges = [(x, box[1] - 0.5), (x, box[3] + 0.5)]
+            beside = [other for other in boxes if other is not box and other[1] < box[3] and other[3] > box[1]]
+            if not any(0.0 <= box[0] - other[2] <= channel for other in beside):
+                edges.append((box[0] - 0.5, y))
+            if not any(0.0 <= other[0] - box[2] <= channel for other in beside):
+                edges.append((box[2] + 0.5, y))
             return min(edges, key=lambda p: math.hypot(p[0] - x, p[1] - y))
     return point
 
