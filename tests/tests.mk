@@ -72,9 +72,12 @@ xprop-check-top: $(port_netlist) $(top_netlist)
 # ==================================================================
 
 # Both forms run with the gate-level simulator command, so that they share
-# one time scale and start from the same unknown state.
-REPLAY_SEEDS := 3 11
+# one time scale and start from the same unknown state. The bench's clock
+# period comes from the design file, which a speed grade names here.
+REPLAY_SEEDS  := 3 11
+REPLAY_DESIGN ?= $(TESTS_ROOT)/design.json
 
 replay-check: $(port_netlist) $(top_netlist)
 	$(PYTHON) $(tests_dir)/replay/replay_check.py --netlist $(top_netlist) --netlist $(port_netlist) \
-	  --test random $(addprefix --seed ,$(REPLAY_SEEDS)) $(gate_common) --out $(TESTS_BUILD)/replay
+	  --design $(REPLAY_DESIGN) --test random $(addprefix --seed ,$(REPLAY_SEEDS)) $(gate_common) \
+	  --out $(TESTS_BUILD)/replay

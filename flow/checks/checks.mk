@@ -33,6 +33,10 @@ CHECKS_PORT_LEF    ?= $(CHECKS_ROOT)/build/mbm_port/views/mbm_port.lef
 CHECKS_PORT_REPORT ?= $(CHECKS_PORT_SIGNOFF)/report.json
 CHECKS_TOP_REPORT  ?= $(CHECKS_TOP_SIGNOFF)/report.json
 
+# Limits of each level, which give the IR split its level shares
+CHECKS_PORT_LIMITS ?= $(CHECKS_ROOT)/signoff/mbm_port.limits.toml
+CHECKS_TOP_LIMITS  ?= $(CHECKS_ROOT)/signoff/mbm_top.limits.toml
+
 # ==================================================================
 # Libraries
 # ==================================================================
@@ -107,8 +111,8 @@ checks_channels = $(PYTHON) $(CHECKS_DIR)/targets.py channels --top-def $(CHECKS
                     --port-lef $(CHECKS_PORT_LEF) --out $(CHECKS_BUILD)/top_channels.txt
 
 checks_ir = $(PYTHON) $(CHECKS_DIR)/targets.py ir --port-report $(CHECKS_PORT_REPORT) \
-              --top-report $(CHECKS_TOP_REPORT) --port-limits $(CHECKS_ROOT)/signoff/mbm_port.limits.toml \
-              --top-limits $(CHECKS_ROOT)/signoff/mbm_top.limits.toml --out $(CHECKS_BUILD)/ir_split.txt
+              --top-report $(CHECKS_TOP_REPORT) --port-limits $(CHECKS_PORT_LIMITS) \
+              --top-limits $(CHECKS_TOP_LIMITS) --out $(CHECKS_BUILD)/ir_split.txt
 
 vt-mix:
 	$(checks_vt)
