@@ -33,8 +33,11 @@ GRADE_TOP_RTL  := $(addprefix $(GRADE_ROOT)/rtl/, \
 GRADE_PORT_SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFASRHQNx1*
 GRADE_TOP_SYNTH_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4*
 
-GRADE_PORT_FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQNx1*
-GRADE_TOP_FLOW_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFASRHQNx1* DFFHQx4* DFFLQx4*
+# Repair may size the scan flops that the swap after the floorplan put
+# in, and swap their threshold voltage, so that a late register gets a
+# faster master. Clock gates keep the RTL's master.
+GRADE_PORT_FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFASRHQNx1*
+GRADE_TOP_FLOW_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFASRHQNx1* DFFHQx4* DFFLQx4*
 
 # ==================================================================
 # Level runners
@@ -93,3 +96,17 @@ grade-classes:
 	  HIER_EXTRA=$(GRADE_ROOT)/flow/timing/path_classes.tcl CLASS_SLACK_PS=$(CLASS_SLACK_PS) \
 	  'CLASS_PORT_LOSS=$(CLASS_PORT_LOSS)'
 	$(PYTHON) $(GRADE_ROOT)/flow/timing/path_classes.py $(GRADE_CLASS_OUT)/hier/func_SS/path_classes.tsv
+
+# Partition and top parts of the paths that cross a partition pin in one
+# cycle, for the budget table of the integration notes
+GRADE_BOUNDARY_OUT ?= $(GRADE_TOP_BUILD)/boundary
+
+.PHONY: grade-boundary
+grade-boundary:
+	+$(MAKE) --no-print-directory -f $(GRADE_ROOT)/flow/checks/checks.mk $(GRADE_BOUNDARY_OUT)/hier/func_SS/slack.tsv \
+	  CHECKS_BUILD=$(GRADE_BOUNDARY_OUT) HIER_SDC=$(GRADE_TOP_SDC) \
+	  HIER_PORT_NETLIST=$(GRADE_PORT_BUILD)/results/6_final.v HIER_TOP_NETLIST=$(GRADE_TOP_BUILD)/results/6_final.v \
+	  HIER_PORT_SPEF_SS=$(GRADE_PORT_BUILD)/results/6_final.spef HIER_TOP_SPEF_SS=$(GRADE_TOP_BUILD)/results/6_final.spef \
+	  HIER_EXTRA=$(GRADE_ROOT)/flow/timing/boundary_paths.tcl
+	$(PYTHON) $(GRADE_ROOT)/flow/timing/boundary_budgets.py --paths $(GRADE_BOUNDARY_OUT)/hier/func_SS/boundary \
+	  --period 1000 --uncertainty 33

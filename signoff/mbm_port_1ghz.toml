@@ -34,11 +34,49 @@ driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 3
 
 [[timing.port]]
-name      = "*"                   # spine edge: inputs from the top by 320 ps, outputs valid by 200 ps
-input_ns  = [0.0, 0.32]
-output_ns = [0.0, 0.8]
+name      = "*"                   # spine edge, least figures of the 1 GHz budget table
+input_ns  = [0.0, 0.28]
+output_ns = [0.0, 0.7]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 3
+
+[[timing.port]]
+name      = "slot_grant"          # the pool's slot arrives by 450 ps
+input_ns  = [0.0, 0.45]
+
+[[timing.port]]
+name      = "head_*_flit*"        # head flits valid by 240 ps
+output_ns = [0.0, 0.76]
+
+[[timing.port]]
+name      = "head_*"              # head valid, next valid and epoch by 200 ps
+output_ns = [0.0, 0.8]
+
+[[timing.port]]
+name      = "outcome_*"           # other spine inputs by 320 ps, outputs by 200 ps
+input_ns  = [0.0, 0.32]
+
+[[timing.port]]
+name      = "spill_*"
+input_ns  = [0.0, 0.32]
+output_ns = [0.0, 0.8]
+
+[[timing.port]]
+name      = "refill_*"
+input_ns  = [0.0, 0.32]
+output_ns = [0.0, 0.8]
+
+[[timing.port]]
+name      = "slot_*"
+output_ns = [0.0, 0.8]
+
+[[timing.port]]
+name      = "status_*"
+output_ns = [0.0, 0.8]
+
+[[timing.port]]
+name      = "cfg_*"
+input_ns  = [0.0, 0.32]
 
 [[timing.port]]
 name      = "scan_*"              # scan shift at 100 MHz

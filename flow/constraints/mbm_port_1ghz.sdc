@@ -115,9 +115,14 @@ set_output_delay {*}$outside -max 540 $link_outputs
 set_input_delay  {*}$outside -max 320 $spine_inputs
 set_output_delay {*}$outside -max [expr {$func_period - 200}] $spine_outputs
 
-# The credit-drop pulse gets 170 ps, because the top's OR of the eight
-# partitions and STATUS bit 7 take up to 353 ps of spine behind the pin.
-set_output_delay {*}$outside -max [expr {$func_period - 170}] [get_ports {spare_out[0]}]
+# Paths that cross the spine edge in one cycle are split between the
+# levels from their parts measured at 1,000 ps, as the budget table of
+# the integration notes gives them. Each figure serves the worst of the
+# eight instances.
+set_input_delay  {*}$outside -max 280 [get_ports {grant_req grant_fwd grant_rsp}]
+set_input_delay  {*}$outside -max 450 [get_ports slot_grant]
+set_output_delay {*}$outside -max [expr {$func_period - 240}] [get_ports {head_*_flit[*]}]
+set_output_delay {*}$outside -max [expr {$func_period - 300}] [get_ports {spare_out[0]}]
 
 # Test ports
 # Scan data crosses the die along the spine at shift speed, so each side

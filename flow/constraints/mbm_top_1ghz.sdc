@@ -28,6 +28,16 @@ set scan_free [expr {[info exists ::env(MBM_SCAN_FREE)] && $::env(MBM_SCAN_FREE)
 set output_margin [expr {[info exists ::env(MBM_OUTPUT_MARGIN)] ? $::env(MBM_OUTPUT_MARGIN) : 0}]
 set input_margin  [expr {[info exists ::env(MBM_INPUT_MARGIN)] ? $::env(MBM_INPUT_MARGIN) : 0}]
 
+# Revision B of the grade is an ECO that may only size cells, so the
+# layout flow of revision A also meets revision B's needs: the dispatch
+# outputs at MBM_DISPATCH_FLOW_BUDGET (revision B's 555 ps) and the AXI4
+# ports with the delay of the longer wires to the south edge added,
+# MBM_AXI_OUTPUT_LOSS on outputs and MBM_AXI_INPUT_LOSS on inputs. Each
+# is 0 or the base budget outside the flow.
+set dispatch_budget [expr {[info exists ::env(MBM_DISPATCH_FLOW_BUDGET)] ? max(445, $::env(MBM_DISPATCH_FLOW_BUDGET)) : 445}]
+set axi_output_loss [expr {[info exists ::env(MBM_AXI_OUTPUT_LOSS)] ? $::env(MBM_AXI_OUTPUT_LOSS) : 0}]
+set axi_input_loss  [expr {[info exists ::env(MBM_AXI_INPUT_LOSS)] ? $::env(MBM_AXI_INPUT_LOSS) : 0}]
+
 # ------------------------------------------------------------------
 # Clocks
 # ------------------------------------------------------------------
@@ -105,7 +115,7 @@ set dispatch_outputs [get_ports {dispatch_req_valid dispatch_req_flit[*] dispatc
 
 set_input_delay  {*}$core_outside -max 445 $dispatch_inputs
 set_input_delay  {*}$core_outside -min [expr {-$input_margin}] $dispatch_inputs
-set_output_delay {*}$core_outside -max [expr {445 + $output_margin}] $dispatch_outputs
+set_output_delay {*}$core_outside -max [expr {$dispatch_budget + $output_margin}] $dispatch_outputs
 set_output_delay {*}$core_outside -min 0   $dispatch_outputs
 
 # AXI4 memory port
@@ -116,9 +126,9 @@ set axi_outputs [get_ports {axi_awid[*] axi_awaddr[*] axi_awlen[*] axi_awsize[*]
                             axi_arid[*] axi_araddr[*] axi_arlen[*] axi_arsize[*] axi_arburst[*] axi_arvalid
                             axi_rready}]
 
-set_input_delay  {*}$core_outside -max 500 $axi_inputs
+set_input_delay  {*}$core_outside -max [expr {500 + $axi_input_loss}] $axi_inputs
 set_input_delay  {*}$core_outside -min [expr {-$input_margin}] $axi_inputs
-set_output_delay {*}$core_outside -max [expr {500 + $output_margin}] $axi_outputs
+set_output_delay {*}$core_outside -max [expr {500 + $output_margin + $axi_output_loss}] $axi_outputs
 set_output_delay {*}$core_outside -min 0   $axi_outputs
 
 # APB register port

@@ -117,3 +117,12 @@ export ROUTED_HOLD_MARGIN              =  15
 # the spare clusters need 0.2% of it within the utilization band of 55 to
 # 56%. The flow reads the routed setup slack about 12 ps below sign-off.
 export ROUTED_RECOVER                  =  1
+
+# ==================================================================
+# Repair at 1 GHz
+# ==================================================================
+
+# Threshold swaps after the tree aim this far past zero before any
+# upsizing, and the area recovery keeps this much slack on every path.
+export GRADE_VT_MARGIN                 =  15
+export GRADE_RECOVER_MARGIN            =  15

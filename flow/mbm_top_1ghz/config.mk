@@ -28,6 +28,15 @@ export MBM_SCAN_FREE    = 1
 export MBM_OUTPUT_MARGIN = 80
 export MBM_INPUT_MARGIN  = 20
 
+# Revision B's needs, met by revision A's flow: dispatch outputs at 555 ps
+# and the AXI4 ports with the wires to the south edge, which cost 88 ps
+# on outputs and 26 ps on inputs when revision B was built on the trial.
+# The input figure gets 4 ps more, because the revision B ECO does not
+# size the AXI4 input paths.
+export MBM_DISPATCH_FLOW_BUDGET = 555
+export MBM_AXI_OUTPUT_LOSS = 88
+export MBM_AXI_INPUT_LOSS  = 30
+
 export NUM_CORES        = 4
 
 # ==================================================================
