@@ -1,0 +1,1 @@
+../mbm_top_revb/repair.tcl
