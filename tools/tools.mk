@@ -40,6 +40,11 @@ PNR_GRT_WITHIN_TRACKS = grep 'GRT-9010' $(1) | tail -1 | grep -q 'all have free 
 # Pictures come from OpenROAD, because the layout tool draws none.
 PICTURE_RUN     = QT_QPA_PLATFORM=offscreen openroad -exit -no_init
 
+# Slack against the port budgets is read in OpenROAD's timer, which the
+# sign-off runs. The layout tool picks another register for the budgets
+# and times it from the early clock, 21.6 ps apart on spare_out[0].
+STA_RUN         = openroad -exit -no_init -no_splash -threads 4
+
 # ==================================================================
 # Simulation
 # ==================================================================
