@@ -170,7 +170,8 @@ eco-trial-mbm_top_revb:
 # ==================================================================
 
 # Setup at SS and hold at FF in both modes, from the sign-off timing runs
-# of the start and of the patched layout.
+# of the start and of the patched layout. Each session must count the port
+# budgets from the register that its sign-off run counted them from.
 # $(call eco_patch_slack,level,top,constraints,start run,patched run,patch,extra libraries)
 eco_slack_libs = $(strip $(call checks_libs,$(1)) $(2))
 
@@ -182,9 +183,10 @@ define eco_patch_slack
 	    name=$${run%%:*}; folder=$${run#*:}; \
 	    SIGNOFF_MODE=$$mode SLACK_SIDE=$$side SLACK_TOP=$(2) SLACK_SDC=$(3) SLACK_PATCH=$(6) \
 	      SLACK_LIBS="$(call eco_slack_libs,$${corner},$(7))" \
-	      SLACK_NETLIST=$$folder/layout/final.v SLACK_SPEF=$$folder/parasitics/$$corner.spef \
+	      SLACK_DATABASE=$$folder/layout/final.odb SLACK_SPEF=$$folder/parasitics/$$corner.spef \
+	      SLACK_REFERENCE=$$folder/timing/$$mode/$$corner/effective.sdc \
 	      SLACK_OUT=$(BUILD)/eco/$(1)/reports/slack/$${name}_$${mode}_$$corner.tsv \
-	      $(PNR_RUN) $(ECO_FLOW)/patch_slack.tcl > $(BUILD)/eco/$(1)/logs/slack_$${name}_$${mode}_$$corner.log 2>&1 \
+	      $(STA_RUN) $(ECO_FLOW)/patch_slack.tcl > $(BUILD)/eco/$(1)/logs/slack_$${name}_$${mode}_$$corner.log 2>&1 \
 	      || { tail -20 $(BUILD)/eco/$(1)/logs/slack_$${name}_$${mode}_$$corner.log; exit 1; }; \
 	  done; \
 	  echo "$$mode $$corner $$side (ps), start and patched:"; \
@@ -230,10 +232,11 @@ eco-estimate-credit-overrun: $(call checks_seq,SS) $(call checks_seq,FF)
 	    SLACK_PATCH=eco/credit_overrun/mbm_top.patch \
 	    SLACK_LIBS="$$(test $$corner = SS && echo $(call checks_libs,SS) $(ROOT)/build/eco/mbm_port/views/mbm_port_slow.lib \
 	                                      || echo $(call checks_libs,FF) $(ROOT)/build/eco/mbm_port/views/mbm_port_fast.lib)" \
-	    SLACK_NETLIST=$(BUILD)/signoff/estimate_top_timing/layout/final.v \
+	    SLACK_DATABASE=$(BUILD)/signoff/estimate_top_timing/layout/final.odb \
 	    SLACK_SPEF=$(BUILD)/signoff/estimate_top_timing/parasitics/$$corner.spef \
+	    SLACK_REFERENCE=$(BUILD)/signoff/estimate_top_timing/timing/func/$$corner/effective.sdc \
 	    SLACK_OUT=$(ECO_ESTIMATE)/reports/slack/$$side.tsv \
-	    $(PNR_RUN) $(ECO_FLOW)/patch_slack.tcl > $(ECO_ESTIMATE)/logs/slack_$$side.log 2>&1 \
+	    $(STA_RUN) $(ECO_FLOW)/patch_slack.tcl > $(ECO_ESTIMATE)/logs/slack_$$side.log 2>&1 \
 	    || { tail -20 $(ECO_ESTIMATE)/logs/slack_$$side.log; exit 1; }; \
 	done
 	@echo "setup at SS and hold at FF (ps), func mode:"
@@ -254,9 +257,10 @@ define eco_change_slack
 	  extra=$$(test $$corner = SS && echo $(5) || echo $(6)); \
 	  SIGNOFF_MODE=$$mode SLACK_SIDE=$$side SLACK_TOP=$(2) SLACK_SDC=$(3) SLACK_PATCH=$(4) \
 	    SLACK_LIBS="$(call checks_libs,$${corner}) $$extra" \
-	    SLACK_NETLIST=$(BUILD)/signoff/$(1)/layout/final.v SLACK_SPEF=$(BUILD)/signoff/$(1)/parasitics/$$corner.spef \
+	    SLACK_DATABASE=$(BUILD)/signoff/$(1)/layout/final.odb SLACK_SPEF=$(BUILD)/signoff/$(1)/parasitics/$$corner.spef \
+	    SLACK_REFERENCE=$(BUILD)/signoff/$(1)/timing/$$mode/$$corner/effective.sdc \
 	    SLACK_OUT=$(BUILD)/eco/$(1)/reports/slack/$${mode}_$$corner.tsv \
-	    $(PNR_RUN) $(ECO_FLOW)/patch_slack.tcl > $(BUILD)/eco/$(1)/logs/slack_$${mode}_$$corner.log 2>&1 \
+	    $(STA_RUN) $(ECO_FLOW)/patch_slack.tcl > $(BUILD)/eco/$(1)/logs/slack_$${mode}_$$corner.log 2>&1 \
 	    || { tail -20 $(BUILD)/eco/$(1)/logs/slack_$${mode}_$$corner.log; exit 1; }; \
 	done; done
 	@echo "$(1): setup at SS and hold at FF (ps), func then shift"

@@ -19,8 +19,10 @@ foreach lib $::env(SLACK_LIBS) {
     }
     read_liberty $lib
 }
-read_verilog [input_file SLACK_NETLIST]
-link_design $::env(SLACK_TOP)
+read_db [input_file SLACK_DATABASE]
+if {[[ord::get_db_block] getName] ne $::env(SLACK_TOP)} {
+    error "[input_file SLACK_DATABASE] holds [[ord::get_db_block] getName], not $::env(SLACK_TOP)"
+}
 
 # The port budgets count from the register nearest the mean clock
 # arrival, which the constraints pick from the wires at hand, so the
@@ -30,6 +32,9 @@ unset -nocomplain ::env(MBM_SCAN_FREE)
 set ::clock_tree_built 1
 read_sdc [input_file SLACK_SDC]
 set_propagated_clock [all_clocks]
+
+source [file join [file dirname [info script]] budget_reference.tcl]
+check_budget_reference [file rootname $::env(SLACK_OUT)].sdc [input_file SLACK_REFERENCE]
 
 # Derates as sign-off sets them, twice that on the typical-only SRAM
 set_timing_derate -early 0.95 -cell_delay
@@ -71,7 +76,7 @@ puts $out "pin\t$::env(SLACK_SIDE)_slack_ps"
 foreach name $pins {
     set pin [get_pins -quiet $name]
     if {![llength $pin]} {
-        error "pin $name is not in [input_file SLACK_NETLIST]"
+        error "pin $name is not in [input_file SLACK_DATABASE]"
     }
     set paths [find_timing_paths -through $pin -path_delay $side -group_path_count 1]
     # A pin on a crossing that the constraints exclude from hold has no
