@@ -41,7 +41,9 @@ read_spef [input_file SLACK_SPEF]
 # The port budgets refer to the register nearest the mean clock arrival,
 # which is picked as the constraints are read. They are read once, on the
 # extracted wires, because a second reading can pick another register and
-# leave both budgets on a port.
+# leave both budgets on a port. The wires are read again after them, as
+# at sign-off, because a load set after the parasitics is timed wrongly
+# until they are read again.
 foreach name {MBM_SCAN_FREE MBM_OUTPUT_MARGIN MBM_INPUT_MARGIN MBM_VIEW PORT_VIEW_TYPICAL_ONLY} {
     unset -nocomplain ::env($name)
 }
@@ -49,6 +51,14 @@ set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
 read_sdc [input_file SLACK_SDC]
 set_propagated_clock [all_clocks]
+read_spef [input_file SLACK_SPEF]
+
+# A layout without a sign-off run, such as a test copy, has no register
+# to compare with.
+if {$::env(SLACK_REFERENCE) ne ""} {
+    source [file join [file dirname [info script]] .. eco budget_reference.tcl]
+    check_budget_reference $out/constraints.sdc [input_file SLACK_REFERENCE]
+}
 
 # ==================================================================
 # Endpoints
@@ -103,7 +113,7 @@ set table [open $out/register_clocks.tsv w]
 puts $table "instance\tpin\tclocks"
 foreach pin [all_registers -clock_pins] {
     set clocks [lsort [lmap clock [get_property $pin clocks] { get_property $clock name }]]
-    puts $table [join [list [get_full_name [get_property $pin instance]] [get_property $pin lib_pin_name] \
+    puts $table [join [list [get_full_name [$pin instance]] [get_property $pin lib_pin_name] \
         [expr {[llength $clocks] ? [join $clocks ,] : "none"}]] \t]
 }
 puts $table "end"

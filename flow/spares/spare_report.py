@@ -591,7 +591,7 @@ def write_outputs(result, args):
     lines = [f"Spare report of {result['level']}", ""]
     lines += [f"Layout      {Path(args.def_file).resolve()}",
               f"Outline     {result['size'][0]:.3f} x {result['size'][1]:.3f} um",
-              f"Timing      func mode, slow corner, sign-off parasitics, the router's timer, {result['timed']} endpoints with a setup slack",
+              f"Timing      func mode, slow corner, sign-off parasitics and budget register, OpenROAD's timer, {result['timed']} endpoints with a setup slack",
               f"Change      {args.change or 'none'}{f' ({Path(args.patch).resolve()})' if args.patch else ''}",
               ""]
 

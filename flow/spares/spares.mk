@@ -43,6 +43,13 @@ SPARES_PORT_REVB_SPEF ?= $(SPARES_ROOT)/build/signoff/mbm_port_revb/parasitics/S
 SPARES_TOP_SPEF       ?= $(SPARES_ROOT)/build/signoff/mbm_top/parasitics/SS.spef
 SPARES_TOP_REVB_SPEF  ?= $(SPARES_ROOT)/build/signoff/mbm_top_revb/parasitics/SS.spef
 
+# Constraints of the same sign-off runs, func mode at SS, whose budget
+# register the timing session must pick too
+SPARES_PORT_REFERENCE      ?= $(SPARES_ROOT)/build/signoff/mbm_port/timing/func/SS/effective.sdc
+SPARES_PORT_REVB_REFERENCE ?= $(SPARES_ROOT)/build/signoff/mbm_port_revb/timing/func/SS/effective.sdc
+SPARES_TOP_REFERENCE       ?= $(SPARES_ROOT)/build/signoff/mbm_top/timing/func/SS/effective.sdc
+SPARES_TOP_REVB_REFERENCE  ?= $(SPARES_ROOT)/build/signoff/mbm_top_revb/timing/func/SS/effective.sdc
+
 # Views of the patched partition that each top revision takes
 SPARES_TOP_VIEWS      ?= $(SPARES_ECO)/mbm_port/views
 SPARES_TOP_REVB_VIEWS ?= $(SPARES_ECO)/mbm_port_revb/views
@@ -62,12 +69,12 @@ spares_top_b_libs   = $(TOP_SS_LIBS) $(SPARES_TOP_REVB_VIEWS)/mbm_port_slow.lib
 # at the slow corner in func mode, on the sign-off run's wires. The report writes
 # the spare list even when a target fails, and the picture is drawn from
 # its marks, so a failed level still leaves its picture.
-# $(call spares_report,level,DEF,LEFs,libraries,constraints,report options,SPEF)
+# $(call spares_report,level,DEF,LEFs,libraries,constraints,report options,SPEF,sign-off constraints)
 define spares_report
 	rm -rf $(SPARES_BUILD)/$(1) && mkdir -p $(SPARES_BUILD)/$(1)
 	@SLACK_OUT=$(SPARES_BUILD)/$(1) SLACK_DEF=$(strip $(2)) SLACK_LEFS="$(3)" SLACK_LIBS="$(4)" SLACK_SDC=$(strip $(5)) \
-	  SLACK_SPEF=$(strip $(7)) \
-	  $(PNR_RUN) $(SPARES_DIR)/endpoint_slack.tcl > $(SPARES_BUILD)/$(1)/timing.log 2>&1 \
+	  SLACK_SPEF=$(strip $(7)) SLACK_REFERENCE=$(strip $(8)) \
+	  $(STA_RUN) $(SPARES_DIR)/endpoint_slack.tcl > $(SPARES_BUILD)/$(1)/timing.log 2>&1 \
 	  || { tail -20 $(SPARES_BUILD)/$(1)/timing.log; echo "FAIL spare-check $(1): timing session failed"; exit 1; }
 	@status=0; \
 	$(PYTHON) $(SPARES_DIR)/spare_report.py --level $(1) --def $(strip $(2)) --lef $(3) \
@@ -92,12 +99,12 @@ endef
 
 spare-check-port: $(SPARES_PORT_DEF)
 	$(call spares_report,mbm_port,$(SPARES_PORT_DEF),$(spares_port_lefs),$(PORT_SS_LIBS),$(PORT_SDC), \
-	  $(call spares_change,$(SPARES_PORT_PATCH)),$(SPARES_PORT_SPEF))
+	  $(call spares_change,$(SPARES_PORT_PATCH)),$(SPARES_PORT_SPEF),$(SPARES_PORT_REFERENCE))
 
 spare-check-top: $(SPARES_TOP_DEF)
 	$(call spares_report,mbm_top,$(SPARES_TOP_DEF),$(spares_top_lefs), \
 	  $(spares_top_libs),$(TOP_SDC),--synth-netlist $(SPARES_TOP_NETLIST) $(call spares_change,$(SPARES_TOP_PATCH)), \
-	  $(SPARES_TOP_SPEF))
+	  $(SPARES_TOP_SPEF),$(SPARES_TOP_REFERENCE))
 
 # Revision B is held to the spare list of revision A, so each runs after
 # its revision A report.
@@ -107,12 +114,12 @@ spares_top_b_base  := --base $(SPARES_BUILD)/mbm_top/spares.tsv
 spare-check-port-revb: $(SPARES_PORT_REVB_DEF)
 	$(call spares_report,mbm_port_revb,$(SPARES_PORT_REVB_DEF),$(spares_port_lefs), \
 	  $(PORT_SS_LIBS),$(PORT_REVB_SDC),$(spares_port_b_base) $(call spares_change,$(SPARES_PORT_REVB_PATCH)), \
-	  $(SPARES_PORT_REVB_SPEF))
+	  $(SPARES_PORT_REVB_SPEF),$(SPARES_PORT_REVB_REFERENCE))
 
 spare-check-top-revb: $(SPARES_TOP_REVB_DEF)
 	$(call spares_report,mbm_top_revb,$(SPARES_TOP_REVB_DEF),$(spares_top_b_lefs), \
 	  $(spares_top_b_libs),$(TOP_REVB_SDC),--synth-netlist $(SPARES_TOP_NETLIST) $(spares_top_b_base) \
-	  $(call spares_change,$(SPARES_TOP_REVB_PATCH)),$(SPARES_TOP_REVB_SPEF))
+	  $(call spares_change,$(SPARES_TOP_REVB_PATCH)),$(SPARES_TOP_REVB_SPEF),$(SPARES_TOP_REVB_REFERENCE))
 
 # Every level is reported, and the target fails if any of them failed.
 spare-check:
@@ -151,7 +158,9 @@ spare-drop-test: $(SPARES_PORT_DEF)
 # A test patch takes every spare of c07 in a copy of the release 1.2
 # partition, connections only. The report must list the 19 spares as
 # used by the change, give the reach of the layout without c07, and fail
-# once a spare line is taken out of the patch or one is added.
+# once a spare line is taken out of the patch or one is added. The copy is
+# timed on the flow's own parasitics, which no sign-off run has read, so
+# there is no budget register to compare with.
 SPARES_USE_DEF   ?= $(PORT_BUILD)/results/6_final.def
 SPARES_USE_SPEF  ?= $(PORT_BUILD)/results/6_final.spef
 spares_use       := $(SPARES_BUILD)/use_c07
@@ -164,7 +173,7 @@ spare-use-test: $(SPARES_USE_DEF)
 	$(PYTHON) $(SPARES_ROOT)/tests/spares/use_spares.py --def $(SPARES_USE_DEF) --patch $(spares_use_patch) \
 	  --out $(spares_use)/layout.def
 	-$(MAKE) --no-print-directory spare-check-port SPARES_BUILD=$(spares_use) SPARES_PORT_DEF=$(spares_use)/layout.def \
-	  SPARES_PORT_SPEF=$(SPARES_USE_SPEF) SPARES_CHANGE=use_test SPARES_PORT_PATCH=$(spares_use_patch)
+	  SPARES_PORT_SPEF=$(SPARES_USE_SPEF) SPARES_PORT_REFERENCE= SPARES_CHANGE=use_test SPARES_PORT_PATCH=$(spares_use_patch)
 	@test "$$(grep -c '	c07	.*	used	use_test$$' $(spares_use)/mbm_port/spares.tsv)" = 19 \
 	  && test "$$(grep -c '	used	' $(spares_use)/mbm_port/spares.tsv)" = 19 \
 	  || { echo "FAIL spare-use-test: the spare list does not give the 19 spares of c07 as used by use_test"; exit 1; }
