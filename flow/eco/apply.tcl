@@ -177,6 +177,9 @@ set touched [dict create]
 set changed_pins [dict create]
 
 # Tie outputs left open
+# The tie keeps its place but no longer has a net, so a netlist written
+# from the layout lists it with no pin, and the sign-off's frozen check,
+# which counts only cells with a connected pin, reports it as removed.
 foreach entry $opens {
     lassign $entry name pin line_number
     set where "$patch_file:$line_number"
