@@ -135,7 +135,9 @@ spare-check:
 # ==================================================================
 
 # The partition report runs on a copy of its layout without one cluster,
-# and this target passes only when that report fails on its reach.
+# and this target passes only when that report fails on its reach. The
+# cluster's flops leave the mean clock arrival, so the copy can pick
+# another budget register than the sign-off run, and none is compared.
 SPARES_DROP_CLUSTER ?= c03
 spares_drop := $(SPARES_BUILD)/drop_$(SPARES_DROP_CLUSTER)
 
@@ -144,7 +146,7 @@ spare-drop-test: $(SPARES_PORT_DEF)
 	$(PYTHON) $(SPARES_ROOT)/tests/spares/drop_cluster.py --def $(SPARES_PORT_DEF) \
 	  --cluster $(SPARES_DROP_CLUSTER) --out $(spares_drop)/layout.def
 	@if $(MAKE) --no-print-directory spare-check-port SPARES_PORT_DEF=$(spares_drop)/layout.def \
-	    SPARES_BUILD=$(spares_drop); then \
+	    SPARES_PORT_REFERENCE= SPARES_BUILD=$(spares_drop); then \
 	  echo "FAIL spare-drop-test: the report passed without cluster $(SPARES_DROP_CLUSTER)"; exit 1; \
 	fi
 	@grep -E '^Reach +<= [0-9.]+ um +[0-9.]+ um +FAIL$$' $(spares_drop)/mbm_port/report.txt \
