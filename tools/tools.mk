@@ -35,7 +35,7 @@ PNR_WIRING_HOOK = $(TOOLS_DIR)/eco_wiring.tcl
 # $(call PNR_GRT_WITHIN_TRACKS,log) exits 0 when the last global route of
 # the log left no gcell edge above its real tracks, whatever it left above
 # the adjusted capacity.
-PNR_GRT_WITHIN_TRACKS = grep 'GRT-9010' $(1) | tail -1 | grep -q 'all have free tracks'
+PNR_GRT_WITHIN_TRACKS = ! grep 'GRT-9010' $(1) | tail -1 | grep -vq 'all have free tracks'
 
 # Pictures come from OpenROAD, because the layout tool draws none.
 PICTURE_RUN     = QT_QPA_PLATFORM=offscreen openroad -exit -no_init
