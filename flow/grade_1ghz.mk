@@ -36,8 +36,14 @@ GRADE_TOP_SYNTH_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4*
 # Repair may size the scan flops that the swap after the floorplan put
 # in, and swap their threshold voltage, so that a late register gets a
 # faster master. Clock gates keep the RTL's master.
-GRADE_PORT_FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFASRHQNx1*
-GRADE_TOP_FLOW_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFASRHQNx1* DFFHQx4* DFFLQx4*
+# The weak xp gates stay out as in the 900 MHz lists, but the HB delay
+# cells are free for hold repair, which pads a path with less area per
+# picosecond with them than with buffer chains.
+grade_weak_cells := *x1p*_ASAP7* A2O1A1*xp*_ASAP7* AOI*xp*_ASAP7* FILLERxp*_ASAP7* HAxp*_ASAP7* \
+                    INVxp*_ASAP7* MAJIxp*_ASAP7* NAND*xp*_ASAP7* NOR*xp*_ASAP7* O2A1O1*xp*_ASAP7* \
+                    OAI*xp*_ASAP7* XNOR2xp*_ASAP7* XOR2xp*_ASAP7*
+GRADE_PORT_FLOW_DONT_USE := $(grade_weak_cells) ICG* DFFHQx4* DFFLQx4* DFFASRHQNx1*
+GRADE_TOP_FLOW_DONT_USE  := $(grade_weak_cells) ICG* DFFASRHQNx1* DFFHQx4* DFFLQx4*
 
 # ==================================================================
 # Level runners
@@ -48,6 +54,8 @@ grade_port_make = $(MAKE) --no-print-directory -f $(GRADE_ROOT)/flow/port.mk \
                     PORT_SDC=$(GRADE_PORT_SDC) PORT_BASE_SDC=$(GRADE_PORT_SDC) \
                     'PORT_BASE_RTL=$(GRADE_PORT_RTL)' base_hash_check= \
                     PORT_BASE_SPARE_CLUSTERS=$(GRADE_ROOT)/flow/spares/clusters.py \
+                    PORT_GRT_GATE=tracks \
+                    'PORT_HOOK_SCRIPTS=$(GRADE_PORT_FLOW)/repair_steps.tcl $(GRADE_PORT_FLOW)/area_recovery.tcl $(GRADE_ROOT)/flow/mbm_port/cts_post.tcl $(GRADE_ROOT)/flow/mbm_port/grt_pre.tcl' \
                     'PORT_SYNTH_DONT_USE=$(GRADE_PORT_SYNTH_DONT_USE)' \
                     'PORT_FLOW_DONT_USE=$(GRADE_PORT_FLOW_DONT_USE)'
 

@@ -28,6 +28,10 @@ PORT_BASE_SDC := $(BASE_DIR)/constraints/mbm_port.sdc
 PORT_BASE_RTL := $(foreach file,$(PORT_RTL),$(or $(wildcard $(BASE_DIR)/rtl/$(notdir $(file))),$(file)))
 PORT_BASE_SPARE_CLUSTERS := $(or $(wildcard $(BASE_DIR)/flow/spares/clusters.py),$(PORT_ROOT)/flow/spares/clusters.py)
 
+# Scripts that the hooks of another flow folder source, counted in the
+# stamps of the stages after placement. The base flow has none.
+PORT_HOOK_SCRIPTS ?=
+
 results    := $(PORT_BUILD)/results
 logs       := $(PORT_BUILD)/logs
 stamps     := $(PORT_BUILD)/stamps
@@ -211,7 +215,7 @@ port-place: $(results)/3_place.odb
 
 $(stamps)/cts.sha: $(stamps)/place.sha FORCE
 	$(call port_stamp,$(stamps)/place.sha $(PORT_FLOW)/config.mk $(PORT_FLOW)/cts_pre.tcl \
-	  $(PORT_FLOW)/cts_post.tcl $(PORT_BASE_SDC),)
+	  $(PORT_FLOW)/cts_post.tcl $(PORT_BASE_SDC) $(PORT_HOOK_SCRIPTS),)
 
 $(results)/4_cts.odb: $(stamps)/cts.sha $(results)/3_place.odb
 	$(port_flow) do-cts > $(logs)/4_cts_make.log 2>&1 || { tail -30 $(logs)/4_cts_make.log; exit 1; }
@@ -227,16 +231,25 @@ port-cts: $(results)/4_cts.odb
 # ==================================================================
 
 $(stamps)/route.sha: $(stamps)/cts.sha FORCE
-	$(call port_stamp,$(stamps)/cts.sha $(PORT_FLOW)/config.mk $(PORT_FLOW)/grt_pre.tcl $(PNR_ROUTE_HOOK),)
+	$(call port_stamp,$(stamps)/cts.sha $(PORT_FLOW)/config.mk $(PORT_FLOW)/grt_pre.tcl $(PNR_ROUTE_HOOK) \
+	  $(PORT_HOOK_SCRIPTS),)
 
 # Global route writes a congestion report only where gcell edges overflow,
-# so a stage that leaves one fails and its database is set aside.
+# so a stage that leaves one fails and its database is set aside. With
+# PORT_GRT_GATE at tracks, edges over the adjusted capacity pass as long as
+# none is above its real tracks.
+PORT_GRT_GATE ?= capacity
+
 $(results)/5_1_grt.odb: $(stamps)/route.sha $(results)/4_cts.odb
 	rm -f $(PORT_BUILD)/reports/congestion*.rpt
 	$(port_flow) do-5_1_grt > $(logs)/5_1_grt_make.log 2>&1 || { tail -30 $(logs)/5_1_grt_make.log; exit 1; }
 	@if ls $(PORT_BUILD)/reports/congestion*.rpt > /dev/null 2>&1; then \
-	  mv $@ $(results)/5_1_grt-overflow.odb; \
-	  echo "FAIL global route overflow, see $(PORT_BUILD)/reports/congestion.rpt"; exit 1; \
+	  if [ "$(PORT_GRT_GATE)" = tracks ] && $(call PNR_GRT_WITHIN_TRACKS,$(logs)/5_1_grt.log); then \
+	    echo "global route: edges over the adjusted capacity, none above its real tracks"; \
+	  else \
+	    mv $@ $(results)/5_1_grt-overflow.odb; \
+	    echo "FAIL global route overflow, see $(PORT_BUILD)/reports/congestion.rpt"; exit 1; \
+	  fi; \
 	fi
 	$(call port_sdc_after_tree,5_1_grt)
 	$(call port_def,5_1_grt)

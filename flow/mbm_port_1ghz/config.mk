@@ -98,7 +98,11 @@ export SKIP_CTS_REPAIR_TIMING          =  1
 # inside the partition a few ps worse than the partition alone, and the top
 # launches into the spine inputs from registers beside the pins.
 export HOLD_SLACK_MARGIN               =  10
-export SETUP_SLACK_MARGIN              =  0
+# The repairs before routing aim 20 ps past zero. The flow reads the
+# routed partition about 20 ps below sign-off, flat timing reads some
+# paths lower than the partition alone, and the HB delay cells leave
+# room in the band for it.
+export SETUP_SLACK_MARGIN              =  35
 
 # ==================================================================
 # Routing
@@ -107,10 +111,12 @@ export SETUP_SLACK_MARGIN              =  0
 export PRE_GLOBAL_ROUTE_TCL            =  $(PORT_FLOW)/grt_pre.tcl
 
 # After detailed routing, timing is repaired once more on extracted wires,
-# with a hold margin of 15 ps. Sign-off read the refill inputs 4.5 ps worse
+# with a hold margin of 20 ps. Sign-off read the refill inputs 4.5 ps worse
 # than this repair does, and flat timing reads hold inside the partition a
-# few ps worse again.
-export ROUTED_HOLD_MARGIN              =  15
+# few ps worse again. The grade takes 5 ps more than 900 MHz, because the
+# threshold swaps shorten hold paths, and the HB delay cells pad them with
+# little area.
+export ROUTED_HOLD_MARGIN              =  20
 
 # That repair also sizes down cells on paths with slack. The repairs after
 # the tree leave about 1% of the core in oversized buffers and gates, and
@@ -123,6 +129,8 @@ export ROUTED_RECOVER                  =  1
 # ==================================================================
 
 # Threshold swaps after the tree aim this far past zero before any
-# upsizing, and the area recovery keeps this much slack on every path.
-export GRADE_VT_MARGIN                 =  15
-export GRADE_RECOVER_MARGIN            =  15
+# upsizing, and the area recovery keeps this much slack on every path and
+# the output slews below the constraints' 250 ps.
+export GRADE_VT_MARGIN                 =  35
+export GRADE_RECOVER_MARGIN            =  35
+export GRADE_RECOVER_SLEW              =  250
