@@ -172,11 +172,15 @@ signoff-1ghz: port-1ghz top-1ghz port-1ghz-revb top-1ghz-revb
 	$(MAKE) --no-print-directory spare-check-1ghz || echo spare-check-1ghz >> $(signoff_failed)
 	@$(signoff_verdict)
 
-# Both grades are judged whatever the verdict of the first.
+# The two grades are built and judged side by side, each whatever the
+# verdict of the other, and each grade's output is shown once it ends.
+# Each grade's own steps stay in order, as in a run of one grade.
 signoff:
 	@$(signoff_mark)
-	$(MAKE) --no-print-directory signoff-900 || echo signoff-900 >> $(signoff_failed)
-	$(MAKE) --no-print-directory signoff-1ghz || echo signoff-1ghz >> $(signoff_failed)
+	for grade in 900 1ghz; do \
+	  $(MAKE) --no-print-directory signoff-$$grade > $(BUILD)/signoff/grade_$$grade.log 2>&1 \
+	    || echo signoff-$$grade >> $(signoff_failed) & \
+	done; wait; cat $(BUILD)/signoff/grade_900.log $(BUILD)/signoff/grade_1ghz.log
 	@$(MAKE) --no-print-directory grade-status
 	@$(signoff_verdict)
 

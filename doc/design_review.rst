@@ -394,3 +394,84 @@ flop and its buffer stand near the spine edge, within the budget of about
 170 ps (specification, section 8.2). The base hashes are kept in full
 rather than as the 12-digit prefixes of the 1.2 run record, and a frozen
 table that keeps the logic is not used to judge the change.
+
+5 Release 1.4 Review
+====================
+
+The plan for release 1.4, which adds a 1 GHz speed grade of both
+revisions beside the 900 MHz grade, was reviewed against the as-built
+release 1.3 for failures in operation, at limits and mode changes, and
+against the budgets. Findings 33 to 37 below are findings 27 to 31 of
+that review (Design review of the architecture plan, section Review of
+the release 1.4 plan).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 33
+     - The partition's band is held by the routed repair's area recovery,
+       which acts only above 1% of the period of setup slack. At 1 GHz it
+       does not run, and 55.65% leaves about 40 um2 for upsizing and the
+       hold buffers that follow a threshold swap.
+     - High
+     - Threshold swaps close setup before any upsizing, the HB delay cells
+       pad hold, and a path-by-path area recovery sizes down every logic
+       cell whose paths keep 35 ps, after each repair before routing
+       (integration notes, section 8.3).
+     - The utilization check on the routed 1 GHz partition, and the run
+       record "1 GHz grade closure" (``runs/grade_1ghz_closure.rst``)
+   * - 34
+     - The 900 MHz base build reads ``rtl/``, ``tools/`` and ``flow/``
+       outside ``base/``, while the grade's levers lie in those files, so
+       an edit for the grade can move the 900 MHz DEFs unseen until
+       ``make signoff``. The 1.3 DEF hashes were kept as prefixes only.
+     - High
+     - The grade has its own settings, don't-use lists, hooks and
+       constraints, a shared file is changed only after its 1.2 version
+       stands in ``base/``, and the four patched 900 MHz DEFs are held to
+       the full SHA-256 of a rebuild of ``v1.3``.
+     - A clean-checkout ``make signoff`` printing six base passes and four
+       patched-DEF matches
+   * - 35
+     - ``make release`` gathers the hand-off only if every level passes
+       under the release bars, so a pending 1 GHz grade would leave the
+       900 MHz grade without its hand-off. The locked pending row ``*``
+       would let a 900 MHz failure read SIGNOFF OPEN and exit 0.
+     - Medium
+     - The project's pending list narrows the row to the 1 GHz levels, and
+       the release bars apply per grade. A grade with pending rows runs
+       without them and is reported as not signed off.
+     - The release demonstrations of the run record "Release 1.4"
+       (``runs/release_1_4.rst``)
+   * - 36
+     - Revision B of the grade has no margin. Its ECO may only size cells,
+       and the AXI4 ports lose 88 ps on outputs and 26 ps on inputs to the
+       south-edge wires.
+     - High
+     - Revision A's layout flow meets the dispatch outputs at 555 ps and
+       the AXI4 ports with the wire delays added, and sign-off reads the
+       base budgets as they stand.
+     - Revision B's flat setup at SS on ``dispatch_*`` and ``axi_*``, and
+       the frozen check's disturbance (``runs/mbm_top_1ghz_revb.rst``)
+   * - 37
+     - At 1 GHz the sign-off holds the registers on port paths within
+       50 ps of their mean arrival, and the 1.0 top read 50.0 ps. Useful
+       skew spent there, or a tree inherited by revision B, fails it.
+     - Medium
+     - No useful skew on port registers. The trial's tree was read at
+       20.1 ps at SS before any change, so the 1.3 tree settings stand.
+     - The port skew items of both grade top sign-offs at SS and FF
+
+The review's minor points are covered as follows. The route gate compares
+the top's placed global route with a placement-stage route of the 1.3 top
+rerun as the baseline (``runs/grade_1ghz_trial.rst``, section 4). The
+grade's arbiter trial patch finds its net through the register
+``u_arbiter.main_older[44]`` and is judged with a trial configuration that
+includes the grade's limits. The arbitration pins and the clock-gate
+master were not used as levers.

@@ -119,8 +119,11 @@ export CLOCK_TRUNK_CELL       = BUFx12f_ASAP7_75t_L
 export CLOCK_TREE_SKEW        = 25
 export CLOCK_PARTITION_WINDOW = 10
 # The partition's tree puts its registers' mean about 137 ps after its
-# pin, so a lead of 150 ps sets them about 13 ps ahead of the top's.
-export CLOCK_PARTITION_LEAD   = 150
+# pin. At 150 ps of lead the grade's first partition registers came 12 ps
+# before the top's, and skew over the hierarchy read 101.2 ps, with the
+# top's own registers spread over 89 ps. A lead of 135 ps leaves the
+# partitions' registers within the top's spread (90.7 ps in all).
+export CLOCK_PARTITION_LEAD   = 135
 export CLOCK_PARTITION_CELL   = BUFx4_ASAP7_75t_L
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CLOCK_TREE_DONT_USE    = BUF*_ASAP7_75t_R BUF*_ASAP7_75t_SL INV*_ASAP7_75t_R INV*_ASAP7_75t_SL
