@@ -248,4 +248,4 @@ depth-check:
 # Landing checks
 # ==================================================================
 
-ci: function port-gpl early
+ci: function port-gpl early early-1ghz

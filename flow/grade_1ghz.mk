@@ -118,3 +118,16 @@ grade-boundary:
 	  HIER_EXTRA=$(GRADE_ROOT)/flow/timing/boundary_paths.tcl
 	$(PYTHON) $(GRADE_ROOT)/flow/timing/boundary_budgets.py --paths $(GRADE_BOUNDARY_OUT)/hier/func_SS/boundary \
 	  --period 1000 --uncertainty 33
+
+# ==================================================================
+# Early sign-off of the grade
+# ==================================================================
+
+# As make early: the partition on its placed DEF, the top on its
+# synthesized netlist with the grade's partition views.
+.PHONY: early-1ghz
+early-1ghz: port-1ghz-gpl port-1ghz-views top-1ghz-synth
+	signoff run signoff/mbm_port_1ghz.toml --early $(GRADE_PORT_BUILD)/results/3_3_place_gp.def \
+	  --out $(GRADE_ROOT)/build/signoff/early_port_1ghz
+	signoff run signoff/mbm_top_1ghz.toml --early $(GRADE_TOP_BUILD)/mbm_top.synth.v \
+	  --out $(GRADE_ROOT)/build/signoff/early_top_1ghz
