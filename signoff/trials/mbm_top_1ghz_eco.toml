@@ -1,0 +1,169 @@
+# ------------------------------------------------------------------
+# mbm_top_1ghz_eco.toml : metal-only ECO trial, 1 GHz top
+# ------------------------------------------------------------------
+
+include = "signoff/mbm_top_1ghz.limits.toml"
+design  = "designs/mbm_top_1ghz.json"
+patience = 3
+
+# Partitions of the 1 GHz grade
+[vars]
+port_build = "build/mbm_port_1ghz"
+
+[files]
+synth = "build/mbm_top_1ghz/mbm_top.synth.v"
+def   = "build/eco/trial_1ghz_top/results/6_final.def"
+gds   = "build/eco/trial_1ghz_top/results/6_final.gds"
+
+# ------------------------------------------------------------------
+# Frozen against the grade's routed layout
+# ------------------------------------------------------------------
+
+# A metal-only change: the cells, their places and the fill, the pins,
+# the outline and the clock tree stay as routed, and the logic differs
+# by an inverter pair.
+[frozen]
+start  = "build/mbm_top_1ghz/results/6_final.def"
+keep   = ["base_layers", "pins", "outline", "clock_tree", "ports", "logic"]
+layers = ["M8", "M9"]
+reason = "trial of the metal-only ECO stage on the 1 GHz top"
+
+# ------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["flow/constraints/mbm_top_1ghz.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/constraints/mbm_top_1ghz.sdc"]
+
+# ------------------------------------------------------------------
+# Test and shift-mode budgets, drivers and loads
+# ------------------------------------------------------------------
+
+[[timing.port]]
+name      = "*"                   # shift mode keeps the functional budgets in ps
+modes     = ["shift"]
+input_ns  = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 2.0
+
+[[timing.port]]
+name      = "*"                   # a neighbour's register beside the die edge
+modes     = ["func"]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 2.0
+
+[[timing.port]]
+name      = "scan_*"              # tester at a tenth of the clock period
+modes     = ["func"]
+input_ns  = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+# ------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "mbm_port"
+lef  = "$port_build/views/mbm_port.lef"
+gds  = "$port_build/results/6_final.gds"
+lib  = { slow = "$port_build/views/mbm_port_slow.lib", fast = "$port_build/views/mbm_port_fast.lib", typical = "$port_build/views/mbm_port_typ.lib" }
+
+# ------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# ------------------------------------------------------------------
+# Fixed outputs
+# ------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["axi_awid", "axi_awlen", "axi_awsize", "axi_awburst", "axi_wstrb", "axi_wlast",
+          "axi_arid", "axi_arlen", "axi_arsize", "axi_arburst",
+          "axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]",
+          "axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]"]
+reason = "every spill transfer is one aligned 16-byte INCR beat with ID 0"
+
+# ------------------------------------------------------------------
+# Clock and reset crossings
+# ------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2", "core_reset_root"]
+stages = 3
+modes  = ["func"]
+reason = "asserted through the clear of both stages, released by the clock, then one root stage"
+
+[[crossing]]
+scheme = "reset"
+from   = ["presetn"]
+to     = ["u_apb_reset_sync.stage1", "u_apb_reset_sync.stage2"]
+modes  = ["func"]
+reason = "asserted through the clear of both stages, released by pclk"
+
+# The second stage also feeds the clk side's synchronizer below, so the
+# root stage of the APB reset cannot count as a third stage.
+[[crossing]]
+scheme = "other"
+from   = ["presetn"]
+to     = ["apb_rst"]
+modes  = ["func"]
+reason = "root stage behind the APB reset synchronizer, which it sees asserted through the clear and released by pclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["regs_rst", "u_apb_reset_sync.stage2", "presetn"]
+to     = ["u_apb_regs.u_core_reset_sync.stage1", "u_apb_regs.u_apb_reset_sync.stage1"]
+reason = "reset level of each clock domain, seen by the other domain's handshake logic"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_regs.request_toggle", "u_apb_regs.acknowledge_toggle"]
+reason = "request and acknowledge toggles of the APB bridge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_regs.request_addr", "u_apb_regs.request_write", "u_apb_regs.request_data"]
+reason = "held by pclk from the request toggle until its acknowledge, used by clk only after the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_regs.response_data", "u_apb_regs.response_error"]
+reason = "held by clk from the acknowledge toggle until the next request, used by pclk only after the synchronized toggle"
+
+# ------------------------------------------------------------------
+# Coverage
+# ------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "mbm_queue_store"
+text   = ["if (want[n] && !read_demand[n]"]
+reason = "spare reads exist only at look-ahead depths of 4 and below; at depth 6 the read budget equals the depth"
+
+[[coverage.exclude]]
+module = "mbm_reset_sync"
+text   = ["test_mode ? rst_n_in"]
+reason = "test_mode is 1 only in scan shift, and the functional bench holds it at 0"
