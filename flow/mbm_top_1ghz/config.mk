@@ -26,7 +26,11 @@ export VERILOG_FILES    = $(RESULTS_DIR)/1_2_yosys.v
 export SDC_FILE         = $(TOP_FLOW)/../constraints/mbm_top_1ghz.sdc
 export MBM_SCAN_FREE    = 1
 export MBM_OUTPUT_MARGIN = 80
-export MBM_INPUT_MARGIN  = 20
+# The grade's partitions are clocked within the top's spread (partition
+# lead 135 ps), so flat timing reads the inputs' hold as the top does and
+# the input hold margin of 900 MHz is left out. Its hold cells cost the
+# AXI4 data inputs about 30 ps of setup, which revision B needs.
+export MBM_INPUT_MARGIN  = 0
 
 # Revision B's needs, met by revision A's flow: dispatch outputs at 555 ps
 # and the AXI4 ports with the wires to the south edge, which cost 88 ps
