@@ -177,7 +177,7 @@ signoff-1ghz: port-1ghz top-1ghz port-1ghz-revb top-1ghz-revb
 # Each grade's own steps stay in order, as in a run of one grade.
 signoff:
 	@$(signoff_mark)
-	for grade in 900 1ghz; do \
+	mkdir -p $(BUILD)/signoff; for grade in 900 1ghz; do \
 	  $(MAKE) --no-print-directory signoff-$$grade > $(BUILD)/signoff/grade_$$grade.log 2>&1 \
 	    || echo signoff-$$grade >> $(signoff_failed) & \
 	done; wait; cat $(BUILD)/signoff/grade_900.log $(BUILD)/signoff/grade_1ghz.log
@@ -195,10 +195,12 @@ grade-status:
 # which no item may stand open, unless the grade has pending rows, and
 # then gathers the hand-off files of both grades.
 release:
-	$(MAKE) --no-print-directory signoff SIGNOFF_RELEASE=1
-	$(MAKE) --no-print-directory handoff
-	$(MAKE) --no-print-directory handoff-1ghz
+	@$(signoff_mark)
+	$(MAKE) --no-print-directory signoff SIGNOFF_RELEASE=1 || echo signoff >> $(signoff_failed)
+	$(MAKE) --no-print-directory handoff || echo handoff >> $(signoff_failed)
+	$(MAKE) --no-print-directory handoff-1ghz || echo handoff-1ghz >> $(signoff_failed)
 	@$(MAKE) --no-print-directory grade-status SIGNOFF_RELEASE=1
+	@$(signoff_verdict)
 
 # ==================================================================
 # Project checks on the 1.3 layouts
