@@ -554,3 +554,91 @@ an equal DEF as a start. From revision A's 1.2 base the OR chain and
 bit 7 would fail the kept logic, so the top's second judgment starts from
 revision A's patched layout. Revision B's patch takes the same spares
 with the same connections as revision A's for the same reason.
+
+8 The 1 GHz Grade
+=================
+
+8.1 What differs
+----------------
+
+Release 1.4 adds a 1 GHz speed grade of both revisions beside the
+900 MHz grade of release 1.3. It is the 1.3 RTL implemented again from
+synthesis at a 1.000 ns ``clk`` in ``func``. The pins, partition outline,
+die, SRAMs, port budgets in ps, modes and every other rule of the
+specification are those of the 900 MHz grade, and each SRAM is taken at
+3.33 mW. The levels are listed below.
+
+======================  ============================  ===================================
+Level                   Layout folder                 Configuration
+======================  ============================  ===================================
+``mbm_port_1ghz``       ``build/mbm_port_1ghz``       ``signoff/mbm_port_1ghz.toml``
+``mbm_top_1ghz``        ``build/mbm_top_1ghz``        ``signoff/mbm_top_1ghz.toml``
+``mbm_port_1ghz_revb``  ``build/mbm_port_1ghz_revb``  ``signoff/mbm_port_1ghz_revb.toml``
+``mbm_top_1ghz_revb``   ``build/mbm_top_1ghz_revb``   ``signoff/mbm_top_1ghz_revb.toml``
+======================  ============================  ===================================
+
+The modules keep the names ``mbm_port`` and ``mbm_top``. The grade has
+its own layout settings (``flow/mbm_port_1ghz``, ``flow/mbm_top_1ghz``),
+constraints (``flow/constraints/mbm_*_1ghz*.sdc``) and don't-use lists
+(``flow/grade_1ghz.mk``), and takes the 900 MHz scripts that it does not
+change as links, so that no edit for the grade reaches the 900 MHz
+layouts. ``make port-1ghz``, ``make top-1ghz``, ``make port-1ghz-revb``
+and ``make top-1ghz-revb`` build the grade.
+
+8.2 Budgets between the levels
+------------------------------
+
+Each path that crosses a partition pin in one cycle is split between
+the levels from its parts measured by flat timing of the grade's routed
+layouts at SS (``make grade-boundary``). The partition part counts from
+the mean clock arrival of the hierarchy to the partition's last driver,
+or from its first load to the capture, and the top part holds the rest,
+its wire included. Each part is that of the worst of the eight instances,
+which the one hardened partition must serve. The partition's constraints
+take the budgets of the last column.
+
+=========================  =========  ========  ===========  ========  ==============================
+Class                      Partition  Top       Uncertainty  Sum       Partition budget
+=========================  =========  ========  ===========  ========  ==============================
+Head valid to grant        132.6 ps   759.3 ps  33 ps        925.0 ps  outputs valid by 200 ps
+Grant to pop enables       619.4 ps   207.0 ps  33 ps        859.4 ps  inputs by 280 ps
+Head flit to slices        158.8 ps   690.9 ps  33 ps        882.7 ps  outputs valid by 240 ps
+Pool slot to a port        343.1 ps   413.6 ps  33 ps        789.7 ps  input by 450 ps
+Credit drop to STATUS      176.6 ps   541.5 ps  33 ps        751.1 ps  ``spare_out[0]`` valid by 300 ps
+=========================  =========  ========  ===========  ========  ==============================
+
+Every sum is under the period of 1,000 ps. The other spine inputs keep
+320 ps and the other spine outputs 200 ps, as at 900 MHz. Flat timing of
+the grade checks every path of the table, with no path under 50 ps of
+slack across the boundary but the APB read-back of a partition's status
+(+38.8 ps).
+
+8.3 Partition area
+------------------
+
+The partition is closed within its utilization band of 55 to 56% by
+threshold swaps before any upsizing, by the HB delay cells for hold
+repair, and by a path-by-path area recovery after each repair before
+routing (``flow/mbm_port_1ghz/area_recovery.tcl``). The spares keep their
+places.
+
+8.4 Revision B
+--------------
+
+Revision B of the grade is the same ECO as at 900 MHz, on the grade's
+routed revision A (``flow/grade_1ghz_revb.mk``). Revision A's layout flow
+meets revision B's needs in advance, because the ECO may only size cells:
+the dispatch outputs at 555 ps and the AXI4 ports with the delay of the
+south-edge wires (``MBM_DISPATCH_FLOW_BUDGET``, ``MBM_AXI_OUTPUT_LOSS``,
+``MBM_AXI_INPUT_LOSS`` in the grade's top settings). Sign-off reads the
+base budgets of revision A as they stand.
+
+8.5 Hand-off and release
+------------------------
+
+``make handoff-1ghz`` gathers the grade's files into
+``build/handoff_1ghz`` in the layout of section 6, each folder with the
+verdict of its sign-off. ``make release`` applies the release bars to
+each grade apart. A grade with a pending row on one of its levels is run
+without them and reported as not signed off, and both hand-offs are
+gathered whatever the verdicts.

@@ -1347,3 +1347,59 @@ own 1.2 routed database, and revision B is never made from a patched
 revision A. Revision B's patch takes the same spares with the same
 connections as revision A's where the netlists allow. How the patches are
 applied and judged is given in the MBM Integration Notes, section 7.
+
+13 1 GHz Speed Grade
+====================
+
+Release 1.4 adds a faster part for the same socket: the release 1.3 RTL,
+with ``LOOKAHEAD_DEPTH`` 6, implemented again from synthesis with ``clk``
+at 1.000 ns in ``func``, in both revisions. The 900 MHz grade of release
+1.3 stays as released. The levels, folders and budgets of the grade are
+given in the MBM Integration Notes, section 8.
+
+13.1 Targets
+------------
+
+Every target of the specification holds for the grade but the core
+clock. The figures that change are listed below.
+
+==================================  ==========================  ==========================
+Figure                              900 MHz grade               1 GHz grade
+==================================  ==========================  ==========================
+``clk`` period in ``func`` at SS    1,111 ps                    1,000 ps
+Crossings and asynchronous inputs   within 1,111 ps             within 1,000 ps
+Port registers about their mean     within 55.6 ps              within 50.0 ps
+SRAM power at full rate             3 mW                        3.33 mW
+==================================  ==========================  ==========================
+
+The port budgets, uncertainty, derates, skew and insertion limits, SLVT
+share, utilization band, channels, IR split, layers, scan chains, spares
+and the latencies and throughput in cycles are those of the 900 MHz
+grade.
+
+13.2 Implementation
+-------------------
+
+The grade's partition repair closes setup with threshold swaps before it
+sizes up, pads hold with the HB delay cells, and sizes down, path by
+path, every logic cell whose paths keep 35 ps, after each repair before
+routing. Repair may size the scan flops and swap their threshold voltage.
+The paths that cross the spine edge in one cycle are split between the
+levels from their measured parts (MBM Integration Notes, section 8.2).
+
+The top's tree is built as at 900 MHz. The partitions' clock pins are
+given 135 ps of lead instead of 150 ps, so that the partitions' registers
+lie within the spread of the top's and the skew over the hierarchy stays
+under 100 ps. No useful skew is used. The top's flow meets revision B's
+dispatch budget of 555 ps and the AXI4 ports with the delay of the
+south-edge wires, and it leaves out the 900 MHz input hold margin, since
+flat timing reads the inputs' hold as the top does.
+
+13.3 Revision B
+---------------
+
+Revision B of the grade is the late change made by the rules of
+section 10, as an ECO on the grade's routed revision A: RTL unchanged,
+clock tree frozen, no flop added, at most 3% of instances added or moved
+per level, dispatch 555 ps, link ingress 610 ps and the AXI4 pins on the
+eastern third of the south edge.
