@@ -90,6 +90,8 @@ signoff_bases := base-check-mbm_port base-check-mbm_port_revb base-check-mbm_top
 
 grade_900_levels  := mbm_port mbm_port_revb mbm_top mbm_top_revb
 grade_1ghz_levels := mbm_port_1ghz mbm_port_1ghz_revb mbm_top_1ghz mbm_top_1ghz_revb
+grade_900_checks  := patched-def-check reva-checks revb-checks spare-check
+grade_1ghz_checks := checks-1ghz spare-check-1ghz
 
 # signoff_mark starts the list of a target's failures, and
 # signoff_verdict fails the target if anything is on it.
@@ -100,14 +102,16 @@ signoff_verdict = test ! -e $(signoff_failed) || { echo "FAIL $@: $$(cat $(signo
 # Release bars, one grade at a time. A grade with a pending row on any of
 # its levels runs without them and is not signed off, so that the other
 # grade is still judged by them and its hand-off is still gathered.
-# $(call grade_pending,levels) lists the pending rows that name a level.
-grade_pending = $(shell $(PYTHON) flow/grade_pending.py --pending tb/pending --pending signoff/pending $(1))
+# $(call grade_pending,levels,checks) lists the pending rows that name a
+# level or one of the grade's own checks.
+grade_pending = $(shell $(PYTHON) flow/grade_pending.py --pending tb/pending --pending signoff/pending \
+                  --checks $(2) -- $(1))
 
 SIGNOFF_RELEASE ?=
-grade_args = $(if $(SIGNOFF_RELEASE),$(if $(call grade_pending,$(1)),,--release))
+grade_args = $(if $(SIGNOFF_RELEASE),$(if $(call grade_pending,$(1),$(2)),,--release))
 
-SIGNOFF_ARGS_900  ?= $(call grade_args,$(grade_900_levels))
-SIGNOFF_ARGS_1GHZ ?= $(call grade_args,$(grade_1ghz_levels))
+SIGNOFF_ARGS_900  ?= $(call grade_args,$(grade_900_levels),$(grade_900_checks))
+SIGNOFF_ARGS_1GHZ ?= $(call grade_args,$(grade_1ghz_levels),$(grade_1ghz_checks))
 
 # Revision B's second judgments hold only the revision B rules against
 # revision A of 1.3, so they run the frozen check alone. The release bars
@@ -135,6 +139,13 @@ signoff_group = pids=; \
 	  wait $${entry\#*:} || echo $${entry%%:*} >> $(signoff_failed); \
 	  cat $(BUILD)/signoff/$${entry%%:*}.log; \
 	done
+
+# A project check that fails counts as open, not failed, where
+# signoff/pending holds a row with its target as the key. Such a row
+# leaves its grade not signed off.
+# $(call project_open,target)
+project_open = { grep -q '^$(1) ' signoff/pending 2>/dev/null && echo "OPEN $(1): listed in signoff/pending"; } \
+               || echo $(1) >> $(signoff_failed)
 
 # The patched DEFs of the 900 MHz grade must equal those of release 1.3.
 release_1_3_hashes := eco/credit_overrun/release_1_3.sha256
@@ -168,8 +179,8 @@ signoff-1ghz: port-1ghz top-1ghz port-1ghz-revb top-1ghz-revb
 	@$(signoff_mark)
 	@$(call signoff_group,$(SIGNOFF_ARGS_1GHZ),mbm_port_1ghz mbm_port_1ghz_revb)
 	@$(call signoff_group,$(SIGNOFF_ARGS_1GHZ),mbm_top_1ghz mbm_top_1ghz_revb)
-	$(MAKE) --no-print-directory checks-1ghz || echo checks-1ghz >> $(signoff_failed)
-	$(MAKE) --no-print-directory spare-check-1ghz || echo spare-check-1ghz >> $(signoff_failed)
+	$(MAKE) --no-print-directory checks-1ghz || $(call project_open,checks-1ghz)
+	$(MAKE) --no-print-directory spare-check-1ghz || $(call project_open,spare-check-1ghz)
 	@$(signoff_verdict)
 
 # The two grades are built and judged side by side, each whatever the
@@ -185,11 +196,11 @@ signoff:
 	@$(signoff_verdict)
 
 # Whether each grade ran under the release bars
-grade_state = $(if $(call grade_pending,$(1)),not signed off (pending rows $(call grade_pending,$(1))),$(if $(SIGNOFF_RELEASE),release bars,no release bars))
+grade_state = $(if $(call grade_pending,$(1),$(2)),not signed off (pending rows $(call grade_pending,$(1),$(2))),$(if $(SIGNOFF_RELEASE),release bars,no release bars))
 
 grade-status:
-	@echo "grade 900 MHz: $(call grade_state,$(grade_900_levels))"
-	@echo "grade 1 GHz: $(call grade_state,$(grade_1ghz_levels))"
+	@echo "grade 900 MHz: $(call grade_state,$(grade_900_levels),$(grade_900_checks))"
+	@echo "grade 1 GHz: $(call grade_state,$(grade_1ghz_levels),$(grade_1ghz_checks))"
 
 # A release holds each grade to the sign-off command's release bars, under
 # which no item may stand open, unless the grade has pending rows, and

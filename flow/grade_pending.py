@@ -17,21 +17,24 @@ def rows(paths):
             text = line.strip()
             if not text or text.startswith("#"):
                 continue
-            key = text.split()[0]
-            if ":" not in key:
-                sys.exit(f"grade_pending: {path}:{number}: no NAME:CHECK key in '{text}'")
-            yield key
+            yield text.split()[0]
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--pending", action="append", type=Path, required=True)
+    parser.add_argument("--checks", nargs="*", default=[],
+                        help="the grade's own check targets, the keys of its project rows")
     parser.add_argument("levels", nargs="+")
     args = parser.parse_args()
 
-    # A row's name may hold '*', and the project's own rows, whose keys
-    # have no level, name none.
+    # A sign-off row's name may hold '*'. A project row's key is the make
+    # target of the check, with no colon.
     for key in rows(args.pending):
+        if ":" not in key:
+            if key in args.checks:
+                print(key)
+            continue
         name = key.split(":")[0]
         if any(fnmatch.fnmatchcase(level, name) for level in args.levels):
             print(key)
