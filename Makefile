@@ -104,7 +104,7 @@ signoff_verdict = test ! -e $(signoff_failed) || { echo "FAIL $@: $$(cat $(signo
 # grade is still judged by them and its hand-off is still gathered.
 # $(call grade_pending,levels,checks) lists the pending rows that name a
 # level or one of the grade's own checks.
-grade_pending = $(shell $(PYTHON) flow/grade_pending.py --pending tb/pending --pending signoff/pending \
+grade_pending = $(shell $(PYTHON) flow/grade_pending.py --pending tb/pending \
                   --checks $(2) -- $(1))
 
 SIGNOFF_RELEASE ?=
@@ -141,10 +141,10 @@ signoff_group = pids=; \
 	done
 
 # A project check that fails counts as open, not failed, where
-# signoff/pending holds a row with its target as the key. Such a row
+# tb/pending holds a row with its target as the key. Such a row
 # leaves its grade not signed off.
 # $(call project_open,target)
-project_open = { grep -q '^$(1) ' signoff/pending 2>/dev/null && echo "OPEN $(1): listed in signoff/pending"; } \
+project_open = { grep -q '^$(1) ' tb/pending 2>/dev/null && echo "OPEN $(1): listed in tb/pending"; } \
                || echo $(1) >> $(signoff_failed)
 
 # The patched DEFs of the 900 MHz grade must equal those of release 1.3.
