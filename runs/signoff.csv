@@ -14,6 +14,36 @@ mbm_port,setup_slack_ns,0.012489
 mbm_port,synth_cells,17865
 mbm_port,timed_endpoints,22218
 mbm_port,wire_length_um,196836
+mbm_port_1ghz,bench_dispatch_flits_per_cycle,2
+mbm_port_1ghz,bench_empty_queue_latency_cycles,5
+mbm_port_1ghz,bench_reply_slot_return_cycles,3
+mbm_port_1ghz,cell_area_um2,3532.76
+mbm_port_1ghz,core_area_um2,11512.4
+mbm_port_1ghz,die_area_um2,12515.5
+mbm_port_1ghz,excepted_endpoints,0
+mbm_port_1ghz,exceptions,4
+mbm_port_1ghz,hold_slack_ns,0.01939
+mbm_port_1ghz,period_ns,1
+mbm_port_1ghz,power_mw,32.8247
+mbm_port_1ghz,setup_slack_ns,0.048439
+mbm_port_1ghz,synth_cells,17655
+mbm_port_1ghz,timed_endpoints,22220
+mbm_port_1ghz,wire_length_um,188929
+mbm_port_1ghz_revb,bench_dispatch_flits_per_cycle,2
+mbm_port_1ghz_revb,bench_empty_queue_latency_cycles,5
+mbm_port_1ghz_revb,bench_reply_slot_return_cycles,3
+mbm_port_1ghz_revb,cell_area_um2,3532.76
+mbm_port_1ghz_revb,core_area_um2,11512.4
+mbm_port_1ghz_revb,die_area_um2,12515.5
+mbm_port_1ghz_revb,excepted_endpoints,0
+mbm_port_1ghz_revb,exceptions,4
+mbm_port_1ghz_revb,hold_slack_ns,0.01939
+mbm_port_1ghz_revb,period_ns,1
+mbm_port_1ghz_revb,power_mw,32.8247
+mbm_port_1ghz_revb,setup_slack_ns,0.048439
+mbm_port_1ghz_revb,synth_cells,17655
+mbm_port_1ghz_revb,timed_endpoints,22220
+mbm_port_1ghz_revb,wire_length_um,188929
 mbm_port_revb,bench_dispatch_flits_per_cycle,2
 mbm_port_revb,bench_empty_queue_latency_cycles,5
 mbm_port_revb,bench_reply_slot_return_cycles,3
@@ -45,6 +75,30 @@ mbm_top,setup_slack_ns,0.040918
 mbm_top,synth_cells,17915
 mbm_top,timed_endpoints,33062
 mbm_top,wire_length_um,852634
+mbm_top_1ghz,bench_dispatch_flits_per_cycle,2
+mbm_top_1ghz,bench_empty_queue_latency_cycles,5
+mbm_top_1ghz,bench_reply_slot_return_cycles,3
+mbm_top_1ghz,cell_area_um2,5111.03
+mbm_top_1ghz,core_area_um2,143055
+mbm_top_1ghz,die_area_um2,144958
+mbm_top_1ghz,hold_slack_ns,0.005618
+mbm_top_1ghz,period_ns,1
+mbm_top_1ghz,power_mw,275.037
+mbm_top_1ghz,setup_slack_ns,0.027806
+mbm_top_1ghz,synth_cells,18492
+mbm_top_1ghz,wire_length_um,854602
+mbm_top_1ghz_revb,bench_dispatch_flits_per_cycle,2
+mbm_top_1ghz_revb,bench_empty_queue_latency_cycles,5
+mbm_top_1ghz_revb,bench_reply_slot_return_cycles,3
+mbm_top_1ghz_revb,cell_area_um2,5180.8
+mbm_top_1ghz_revb,core_area_um2,143055
+mbm_top_1ghz_revb,die_area_um2,144958
+mbm_top_1ghz_revb,hold_slack_ns,0.005617
+mbm_top_1ghz_revb,period_ns,1
+mbm_top_1ghz_revb,power_mw,275.547
+mbm_top_1ghz_revb,setup_slack_ns,0.009441
+mbm_top_1ghz_revb,synth_cells,18492
+mbm_top_1ghz_revb,wire_length_um,920897
 mbm_top_revb,bench_dispatch_flits_per_cycle,2
 mbm_top_revb,bench_empty_queue_latency_cycles,5
 mbm_top_revb,bench_reply_slot_return_cycles,3
