@@ -82,6 +82,18 @@ Release 1.3, flat A    whole       Sign-off     +40.9       0.0          +10.8  
 Release 1.3, B port    mbm_port    Signed off   +12.5       0.0          +16.4        0      3,548       24,614   release_1_3
 Release 1.3, B top     mbm_top     Signed off   +42.4       0.0          +10.9        --     5,269       38,923   release_1_3
 Release 1.3, flat B    whole       Sign-off     +45.9       0.0          +10.9        --     --          235,835  release_1_3
+1 GHz trial, port      mbm_port    Routed       +0.9        0.0          +16.6        0      3,648       25,005   grade_1ghz_trial
+1 GHz trial, sign-off  mbm_port    Sign-off     +20.5       0.0          +15.6        --     3,648       25,005   grade_1ghz_trial
+1 GHz trial, top       mbm_top     Sign-off     -10.9       -12.9        +6.5         1      --          --       grade_1ghz_trial
+1 GHz trial, flat A    whole       Routed       +13.1       0.0          +29.0        --     --          --       grade_1ghz_trial
+1 GHz run 2, port      mbm_port    Routed       +10.7       0.0          +16.4        1      3,626       24,440   grade_1ghz_closure
+1 GHz run 3, port      mbm_port    Routed       +1.6        0.0          not read     1      3,413       --       grade_1ghz_closure
+1 GHz run 5, port      mbm_port    Routed       +44.5       0.0          not read     0      3,470       23,357   grade_1ghz_closure
+1 GHz run 6, port      mbm_port    Sign-off     +48.4       0.0          +19.4        0      3,533       24,438   grade_1ghz_closure
+1 GHz lead 150, top    mbm_top     Routed       +7.8        0.0          +26.8        1      --          --       grade_1ghz_closure
+1 GHz lead 135, top    mbm_top     Sign-off     +27.8       0.0          +5.6         --     5,111       37,558   grade_1ghz_closure
+1 GHz B, 60 ps AXI4    mbm_top     Routed       -14.6       -36.2        +10.3        --     --          --       grade_1ghz_closure
+1 GHz B, hold trim     mbm_top     Sign-off     +9.4        0.0          +5.6         --     5,181       38,034   grade_1ghz_closure
 =====================  ==========  ===========  ==========  ===========  ===========  =====  ==========  =======  ======================
 
 Routed DRC counts were 0 in every routed run of both levels. The overflow
@@ -108,3 +120,9 @@ the record check against them at every level, and its power figures
 equal those rows (248.90 and 249.39 mW).
 Each top was signed off after its partition's own run, so the power rows
 of both tops count the eight partitions.
+
+The rows of the four 1 GHz levels were written in the development
+checkout from its final 1 GHz layouts: whole runs of both partitions, and
+runs of the checks that give figures at both tops
+(``--only design,size,bench,placement,routing,parasitics,slack,power,ir``),
+started after the partitions' whole runs. RECORD_CHECK_SENTENCE
