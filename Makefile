@@ -128,6 +128,12 @@ signoff_second = signoff run signoff/$(1).toml --only frozen --out $(BUILD)/sign
 # that fails is noted.
 SIGNOFF_JOBS ?= 4
 
+# The tops of the two grades take turns: four top sign-offs at once ran
+# out of memory on a 48 GB machine, and the kernel stopped a routing check
+# of one. signoff_tops holds a lock on the build folder around its group.
+# $(call signoff_tops,arguments,configurations)
+signoff_tops = mkdir -p $(BUILD)/signoff && flock $(BUILD)/signoff/tops.lock sh -c '$(subst ','"'"',$(call signoff_group,$(1),$(2)))'
+
 # $(call signoff_group,arguments,configurations)
 signoff_group = pids=; \
 	for config in $(2); do \
@@ -165,7 +171,7 @@ signoff-900: port-final top-final port-revb-final top-revb-final $(signoff_bases
 	@$(signoff_mark)
 	$(MAKE) --no-print-directory patched-def-check || echo patched-def-check >> $(signoff_failed)
 	@$(call signoff_group,$(SIGNOFF_ARGS_900),mbm_port mbm_port_revb)
-	@$(call signoff_group,$(SIGNOFF_ARGS_900),mbm_top mbm_top_revb)
+	@$(call signoff_tops,$(SIGNOFF_ARGS_900),mbm_top mbm_top_revb)
 	@$(call signoff_second,mbm_port_revb_against_a) || echo mbm_port_revb_against_a >> $(signoff_failed)
 	@$(call signoff_second,mbm_top_revb_against_a) || echo mbm_top_revb_against_a >> $(signoff_failed)
 	$(MAKE) --no-print-directory reva-checks || echo reva-checks >> $(signoff_failed)
@@ -178,7 +184,7 @@ signoff-900: port-final top-final port-revb-final top-revb-final $(signoff_bases
 signoff-1ghz: port-1ghz top-1ghz port-1ghz-revb top-1ghz-revb
 	@$(signoff_mark)
 	@$(call signoff_group,$(SIGNOFF_ARGS_1GHZ),mbm_port_1ghz mbm_port_1ghz_revb)
-	@$(call signoff_group,$(SIGNOFF_ARGS_1GHZ),mbm_top_1ghz mbm_top_1ghz_revb)
+	@$(call signoff_tops,$(SIGNOFF_ARGS_1GHZ),mbm_top_1ghz mbm_top_1ghz_revb)
 	$(MAKE) --no-print-directory checks-1ghz || $(call project_open,checks-1ghz)
 	$(MAKE) --no-print-directory spare-check-1ghz || $(call project_open,spare-check-1ghz)
 	@$(signoff_verdict)
