@@ -125,4 +125,8 @@ The rows of the four 1 GHz levels were written in the development
 checkout from its final 1 GHz layouts: whole runs of both partitions, and
 runs of the checks that give figures at both tops
 (``--only design,size,bench,placement,routing,parasitics,slack,power,ir``),
-started after the partitions' whole runs. RECORD_CHECK_SENTENCE
+started after the partitions' whole runs. Those top runs left out the
+timing-check groups, so the four figures of the exceptions check
+(``timed_endpoints``, ``exceptions``, ``excepted_endpoints``,
+``max_delays_ns``) are missing for both 1 GHz tops, and the record check
+of the release run failed on them (``runs/release_1_4.rst``).
