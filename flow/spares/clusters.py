@@ -201,6 +201,17 @@ def top_clusters(settings, cells, cones, plan):
         y = south + index * (north - south) / steps
         points += [(west, y), (east, y)]
 
+    # Repair puts slew and timing buffers anywhere along the spine's long
+    # nets, also where the first placement left it empty (the 1 GHz top's
+    # west end, 43.9 um from the nearest cluster). The spine is sampled
+    # every 5 um too, so that the cover reaches all of it.
+    columns = int((spine[2] - spine[0]) / 5.0)
+    rows = int((spine[3] - spine[1]) / 5.0)
+    for column in range(columns + 1):
+        for row in range(rows + 1):
+            points.append((spine[0] + column * (spine[2] - spine[0]) / columns,
+                           spine[1] + row * (spine[3] - spine[1]) / rows))
+
     pins = [c for c in cells if c[0].startswith("pin:")]
     inside = [p for p in points if spine[1] <= p[1] <= spine[3]]
     clusters = []
