@@ -177,8 +177,11 @@ top-cts: $(top_results)/4_cts.odb
 # Global route, detailed route and filler cells
 # ==================================================================
 
+# TOP_ROUTE_INPUTS names further files that the routing hook reads.
+TOP_ROUTE_INPUTS ?=
+
 $(top_stamps)/route.sha: $(top_stamps)/cts.sha FORCE
-	$(call top_stamp,$(top_stamps)/cts.sha $(TOP_FLOW)/config.mk $(PNR_ROUTE_HOOK),)
+	$(call top_stamp,$(top_stamps)/cts.sha $(TOP_FLOW)/config.mk $(PNR_ROUTE_HOOK) $(TOP_ROUTE_INPUTS),)
 
 # Global route stops on overflow, so a finished stage has none.
 $(top_results)/5_1_grt.odb: $(top_stamps)/route.sha $(top_results)/4_cts.odb
