@@ -78,27 +78,35 @@ mbm_top,wire_length_um,852634
 mbm_top_1ghz,bench_dispatch_flits_per_cycle,2
 mbm_top_1ghz,bench_empty_queue_latency_cycles,5
 mbm_top_1ghz,bench_reply_slot_return_cycles,3
-mbm_top_1ghz,cell_area_um2,5111.03
+mbm_top_1ghz,cell_area_um2,5202.65
 mbm_top_1ghz,core_area_um2,143055
 mbm_top_1ghz,die_area_um2,144958
-mbm_top_1ghz,hold_slack_ns,0.005618
+mbm_top_1ghz,excepted_endpoints,1580
+mbm_top_1ghz,exceptions,8
+mbm_top_1ghz,hold_slack_ns,0.008415
+mbm_top_1ghz,max_delays_ns,1
 mbm_top_1ghz,period_ns,1
 mbm_top_1ghz,power_mw,275.037
-mbm_top_1ghz,setup_slack_ns,0.027806
+mbm_top_1ghz,setup_slack_ns,0.030427
 mbm_top_1ghz,synth_cells,18492
-mbm_top_1ghz,wire_length_um,854602
+mbm_top_1ghz,timed_endpoints,33064
+mbm_top_1ghz,wire_length_um,849489
 mbm_top_1ghz_revb,bench_dispatch_flits_per_cycle,2
 mbm_top_1ghz_revb,bench_empty_queue_latency_cycles,5
 mbm_top_1ghz_revb,bench_reply_slot_return_cycles,3
-mbm_top_1ghz_revb,cell_area_um2,5180.8
+mbm_top_1ghz_revb,cell_area_um2,5276.09
 mbm_top_1ghz_revb,core_area_um2,143055
 mbm_top_1ghz_revb,die_area_um2,144958
-mbm_top_1ghz_revb,hold_slack_ns,0.005617
+mbm_top_1ghz_revb,excepted_endpoints,1580
+mbm_top_1ghz_revb,exceptions,8
+mbm_top_1ghz_revb,hold_slack_ns,0.008415
+mbm_top_1ghz_revb,max_delays_ns,1
 mbm_top_1ghz_revb,period_ns,1
 mbm_top_1ghz_revb,power_mw,275.547
-mbm_top_1ghz_revb,setup_slack_ns,0.009441
+mbm_top_1ghz_revb,setup_slack_ns,0.019986
 mbm_top_1ghz_revb,synth_cells,18492
-mbm_top_1ghz_revb,wire_length_um,920897
+mbm_top_1ghz_revb,timed_endpoints,33064
+mbm_top_1ghz_revb,wire_length_um,917958
 mbm_top_revb,bench_dispatch_flits_per_cycle,2
 mbm_top_revb,bench_empty_queue_latency_cycles,5
 mbm_top_revb,bench_reply_slot_return_cycles,3
