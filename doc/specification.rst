@@ -1395,6 +1395,16 @@ dispatch budget of 555 ps and the AXI4 ports with the delay of the
 south-edge wires, and it leaves out the 900 MHz input hold margin, since
 flat timing reads the inputs' hold as the top does.
 
+The margins' spare clusters lie 80 um and more from the spine, and the
+leaf trees reach some of their flops over long branches. After detailed
+routing, a spare flop whose clock arrives outside the span of the top's
+logic registers on extracted wires moves to the leaf net of a register
+within 20 um whose arrival lies nearer their mean, and a flop still early
+gets a buffer ahead of it; no logic register and no tree cell above the
+leaves is changed. The top's spare clusters are aimed at samples of the
+whole spine besides the cells of the first placement, so that the repair
+buffers that come later lie within the 40 um reach.
+
 13.3 Revision B
 ---------------
 
