@@ -142,3 +142,58 @@ on the four paths and add 10 to 11 ps of hold margin, against the 10 to
 * The trial was made on the grade's first routed layouts. The grade's
   later runs renumber the netlist, so the patch must be written again
   for the released layout before it is tried there.
+
+6. Trial on the Rebuilt Layout
+------------------------------
+
+The patch was written again for the rebuilt 1 GHz top, the layout that
+release 1.4 builds (``runs/grade_1ghz_spares_clock.rst``), and the
+trial ran again with ``make eco-trial-mbm_top_1ghz
+ECO_TRIAL_CHECKS="frozen equiv routing timing"`` in the development
+checkout (commit b8037a6). DRC was left out for lack of time beside the
+release run; it was not run on this layout. The hierarchy checks were
+started by hand on the partition's sign-off parasitics of the release
+run, since the development checkout's partition run had been replaced
+by a run of the power check alone.
+
+==============================================  ==============
+File                                            SHA-256
+==============================================  ==============
+``build/mbm_top_1ghz/results/6_final.def``      ``79e2ddb2b4e5``
+``build/mbm_top_1ghz/results/6_final.gds``      ``5b78945f4120``
+``build/mbm_port_1ghz/results/6_final.def``     ``391e38279858``
+Patched ``6_final.def``                         ``4e78ae5e13e6``
+==============================================  ==============
+
+In this netlist ``_05271_``, the ``QN`` of ``u_arbiter.main_older[44]``,
+has three functional loads (``_22709_`` pins A2 and A3, ``_23209_`` pin
+A), 21 to 23 um from cluster ``a1``, and the scan input of
+``u_arbiter.main_older[35]``, which stays on the register's net::
+
+    eco: 7 connections, 0 pins left open, 0 ports moved, 4 nets of the patch, 0 left without pins
+    PASS DEF against the start: 4 nets rerouted, 0 outside the patch
+    masks changed                M1 M2 V1 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7
+    PASS GDS against the start: 13 layers changed
+
+    PASS  frozen       8 of 8 items passed, 83 s
+    PASS  equiv        6 of 6 items passed, 27 s
+    PASS  routing      6 of 6 items passed, 304 s
+    SIGNOFF PARTIAL mbm_top_1ghz_eco (not signed off): 8 passed   (timing groups)
+
+Top-level setup at SS and hold at FF read +30.4 ps and +8.4 ps, those of
+the start layout; flat they read +30.4 ps and +8.4 ps, and the skew and
+insertion over the hierarchy 78.9 ps and 471.8 ps, also unchanged. At
+the moved pins (``make eco-slack-mbm_top_1ghz``, ``func``):
+
+=====================  ==============  ==============  =============  =============
+Pin                    Setup, start    Setup, patched  Hold, start    Hold, patched
+=====================  ==============  ==============  =============  =============
+``_22709_/A2``         +476.8 ps       +393.8 ps       +107.0 ps      +142.8 ps
+``_22709_/A3``         +473.8 ps       +392.5 ps       +108.0 ps      +143.8 ps
+``_23209_/A``          +372.9 ps       +285.4 ps       +66.2 ps       +101.1 ps
+=====================  ==============  ==============  =============  =============
+
+The pair lies 21 to 23 um from the loads here, against 4 to 7 um on the
+first layout, and costs 81 to 88 ps of setup; the paths keep 285 ps and
+more. Antenna, LVS, power, IR drop, DRC and the simulations were not run
+on this trial, which is not released.
