@@ -94,6 +94,8 @@ Release 1.3, flat B    whole       Sign-off     +45.9       0.0          +10.9  
 1 GHz lead 135, top    mbm_top     Sign-off     +27.8       0.0          +5.6         --     5,111       37,558   grade_1ghz_closure
 1 GHz B, 60 ps AXI4    mbm_top     Routed       -14.6       -36.2        +10.3        --     --          --       grade_1ghz_closure
 1 GHz B, hold trim     mbm_top     Sign-off     +9.4        0.0          +5.6         --     5,181       38,034   grade_1ghz_closure
+1 GHz spare clocks, A  mbm_top     Sign-off     +30.4       0.0          +8.4         --     5,203       --       grade_1ghz_spares_clock
+1 GHz spare clocks, B  mbm_top     Sign-off     +20.0       0.0          +8.4         --     5,276       --       grade_1ghz_spares_clock
 =====================  ==========  ===========  ==========  ===========  ===========  =====  ==========  =======  ======================
 
 Routed DRC counts were 0 in every routed run of both levels. The overflow
@@ -130,3 +132,17 @@ timing-check groups, so the four figures of the exceptions check
 (``timed_endpoints``, ``exceptions``, ``excepted_endpoints``,
 ``max_delays_ns``) are missing for both 1 GHz tops, and the record check
 of the release run failed on them (``runs/release_1_4.rst``).
+
+After the spare clusters and the spare flops' clocks of the 1 GHz top
+changed (``runs/grade_1ghz_spares_clock.rst``), the rows of both 1 GHz
+tops were written again with ``--record`` by runs of the checks that give
+figures, the timing-check groups included
+(``--only size,placement,routing,power,macros,parasitics,corners,slack,
+clocks,constrained,exceptions,electrical,sdc,ir``), on the rebuilt
+layouts, which the second release run built again byte for byte. Those
+runs could count only the tops' own power, because a top counts its
+partitions' power from their whole runs on the same GDS, and the
+partitions' GDS is written anew with each build. The two power rows were
+therefore written last by runs of ``--only levels,power`` in the release
+run's own build, after its partitions' whole runs, and equal the release
+run's figures (275.12 and 275.64 mW).

@@ -100,9 +100,13 @@ step touches no port register; the change comes with the new tree that
 the moved spine clusters gave. It passes, with the margin listed as open
 in the README.
 
-The power rows of the two 1 GHz tops in ``runs/signoff.csv`` were kept
-from the first layouts (275.037 and 275.547 mW), because a top counts
-its partitions' power only from their whole runs on the same GDS, and
-the partitions' GDS is written anew, with a new date, by every build.
-The figure-giving runs read the tops' own part alone (12.525 and
-13.045 mW, against 12.44 mW on the first layout of revision A).
+The power rows of the two 1 GHz tops in ``runs/signoff.csv`` could not
+come from these runs, because a top counts its partitions' power only
+from their whole runs on the same GDS, and the partitions' GDS is written
+anew, with a new date, by every build. Those runs read the tops' own part
+alone (12.525 and 13.045 mW, against 12.44 mW on the first layout of
+revision A). The rows were first kept from the first layouts and then
+written by runs of ``--only levels,power`` in the release run's build
+(275.12 and 275.64 mW, ``runs/README.rst``, section 2). The release run
+built the same top DEFs byte for byte (SHA-256 ``79e2ddb2b4e5`` and
+``ece9252e9243``).

@@ -86,7 +86,7 @@ mbm_top_1ghz,exceptions,8
 mbm_top_1ghz,hold_slack_ns,0.008415
 mbm_top_1ghz,max_delays_ns,1
 mbm_top_1ghz,period_ns,1
-mbm_top_1ghz,power_mw,275.037
+mbm_top_1ghz,power_mw,275.123
 mbm_top_1ghz,setup_slack_ns,0.030427
 mbm_top_1ghz,synth_cells,18492
 mbm_top_1ghz,timed_endpoints,33064
@@ -102,7 +102,7 @@ mbm_top_1ghz_revb,exceptions,8
 mbm_top_1ghz_revb,hold_slack_ns,0.008415
 mbm_top_1ghz_revb,max_delays_ns,1
 mbm_top_1ghz_revb,period_ns,1
-mbm_top_1ghz_revb,power_mw,275.547
+mbm_top_1ghz_revb,power_mw,275.642
 mbm_top_1ghz_revb,setup_slack_ns,0.019986
 mbm_top_1ghz_revb,synth_cells,18492
 mbm_top_1ghz_revb,timed_endpoints,33064
