@@ -89,6 +89,19 @@ grade's hierarchy checks on those runs' parasitics and the spare report.
    Port skew at the top, SS/FF (B)     --                  49.7 / 39.4 ps
    Top cell area (A/B)                 5,111.0 / 5,180.8   5,202.7 / 5,276.1 um2
 
+Revision B's flat setup at SS by port group, on the flow's own
+parasitics (``make flat-1ghz-revb`` on the rebuilt layouts, run after the
+release run; the first layouts' figures are in
+``runs/mbm_top_1ghz_revb.rst``):
+
+.. code-block:: text
+
+   group             setup_ps  missed  endpoint
+   link_ingress      37.6      0       u_port4/u_ingress.rx_flit_q[73]$_DFF_P_/D
+   dispatch_outputs  136.9     0       dispatch_req_flit[104]
+   axi_inputs        28.7      0       u_spill.read_hold_data[123]$_DFF_P_/D
+   axi_outputs       34.5      0       axi_wdata[111]
+
 The skew over the hierarchy now ends at logic registers: the first is a
 register of ``u_port4`` at 361.6 ps and the last an SRAM of ``u_port6``
 at 440.4 ps (revision A). Every spare flop lies inside that span.
