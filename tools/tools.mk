@@ -32,10 +32,26 @@ PNR_ESTIMATE_HOOK = $(TOOLS_DIR)/eco_estimate.tcl
 # Wiring check of the metal-only ECO stage, on the nets of the patch
 PNR_WIRING_HOOK = $(TOOLS_DIR)/eco_wiring.tcl
 
-# $(call PNR_GRT_WITHIN_TRACKS,log) exits 0 when the last global route of
-# the log left no gcell edge above its real tracks, whatever it left above
-# the adjusted capacity.
-PNR_GRT_WITHIN_TRACKS = ! grep 'GRT-9010' $(1) | tail -1 | grep -vq 'all have free tracks'
+# $(call PNR_GRT_WITHIN_TRACKS,log) exits 0 only when the router's last
+# GRT-9010 line in the log says that every overflowing gcell edge still has
+# free tracks. A missing log, or a log without that line, fails.
+PNR_GRT_WITHIN_TRACKS = test -s $(1) && grep 'GRT-9010' $(1) | tail -1 | grep -q 'all have free tracks'
+
+# Each sample log must give the verdict after its name: a log whose last
+# GRT-9010 line has free tracks passes, and one whose line has none, one
+# without the line and a missing log fail.
+ifndef grt_gate_samples
+grt_gate_samples := $(TOOLS_DIR)/grt_gate
+
+.PHONY: grt-gate-test
+grt-gate-test:
+	@status=0; for entry in free:pass full:fail none:fail missing:fail; do \
+	  log=$(grt_gate_samples)/$${entry%%:*}.log; \
+	  if $(call PNR_GRT_WITHIN_TRACKS,$$log); then verdict=pass; else verdict=fail; fi; \
+	  if [ $$verdict = $${entry#*:} ]; then echo "grt gate $${entry%%:*}: $$verdict as expected"; \
+	  else echo "FAIL grt gate $${entry%%:*}: $$verdict, expected $${entry#*:}"; status=1; fi; \
+	done; exit $$status
+endif
 
 # Pictures come from OpenROAD, because the layout tool draws none.
 PICTURE_RUN     = QT_QPA_PLATFORM=offscreen openroad -exit -no_init
