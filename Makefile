@@ -267,4 +267,4 @@ depth-check:
 # Landing checks
 # ==================================================================
 
-ci: function port-gpl early early-1ghz
+ci: grt-gate-test function port-gpl early early-1ghz
