@@ -92,7 +92,9 @@ module mbm_ingress
   // ----------------------------------------------------------------
 
   // due_q counts free region entries not yet offered to the partner.
-  // Request credits also need a reply slot from the allowance.
+  // Request credits also need a reply slot from the allowance. A credit
+  // counts as held by the partner from the cycle of its pulse on the pins,
+  // so outstanding_q follows the registered pulse.
   logic [COUNT_WIDTH-1:0] due_q [NETWORKS];
   logic [SLOT_WIDTH-1:0]  allowance_q;
   logic [NETWORKS-1:0]    send;
@@ -115,7 +117,7 @@ module mbm_ingress
     end else begin
       for (int n = 0; n < NETWORKS; n++) begin
         due_q[n]         <= due_q[n] + COUNT_WIDTH'(entry_free[n]) - COUNT_WIDTH'(send[n]);
-        outstanding_q[n] <= outstanding_q[n] + COUNT_WIDTH'(send[n]) - COUNT_WIDTH'(arrive[n]);
+        outstanding_q[n] <= outstanding_q[n] + COUNT_WIDTH'(link_rx_credit[n]) - COUNT_WIDTH'(arrive[n]);
       end
     end
   end
