@@ -24,6 +24,13 @@
     "active": "high",
     "sync": true
   },
+  "more_resets": [
+    {
+      "port": "rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "mbm_tb",
     "files": [

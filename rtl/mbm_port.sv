@@ -7,6 +7,7 @@ module mbm_port
 (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 rst_n,
   input  logic                 scan_en,
   input  logic                 test_mode,
   input  logic [3:0]           scan_in,
@@ -70,6 +71,19 @@ module mbm_port
   assign spare_out[3:1] = '0;
 
   // ----------------------------------------------------------------
+  // Link outputs in reset
+  // ----------------------------------------------------------------
+
+  // The core reset reaches the link flops two clk edges after rst_n
+  // falls, so rst_n itself holds the valid and credit outputs low from
+  // the moment it falls.
+  logic [NETWORKS-1:0] rx_credit_pulse;
+  logic                tx_valid_flop;
+
+  assign link_rx_credit = rx_credit_pulse & {NETWORKS{rst_n}};
+  assign link_tx_valid  = tx_valid_flop && rst_n;
+
+  // ----------------------------------------------------------------
   // Ingress
   // ----------------------------------------------------------------
 
@@ -89,7 +103,7 @@ module mbm_port
     .link_rx_flit       (link_rx_flit),
     .link_rx_valid      (link_rx_valid),
     .link_rx_ready      (link_rx_ready),
-    .link_rx_credit     (link_rx_credit),
+    .link_rx_credit     (rx_credit_pulse),
     .entry_free         (entry_free),
     .slot_grant         (slot_grant),
     .slot_used          (slot_used),
@@ -266,7 +280,7 @@ module mbm_port
     .refill_nak_fields (refill_nak_fields),
     .refill_nak_sent   (refill_nak_sent),
     .link_tx_flit      (link_tx_flit),
-    .link_tx_valid     (link_tx_valid),
+    .link_tx_valid     (tx_valid_flop),
     .link_tx_credit    (link_tx_credit)
   );
 

@@ -166,6 +166,25 @@ module mbm_top
     regs_rst     <= core_reset_root;
   end
 
+  // The core reset reaches the output flops two clk edges after rst_n
+  // falls, so rst_n itself holds the valid and ready outputs low from the
+  // moment it falls. The partitions do the same for the link outputs.
+  logic dispatch_req_valid_flop;
+  logic dispatch_rsp_valid_flop;
+  logic axi_awvalid_flop;
+  logic axi_wvalid_flop;
+  logic axi_bready_flop;
+  logic axi_arvalid_flop;
+  logic axi_rready_flop;
+
+  assign dispatch_req_valid = dispatch_req_valid_flop && rst_n;
+  assign dispatch_rsp_valid = dispatch_rsp_valid_flop && rst_n;
+  assign axi_awvalid        = axi_awvalid_flop && rst_n;
+  assign axi_wvalid         = axi_wvalid_flop && rst_n;
+  assign axi_bready         = axi_bready_flop && rst_n;
+  assign axi_arvalid        = axi_arvalid_flop && rst_n;
+  assign axi_rready         = axi_rready_flop && rst_n;
+
   mbm_reset_sync u_apb_reset_sync (
     .clk       (pclk),
     .rst_n_in  (presetn),
@@ -231,6 +250,7 @@ module mbm_top
   mbm_port u_port0 (
     .clk                 (clk),
     .rst                 (port_rst[0]),
+    .rst_n               (rst_n),
     .scan_en             (scan_en),
     .test_mode           (test_mode),
     .scan_in             (scan_in[3:0]),
@@ -279,6 +299,7 @@ module mbm_top
   mbm_port u_port1 (
     .clk                 (clk),
     .rst                 (port_rst[1]),
+    .rst_n               (rst_n),
     .scan_en             (scan_en),
     .test_mode           (test_mode),
     .scan_in             (scan_in[7:4]),
@@ -327,6 +348,7 @@ module mbm_top
   mbm_port u_port2 (
     .clk                 (clk),
     .rst                 (port_rst[2]),
+    .rst_n               (rst_n),
     .scan_en             (scan_en),
     .test_mode           (test_mode),
     .scan_in             (scan_in[11:8]),
@@ -375,6 +397,7 @@ module mbm_top
   mbm_port u_port3 (
     .clk                 (clk),
     .rst                 (port_rst[3]),
+    .rst_n               (rst_n),
     .scan_en             (scan_en),
     .test_mode           (test_mode),
     .scan_in             (scan_in[15:12]),
@@ -423,6 +446,7 @@ module mbm_top
   mbm_port u_port4 (
     .clk                 (clk),
     .rst                 (port_rst[4]),
+    .rst_n               (rst_n),
     .scan_en             (scan_en),
     .test_mode           (test_mode),
     .scan_in             (scan_in[19:16]),
@@ -471,6 +495,7 @@ module mbm_top
   mbm_port u_port5 (
     .clk                 (clk),
     .rst                 (port_rst[5]),
+    .rst_n               (rst_n),
     .scan_en             (scan_en),
     .test_mode           (test_mode),
     .scan_in             (scan_in[23:20]),
@@ -519,6 +544,7 @@ module mbm_top
   mbm_port u_port6 (
     .clk                 (clk),
     .rst                 (port_rst[6]),
+    .rst_n               (rst_n),
     .scan_en             (scan_en),
     .test_mode           (test_mode),
     .scan_in             (scan_in[27:24]),
@@ -567,6 +593,7 @@ module mbm_top
   mbm_port u_port7 (
     .clk                 (clk),
     .rst                 (port_rst[7]),
+    .rst_n               (rst_n),
     .scan_en             (scan_en),
     .test_mode           (test_mode),
     .scan_in             (scan_in[31:28]),
@@ -734,12 +761,12 @@ module mbm_top
     .grant_fwd             (slice_grant_fwd),
     .grant_rsp             (slice_grant_rsp),
     .spill_grant           (slice_spill_grant),
-    .dispatch_req_valid    (dispatch_req_valid),
+    .dispatch_req_valid    (dispatch_req_valid_flop),
     .dispatch_req_ready    (dispatch_req_ready),
     .dispatch_req_block    (dispatch_req_block),
     .dispatch_req_flit     (dispatch_req_flit),
     .dispatch_slot_release (dispatch_slot_release),
-    .dispatch_rsp_valid    (dispatch_rsp_valid),
+    .dispatch_rsp_valid    (dispatch_rsp_valid_flop),
     .dispatch_rsp_ready    (dispatch_rsp_ready),
     .dispatch_rsp_flit     (dispatch_rsp_flit),
     .outcome_valid         (outcome_valid),
@@ -779,24 +806,24 @@ module mbm_top
     .refill_flit        (spill_refill_flit),
     .refill_credit      (refill_credit),
     .axi_awaddr         (axi_awaddr),
-    .axi_awvalid        (axi_awvalid),
+    .axi_awvalid        (axi_awvalid_flop),
     .axi_awready        (axi_awready),
     .axi_wdata          (axi_wdata),
-    .axi_wvalid         (axi_wvalid),
+    .axi_wvalid         (axi_wvalid_flop),
     .axi_wready         (axi_wready),
     .axi_bid            (axi_bid),
     .axi_bresp          (axi_bresp),
     .axi_bvalid         (axi_bvalid),
-    .axi_bready         (axi_bready),
+    .axi_bready         (axi_bready_flop),
     .axi_araddr         (axi_araddr),
-    .axi_arvalid        (axi_arvalid),
+    .axi_arvalid        (axi_arvalid_flop),
     .axi_arready        (axi_arready),
     .axi_rid            (axi_rid),
     .axi_rdata          (axi_rdata),
     .axi_rresp          (axi_rresp),
     .axi_rlast          (axi_rlast),
     .axi_rvalid         (axi_rvalid),
-    .axi_rready         (axi_rready),
+    .axi_rready         (axi_rready_flop),
     .spill_write_error  (spill_write_error),
     .spill_read_error   (spill_read_error),
     .axi_protocol_error (axi_protocol_error)

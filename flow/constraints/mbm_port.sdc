@@ -65,7 +65,7 @@ set link_inputs  [get_ports {link_rx_flit[*] link_rx_valid link_rx_ready link_tx
 set link_outputs [get_ports {link_rx_credit[*] link_tx_flit[*] link_tx_valid}]
 
 set spine_inputs [get_ports {grant_* outcome_* spill_grant refill_valid refill_kind[*]
-                             refill_flit[*] slot_grant cfg_* rst spare_in[*]}]
+                             refill_flit[*] slot_grant cfg_* rst rst_n spare_in[*]}]
 set spine_outputs [get_ports {head_* spill_valid refill_credit slot_used slot_return status_*
                               spare_out[*]}]
 

@@ -171,7 +171,7 @@ LINK_PINS = (
 SPINE_WEST = (
     bus("cfg_retry_limit", 4) + bus("cfg_backoff", 8) + bus("cfg_ring_size", 7)
     + ["cfg_spill_enable", "status_flit_error", "status_ring_busy"]
-    + ["rst", "scan_en", "test_mode"]
+    + ["rst", "rst_n", "scan_en", "test_mode"]
     + bus("head_req_flit", 128)
     + bus("head_fwd_flit", 64)
 )
