@@ -65,13 +65,14 @@ set link_inputs  [get_ports {link_rx_flit[*] link_rx_valid link_rx_ready link_tx
 set link_outputs [get_ports {link_rx_credit[*] link_tx_flit[*] link_tx_valid}]
 
 set spine_inputs [get_ports {grant_* outcome_* spill_grant refill_valid refill_kind[*]
-                             refill_flit[*] slot_grant cfg_* rst rst_n spare_in[*]}]
+                             refill_flit[*] slot_grant cfg_* rst spare_in[*]}]
 set spine_outputs [get_ports {head_* spill_valid refill_credit slot_used slot_return status_*
                               spare_out[*]}]
 
 set scan_inputs  [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 set test_inputs  [get_ports {scan_en test_mode}]
+set reset_inputs [get_ports {rst_n}]
 
 # ==================================================================
 # Drivers and loads
@@ -132,6 +133,14 @@ if {$mode eq "shift"} {
 set_input_delay  {*}$outside -max $scan_in_delay  $scan_inputs
 set_output_delay {*}$outside -max $scan_out_delay $scan_outputs
 set_input_delay  {*}$outside -max 320 $test_inputs
+
+# Reset
+# rst_n holds the link valid and credit outputs low from the moment it
+# falls, through a gate and no register. As at the top, it has no input
+# delay and is bounded to one core period with no hold check, because its
+# edges have no relation to the clock.
+set_max_delay $func_period -ignore_clock_latency -from $reset_inputs
+set_false_path -hold -from $reset_inputs
 
 # Hold
 # The top may launch from a register beside the pin and capture in one just
