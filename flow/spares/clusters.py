@@ -159,7 +159,8 @@ def off_partitions(point, boxes, channel=12.0):
 
     A side edge that faces another partition across a channel is left
     out, because the channels have no rows and legalization moves the
-    cell to the spine or a margin instead.
+    cell to the spine or a margin instead. A point in such a channel goes
+    to the nearer end of it for the same reason.
     """
     x, y = point
     for box in boxes:
@@ -171,6 +172,13 @@ def off_partitions(point, boxes, channel=12.0):
             if not any(0.0 <= other[0] - box[2] <= channel for other in beside):
                 edges.append((box[2] + 0.5, y))
             return min(edges, key=lambda p: math.hypot(p[0] - x, p[1] - y))
+    for box in boxes:
+        for other in boxes:
+            if other is box or not 0.0 <= other[0] - box[2] <= channel or not box[2] <= x <= other[0]:
+                continue
+            low, high = max(box[1], other[1]), min(box[3], other[3])
+            if low < y < high:
+                return min([(x, low - 0.5), (x, high + 0.5)], key=lambda p: abs(p[1] - y))
     return point
 
 
