@@ -24,8 +24,11 @@ them, except where a status bit is named.
 5. ``rst_n`` also resets the credit state of the link layer on all eight
    links and the memory port behind ``axi_*``. After a core reset no link
    partner holds a credit and the memory has no transaction outstanding.
+   No reply or release of a request accepted before a core reset reaches
+   the MBM after it.
 6. ``link<p>_rx_ready`` is driven by the link layer of port p and is 1 only
-   while that link layer is out of reset and counts credits.
+   while that link layer is out of reset and counts credits. The link
+   layer's credit state is reset only with ``rst_n``.
 7. The link partner of each port returns egress credits on
    ``link<p>_tx_credit`` for the NAK buffer on its side.
 8. The spill rings lie in memory that no other master writes, each ring is

@@ -116,7 +116,8 @@ Port               Dir    Width  Clock   Description
 =================  =====  =====  ======  ============================================
 ``clk``            in     1              Core clock
 ``rst_n``          in     1      async   Core reset, active low
-``pclk``           in     1              APB clock, asynchronous to ``clk``
+``pclk``           in     1              APB clock, asynchronous to ``clk``. It may
+                                         stop between APB accesses
 ``presetn``        in     1      async   APB reset, active low
 ``scan_en``        in     1      static  Scan shift enable
 ``test_mode``      in     1      static  Test mode, bypasses the reset synchronizers
@@ -177,9 +178,11 @@ of network n, and each flit uses one credit.
 -----------
 
 Each pulse on bit n of ``link<p>_rx_credit`` returns one credit of network
-n. A port sends at most one pulse per network per cycle. After a core
-reset the partner holds no credits, and the port returns its initial
-credits by pulses. The credits of each network are given below.
+n. A credit counts as held by the partner from the cycle in which its pulse
+is on ``link<p>_rx_credit``. A port sends at most one pulse per network per
+cycle. After a core reset the partner holds no credits, and the port
+returns its initial credits by pulses. The credits of each network are
+given below.
 
 =========  =====  ===============  ==================================================
 Network    Bit    Initial credits  Later credit returned when
@@ -197,10 +200,12 @@ limited by the reply slots of section 4.
 3.3 Link ready
 --------------
 
-A port sends credit pulses only while ``link<p>_rx_ready`` is 1. Credits
-that fall due while it is 0 are counted and sent after it rises, at most
-one per network per cycle, so none is lost. The partner holds no credits
-while ``link<p>_rx_ready`` is 0 after a reset, so it sends no flit then.
+A port sends credit pulses only while ``link<p>_rx_ready`` is 1, and in the
+cycle in which it falls and the next, whose pulses the link layer counts.
+Credits that fall due while it is 0 are counted and sent after it rises, at
+most one per network per cycle, so none is lost. The partner holds no
+credits while ``link<p>_rx_ready`` is 0 after a reset, so it sends no flit
+then.
 
 3.4 Flit errors
 ---------------
@@ -352,13 +357,13 @@ cycle in which it was blocked.
 6.3 Retry limit
 ---------------
 
-Each block raises the attempt count of the request. When the count reaches
-``RETRY.RETRY_LIMIT`` (reset value 3, and a limit of 0 acts as 1), the
-request is not presented again. It is spilled if it is not a refilled
-request, ``CTRL.SPILL_ENABLE`` is 1 and its port's ring has room (section
-7.1).
-Otherwise it is NAKed on the egress channel of the port that accepted it,
-and its slot is returned. A refilled request is always NAKed at its limit.
+Each block raises the attempt count of the request. A refilled request
+counts its blocks from 0. When the count reaches ``RETRY.RETRY_LIMIT``
+(reset value 3, and a limit of 0 acts as 1), the request is not presented
+again. It is spilled if it is not a refilled request, ``CTRL.SPILL_ENABLE``
+is 1 and its port's ring has room (section 7.1). Otherwise it is NAKed on
+the egress channel of the port that accepted it, and its slot is returned.
+A refilled request is always NAKed at its limit.
 
 6.4 NAK
 -------
@@ -381,8 +386,11 @@ The NAK returns the request's payload unchanged, so the requester can issue
 the request again without keeping its own copy.
 
 A NAK uses one egress credit. The port holds no egress credit after a
-core reset, and each pulse on ``link<p>_tx_credit`` returns one. A NAK
-waits in the port until a credit is available.
+core reset, and each pulse on ``link<p>_tx_credit`` returns one. Pulses on
+``link<p>_tx_credit`` before the internal reset ends (section 9.1) are not
+counted. A NAK waits in the port until a credit is available. A port holds
+one request NAK waiting for a credit. A further request to be NAKed
+meanwhile waits at the head of the port's request queue.
 
 7 Spill and Refill
 ==================
@@ -437,17 +445,21 @@ Each ring is refilled in ring order, one beat per entry whose write was
 OKAY. A refilled request enters a refill buffer of ``REFILL_DEPTH`` = 4
 flits in its port, which is presented ahead of the port's other requests.
 The port keeps each refilled request until it commits, so a blocked refill
-is replayed like any other request (section 6.1). The ring entry is freed
-when the refilled request commits.
+is replayed like any other request (section 6.1). The entry counts as in
+use, for room and for ``RING_BUSY``, until the refilled request commits,
+although its memory can be written again after its read response (section
+7.3).
 
 7.5 Memory errors
 -----------------
 
-A write response other than OKAY sets ``STATUS.SPILL_WRITE_ERROR``. The
-request is NAKed at once on its port's egress channel (section 6.4), its
-slot is returned and its source count is lowered. No read is issued for the
-entry, which is freed when the refill pointer reaches it, after the NAK has
-been sent, so entries are freed in ring order.
+When the top holds a refill credit of its port (section 12.5), a write
+response other than OKAY sets ``STATUS.SPILL_WRITE_ERROR``, and the request
+is NAKed on its port's egress channel (section 6.4), its slot is returned
+and its source count is lowered. Until then the write responses of every
+ring wait behind it. No read is issued for the entry, which is freed when
+the refill pointer reaches it, after the NAK has been sent, so entries are
+freed in ring order.
 
 A read response other than OKAY sets ``STATUS.SPILL_READ_ERROR``. The
 entry is dropped, with no dispatch and no NAK, its slot is returned, and
@@ -458,27 +470,39 @@ the count of the source that the port recorded for that entry is lowered.
 ===========
 
 Registers are 32 bits wide at word-aligned byte addresses. Unused bits read
-as 0. The register map is given below.
+as 0. The register map is given below. The last column gives the ``clk``
+cycles from the event that sets a bit to the first cycle in which the bit
+reads 1, with an AXI4 response counted in the cycle of its handshake.
 
-======  ===============  ======  ======  ============  ==============================
-Offset  Register         Bits    Access  Reset         Field and function
-======  ===============  ======  ======  ============  ==============================
-0x000   CTRL             [0]     RW      0             SPILL_ENABLE
-0x004   RETRY            [3:0]   RW      3             RETRY_LIMIT, blocked attempts
-0x004   RETRY            [15:8]  RW      16            BACKOFF, cycles
-0x008   STATUS           [0]     RW1C    0             REPLY_NO_SLOT
-0x008   STATUS           [1]     RW1C    0             RELEASE_NO_SLOT
-0x008   STATUS           [2]     RW1C    0             FLIT_ERROR
-0x008   STATUS           [3]     RW1C    0             SPILL_WRITE_ERROR
-0x008   STATUS           [4]     RW1C    0             SPILL_READ_ERROR
-0x008   STATUS           [5]     RW1C    0             FORWARD_BLOCKED
-0x008   STATUS           [6]     RW1C    0             AXI_PROTOCOL_ERROR
-0x008   STATUS           [7]     RW1C    0             CREDIT_OVERRUN (from 1.3)
-0x00C   POOL             [7:0]   RO      192           Free reply slots in the pool
-0x010   RING_BUSY        [7:0]   RO      0             Bit p is 1 while ring p is in use
-0x100   RING_BASE_p      [31:4]  RW      0             Ring base address, at 0x100 + 8p
-0x104   RING_SIZE_p      [6:0]   RW      0             Ring entries, at 0x104 + 8p
-======  ===============  ======  ======  ============  ==============================
+======  ===============  ======  ======  ============  ==================================  ==================================
+Offset  Register         Bits    Access  Reset         Field and function                  Delay (``clk`` cycles)
+======  ===============  ======  ======  ============  ==================================  ==================================
+0x000   CTRL             [0]     RW      0             SPILL_ENABLE                        --
+0x004   RETRY            [3:0]   RW      3             RETRY_LIMIT, blocked attempts       --
+0x004   RETRY            [15:8]  RW      16            BACKOFF, cycles                     --
+0x008   STATUS           [0]     RW1C    0             REPLY_NO_SLOT                       2 from the reply's grant
+                                                                                           (section 4)
+0x008   STATUS           [1]     RW1C    0             RELEASE_NO_SLOT                     4 from the release pulse
+0x008   STATUS           [2]     RW1C    0             FLIT_ERROR                          3 from the flit (section 3.4)
+0x008   STATUS           [3]     RW1C    0             SPILL_WRITE_ERROR                   3 from the response if a refill
+                                                                                           credit of its port is held
+                                                                                           (section 7.5)
+0x008   STATUS           [4]     RW1C    0             SPILL_READ_ERROR                    3 from the response, or 4 when a
+                                                                                           write error's NAK beat takes the
+                                                                                           next cycle
+0x008   STATUS           [5]     RW1C    0             FORWARD_BLOCKED                     2 from the block
+0x008   STATUS           [6]     RW1C    0             AXI_PROTOCOL_ERROR                  2 from the response
+0x008   STATUS           [7]     RW1C    0             CREDIT_OVERRUN (from 1.3)           3 from the flit (section 3.4)
+0x00C   POOL             [7:0]   RO      192           Free reply slots in the pool        --
+0x010   RING_BUSY        [7:0]   RO      0             Bit p is 1 while ring p is in use   Rises 2 from the spill grant to
+                                                                                           an empty ring (section 12.3).
+                                                                                           Falls 2 from the commit (section
+                                                                                           12.4), or 3 from the SKIP or DROP
+                                                                                           beat (section 12.5), that frees
+                                                                                           its last entry
+0x100   RING_BASE_p      [31:4]  RW      0             Ring base address, at 0x100 + 8p    --
+0x104   RING_SIZE_p      [6:0]   RW      0             Ring entries, at 0x104 + 8p         --
+======  ===============  ======  ======  ============  ==================================  ==================================
 
 The implemented bits and the reset value of each whole register are given
 below. STATUS has seven bits up to release 1.2 and eight from release 1.3,
@@ -506,14 +530,16 @@ The fields follow these rules:
 * A ring is in use while any of its entries holds a spilled request or a
   failed write that has not yet been freed.
 * ``RING_BASE_p`` bits [3:0] read as 0, so rings are 16-byte aligned.
-* A ``RING_SIZE_p`` value above 64 is stored as 64.
+* Bits above [6:0] of a ``RING_SIZE_p`` write are ignored, and a field
+  value above 64 is stored as 64.
 * A write to a read-only register has no effect and completes without
   error.
 
-An access to an address outside the map completes with ``apb_pslverr``. A
-write to any ``RING_BASE_p`` or ``RING_SIZE_p`` while ``RING_BUSY`` is not
-0 completes with ``apb_pslverr`` and is discarded. The number of wait
-states of an access is not fixed, because it crosses to ``clk`` and back.
+An access to an address that is not word-aligned or not in the map
+completes with ``apb_pslverr`` and has no effect. A write to any
+``RING_BASE_p`` or ``RING_SIZE_p`` while ``RING_BUSY`` is not 0 completes
+with ``apb_pslverr`` and is discarded. The number of wait states of an
+access is not fixed, because it crosses to ``clk`` and back.
 
 CTRL can be written while traffic runs. The cycle from which a new
 ``SPILL_ENABLE`` value applies to retry-limit decisions is free. RETRY and
