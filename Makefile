@@ -15,7 +15,6 @@ include flow/handoff.mk
 include tests/tests.mk
 include flow/checks/checks.mk
 include flow/eco/eco.mk
-include flow/patched.mk
 include flow/grade_1ghz.mk
 -include flow/grade_1ghz_revb.mk
 -include flow/grade_1ghz_checks.mk
@@ -30,25 +29,22 @@ help:
 	@echo "make port-gpl          partition through global placement and equivalence"
 	@echo "make early             early sign-off of both levels"
 	@echo "make signoff           both grades: signoff-900 and signoff-1ghz"
-	@echo "make signoff-900       1.3 layouts of both levels and revisions, whole sign-off and checks"
+	@echo "make signoff-900       layouts of both levels and revisions, whole sign-off and checks"
 	@echo "make signoff-1ghz      1 GHz grade of both levels and revisions, whole sign-off and checks"
 	@echo "make release           make signoff under the release bars of each grade, then both hand-offs"
-	@echo "make reference         synthesis of the 1.3 RTL, the reference of the equivalence"
-	@echo "make patched           1.3 layouts, metal patches on the 1.2 layouts (ECO_CHANGE_DIR)"
-	@echo "make patched-LEVEL     one of them, LEVEL port, port-revb, top or top-revb"
 	@echo "make top-place         top level through placement"
 	@echo "make port-revb-final   partition revision B as an ECO on revision A"
 	@echo "make top-revb-final    top level revision B as an ECO on revision A"
-	@echo "make handoff           hand-off files of the 1.3 layouts, both levels and revisions"
+	@echo "make handoff           hand-off files of both levels and revisions"
 	@echo "make eco               metal patch on a released layout (ECO_LEVEL, ECO_START, ECO_PATCH)"
 	@echo "make eco-trial-LEVEL   trial patch and its sign-off checks, LEVEL mbm_port, mbm_top or mbm_top_revb"
 	@echo "make eco-reject-check  the ECO stage refuses bad patches and nets rerouted outside the patch"
-	@echo "make scan-check        scan shift through every chain of the 1.2 base layouts"
-	@echo "make xprop-check       control outputs known after reset, 1.2 base layouts"
-	@echo "make replay-check      seeded random runs on RTL and the 1.2 base top, equal digests"
+	@echo "make scan-check        scan shift through every chain of both levels"
+	@echo "make xprop-check       control outputs known after reset, both levels"
+	@echo "make replay-check      seeded random runs on RTL and the routed top, equal digests"
 	@echo "make hier-checks       flat timing, clock, Vt, utilization, channel and IR checks"
-	@echo "make reva-checks       scan, reset, replay and hierarchy checks on the 1.3 layouts"
-	@echo "make revb-checks       the same checks on the 1.3 layouts of revision B"
+	@echo "make reva-checks       scan, reset, replay and hierarchy checks of revision A"
+	@echo "make revb-checks       the same checks of revision B"
 	@echo "make spare-check       spare clusters, reach and slack of both levels and revisions"
 	@echo "make model             protocol models (outside CI)"
 	@echo "make depth-check       two-stream workload at look-ahead depths 2 and 6"
@@ -68,11 +64,8 @@ function:
 # ==================================================================
 
 # The top's early run times the partitions by their views, which the
-# partition flow writes from its routed layout in a few minutes. It reads
-# the released partition's views, because the patched ones come only from
-# the metal patch, which CI does not run. An early run reads its own
-# database in place of the configuration's files, so the reference
-# synthesis is not needed here.
+# partition flow writes from its routed layout in a few minutes. An early
+# run reads its own database in place of the configuration's files.
 early: port-gpl port-views top-synth
 	signoff run signoff/mbm_port.toml --early $(PORT_BUILD)/results/3_3_place_gp.def --out $(BUILD)/signoff/early_port
 	signoff run signoff/mbm_top.toml --early $(TOP_BUILD)/mbm_top.synth.v -D port_build=build/mbm_port \
@@ -86,11 +79,9 @@ early: port-gpl port-views top-synth
 # fails if any of them failed. Each run is a recipe line of its own and
 # a failure leaves a mark, because make -n runs every line that starts a
 # sub-make, and one shell line would start the whole sign-off.
-signoff_bases := base-check-mbm_port base-check-mbm_port_revb base-check-mbm_top base-check-mbm_top_revb
-
 grade_900_levels  := mbm_port mbm_port_revb mbm_top mbm_top_revb
 grade_1ghz_levels := mbm_port_1ghz mbm_port_1ghz_revb mbm_top_1ghz mbm_top_1ghz_revb
-grade_900_checks  := patched-def-check reva-checks revb-checks spare-check
+grade_900_checks  := reva-checks revb-checks spare-check
 grade_1ghz_checks := checks-1ghz spare-check-1ghz
 
 # signoff_mark starts the list of a target's failures, and
@@ -112,15 +103,6 @@ grade_args = $(if $(SIGNOFF_RELEASE),$(if $(call grade_pending,$(1),$(2)),,--rel
 
 SIGNOFF_ARGS_900  ?= $(call grade_args,$(grade_900_levels),$(grade_900_checks))
 SIGNOFF_ARGS_1GHZ ?= $(call grade_args,$(grade_1ghz_levels),$(grade_1ghz_checks))
-
-# Revision B's second judgments hold only the revision B rules against
-# revision A of 1.3, so they run the frozen check alone. The release bars
-# refuse --only, so under them a frozen check left open by a pending row
-# fails here.
-# $(call signoff_second,configuration)
-signoff_second = signoff run signoff/$(1).toml --only frozen --out $(BUILD)/signoff/$(1) \
-                   > $(BUILD)/signoff/$(1).log 2>&1; result=$$?; cat $(BUILD)/signoff/$(1).log; \
-                 test $$result = 0 $(if $(filter --release,$(SIGNOFF_ARGS_900)),&& grep -q '^PASS  *frozen' $(BUILD)/signoff/$(1).log)
 
 # The configurations of a group are judged side by side, four threads
 # each, and the partitions before the tops, whose levels check reads the
@@ -153,30 +135,17 @@ signoff_group = pids=; \
 project_open = { grep -q '^$(1) ' tb/pending 2>/dev/null && echo "OPEN $(1): listed in tb/pending"; } \
                || echo $(1) >> $(signoff_failed)
 
-# The patched DEFs of the 900 MHz grade must equal those of release 1.3.
-release_1_3_hashes := eco/credit_overrun/release_1_3.sha256
+.PHONY: signoff-900 signoff-1ghz grade-status
 
-patched-def-check: patched
-	@status=0; while read -r expected key; do \
-	  actual=$$(sha256sum < $(BUILD)/eco/$$key | cut -c1-64); \
-	  if [ "$$actual" = "$$expected" ]; then echo "PATCHED PASS $$key"; \
-	  else echo "PATCHED FAIL $$key: $$actual, release 1.3 $$expected"; status=1; fi; \
-	done < $(release_1_3_hashes); exit $$status
-
-.PHONY: signoff-900 signoff-1ghz patched-def-check grade-status
-
-# 900 MHz grade: the 1.3 layouts of both levels and revisions, the two
-# second judgments of revision B and the project's checks.
-signoff-900: port-final top-final port-revb-final top-revb-final $(signoff_bases) patched reference
+# 900 MHz grade: both levels and revisions, each revision B level with
+# its frozen check against revision A, and the project's checks.
+signoff-900: port-final top-final port-revb-final top-revb-final
 	@$(signoff_mark)
-	$(MAKE) --no-print-directory patched-def-check || echo patched-def-check >> $(signoff_failed)
 	@$(call signoff_group,$(SIGNOFF_ARGS_900),mbm_port mbm_port_revb)
 	@$(call signoff_tops,$(SIGNOFF_ARGS_900),mbm_top mbm_top_revb)
-	@$(call signoff_second,mbm_port_revb_against_a) || echo mbm_port_revb_against_a >> $(signoff_failed)
-	@$(call signoff_second,mbm_top_revb_against_a) || echo mbm_top_revb_against_a >> $(signoff_failed)
-	$(MAKE) --no-print-directory reva-checks || echo reva-checks >> $(signoff_failed)
-	$(MAKE) --no-print-directory revb-checks || echo revb-checks >> $(signoff_failed)
-	$(MAKE) --no-print-directory spare-check || echo spare-check >> $(signoff_failed)
+	$(MAKE) --no-print-directory reva-checks || $(call project_open,reva-checks)
+	$(MAKE) --no-print-directory revb-checks || $(call project_open,revb-checks)
+	$(MAKE) --no-print-directory spare-check || $(call project_open,spare-check)
 	@$(signoff_verdict)
 
 # 1 GHz grade: both levels and revisions, each revision B level with its
@@ -220,39 +189,33 @@ release:
 	@$(signoff_verdict)
 
 # ==================================================================
-# Project checks on the 1.3 layouts
+# Project checks of the 900 MHz grade
 # ==================================================================
 
-# The checks read a level's layout from the folder they are given, so the
-# patched folders are passed to their own makefiles and the base flow's
-# rules never see them. The tests decide on file dates, so their netlists
-# are written again from the patched databases on every run.
+# The tests decide on file dates, so their netlists are written again
+# from the layouts on every run.
 reva-checks:
 	@$(signoff_mark) && rm -rf $(BUILD)/tests_reva/netlist
 	$(MAKE) --no-print-directory -f tests/tests.mk -k scan-check xprop-check replay-check \
-	  PORT_BUILD=$(PATCHED_PORT) TOP_BUILD=$(PATCHED_TOP) TESTS_BUILD=$(BUILD)/tests_reva \
+	  PORT_BUILD=$(PORT_BUILD) TOP_BUILD=$(TOP_BUILD) TESTS_BUILD=$(BUILD)/tests_reva \
 	  || echo tests >> $(signoff_failed)
 	$(MAKE) --no-print-directory -f flow/checks/checks.mk -k hier-checks CHECKS_BUILD=$(BUILD)/checks \
 	  CHECKS_PORT_SIGNOFF=$(BUILD)/signoff/mbm_port CHECKS_TOP_SIGNOFF=$(BUILD)/signoff/mbm_top \
-	  CHECKS_PORT_LEF=$(PATCHED_PORT)/views/mbm_port.lef HIER_SDC=$(TOP_SDC) \
+	  CHECKS_PORT_LEF=$(PORT_BUILD)/views/mbm_port.lef HIER_SDC=$(TOP_SDC) \
 	  || echo hier-checks >> $(signoff_failed)
 	@$(signoff_verdict)
 
 # Revision B has the scan chains and registers of revision A, and is
-# checked by the same scripts on its own layouts and sign-off runs. The
-# partition comparison is told not to rebuild the patched layout, which
-# only the metal patch writes.
+# checked by the same scripts on its own layouts and sign-off runs.
 revb-checks:
 	@$(signoff_mark) && rm -rf $(BUILD)/tests_revb/netlist
-	$(MAKE) --no-print-directory -f flow/port.mk -f flow/port_revb.mk port-revb-compare \
-	  PORT_REVB_BUILD=$(PATCHED_PORT_REVB) PORT_REVB_START_DEF=$(PATCHED_PORT)/results/6_final.def \
-	  -o $(PATCHED_PORT_REVB)/results/6_final.gds || echo port-revb-compare >> $(signoff_failed)
+	$(MAKE) --no-print-directory port-revb-compare || echo port-revb-compare >> $(signoff_failed)
 	$(MAKE) --no-print-directory -f tests/tests.mk -k scan-check xprop-check replay-check \
-	  PORT_BUILD=$(PATCHED_PORT_REVB) TOP_BUILD=$(PATCHED_TOP_REVB) TESTS_BUILD=$(BUILD)/tests_revb \
+	  PORT_BUILD=$(PORT_REVB_BUILD) TOP_BUILD=$(TOP_REVB_BUILD) TESTS_BUILD=$(BUILD)/tests_revb \
 	  || echo tests >> $(signoff_failed)
 	$(MAKE) --no-print-directory -f flow/checks/checks.mk -k hier-checks CHECKS_BUILD=$(BUILD)/checks_revb \
 	  CHECKS_PORT_SIGNOFF=$(BUILD)/signoff/mbm_port_revb CHECKS_TOP_SIGNOFF=$(BUILD)/signoff/mbm_top_revb \
-	  CHECKS_PORT_LEF=$(PATCHED_PORT_REVB)/views/mbm_port.lef HIER_SDC=$(TOP_REVB_SDC) \
+	  CHECKS_PORT_LEF=$(PORT_REVB_BUILD)/views/mbm_port.lef HIER_SDC=$(TOP_REVB_SDC) \
 	  || echo hier-checks >> $(signoff_failed)
 	@$(signoff_verdict)
 

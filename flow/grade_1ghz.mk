@@ -52,10 +52,10 @@ GRADE_TOP_FLOW_DONT_USE  := $(grade_weak_cells) ICG* DFFASRHQNx1* DFFHQx4* DFFLQ
 grade_port_make = $(MAKE) --no-print-directory -f $(GRADE_ROOT)/flow/port.mk \
                     PORT_BUILD=$(GRADE_PORT_BUILD) PORT_FLOW=$(GRADE_PORT_FLOW) \
                     PORT_SDC=$(GRADE_PORT_SDC) PORT_BASE_SDC=$(GRADE_PORT_SDC) \
-                    'PORT_BASE_RTL=$(GRADE_PORT_RTL)' base_hash_check= \
+                    'PORT_BASE_RTL=$(GRADE_PORT_RTL)' \
                     PORT_BASE_SPARE_CLUSTERS=$(GRADE_ROOT)/flow/spares/clusters.py \
                     PORT_GRT_GATE=tracks \
-                    'PORT_HOOK_SCRIPTS=$(GRADE_PORT_FLOW)/repair_steps.tcl $(GRADE_PORT_FLOW)/area_recovery.tcl $(GRADE_ROOT)/flow/mbm_port/cts_post.tcl $(GRADE_ROOT)/flow/mbm_port/grt_pre.tcl' \
+                    'PORT_HOOK_SCRIPTS=$(GRADE_ROOT)/flow/mbm_port/repair_steps.tcl $(GRADE_ROOT)/flow/mbm_port/area_recovery.tcl $(GRADE_ROOT)/flow/mbm_port/cts_post.tcl $(GRADE_ROOT)/flow/mbm_port/grt_pre.tcl' \
                     'PORT_SYNTH_DONT_USE=$(GRADE_PORT_SYNTH_DONT_USE)' \
                     'PORT_FLOW_DONT_USE=$(GRADE_PORT_FLOW_DONT_USE)'
 
@@ -63,7 +63,7 @@ grade_top_make = $(MAKE) --no-print-directory -f $(GRADE_ROOT)/flow/top.mk \
                    TOP_BUILD=$(GRADE_TOP_BUILD) TOP_FLOW=$(GRADE_TOP_FLOW) TOP_SDC=$(GRADE_TOP_SDC) \
                    TOP_PORT_VIEWS=$(GRADE_PORT_BUILD)/views TOP_PORT_PLAN=$(GRADE_PORT_BUILD)/floorplan.json \
                    TOP_PORT_GDS=$(GRADE_PORT_BUILD)/results/6_final.gds \
-                   'TOP_BASE_RTL=$(GRADE_TOP_RTL)' base_hash_check= \
+                   'TOP_BASE_RTL=$(GRADE_TOP_RTL)' \
                    TOP_BASE_SPARE_CLUSTERS=$(GRADE_ROOT)/flow/spares/clusters.py \
                    PNR_ROUTE_HOOK=$(GRADE_TOP_FLOW)/route_post.tcl ROUTE_REPAIR_TCL=$(PNR_ROUTE_HOOK) \
                    'TOP_ROUTE_INPUTS=$(GRADE_TOP_FLOW)/spare_clock.tcl $(PNR_ROUTE_HOOK)' \

@@ -10,12 +10,11 @@ HANDOFF_DIR  ?= $(HANDOFF_ROOT)/build/handoff
 # Inputs
 # ==================================================================
 
-# Layout folders of each revision and level, the release 1.3 layouts
-# that the metal patches write
-HANDOFF_REVA_PORT ?= $(HANDOFF_ROOT)/build/eco/mbm_port
-HANDOFF_REVA_TOP  ?= $(HANDOFF_ROOT)/build/eco/mbm_top
-HANDOFF_REVB_PORT ?= $(HANDOFF_ROOT)/build/eco/mbm_port_revb
-HANDOFF_REVB_TOP  ?= $(HANDOFF_ROOT)/build/eco/mbm_top_revb
+# Layout folders of each revision and level
+HANDOFF_REVA_PORT ?= $(PORT_BUILD)
+HANDOFF_REVA_TOP  ?= $(TOP_BUILD)
+HANDOFF_REVB_PORT ?= $(PORT_REVB_BUILD)
+HANDOFF_REVB_TOP  ?= $(TOP_REVB_BUILD)
 
 # Sign-off run folders, which give the parasitics, the constraints with
 # each mode resolved, and the timing reports.
@@ -24,8 +23,6 @@ HANDOFF_REVA_TOP_SIGNOFF  ?= $(HANDOFF_ROOT)/build/signoff/mbm_top
 HANDOFF_REVB_PORT_SIGNOFF ?= $(HANDOFF_ROOT)/build/signoff/mbm_port_revb
 HANDOFF_REVB_TOP_SIGNOFF  ?= $(HANDOFF_ROOT)/build/signoff/mbm_top_revb
 
-# The base flow may read the 1.2 snapshot of the partition's constraints,
-# so the 1.3 file is named here.
 HANDOFF_REVA_PORT_SDC ?= $(HANDOFF_ROOT)/flow/constraints/mbm_port.sdc
 HANDOFF_REVA_TOP_SDC  ?= $(TOP_SDC)
 HANDOFF_REVB_TOP_SDC  ?= $(TOP_REVB_SDC)

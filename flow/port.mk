@@ -13,24 +13,21 @@ PORT_FLOW  := $(PORT_ROOT)/flow/mbm_port
 PORT_PLAN  := $(PORT_ROOT)/flow/floorplan/floorplan.py
 PORT_CHECK := $(PORT_ROOT)/flow/check_layout.py
 
-# Sources of the current release, for the patched layout and the hand-off
+# Sources of the layout
 PORT_SDC   := $(PORT_ROOT)/flow/constraints/mbm_port.sdc
 PORT_RTL   ?= $(addprefix $(PORT_ROOT)/rtl/, \
                 mbm_pkg.sv mbm_sram_256x64.sv mbm_clock_gate.sv mbm_sync.sv \
                 mbm_ingress.sv mbm_queue_store.sv mbm_lookahead.sv mbm_backoff.sv \
                 mbm_egress.sv mbm_port.sv)
 
-# Release 1.2 base. Every stage below builds the layout that the metal
-# patches start from, so it reads the 1.2 snapshot of each file that a
-# later release changed and rtl/ or flow/ for the rest.
-include $(PORT_ROOT)/base/base.mk
-PORT_BASE_SDC := $(BASE_DIR)/constraints/mbm_port.sdc
-PORT_BASE_RTL := $(foreach file,$(PORT_RTL),$(or $(wildcard $(BASE_DIR)/rtl/$(notdir $(file))),$(file)))
-PORT_BASE_SPARE_CLUSTERS := $(or $(wildcard $(BASE_DIR)/flow/spares/clusters.py),$(PORT_ROOT)/flow/spares/clusters.py)
+# A speed grade passes its own constraints, sources and spare points
+PORT_BASE_SDC            ?= $(PORT_SDC)
+PORT_BASE_RTL            ?= $(PORT_RTL)
+PORT_BASE_SPARE_CLUSTERS ?= $(PORT_ROOT)/flow/spares/clusters.py
 
-# Scripts that the hooks of another flow folder source, counted in the
-# stamps of the stages after placement. The base flow has none.
-PORT_HOOK_SCRIPTS ?=
+# Scripts that the hooks source, counted in the stamps of the stages
+# after placement
+PORT_HOOK_SCRIPTS ?= $(PORT_ROOT)/flow/mbm_port/repair_steps.tcl $(PORT_ROOT)/flow/mbm_port/area_recovery.tcl
 
 results    := $(PORT_BUILD)/results
 logs       := $(PORT_BUILD)/logs
@@ -135,9 +132,7 @@ $(stamps)/floorplan.sha: $(stamps)/synth.sha FORCE
 	  $(PORT_FLOW)/pins.tcl $(PORT_FLOW)/scan_swap.tcl $(PORT_FLOW)/macros.tcl \
 	  $(PORT_FLOW)/pdn.tcl,$(PORT_FLOW_DONT_USE))
 
-# The netlist must be that of release 1.2 before any layout is built on it.
 $(results)/2_floorplan.odb: $(stamps)/floorplan.sha $(results)/1_synth.odb
-	$(call base_hash_check,mbm_port/results/1_2_yosys.v,$(results)/1_2_yosys.v,mbm_port_netlist)
 	$(PYTHON) $(PORT_PLAN) --level mbm_port --netlist $(results)/1_2_yosys.v \
 	  --libs $(PORT_SS_LIBS) --out $(PORT_BUILD)
 	$(port_flow) do-floorplan
@@ -237,13 +232,16 @@ $(stamps)/route.sha: $(stamps)/cts.sha FORCE
 # Global route writes a congestion report only where gcell edges overflow,
 # so a stage that leaves one fails and its database is set aside. With
 # PORT_GRT_GATE at tracks, edges over the adjusted capacity pass as long as
-# none is above its real tracks.
+# none is above its real tracks. The router also writes a report every
+# fifth extra iteration (congestion-N.rpt) of a route that it then goes on
+# improving, so only the final reports of the first route and of the
+# incremental routes after each repair count.
 PORT_GRT_GATE ?= capacity
 
 $(results)/5_1_grt.odb: $(stamps)/route.sha $(results)/4_cts.odb
 	rm -f $(PORT_BUILD)/reports/congestion*.rpt
 	$(port_flow) do-5_1_grt > $(logs)/5_1_grt_make.log 2>&1 || { tail -30 $(logs)/5_1_grt_make.log; exit 1; }
-	@if ls $(PORT_BUILD)/reports/congestion*.rpt > /dev/null 2>&1; then \
+	@if ls $(PORT_BUILD)/reports/congestion*.rpt 2> /dev/null | grep -qv '/congestion-[0-9]*\.rpt$$'; then \
 	  if [ "$(PORT_GRT_GATE)" = tracks ] && $(call PNR_GRT_WITHIN_TRACKS,$(logs)/5_1_grt.log); then \
 	    echo "global route: edges over the adjusted capacity, none above its real tracks"; \
 	  else \
@@ -329,14 +327,3 @@ port-picture: $(PORT_BUILD)/mbm_port.png
 port-clean:
 	rm -rf $(PORT_BUILD)
 
-# ==================================================================
-# Routed DEF against release 1.2
-# ==================================================================
-
-# Metal patches start from this DEF, so their stages take this check as an
-# order-only prerequisite. BASE_PORT_DEF may name another file to test it.
-BASE_PORT_DEF ?= $(results)/6_final.def
-
-.PHONY: base-check-mbm_port
-base-check-mbm_port: $(results)/6_final.gds
-	$(call base_hash_check,mbm_port/results/6_final.def,$(BASE_PORT_DEF),mbm_port)

@@ -10,11 +10,9 @@ PORT_REVB_ECO      := $(PORT_FLOW)/eco_revb.tcl
 PORT_REVB_LEGALIZE := $(PORT_REVB_ROOT)/flow/eco/legalize.tcl
 PORT_REVB_CHECK    ?= $(PORT_REVB_ROOT)/build/signoff/mbm_port_revb_check
 
-# Constraints of the current release, for the patched layout and the
-# hand-off. The base layout reads the 1.2 snapshot, whose revision B file
-# sources the revision A file beside it.
+# Constraints of revision B. A speed grade passes its own.
 PORT_REVB_SDC      := $(PORT_REVB_ROOT)/flow/constraints/mbm_port_revb.sdc
-PORT_REVB_BASE_SDC := $(BASE_DIR)/constraints/mbm_port_revb.sdc
+PORT_REVB_BASE_SDC ?= $(PORT_REVB_SDC)
 
 port_revb_results := $(PORT_REVB_BUILD)/results
 port_revb_logs    := $(PORT_REVB_BUILD)/logs
@@ -51,7 +49,7 @@ $(port_revb_stamps)/eco.sha: FORCE
 
 # The ECO writes its layout as the fill stage of the revision B folder,
 # so that the flow's final report and GDS steps take it from there.
-$(port_revb_results)/6_1_fill.odb: $(port_revb_stamps)/eco.sha $(results)/6_final.gds | base-check-mbm_port
+$(port_revb_results)/6_1_fill.odb: $(port_revb_stamps)/eco.sha $(results)/6_final.gds
 	@mkdir -p $(port_revb_results) $(port_revb_logs) $(port_revb_reports)
 	rm -f $@ $(port_revb_reports)/6_eco_drc.rpt
 	ECO_START=$(results)/6_final.odb ECO_RESULT=$@.new SDC_FILE=$(PORT_REVB_BASE_SDC) \
@@ -140,14 +138,3 @@ port-revb-compare: $(port_revb_results)/6_final.gds
 	  echo "FAIL port-revb-compare: $(port_revb_results)/6_final.def differs from $(PORT_REVB_START_DEF)"; \
 	  exit 1; \
 	fi
-
-# ==================================================================
-# Routed DEF against release 1.2
-# ==================================================================
-
-# BASE_PORT_REVB_DEF may name another file to test the check.
-BASE_PORT_REVB_DEF ?= $(port_revb_results)/6_final.def
-
-.PHONY: base-check-mbm_port_revb
-base-check-mbm_port_revb: $(port_revb_results)/6_final.gds
-	$(call base_hash_check,mbm_port_revb/results/6_final.def,$(BASE_PORT_REVB_DEF),mbm_port_revb)

@@ -22,17 +22,15 @@ TOP_PORT_SLOW := $(TOP_PORT_VIEWS)/mbm_port_slow.lib
 TOP_PORT_FAST := $(TOP_PORT_VIEWS)/mbm_port_fast.lib
 TOP_PORT_GDS  ?= $(TOP_ROOT)/build/mbm_port/results/6_final.gds
 
-# Sources of the current release. The partition's RTL is read for its
-# ports alone.
+# Sources of the layout. The partition's RTL is read for its ports alone.
 TOP_RTL    ?= $(addprefix $(TOP_ROOT)/rtl/, \
                 mbm_pkg.sv mbm_clock_gate.sv mbm_sync.sv mbm_reset_sync.sv \
                 mbm_arbiter.sv mbm_crossbar.sv mbm_spill.sv mbm_apb_regs.sv \
                 mbm_port.sv mbm_top.sv)
 
-# Release 1.2 base, built from the 1.2 snapshot of each changed file
-include $(TOP_ROOT)/base/base.mk
-TOP_BASE_RTL := $(foreach file,$(TOP_RTL),$(or $(wildcard $(BASE_DIR)/rtl/$(notdir $(file))),$(file)))
-TOP_BASE_SPARE_CLUSTERS := $(or $(wildcard $(BASE_DIR)/flow/spares/clusters.py),$(TOP_ROOT)/flow/spares/clusters.py)
+# A speed grade passes its own sources and spare points
+TOP_BASE_RTL            ?= $(TOP_RTL)
+TOP_BASE_SPARE_CLUSTERS ?= $(TOP_ROOT)/flow/spares/clusters.py
 
 top_results := $(TOP_BUILD)/results
 top_logs    := $(TOP_BUILD)/logs
@@ -125,9 +123,8 @@ $(top_stamps)/floorplan.sha: $(top_stamps)/synth.sha FORCE
 	  $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/scan_swap.tcl $(TOP_FLOW)/partitions.tcl \
 	  $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/blockages.tcl $(TOP_FLOW)/dont_use.tcl,$(TOP_FLOW_DONT_USE))
 
-# The floorplan reads the copy in results, which must be the 1.2 netlist.
+# The floorplan reads the copy of the netlist in results
 $(top_results)/2_floorplan.odb: $(top_stamps)/floorplan.sha $(top_results)/1_synth.odb
-	$(call base_hash_check,mbm_top/results/1_2_yosys.v,$(top_results)/1_2_yosys.v,mbm_top_netlist)
 	$(PYTHON) $(TOP_PLAN) --level mbm_top --netlist $(top_results)/1_2_yosys.v \
 	  --libs $(TOP_SS_LIBS) $(TOP_PORT_SLOW) --partition $(TOP_PORT_PLAN) --out $(TOP_BUILD)/floorplan
 	$(top_flow) do-floorplan
@@ -278,14 +275,3 @@ $(TOP_BUILD)/congestion/%.txt: $(top_results)/%.odb $(TOP_FLOW)/global_route.tcl
 top-congestion-%: $(TOP_BUILD)/congestion/%.txt
 	@cat $<
 
-# ==================================================================
-# Routed DEF against release 1.2
-# ==================================================================
-
-# Metal patches start from this DEF, so their stages take this check as an
-# order-only prerequisite. BASE_TOP_DEF may name another file to test it.
-BASE_TOP_DEF ?= $(top_results)/6_final.def
-
-.PHONY: base-check-mbm_top
-base-check-mbm_top: $(top_results)/6_final.gds
-	$(call base_hash_check,mbm_top/results/6_final.def,$(BASE_TOP_DEF),mbm_top)

@@ -119,7 +119,7 @@ top-revb-floorplan: $(top_revb_plan)
 # ==================================================================
 
 $(top_revb_results)/eco_2_grt.odb: $(top_revb_stamps)/grt.sha $(top_results)/6_final.gds $(TOP_REVB_PORT_VIEWS)/mbm_port.lef \
-                                   $(top_revb_plan) | base-check-mbm_top
+                                   $(top_revb_plan)
 	@mkdir -p $(top_revb_results) $(top_revb_logs) $(top_revb_reports)
 	rm -f $(top_revb_reports)/eco_ports.rpt
 	$(call top_revb_stage,pins.tcl,$(top_results)/6_final.odb,eco_1_pins)
@@ -199,14 +199,3 @@ top-revb-final: top-revb-gds top-revb-timing top-revb-picture
 
 top-revb-clean:
 	rm -rf $(TOP_REVB_BUILD)
-
-# ==================================================================
-# Routed DEF against release 1.2
-# ==================================================================
-
-# BASE_TOP_REVB_DEF may name another file to test the check.
-BASE_TOP_REVB_DEF ?= $(top_revb_results)/6_final.def
-
-.PHONY: base-check-mbm_top_revb
-base-check-mbm_top_revb: $(top_revb_results)/6_final.gds
-	$(call base_hash_check,mbm_top_revb/results/6_final.def,$(BASE_TOP_REVB_DEF),mbm_top_revb)

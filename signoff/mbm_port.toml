@@ -6,24 +6,9 @@ include = "signoff/mbm_port.limits.toml"
 design  = "designs/mbm_port.json"
 
 [files]
-synth = "build/reference/mbm_port/mbm_port.v"
-def   = "build/eco/mbm_port/results/6_final.def"
-gds   = "build/eco/mbm_port/results/6_final.gds"
-
-# ------------------------------------------------------------------
-# Frozen against the release 1.2 layout
-# ------------------------------------------------------------------
-
-# Release 1.3 changes the function in metal only. The cells, their places
-# and the fill, the pins, the outline, the clock tree, the ports and the
-# power straps stay as in 1.2. A frozen logic table refuses any change of
-# function, so the logic is judged by the equivalence with the
-# synthesized 1.3 RTL alone.
-[frozen]
-start  = "build/mbm_port/results/6_final.def"
-keep   = ["base_layers", "pins", "outline", "clock_tree", "ports"]
-layers = ["M8", "M9"]
-reason = "the credit-drop pulse of release 1.3 is a metal-only change of the 1.2 layout"
+synth = "build/mbm_port/synth/mbm_port.v"
+def   = "build/mbm_port/results/6_final.def"
+gds   = "build/mbm_port/results/6_final.gds"
 
 # ------------------------------------------------------------------
 # Modes

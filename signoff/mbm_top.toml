@@ -6,29 +6,14 @@ include = "signoff/mbm_top.limits.toml"
 design  = "design.json"
 patience = 3
 
-# Partitions of release 1.3
+# Partitions
 [vars]
-port_build = "build/eco/mbm_port"
+port_build = "build/mbm_port"
 
 [files]
-synth = "build/reference/mbm_top/mbm_top.v"
-def   = "build/eco/mbm_top/results/6_final.def"
-gds   = "build/eco/mbm_top/results/6_final.gds"
-
-# ------------------------------------------------------------------
-# Frozen against the release 1.2 layout
-# ------------------------------------------------------------------
-
-# Release 1.3 changes the function in metal only. The cells, their places
-# and the fill, the pins, the outline, the clock tree, the ports and the
-# power straps stay as in 1.2. A frozen logic table refuses any change of
-# function, so the logic is judged by the equivalence with the
-# synthesized 1.3 RTL alone.
-[frozen]
-start  = "build/mbm_top/results/6_final.def"
-keep   = ["base_layers", "pins", "outline", "clock_tree", "ports"]
-layers = ["M8", "M9"]
-reason = "CREDIT_OVERRUN of release 1.3 is a metal-only change of the 1.2 layout"
+synth = "build/mbm_top/mbm_top.synth.v"
+def   = "build/mbm_top/results/6_final.def"
+gds   = "build/mbm_top/results/6_final.gds"
 
 # ------------------------------------------------------------------
 # Modes

@@ -6,14 +6,14 @@ include = "signoff/mbm_top.limits.toml"
 design  = "design.json"
 patience = 3
 
-# Partitions of revision B, release 1.3
+# Partitions of revision B
 [vars]
-port_build = "build/eco/mbm_port_revb"
+port_build = "build/mbm_port_revb"
 
 [files]
-synth = "build/reference/mbm_top/mbm_top.v"
-def   = "build/eco/mbm_top_revb/results/6_final.def"
-gds   = "build/eco/mbm_top_revb/results/6_final.gds"
+synth = "build/mbm_top/mbm_top.synth.v"
+def   = "build/mbm_top_revb/results/6_final.def"
+gds   = "build/mbm_top_revb/results/6_final.gds"
 
 # ------------------------------------------------------------------
 # Modes
@@ -110,18 +110,15 @@ gds  = "$port_build/results/6_final.gds"
 lib  = { slow = "$port_build/views/mbm_port_slow.lib", fast = "$port_build/views/mbm_port_fast.lib", typical = "$port_build/views/mbm_port_typ.lib" }
 
 # ------------------------------------------------------------------
-# Frozen against revision B's release 1.2 layout
+# Frozen against revision A
 # ------------------------------------------------------------------
 
-# Revision B's own patch goes on its own 1.2 layout. The base layers,
-# pins, outline, clock tree, ports and power straps stay as in 1.2, and
-# the logic is judged by the equivalence alone. The revision B rules
-# against revision A are held by mbm_top_revb_against_a.toml.
+# The AXI4 pins move to the south edge, so pins and their order are not
+# kept.
 [frozen]
-start  = "build/mbm_top_revb/results/6_final.def"
-keep   = ["base_layers", "pins", "outline", "clock_tree", "ports"]
-layers = ["M8", "M9"]
-reason = "CREDIT_OVERRUN of release 1.3 is a metal-only change of the 1.2 layout"
+start  = "build/mbm_top/results/6_final.def"
+keep   = ["ports", "clock_tree", "logic", "outline"]
+reason = "revision B is an ECO on the routed revision A with the clock tree frozen"
 
 # ------------------------------------------------------------------
 # Scan

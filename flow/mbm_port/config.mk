@@ -100,6 +100,15 @@ export SKIP_CTS_REPAIR_TIMING          =  1
 export HOLD_SLACK_MARGIN               =  10
 export SETUP_SLACK_MARGIN              =  0
 
+# The repairs after the tree and after global route close setup misses by
+# threshold swaps first, which cost no area, and then size down every
+# cell whose paths keep this much slack and whose output slew stays below
+# the constraints' 250 ps, so that the partition stays in its band of 55
+# to 56%.
+export PORT_VT_MARGIN                  =  20
+export PORT_RECOVER_MARGIN             =  35
+export PORT_RECOVER_SLEW               =  250
+
 # ==================================================================
 # Routing
 # ==================================================================

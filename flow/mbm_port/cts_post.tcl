@@ -64,6 +64,7 @@ global_connect
 detailed_placement
 
 # Budgets from the mean clock arrival
+source [file join [file dirname [file normalize [info script]]] repair_steps.tcl]
 set ::clock_tree_built 1
 read_sdc $::env(PORT_SDC_FILE)
 set_propagated_clock [all_clocks]

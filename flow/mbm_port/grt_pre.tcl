@@ -10,3 +10,6 @@
 # every gcell: at 25% in release 1.0, and at 20% and 15% on five to eight
 # edges once the spare clusters moved the placement.
 set_global_routing_layer_adjustment M6 0.10
+
+# The repair after global route takes the project's repair steps
+source [file join [file dirname [file normalize [info script]]] repair_steps.tcl]

@@ -131,6 +131,6 @@ export ROUTED_RECOVER                  =  1
 # Threshold swaps after the tree aim this far past zero before any
 # upsizing, and the area recovery keeps this much slack on every path and
 # the output slews below the constraints' 250 ps.
-export GRADE_VT_MARGIN                 =  35
-export GRADE_RECOVER_MARGIN            =  35
-export GRADE_RECOVER_SLEW              =  250
+export PORT_VT_MARGIN                  =  35
+export PORT_RECOVER_MARGIN             =  35
+export PORT_RECOVER_SLEW               =  250

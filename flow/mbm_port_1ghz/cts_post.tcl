@@ -3,8 +3,6 @@
 # ------------------------------------------------------------------
 
 # The 900 MHz hook hangs the SRAMs on the register tree, reads the
-# constraints again and repairs at both corners, here with the grade's
-# repair steps.
-set grade_flow [file dirname [file normalize [info script]]]
-source [file join $grade_flow repair_steps.tcl]
-source [file join $grade_flow .. mbm_port cts_post.tcl]
+# constraints again and repairs at both corners with the repair steps,
+# here with the grade's margins.
+source [file join [file dirname [file normalize [info script]]] .. mbm_port cts_post.tcl]

@@ -2,7 +2,4 @@
 # grt_pre.tcl : before global route, 1 GHz grade
 # ------------------------------------------------------------------
 
-# The repair after global route takes the grade's repair steps too.
-set grade_flow [file dirname [file normalize [info script]]]
-source [file join $grade_flow repair_steps.tcl]
-source [file join $grade_flow .. mbm_port grt_pre.tcl]
+source [file join [file dirname [file normalize [info script]]] .. mbm_port grt_pre.tcl]

@@ -13,17 +13,16 @@ SPARES_PICTURE_WIDTH ?= 2400
 # Inputs
 # ==================================================================
 
-# Patched layouts of each level and revision
-SPARES_ECO           ?= $(SPARES_ROOT)/build/eco
-SPARES_PORT_DEF      ?= $(SPARES_ECO)/mbm_port/results/6_final.def
-SPARES_PORT_REVB_DEF ?= $(SPARES_ECO)/mbm_port_revb/results/6_final.def
-SPARES_TOP_DEF       ?= $(SPARES_ECO)/mbm_top/results/6_final.def
-SPARES_TOP_REVB_DEF  ?= $(SPARES_ECO)/mbm_top_revb/results/6_final.def
+# Routed layouts of each level and revision
+SPARES_PORT_DEF      ?= $(PORT_BUILD)/results/6_final.def
+SPARES_PORT_REVB_DEF ?= $(PORT_REVB_BUILD)/results/6_final.def
+SPARES_TOP_DEF       ?= $(TOP_BUILD)/results/6_final.def
+SPARES_TOP_REVB_DEF  ?= $(TOP_REVB_BUILD)/results/6_final.def
 
 # Change that took spares, and the metal patch of each level. Both
 # partition revisions take the one partition patch. With no change, the
 # report fails on any used spare.
-SPARES_CHANGE          ?= credit_overrun
+SPARES_CHANGE          ?=
 SPARES_PATCHES          = $(SPARES_ROOT)/eco/$(SPARES_CHANGE)
 SPARES_PORT_PATCH      ?= $(SPARES_PATCHES)/mbm_port.patch
 SPARES_PORT_REVB_PATCH ?= $(SPARES_PATCHES)/mbm_port.patch
@@ -32,8 +31,7 @@ SPARES_TOP_REVB_PATCH  ?= $(SPARES_PATCHES)/mbm_top_revb.patch
 spares_change           = $(if $(SPARES_CHANGE),--change $(SPARES_CHANGE) --patch $(1))
 
 # The netlist gives only the cell count that the top's spare share is
-# taken of. The patch adds no cell, so the count is that of the base
-# synthesis, which both top revisions are built from.
+# taken of, that of the top synthesis, which both revisions are built from.
 SPARES_TOP_NETLIST   ?= $(TOP_BUILD)/mbm_top.synth.v
 
 # Parasitics at SS from each level's sign-off run, which make signoff
@@ -50,9 +48,9 @@ SPARES_PORT_REVB_REFERENCE ?= $(SPARES_ROOT)/build/signoff/mbm_port_revb/timing/
 SPARES_TOP_REFERENCE       ?= $(SPARES_ROOT)/build/signoff/mbm_top/timing/func/SS/effective.sdc
 SPARES_TOP_REVB_REFERENCE  ?= $(SPARES_ROOT)/build/signoff/mbm_top_revb/timing/func/SS/effective.sdc
 
-# Views of the patched partition that each top revision takes
-SPARES_TOP_VIEWS      ?= $(SPARES_ECO)/mbm_port/views
-SPARES_TOP_REVB_VIEWS ?= $(SPARES_ECO)/mbm_port_revb/views
+# Views of the partition that each top revision takes
+SPARES_TOP_VIEWS      ?= $(PORT_BUILD)/views
+SPARES_TOP_REVB_VIEWS ?= $(PORT_REVB_BUILD)/views
 
 spares_cell_lefs   := $(PORT_TECH_LEF) $(filter-out %/fakeram_256x64.lef,$(PORT_LEFS))
 spares_port_lefs   := $(PORT_TECH_LEF) $(PORT_LEFS)
