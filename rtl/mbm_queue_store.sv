@@ -30,9 +30,10 @@ module mbm_queue_store
   output logic [NETWORKS-1:0]   store_idle
 );
 
-  localparam int PTR_WIDTH  = 8;
-  localparam int ADDR_WIDTH = $clog2(BANK_ENTRIES);
-  localparam int HALF       = FLIT_WIDTH / 2;
+  localparam int INDEX_WIDTH = 8;
+  localparam int PTR_WIDTH   = INDEX_WIDTH + 1;
+  localparam int ADDR_WIDTH  = $clog2(BANK_ENTRIES);
+  localparam int HALF        = FLIT_WIDTH / 2;
 
   localparam int REGION_SIZE [NETWORKS] = '{REQ_REGION, FWD_REGION, RSP_REGION};
   localparam logic [ADDR_WIDTH-1:0] BANK_BASE [NETWORKS] = '{
@@ -41,12 +42,21 @@ module mbm_queue_store
     ADDR_WIDTH'((REQ_REGION + FWD_REGION) / 2)
   };
 
+  // The top pointer bit toggles at each wrap of the region
   function automatic logic [PTR_WIDTH-1:0] advance(input logic [PTR_WIDTH-1:0] pointer, input int size);
-    advance = pointer == PTR_WIDTH'(size - 1) ? '0 : pointer + 1'b1;
+    logic                   wrap;
+    logic [INDEX_WIDTH-1:0] index;
+    wrap  = pointer[INDEX_WIDTH];
+    index = pointer[INDEX_WIDTH-1:0];
+    if (index == INDEX_WIDTH'(size - 1)) begin
+      advance = {!wrap, INDEX_WIDTH'(0)};
+    end else begin
+      advance = {wrap, index + 1'b1};
+    end
   endfunction
 
   function automatic logic [ADDR_WIDTH-1:0] bank_address(input logic [PTR_WIDTH-1:0] pointer, input logic [ADDR_WIDTH-1:0] base);
-    bank_address = base + ADDR_WIDTH'(pointer >> 1);
+    bank_address = base + ADDR_WIDTH'(pointer[INDEX_WIDTH-1:1]);
   endfunction
 
   // ----------------------------------------------------------------
@@ -55,7 +65,8 @@ module mbm_queue_store
 
   // The land pointer is the next entry that the look-ahead takes. The
   // commit pointer is the oldest uncommitted request, where a rewind
-  // restarts the request reads.
+  // restarts the request reads. Pointers carry a wrap bit, so a full
+  // region, whose read and write indices are equal, is not read as empty.
   logic [PTR_WIDTH-1:0] write_ptr_q [NETWORKS];
   logic [PTR_WIDTH-1:0] read_ptr_q  [NETWORKS];
   logic [PTR_WIDTH-1:0] land_ptr_q  [NETWORKS];
@@ -136,7 +147,9 @@ module mbm_queue_store
   // ----------------------------------------------------------------
 
   // An ingress write always wins its bank. Reads that the look-ahead
-  // needs go ahead of spare reads that only fill the loop budget.
+  // needs go ahead of spare reads that only fill the loop budget. Within
+  // each kind, the network that last read a bank goes behind the others
+  // there, so a steady stream of one network cannot hold off another.
   logic [1:0]          write_on;
   logic [NETWORKS-1:0] want;
   logic [NETWORKS-1:0] issued;
@@ -171,27 +184,102 @@ module mbm_queue_store
     end
   end
 
+  // Read order per bank
+  // order_q[b] holds one bit per pair of networks (0-1, 0-2, 1-2), set
+  // when the lower network goes first on bank b. Reset gives request,
+  // forward, reply.
+  localparam int PAIRS = NETWORKS * (NETWORKS - 1) / 2;
+
+  function automatic int pair(input int low, input int high);
+    pair = low * (2 * NETWORKS - low - 1) / 2 + high - low - 1;
+  endfunction
+
+  logic [PAIRS-1:0]    order_q   [2];
+  logic [NETWORKS-1:0] ahead     [2][NETWORKS];
+  logic [NETWORKS-1:0] candidate [2];
+  logic [NETWORKS-1:0] winner    [2];
+
   always_comb begin
-    issued = '0;
     for (int b = 0; b < 2; b++) begin
-      read_on[b]  = 1'b0;
-      read_net[b] = '0;
-      if (!write_on[b]) begin
-        for (int n = NETWORKS - 1; n >= 0; n--) begin
-          if (want[n] && !read_demand[n] && read_ptr_q[n][0] == b[0]) begin
-            read_on[b]  = 1'b1;
-            read_net[b] = 2'(n);
-          end
-        end
-        for (int n = NETWORKS - 1; n >= 0; n--) begin
-          if (want[n] && read_demand[n] && read_ptr_q[n][0] == b[0]) begin
-            read_on[b]  = 1'b1;
-            read_net[b] = 2'(n);
+      for (int i = 0; i < NETWORKS; i++) begin
+        for (int j = 0; j < NETWORKS; j++) begin
+          if (i < j) begin
+            ahead[b][i][j] = order_q[b][pair(i, j)];
+          end else if (i > j) begin
+            ahead[b][i][j] = !order_q[b][pair(j, i)];
+          end else begin
+            ahead[b][i][j] = 1'b0;
           end
         end
       end
-      if (read_on[b]) begin
-        issued[read_net[b]] = 1'b1;
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      for (int n = 0; n < NETWORKS; n++) begin
+        candidate[b][n] = want[n] && read_ptr_q[n][0] == b[0];
+      end
+    end
+  end
+
+  always_comb begin
+    issued = '0;
+    for (int b = 0; b < 2; b++) begin
+      for (int n = 0; n < NETWORKS; n++) begin
+        winner[b][n] = candidate[b][n];
+        for (int m = 0; m < NETWORKS; m++) begin
+          if (m != n && candidate[b][m]
+              && ((read_demand[m] && !read_demand[n])
+                  || (read_demand[m] == read_demand[n] && ahead[b][m][n]))) begin
+            winner[b][n] = 1'b0;
+          end
+        end
+      end
+      read_on[b]  = !write_on[b] && candidate[b] != '0;
+      read_net[b] = '0;
+      for (int n = 0; n < NETWORKS; n++) begin
+        if (winner[b][n]) begin
+          read_net[b] = 2'(n);
+        end
+        if (winner[b][n] && !write_on[b]) begin
+          issued[n] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // Read address from the one-hot winner
+  logic [ADDR_WIDTH-1:0] winner_address [2];
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      winner_address[b] = '0;
+      for (int n = 0; n < NETWORKS; n++) begin
+        if (winner[b][n]) begin
+          winner_address[b] = winner_address[b] | read_address[n];
+        end
+      end
+    end
+  end
+
+  // The winner goes behind every other network on its bank
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int b = 0; b < 2; b++) begin
+        order_q[b] <= '1;
+      end
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        for (int i = 0; i < NETWORKS; i++) begin
+          for (int j = i + 1; j < NETWORKS; j++) begin
+            if (read_on[b] && winner[b][i]) begin
+              order_q[b][pair(i, j)] <= 1'b0;
+            end else if (read_on[b] && winner[b][j]) begin
+              order_q[b][pair(i, j)] <= 1'b1;
+            end
+          end
+        end
       end
     end
   end
@@ -338,7 +426,7 @@ module mbm_queue_store
         if (write_on[b]) begin
           address_q[b] <= write_address[write_net];
         end else begin
-          address_q[b] <= read_address[read_net[b]];
+          address_q[b] <= winner_address[b];
         end
       end
     end
