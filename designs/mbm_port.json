@@ -64,7 +64,8 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=registers",
-      "+test=random +seed=5"
+      "+test=random +seed=5",
+      "+test=credit_pulse,reset_edges,full_request_block,full_forward,forward_wait"
     ],
     "timescale": "1ns/1ps"
   },

@@ -123,6 +123,10 @@ package mbm_ref_pkg;
     return f[57:26];
   endfunction
 
+  function automatic int flit_port(flit_t f);
+    return int'(f[60:58]);
+  endfunction
+
   // Payload carries the serial and the port, then random bits, so that every
   // data bit of the store and the rings is seen at both values
   function automatic flit_t make_flit(mbm_random rng, logic [1:0] net, logic [3:0] src,
@@ -214,6 +218,7 @@ package mbm_ref_pkg;
     logic [7:0]    drop_status;
 
     mbm_record     records [int unsigned];
+    mbm_record     last_blocked [PORTS];
     int unsigned   streams [int][$];
     int unsigned   tags [int];
     int            tag_counter [int];
@@ -292,6 +297,8 @@ package mbm_ref_pkg;
         skip_freed[p] = 0;
       end
       ring_answer_port.delete();
+      for (int p = 0; p < PORTS; p++)
+        last_blocked[p] = null;
       slots_in_use    = 0;
       open_count      = 0;
       retry_limit     = int'(RETRY_LIMIT_RESET);
@@ -373,6 +380,7 @@ package mbm_ref_pkg;
 
     function void sent(mbm_record record, longint cycle);
       if (record.state == FLIT_BOGUS) begin
+        record.sent_cycle = cycle;
         dropped(record, cycle);
         return;
       end
@@ -442,6 +450,7 @@ package mbm_ref_pkg;
       else
         record.fresh_blocks++;
       record.last_block_cycle = cycle;
+      last_blocked[record.port] = record;
       block_count++;
       trace(record.port, cycle, {"blocked ", flit_text(f)});
     endfunction

@@ -79,6 +79,7 @@ package mbm_bench_pkg;
     // Link partners
     mbm_record   pending [int][$];
     mbm_record   bogus [int][$];
+    mbm_record   with_pulse [int][$];
     int          ready_delay [PORTS];
     int          egress_return_delay [PORTS];
     bit          egress_exhausted [PORTS];
@@ -99,6 +100,8 @@ package mbm_bench_pkg;
     bit          block_next_forward;
     bit          hold_replies;
     int          release_percent;
+    int          release_delay_max;
+    longint      release_due [$];
     bit          reply_same_port;
     int          reply_port;
     int          reply_delay_max;
@@ -142,6 +145,7 @@ package mbm_bench_pkg;
         for (int n = 0; n < NETWORKS; n++)
           pending[lane(p, n)] = {};
         bogus[p]                 = {};
+        with_pulse[p]            = {};
         request_credit_cycles[p] = {};
         ready_delay[p]         = 0;
         egress_return_delay[p] = 2;
@@ -164,6 +168,7 @@ package mbm_bench_pkg;
       block_next_forward = 0;
       hold_replies       = 0;
       release_percent    = 0;
+      release_delay_max  = 0;
       extra_releases     = 0;
       reply_same_port    = 0;
       reply_port         = -1;
@@ -184,10 +189,12 @@ package mbm_bench_pkg;
       for (int p = 0; p < PORTS; p++) begin
         pending[lane(p, NET_RSP)].delete();
         bogus[p].delete();
+        with_pulse[p].delete();
         request_credit_cycles[p].delete();
       end
       held_requests.delete();
       reply_jobs.delete();
+      release_due.delete();
       release_pending = 0;
       extra_releases  = 0;
     endfunction
@@ -230,11 +237,11 @@ package mbm_bench_pkg;
       int count;
       count = 0;
       for (int p = 0; p < PORTS; p++) begin
-        count += bogus[p].size();
+        count += bogus[p].size() + with_pulse[p].size();
         for (int n = 0; n < NETWORKS; n++)
           count += pending[lane(p, n)].size() + generate_left[p][n];
       end
-      return count + reply_jobs.size() + release_pending;
+      return count + reply_jobs.size() + release_pending + release_due.size();
     endfunction
 
     function void stop_generation();

@@ -71,9 +71,12 @@ module mbm_engine_model (
     bench.accepted_requests[record.port]++;
     if (bench.hold_replies)
       bench.held_requests.push_back(record);
-    else if (rng.range(99) < bench.release_percent)
-      bench.release_pending++;
-    else
+    else if (rng.range(99) < bench.release_percent) begin
+      if (bench.release_delay_max > 0)
+        bench.release_due.push_back(cycle + longint'(rng.range(bench.release_delay_max)));
+      else
+        bench.release_pending++;
+    end else
       bench.schedule_reply(rng, record, cycle);
   endfunction
 
@@ -178,6 +181,15 @@ module mbm_engine_model (
       if (bench.measuring) begin
         bench.measured_cycles++;
         bench.measured_flits += taken;
+      end
+
+      // Releases that fell due
+      for (int i = 0; i < bench.release_due.size(); i++) begin
+        if (bench.release_due[i] <= cycle) begin
+          bench.release_pending++;
+          bench.release_due.delete(i);
+          i--;
+        end
       end
 
       // Completions with no reply return their slot here

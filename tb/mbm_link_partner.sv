@@ -123,6 +123,13 @@ module mbm_link_partner #(
         record  = bench.bogus[PORT][0];
         void'(bench.bogus[PORT].pop_front());
         sending = 1'b1;
+      end else if (bench.with_pulse[PORT].size() > 0) begin
+        // Sent on the credit of a pulse in its own cycle, which the count
+        // takes back at the next edge
+        record  = bench.with_pulse[PORT][0];
+        void'(bench.with_pulse[PORT].pop_front());
+        model.credits[PORT][record.net]--;
+        sending = 1'b1;
       end else if (rng.range(99) < bench.send_percent[PORT]) begin
         for (int k = 0; k < NETWORKS && !sending; k++) begin
           int n;

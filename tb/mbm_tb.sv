@@ -22,9 +22,15 @@ module mbm_tb;
   localparam int  LATENCY_LIMIT      = 6;
   localparam int  SLOT_RETURN_LIMIT  = 6;
   localparam int  GRANT_TO_DISPATCH  = 2;
-  localparam int  RESET_SETTLE       = 10;
   localparam int  WATCHDOG_CYCLES    = 150000;
   localparam int  OVERRUN_WINDOW     = 60000;
+  localparam int  FULL_BACKOFF       = 226;
+
+  // A queue head waits for at most the 15 older heads of the request channel
+  // and the flits in the dispatch FIFO. From the look-ahead it reaches the
+  // pins within the empty-queue latency, and a head read from the store may
+  // lose its bank once for each look-ahead entry first.
+  localparam int  HEAD_WAIT_LIMIT    = LATENCY_LIMIT + 2 * PORTS - 1 + DISPATCH_DEPTH + LOOKAHEAD_DEPTH;
 
   localparam logic [31:0] STATUS_CREDIT_DROP = (32'h1 << STATUS_FLIT_ERROR) | (32'h1 << STATUS_CREDIT_OVERRUN);
 
@@ -350,24 +356,77 @@ module mbm_tb;
       model.check_cycle(cycle);
   end
 
-  // Outputs at rest once the reset has reached every register
+  // Valid, ready and credit outputs that must be 0 while rst_n is 0
+  localparam int RESET_OUTPUTS = 9;
+
+  function automatic string reset_output_name(int index);
+    case (index)
+      0:       return "dispatch_req_valid";
+      1:       return "dispatch_rsp_valid";
+      2:       return "axi_awvalid";
+      3:       return "axi_wvalid";
+      4:       return "axi_arvalid";
+      5:       return "axi_bready";
+      6:       return "axi_rready";
+      7:       return "link_tx_valid";
+      default: return "link_rx_credit";
+    endcase
+  endfunction
+
+  // Bit set where an output is not 0, unknown values included
+  function automatic logic [RESET_OUTPUTS-1:0] reset_outputs_active();
+    logic [RESET_OUTPUTS-1:0] active;
+    active[0] = dispatch_req_valid !== 1'b0;
+    active[1] = dispatch_rsp_valid !== 1'b0;
+    active[2] = axi_awvalid !== 1'b0;
+    active[3] = axi_wvalid !== 1'b0;
+    active[4] = axi_arvalid !== 1'b0;
+    active[5] = axi_bready !== 1'b0;
+    active[6] = axi_rready !== 1'b0;
+    active[7] = 1'b0;
+    active[8] = 1'b0;
+    for (int p = 0; p < PORTS; p++) begin
+      active[7] |= link_tx_valid[p] !== 1'b0;
+      active[8] |= link_rx_credit[p] !== 3'b000;
+    end
+    return active;
+  endfunction
+
+  function automatic string reset_output_text(logic [RESET_OUTPUTS-1:0] active);
+    string text;
+    text = "";
+    for (int i = 0; i < RESET_OUTPUTS; i++) begin
+      if (active[i])
+        text = {text, (text == "") ? "" : ", ", reset_output_name(i)};
+    end
+    return text;
+  endfunction
+
+  // Outputs at rest at every clk edge while rst_n is low, the first one after
+  // its fall included
   always @(posedge clk) begin
+    logic [RESET_OUTPUTS-1:0] active;
     if (!rst_n) begin
       reset_cycles++;
-      if (reset_cycles > RESET_SETTLE && model != null) begin
-        if (dispatch_req_valid !== 1'b0 || dispatch_rsp_valid !== 1'b0)
-          model.error($sformatf("cycle %0d: dispatch valid during reset", cycle));
-        if (axi_awvalid !== 1'b0 || axi_wvalid !== 1'b0 || axi_arvalid !== 1'b0
-            || axi_bready !== 1'b0 || axi_rready !== 1'b0)
-          model.error($sformatf("cycle %0d: AXI valid or ready during reset", cycle));
-        for (int p = 0; p < PORTS; p++) begin
-          if (link_tx_valid[p] !== 1'b0 || link_rx_credit[p] !== 3'b000)
-            model.error($sformatf("cycle %0d: port %0d egress valid or credit during reset", cycle, p));
-        end
-      end
+      active = reset_outputs_active();
+      if (model != null && active != '0)
+        model.error($sformatf("cycle %0d: %s not 0 at clk edge %0d after rst_n fell", cycle,
+                              reset_output_text(active), reset_cycles));
     end else begin
       reset_cycles = 0;
     end
+  end
+
+  // Cycle of the last slot release at the pins
+  longint release_seen;
+
+  initial begin
+    release_seen = -1;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b1 && dispatch_slot_release === 1'b1)
+      release_seen = cycle;
   end
 
   // ------------------------------------------------------------------
@@ -1836,8 +1895,406 @@ module mbm_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Request sent next to its credit pulse
+  // ------------------------------------------------------------------
+
+  // The partner of the port holds no request credit and the pool is empty,
+  // so one release comes back as one request credit pulse, `delta` cycles
+  // after the release at the pins. A request sent `lead` cycles before that
+  // pulse is a credit overrun, and one sent in the cycle of the pulse uses
+  // its credit.
+  task automatic pulse_trial(int port, int delta, int lead);
+    mbm_record flit;
+    longint    released;
+    longint    pulse;
+
+    bench.request_credit_cycles[port].delete();
+    bench.release_held(rng, 1, 1, cycle);
+    released = cycle + 1;
+    wait_cycles(delta - lead);
+    if (lead > 0) begin
+      flit = model.create_bogus(rng, port, int'(NET_REQ), port);
+      bench.bogus[port].push_back(flit);
+    end else begin
+      flit = model.create(rng, port, int'(NET_REQ), port, 0, 0);
+      bench.with_pulse[port].push_back(flit);
+    end
+    for (int i = 0; i < 40 && bench.request_credit_cycles[port].size() == 0; i++)
+      next_cycle();
+    if (bench.request_credit_cycles[port].size() == 0) begin
+      model.error($sformatf("cycle %0d: port %0d no request credit after the release of cycle %0d", cycle, port,
+                            released));
+      return;
+    end
+    pulse = bench.request_credit_cycles[port][0];
+    if (release_seen != released || pulse != released + delta || flit.sent_cycle != pulse - lead)
+      model.error($sformatf("port %0d: release in cycle %0d, pulse in %0d, request in %0d, expected %0d, %0d and %0d",
+                            port, release_seen, pulse, flit.sent_cycle, released, released + delta,
+                            released + delta - lead));
+    wait_cycles(10);
+
+    // Dropped: the pulse's credit covers the next request
+    if (lead > 0) begin
+      status_check();
+      status_clear(STATUS_CREDIT_DROP);
+      void'(bench.queue_new(rng, model, port, NET_REQ));
+    end
+    wait_held(SLOT_QUOTA, 200);
+    status_check();
+    if (model.credits[port][NET_REQ] != 0)
+      model.error($sformatf("cycle %0d: port %0d partner holds %0d request credits after the trial %0d cycles ahead of the pulse",
+                            cycle, port, model.credits[port][NET_REQ], lead));
+  endtask
+
+  task automatic credit_pulse_port(int port);
+    int delta;
+
+    // Partner out of request credits, pool empty
+    bench.hold_replies = 1;
+    stream(port, NET_REQ, SLOT_QUOTA, 100);
+    wait_held(SLOT_QUOTA, 600);
+    wait_cycles(40);
+    if (model.credits[port][NET_REQ] != 0)
+      model.error($sformatf("port %0d holds %0d request credits with its quota in use", port,
+                            model.credits[port][NET_REQ]));
+    apb_check(REG_POOL, 32'h0, 32'hFF);
+
+    // Release to pulse, measured once
+    bench.request_credit_cycles[port].delete();
+    bench.release_held(rng, 1, 1, cycle);
+    for (int i = 0; i < 40 && bench.request_credit_cycles[port].size() == 0; i++)
+      next_cycle();
+    if (bench.request_credit_cycles[port].size() == 0) begin
+      model.error($sformatf("cycle %0d: port %0d got no request credit for a release", cycle, port));
+      return;
+    end
+    delta = int'(bench.request_credit_cycles[port][0] - release_seen);
+    $display("INFO port %0d: request credit pulse %0d cycles after the release", port, delta);
+    if (delta < 3) begin
+      model.error($sformatf("port %0d: request credit pulse %0d cycles after the release", port, delta));
+      return;
+    end
+    void'(bench.queue_new(rng, model, port, NET_REQ));
+    wait_held(SLOT_QUOTA, 200);
+
+    for (int lead = 3; lead >= 0; lead--)
+      pulse_trial(port, delta, lead);
+
+    bench.hold_replies = 0;
+    bench.release_held(rng, REPLY_SLOTS, 0, cycle);
+    drain(2000);
+    check_idle(32'h0);
+  endtask
+
+  task automatic run_credit_pulse();
+    power_on();
+    wait_credits_full(600);
+    for (int p = 0; p < PORTS; p++)
+      credit_pulse_port(p);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Outputs at every edge of core resets in mid-traffic
+  // ------------------------------------------------------------------
+
+  // rst_n falls `fall` periods after a rising edge of clk. A fall after the
+  // test phase waits for a cycle in which output `target` is active. The
+  // outputs are sampled just before the fall, so that the run can show that
+  // each one was active as some reset began.
+  task automatic core_reset_at(real fall, int target, int low_cycles, output logic [RESET_OUTPUTS-1:0] active);
+    if (fall < 0.3) begin
+      @(posedge clk);
+      #(period_ns * fall * 1ns);
+    end else begin
+      active = reset_outputs_active();
+      for (int i = 0; i < 1000 && !active[target]; i++) begin
+        next_cycle();
+        active = reset_outputs_active();
+      end
+      #(period_ns * (fall - 0.25) * 1ns);
+    end
+    active         = reset_outputs_active();
+    rst_n          = 1'b0;
+    bench.in_reset = 1;
+    model.clear_state();
+    bench.clear_traffic();
+
+    // Refusals stop with the reset, because RETRY is written again after it
+    bench.block_percent = 0;
+    wait_cycles(low_cycles);
+    #0.2ns;
+    rst_n          = 1'b1;
+    bench.in_reset = 0;
+  endtask
+
+  // RETRY and the rings must be written while no request is refused, so
+  // refusals start again only after the writes.
+  task automatic reset_edges_setup();
+    set_retry(1, 4);
+    for (int p = 0; p < PORTS; p += 2)
+      set_ring(p, 32'h000B_0000 + 32'h1000 * p, 16);
+    set_spill(1);
+    bench.block_percent = 20;
+  endtask
+
+  task automatic run_reset_edges();
+    logic [RESET_OUTPUTS-1:0] active;
+    int                       seen [RESET_OUTPUTS];
+    int                       targets [12];
+    targets = '{0, 0, 0, 0, 1, 2, 3, 4, 7, 8, 7, 1};
+    power_on();
+    wait_cycles(60);
+    reset_edges_setup();
+    bench.req_ready_percent = 60;
+    bench.rsp_ready_percent = 60;
+    bench.aw_ready_percent  = 30;
+    bench.read_latency_min  = 20;
+    bench.read_latency_max  = 40;
+    for (int p = 0; p < PORTS; p++) begin
+      stream(p, NET_REQ, 1000000, 60);
+      stream(p, NET_FWD, 1000000, 30);
+    end
+    foreach (seen[i])
+      seen[i] = 0;
+
+    // rst_n falls at twelve points of the clk period and stays low for 6 to 20
+    // cycles. The later falls each wait for one of the outputs to be active.
+    for (int trial = 0; trial < 12; trial++) begin
+      wait_cycles(300);
+      core_reset_at(0.05 + 0.075 * trial, targets[trial], 6 + (5 * trial) % 15, active);
+      for (int i = 0; i < RESET_OUTPUTS; i++)
+        seen[i] += active[i];
+      wait_cycles(60);
+      reset_edges_setup();
+    end
+    for (int i = 0; i < RESET_OUTPUTS; i++) begin
+      $display("INFO %s active as rst_n fell in %0d of 12 resets", reset_output_name(i), seen[i]);
+      if (seen[i] == 0)
+        model.error($sformatf("%s was never active as rst_n fell", reset_output_name(i)));
+    end
+
+    bench.stop_generation();
+    bench.block_percent = 0;
+    drain(8000);
+    check_idle(32'h0);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Blocked head of a full request region
+  // ------------------------------------------------------------------
+
+  // Every request of port 7 is refused, and the other ports' requests are
+  // accepted and released. The returned slots go to port 7, whose requests
+  // stay stored, until its request region holds all 192 entries. The head
+  // refused then must come back after its backoff, or end as a NAK at its
+  // limit with the next request of the port presented.
+  task automatic full_request_block(int limit);
+    mbm_record head;
+    longint    full;
+    longint    blocked;
+    longint    due;
+    bit        presented;
+    bit        own;
+
+    set_retry(limit, FULL_BACKOFF);
+    bench.block_sources[7] = 16'hFFFF;
+    bench.release_percent  = 100;
+    for (int p = 0; p < PORTS; p++)
+      stream(p, NET_REQ, 1000000, 100);
+    for (int i = 0; i < 8000 && model.in_port[7][NET_REQ] < REQ_REGION; i++)
+      next_cycle();
+    full = cycle;
+    if (model.in_port[7][NET_REQ] < REQ_REGION)
+      model.error($sformatf("cycle %0d: port 7 holds only %0d requests", cycle, model.in_port[7][NET_REQ]));
+
+    // First refusal with the region full
+    for (int i = 0; i < 4 * FULL_BACKOFF
+                    && (model.last_blocked[7] == null || model.last_blocked[7].last_block_cycle < full); i++)
+      next_cycle();
+    head = model.last_blocked[7];
+    if (head == null || head.last_block_cycle < full) begin
+      model.error($sformatf("cycle %0d: port 7 head never refused with %0d requests stored", cycle,
+                            model.in_port[7][NET_REQ]));
+    end else begin
+      blocked = head.last_block_cycle;
+      $display("INFO retry limit %0d: port 7 head refused in cycle %0d with %0d requests stored, %0d refusals",
+               limit, blocked, model.in_port[7][NET_REQ], head.fresh_blocks);
+
+      // A request of port 7 on the pins again, and the head at its limit NAKed
+      due       = blocked + FULL_BACKOFF + HEAD_WAIT_LIMIT;
+      presented = 0;
+      own       = 0;
+      while (cycle <= due && !presented) begin
+        next_cycle();
+        if (dispatch_req_valid === 1'b1 && flit_net(dispatch_req_flit) == NET_REQ
+            && flit_port(dispatch_req_flit) == 7) begin
+          presented = 1;
+          own       = flit_serial(dispatch_req_flit) == head.serial;
+        end
+      end
+      if (!presented)
+        model.error($sformatf("cycle %0d: port 7 presented no request within %0d cycles of the refusal in cycle %0d, backoff %0d",
+                              cycle, FULL_BACKOFF + HEAD_WAIT_LIMIT, blocked, FULL_BACKOFF));
+      else if (head.fresh_blocks < model.attempt_limit() && !own)
+        model.error($sformatf("cycle %0d: port 7 presented another request before its refused head", cycle));
+      if (head.fresh_blocks >= model.attempt_limit() && head.state != FLIT_NAKED)
+        model.error($sformatf("cycle %0d: port 7 head at its limit of %0d refusals not NAKed (%s)", cycle,
+                              limit, head.state.name()));
+    end
+
+    // The port's requests follow once they are accepted
+    bench.block_sources[7] = '0;
+    bench.stop_generation();
+    drain(6000);
+    bench.release_percent = 0;
+    check_idle(32'h0);
+  endtask
+
+  task automatic run_full_request_block();
+    power_on();
+    wait_credits_full(600);
+    full_request_block(15);
+    full_request_block(1);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Forward waits at the head of their queue
+  // ------------------------------------------------------------------
+
+  // Every forward of the port created from `first` on must leave within
+  // HEAD_WAIT_LIMIT cycles of reaching the head of its queue, which is the
+  // last of the cycle in which the forward before it left, its own cycle on
+  // the link and the start of the window. A forward still stored counts up
+  // to now.
+  function automatic void check_forward_waits(int port, int unsigned first, longint from);
+    mbm_record flits [$];
+    longint    taken;
+    longint    start;
+    longint    finish;
+    longint    sent;
+    longint    longest;
+    int        over;
+    collect(port, NET_FWD, first, flits);
+    taken   = from;
+    sent    = -1;
+    longest = 0;
+    over    = 0;
+    foreach (flits[i]) begin
+      if (flits[i].sent_cycle < 0)
+        continue;
+      if (flits[i].sent_cycle < sent)
+        model.error($sformatf("port %0d forward serial %0d sent before the one created ahead of it", port,
+                              flits[i].serial));
+      sent   = flits[i].sent_cycle;
+      start  = (sent > taken) ? sent : taken;
+      finish = (flits[i].dispatched_cycle >= 0) ? flits[i].dispatched_cycle : cycle;
+      if (finish - start > longest)
+        longest = finish - start;
+      if (finish - start > HEAD_WAIT_LIMIT) begin
+        if (over < 5)
+          model.error($sformatf("port %0d forward serial %0d waited %0d cycles at the head of its queue from cycle %0d, limit %0d",
+                                port, flits[i].serial, finish - start, start, HEAD_WAIT_LIMIT));
+        over++;
+      end
+      taken = finish;
+    end
+    $display("INFO port %0d: %0d forwards, longest wait at the head %0d cycles (limit %0d), %0d over",
+             port, flits.size(), longest, HEAD_WAIT_LIMIT, over);
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Full forward region with the port's requests arriving
+  // ------------------------------------------------------------------
+
+  task automatic run_full_forward();
+    int unsigned first;
+    longint      from;
+    int          quiet;
+    power_on();
+    wait_credits_full(600);
+
+    // Port 5 fills its forward region while dispatch is stalled
+    first = model.created;
+    bench.req_ready_percent = 0;
+    bench.release_percent   = 100;
+    bench.release_delay_max = 1;
+    stream(5, NET_FWD, 1000000, 100);
+    stream(5, NET_REQ, 1000000, 100);
+    quiet = 0;
+    for (int i = 0; i < 3000 && quiet < 40; i++) begin
+      next_cycle();
+      quiet = (model.credits[5][NET_FWD] == 0 && model.in_port[5][NET_FWD] >= FWD_REGION) ? quiet + 1 : 0;
+    end
+    $display("INFO port 5 holds %0d forwards and %0d requests", model.in_port[5][NET_FWD],
+             model.in_port[5][NET_REQ]);
+    if (quiet < 40)
+      model.error($sformatf("cycle %0d: port 5 forward region not full: %0d forwards, %0d credits", cycle,
+                            model.in_port[5][NET_FWD], model.credits[5][NET_FWD]));
+
+    // Dispatch ready every cycle while both keep arriving
+    from = cycle;
+    bench.req_ready_percent = 100;
+    wait_cycles(1500);
+    bench.stop_generation();
+    drain(4000);
+    bench.release_percent   = 0;
+    bench.release_delay_max = 0;
+    check_forward_waits(5, first, from);
+    check_idle(32'h0);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Stored forwards while the port's requests stream
+  // ------------------------------------------------------------------
+
+  // The port stores `forwards` forwards and `requests` requests while
+  // dispatch is stalled. Then its partner sends a request in every cycle in
+  // which it holds a credit, and forwards too if `more` is set, and each
+  // request's slot is released on acceptance.
+  task automatic forward_wait_trial(int port, int forwards, int requests, bit more);
+    int unsigned first;
+    longint      from;
+    first = model.created;
+    bench.req_ready_percent = 0;
+    bench.release_percent   = 100;
+    bench.release_delay_max = 1;
+    stream(port, NET_FWD, forwards, 100);
+    stream(port, NET_REQ, requests, 100);
+    for (int i = 0; i < 600 && (bench.generate_left[port][NET_FWD] != 0 || bench.generate_left[port][NET_REQ] != 0
+                                || bench.pending[bench.lane(port, NET_FWD)].size() != 0
+                                || bench.pending[bench.lane(port, NET_REQ)].size() != 0); i++)
+      next_cycle();
+    wait_cycles(20);
+
+    from = cycle;
+    bench.req_ready_percent = 100;
+    stream(port, NET_REQ, 1000000, 100);
+    if (more)
+      stream(port, NET_FWD, 1000000, 100);
+    wait_cycles(1500);
+    bench.stop_generation();
+    drain(3000);
+    bench.release_percent   = 0;
+    bench.release_delay_max = 0;
+    check_forward_waits(port, first, from);
+  endtask
+
+  task automatic run_forward_wait();
+    power_on();
+    wait_credits_full(600);
+    forward_wait_trial(1, 17, 8, 0);
+    forward_wait_trial(1, 17, 9, 0);
+    forward_wait_trial(1, 17, 8, 1);
+    forward_wait_trial(1, 17, 9, 1);
+    check_idle(32'h0);
+  endtask
+
+  // ------------------------------------------------------------------
   // Run selection
   // ------------------------------------------------------------------
+
+  string runs [$];
+  int    start;
 
   initial begin
     model = new();
@@ -1851,21 +2308,44 @@ module mbm_tb;
     if (!$value$plusargs("trace=%d", model.trace_port))
       model.trace_port = -2;
     $display("BENCH run %s seed %0d period %0.3f ns", test, seed, period_ns);
-    case (test)
-      "workload":   run_workload();
-      "latency":    run_latency();
-      "credits":    run_credits();
-      "block":      run_block();
-      "spill":      run_spill();
-      "ring_full":  run_ring_full();
-      "axi_errors": run_axi_errors();
-      "core_reset": run_core_reset();
-      "apb_reset":  run_apb_reset();
-      "registers":  run_registers();
-      "random":     run_random();
-      "two_stream": run_two_stream();
-      default:      model.error($sformatf("unknown run %s", test));
-    endcase
+
+    // A list of runs goes one after another, each from its own power-on
+    runs = {};
+    start = 0;
+    for (int i = 0; i <= test.len(); i++) begin
+      if (i == test.len() || test[i] == ",") begin
+        runs.push_back(test.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+    foreach (runs[i]) begin
+      if (i > 0) begin
+        $display("BENCH next run %s at cycle %0d", runs[i], cycle);
+        model.clear_state();
+        bench.clear_traffic();
+        bench.set_defaults();
+      end
+      case (runs[i])
+        "workload":           run_workload();
+        "latency":            run_latency();
+        "credits":            run_credits();
+        "block":              run_block();
+        "spill":              run_spill();
+        "ring_full":          run_ring_full();
+        "axi_errors":         run_axi_errors();
+        "core_reset":         run_core_reset();
+        "apb_reset":          run_apb_reset();
+        "registers":          run_registers();
+        "random":             run_random();
+        "two_stream":         run_two_stream();
+        "credit_pulse":       run_credit_pulse();
+        "reset_edges":        run_reset_edges();
+        "full_request_block": run_full_request_block();
+        "full_forward":       run_full_forward();
+        "forward_wait":       run_forward_wait();
+        default:              model.error($sformatf("unknown run %s", runs[i]));
+      endcase
+    end
     finish_run();
   end
 

@@ -1,6 +1,6 @@
 #!/bin/sh
 # ------------------------------------------------------------------
-# depth_check.sh : store streams at look-ahead depths 2 and 6
+# depth_check.sh : bench runs at look-ahead depths 2 and 6
 # ------------------------------------------------------------------
 
 set -eu
@@ -10,6 +10,9 @@ cd "$root"
 
 SIM=${SIM:-verilator}
 out=${DEPTH_BUILD:-build/bench/depth}
+
+# Store streams, then the runs of the faults found at the pins in one list
+RUNS=${RUNS:-"two_stream credit_pulse,reset_edges,full_request_block,full_forward,forward_wait"}
 
 rtl=$(ls rtl/*.sv | grep -v '^rtl/mbm_pkg.sv$')
 bench="tb/fakeram_256x64_model.sv tb/icg_model.sv model/mbm_ref_pkg.sv tb/mbm_bench_pkg.sv
@@ -31,14 +34,17 @@ for depth in 2 6; do
     --top-module mbm_tb -Mdir "$dir/obj" "$dir/mbm_pkg.sv" $rtl $bench > "$dir/build.log" 2>&1 \
     || { echo "FAIL depth $depth: build, see $dir/build.log"; status=1; continue; }
 
-  "$dir/obj/Vmbm_tb" +test=two_stream +period_ns=1.111 > "$dir/run.log" 2>&1 || true
-  grep "two-stream dispatch" "$dir/run.log" || true
-  if grep -q "BENCH FAIL" "$dir/run.log" || ! grep -qx "BENCH PASS" "$dir/run.log"; then
-    grep "BENCH FAIL" "$dir/run.log" | head -5
-    echo "FAIL depth $depth: see $dir/run.log"
-    status=1
-  else
-    echo "PASS depth $depth"
-  fi
+  for run in $RUNS; do
+    log=$dir/$(echo "$run" | cut -d, -f1).log
+    "$dir/obj/Vmbm_tb" +test="$run" +period_ns=1.111 > "$log" 2>&1 || true
+    grep "two-stream dispatch\|longest wait" "$log" || true
+    if grep -q "BENCH FAIL" "$log" || ! grep -qx "BENCH PASS" "$log"; then
+      grep "BENCH FAIL" "$log" | head -5
+      echo "FAIL depth $depth $run: see $log"
+      status=1
+    else
+      echo "PASS depth $depth $run"
+    fi
+  done
 done
 exit $status
