@@ -90,8 +90,28 @@ with shared address and control. A bank holds 256 flits and the store 512.
 The store is divided into a request region of 192 entries, a forward region
 of 128 and a reply region of 192. Entry i of a region is placed in bank
 i mod 2, so a burst of writes and a refill of the look-ahead use both
-banks. Each bank is single-port and makes one access per cycle. An ingress
-write wins over a look-ahead read of the same bank.
+banks.
+
+Each region has a write pointer, a read pointer and a land pointer, which
+marks the next entry that the look-ahead takes. The request region also has
+a commit pointer at its oldest uncommitted request, and a rewind sets the
+request read and land pointers to it. A pointer holds the entry index and a
+wrap bit that toggles each time the index returns to 0. A region holds
+unread entries whenever its read and write pointers differ in either field,
+so a full region (equal indices, different wrap bits) is read like any
+other.
+
+Each bank is single-port and makes one access per cycle. An ingress write
+wins over every read of the same bank. Reads that a look-ahead needs below
+its depth (demand reads) go ahead of reads that only fill its in-flight
+budget (spare reads). Among reads of one kind, the network that read a bank
+last goes behind the other two on that bank. The order is kept in three
+bits per bank, one for each pair of networks, and resets to request,
+forward, reply. A demand read therefore loses its bank to at most one read
+of each other network. Because each write pointer alternates between the
+banks, ingress writes hold one bank for at most three cycles in a row. A
+demand read is issued within 12 cycles of first asking for its bank unless
+a drop or a rewind of its network cancels it.
 
 An entry is freed only when its message has left for good. A forward or a
 reply is committed at its grant. A request is committed when the protocol
@@ -228,6 +248,12 @@ Link ready.
   The link layer can leave reset later than the MBM. The port sends credit
   pulses only while ``link<p>_rx_ready`` is 1, and counts the credits that
   are due in the meantime, so no initial credit is lost.
+
+Credit count.
+  The port counts the credits that its partner holds from the registered
+  pulse, so a credit counts from the cycle in which its pulse is on
+  ``link<p>_rx_credit``. A flit in that cycle is accepted, and one in the
+  cycle before is dropped as a credit overrun.
 
 Spill count per source.
   The port counts the spilled requests of each source from the hand-off to
@@ -378,6 +404,15 @@ and active high. The core logic uses only synchronous resets, so all flops
 except the two reset synchronizers map to scan flops. In the ``shift``
 mode ``test_mode`` bypasses the synchronizers.
 
+The reset tree clears the output flops two ``clk`` edges after ``rst_n``
+falls. The outputs that must be 0 while ``rst_n`` is 0 are therefore each
+the AND of their flop and ``rst_n``: ``dispatch_req_valid``,
+``dispatch_rsp_valid`` and the five AXI4 handshake outputs at the top, and
+``link_tx_valid`` and ``link_rx_credit`` in each partition, which takes
+``rst_n`` on its spine edge beside ``rst``. The path from ``rst_n`` to these
+outputs has no register and is bounded to one core period, as an
+asynchronous input.
+
 A core reset alone empties all queues, rings and credit counts and the
 reply slot pool, and returns the registers to their defaults. APB accesses
 complete with an error until it ends, and flits received during it are
@@ -480,7 +515,7 @@ southward into this band without passing around a macro corner.
 6.3 Partition pins
 ------------------
 
-The link edge carries 263 pins and the spine edge 575, of which eight are
+The link edge carries 263 pins and the spine edge 576, of which eight are
 the spare ports of section 11.6. The link pins stand
 in the middle third of the north edge, above the gap between the banks.
 The spine pins are spread along the south edge above the look-ahead band,
@@ -491,7 +526,7 @@ below.
 Edge         Pins    Length (um)     Pitch (um)   M5 tracks per pin (48 nm)
 ===========  ======  ==============  ===========  ===========================
 Link         263     50              0.19         4
-Spine        575     150             0.26         5.4
+Spine        576     150             0.26         5.4
 ===========  ======  ==============  ===========  ===========================
 
 6.4 Top outline
@@ -739,6 +774,7 @@ Link ingress inputs, input delay               540 ps        650 ps
 ``link_tx_credit``, input delay                540 ps        540 ps
 Link outputs, output delay                     540 ps        540 ps
 Spine inputs and ``rst``, arrival              320 ps        320 ps
+``rst_n`` to the link outputs, at most         1,111 ps      1,111 ps
 Spine outputs, valid after the clock           200 ps        200 ps
 Spine outputs, output delay (1,111 - 200)      911 ps        911 ps
 ``spare_out[0]``, valid after the clock        about 170 ps  about 170 ps
@@ -1230,10 +1266,9 @@ layout, and revision B's top keeps revision A's spares in their places.
 ``STATUS.FLIT_ERROR`` is set both by a flit of network 3 and by a flit of
 a network for which the link partner held no credit, so software cannot
 tell a malformed flit from a partner that overran its credits. Release 1.3
-adds ``STATUS[7]`` ``CREDIT_OVERRUN`` for the second case. The change is
-built in metal alone on each revision's own release 1.2 layouts, and the
-die, the partition outline, the cells, their places, the clock tree and the
-fill stay as released in 1.2. Every target of release 1.2 is held.
+adds ``STATUS[7]`` ``CREDIT_OVERRUN`` for the second case. It was first
+built in metal alone on each revision's own release 1.2 layouts. The RTL
+holds it, and both speed grades are now laid out from that RTL.
 
 12.1 Function
 -------------
