@@ -131,12 +131,3 @@ reason = "spare outputs are tied low until a metal-only change wires them to spa
 what   = "unread_input"
 names  = ["spare_in[0]", "spare_in[1]", "spare_in[2]", "spare_in[3]"]
 reason = "spare inputs drive nothing until a metal-only change wires them to spare cells"
-
-# ------------------------------------------------------------------
-# Coverage
-# ------------------------------------------------------------------
-
-[[coverage.exclude]]
-module = "mbm_queue_store"
-text   = ["if (want[n] && !read_demand[n]"]
-reason = "spare reads exist only at look-ahead depths of 4 and below; at depth 6 the read budget equals the depth"

@@ -146,11 +146,6 @@ reason = "held by clk from the acknowledge toggle until the next request, used b
 # ------------------------------------------------------------------
 
 [[coverage.exclude]]
-module = "mbm_queue_store"
-text   = ["if (want[n] && !read_demand[n]"]
-reason = "spare reads exist only at look-ahead depths of 4 and below; at depth 6 the read budget equals the depth"
-
-[[coverage.exclude]]
 module = "mbm_reset_sync"
 text   = ["test_mode ? rst_n_in"]
 reason = "test_mode is 1 only in scan shift, and the functional bench holds it at 0"
