@@ -145,6 +145,12 @@ set_input_delay  {*}$outside -max 320 $test_inputs
 # delay and is bounded to one core period with no hold check, because its
 # edges have no relation to the clock.
 set_max_delay $func_period -ignore_clock_latency -from $reset_inputs
+
+# The top's wire from its rst_n pin to the far partitions takes about
+# 350 ps of the link outputs' one period less 500 ps, so the partition
+# keeps its own share, pin to pin, to 120 ps above the 540 ps output
+# delay. Area recovery would otherwise size the path down to 290 ps.
+set_max_delay 660 -ignore_clock_latency -from $reset_inputs -to [get_ports {link_tx_valid link_rx_credit[*]}]
 set_false_path -hold -from $reset_inputs
 
 # Hold
