@@ -37,8 +37,8 @@ help:
 	@echo "make top-revb-final    top level revision B as an ECO on revision A"
 	@echo "make handoff           hand-off files of both levels and revisions"
 	@echo "make eco               metal patch on a released layout (ECO_LEVEL, ECO_START, ECO_PATCH)"
-	@echo "make eco-trial-LEVEL   trial patch and its sign-off checks, LEVEL mbm_port, mbm_top or mbm_top_revb"
-	@echo "make eco-reject-check  the ECO stage refuses bad patches and nets rerouted outside the patch"
+	@echo "make eco-trial-LEVEL   trial patch and its sign-off checks (layouts of v1.4)"
+	@echo "make eco-reject-check  the ECO stage refuses bad patches (layouts of v1.4)"
 	@echo "make scan-check        scan shift through every chain of both levels"
 	@echo "make xprop-check       control outputs known after reset, both levels"
 	@echo "make replay-check      seeded random runs on RTL and the routed top, equal digests"
@@ -47,7 +47,7 @@ help:
 	@echo "make revb-checks       the same checks of revision B"
 	@echo "make spare-check       spare clusters, reach and slack of both levels and revisions"
 	@echo "make model             protocol models (outside CI)"
-	@echo "make depth-check       two-stream workload at look-ahead depths 2 and 6"
+	@echo "make depth-check       bench runs at look-ahead depths 2 and 6"
 
 # ==================================================================
 # Function

@@ -54,9 +54,16 @@ PORT_TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 # Flops without a scan twin stay out, and scan flops come only from the
 # swap after the floorplan. The platform list is restated for the layout
 # because the platform overwrites DONT_USE_CELLS unless make is given it.
+# The weak xp gates stay out of the layout too, but the HB delay cells
+# are free for hold repair, which pads a path with less area per
+# picosecond with them than with buffers and keeps the partition in its
+# utilization band.
 PORT_NO_SCAN_TWIN := DFFHQx4* DFFLQx4* DFFASRHQNx1*
+PORT_WEAK_CELLS   := *x1p*_ASAP7* A2O1A1*xp*_ASAP7* AOI*xp*_ASAP7* FILLERxp*_ASAP7* HAxp*_ASAP7* \
+                     INVxp*_ASAP7* MAJIxp*_ASAP7* NAND*xp*_ASAP7* NOR*xp*_ASAP7* O2A1O1*xp*_ASAP7* \
+                     OAI*xp*_ASAP7* XNOR2xp*_ASAP7* XOR2xp*_ASAP7*
 PORT_SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* $(PORT_NO_SCAN_TWIN)
-PORT_FLOW_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* $(PORT_NO_SCAN_TWIN)
+PORT_FLOW_DONT_USE  := $(PORT_WEAK_CELLS) SDF* ICG* $(PORT_NO_SCAN_TWIN)
 
 # ==================================================================
 # Stage runner

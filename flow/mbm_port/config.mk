@@ -106,7 +106,7 @@ export SETUP_SLACK_MARGIN              =  0
 # the constraints' 250 ps, so that the partition stays in its band of 55
 # to 56%.
 export PORT_VT_MARGIN                  =  20
-export PORT_RECOVER_MARGIN             =  35
+export PORT_RECOVER_MARGIN             =  25
 export PORT_RECOVER_SLEW               =  250
 
 # ==================================================================
