@@ -43,9 +43,27 @@ if {[catch {read_sdc $::env(SDC_FILE)} message]} {
 }
 
 # Unconstrained endpoints and other setup gaps
-with_output_to_variable setup_report { check_setup -verbose }
+with_output_to_variable setup_report {
+    check_setup -verbose -no_output_delay -multiple_clock -no_clock -unconstrained_endpoints \
+        -loops -generated_clocks
+}
 if {[string trim $setup_report] ne ""} {
     lappend failures "check_setup ($::env(CHECK_MODE)):\n[string range $setup_report 0 2000]"
+}
+
+# Inputs without an input delay
+# rst_n is asynchronous and bounded by set_max_delay alone, so it is the
+# one input that may have none.
+with_output_to_variable input_report { check_setup -verbose -no_input_delay }
+set missing {}
+foreach line [split $input_report "\n"] {
+    set name [string trim $line]
+    if {[string match "  *" $line] && $name ni {rst_n}} {
+        lappend missing $name
+    }
+}
+if {[llength $missing] || ([string trim $input_report] ne "" && ![string match "*rst_n*" $input_report])} {
+    lappend failures "check_setup ($::env(CHECK_MODE)): inputs without an input delay: $missing\n[string range $input_report 0 2000]"
 }
 
 # ==================================================================
