@@ -96,6 +96,17 @@ Release 1.3, flat B    whole       Sign-off     +45.9       0.0          +10.9  
 1 GHz B, hold trim     mbm_top     Sign-off     +9.4        0.0          +5.6         --     5,181       38,034   grade_1ghz_closure
 1 GHz spare clocks, A  mbm_top     Sign-off     +30.4       0.0          +8.4         --     5,203       --       grade_1ghz_spares_clock
 1 GHz spare clocks, B  mbm_top     Sign-off     +20.0       0.0          +8.4         --     5,276       --       grade_1ghz_spares_clock
+Mend 1, port           mbm_port    Routed       +10.7       0.0          +16.2        0      3,672       25,822   rtl_mends
+Mend 1, 1 GHz port     mbm_port    Routed       -17.5       -68.2        +41.6        0      3,517       24,409   rtl_mends
+Mend 2, repair steps   mbm_port    Routed       +14.4       0.0          +16.6        0      --          --       rtl_mends
+Mend 3, rst_n 120 ps   mbm_port    Routed       +11.2       0.0          +15.4        0      --          25,122   rtl_mends
+Mend 4, HB hold        mbm_port    Routed       +10.1       0.0          +15.8        0      --          --       rtl_mends
+Mend 1, 1 GHz top      mbm_top     Sign-off     -171.8      -2,308       not read     --     --          --       rtl_mends
+Mend, port             mbm_port    Signed off   +14.0       0.0          +15.1        0      3,444       22,949   rtl_mends
+Mend, top A            mbm_top     Signed off   +11.3       0.0          +6.2         --     5,135       37,105   rtl_mends
+Mend, top B            mbm_top     Signed off   +28.4       0.0          +6.2         --     5,211       37,571   rtl_mends
+Mend, 1 GHz port       mbm_port    Sign-off     +13.9       0.0          +19.1        0      3,560       25,342   rtl_mends
+Mend, 1 GHz top A      mbm_top     Sign-off     -35.7       -35.7        +10.1        --     5,281       38,882   rtl_mends
 =====================  ==========  ===========  ==========  ===========  ===========  =====  ==========  =======  ======================
 
 Routed DRC counts were 0 in every routed run of both levels. The overflow
