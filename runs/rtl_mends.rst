@@ -112,11 +112,9 @@ time on 3 or 4 threads. The last line of each run is given below.
    SIGNOFF OPEN mbm_port_1ghz (not signed off): 23 passed; open: bench, coverage, mutants, gatesim; ...
    SIGNOFF OPEN mbm_port_1ghz_revb (not signed off): 24 passed; open: bench, coverage, mutants, gatesim; ...
    SIGNOFF FAIL mbm_top_1ghz (not signed off): 22 passed; failed: slack; open: bench, coverage, mutants, gatesim, levels; ...
+   SIGNOFF FAIL mbm_top_1ghz_revb (not signed off): 23 passed; failed: slack; open: bench, coverage, mutants, gatesim, levels; ...
 
-The run of ``mbm_top_1ghz_revb`` was still in its DRC when this record
-was written. Its slack check had failed on the same endpoint
-(-11.9 ps), and every other check that had ended had passed or stood
-open on the ``registers`` run.
+Revision B of the 1 GHz top misses on the same endpoint by 11.9 ps.
 
 The 1 GHz levels stand open on the testbench's ``registers`` run at
 1.000 ns, as in release 1.4 (``tb/pending``). The 1 GHz tops also miss
@@ -141,6 +139,7 @@ Power, partition, whole (A)     29.7, 248.9 mW        29.6, 248.4 mW
 Revision B at the top           468 added, 31 moved   466 added, 26 moved
 ``mbm_port_1ghz`` setup, hold   +48.4 ps, +19.4 ps    +13.9 ps, +19.1 ps
 ``mbm_top_1ghz`` setup, hold    +30.4 ps, +8.4 ps     -35.7 ps, +10.1 ps
+``mbm_top_1ghz_revb`` setup     +20.0 ps, +8.4 ps     -11.9 ps, +9.8 ps
 ==============================  ====================  ====================
 
 4. Project checks
@@ -152,8 +151,9 @@ spare-check-1ghz`` ran on the same layouts and sign-off runs. The
 scan shift through every chain, the reset simulation of the netlists and
 the seeded replay passed on every level and revision, as did the SLVT
 share, the channels and the IR split. The checks below failed and are listed in
-``tb/pending``; revision B's IR split of the 1 GHz grade could not run
-without its sign-off run's report:
+``tb/pending``. The 1 GHz revision B checks were run again once its
+sign-off run had ended, since its IR split needs that run's report, and
+then passed it:
 
 .. code-block:: text
 

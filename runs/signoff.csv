@@ -98,19 +98,19 @@ mbm_top_1ghz,wire_length_um,844859
 mbm_top_1ghz_revb,bench_dispatch_flits_per_cycle,2
 mbm_top_1ghz_revb,bench_empty_queue_latency_cycles,5
 mbm_top_1ghz_revb,bench_reply_slot_return_cycles,3
-mbm_top_1ghz_revb,cell_area_um2,5276.09
+mbm_top_1ghz_revb,cell_area_um2,5351.81
 mbm_top_1ghz_revb,core_area_um2,143055
 mbm_top_1ghz_revb,die_area_um2,144958
-mbm_top_1ghz_revb,excepted_endpoints,1580
+mbm_top_1ghz_revb,excepted_endpoints,1736
 mbm_top_1ghz_revb,exceptions,8
-mbm_top_1ghz_revb,hold_slack_ns,0.008415
+mbm_top_1ghz_revb,hold_slack_ns,0.009845
 mbm_top_1ghz_revb,max_delays_ns,1
 mbm_top_1ghz_revb,period_ns,1
-mbm_top_1ghz_revb,power_mw,275.642
-mbm_top_1ghz_revb,setup_slack_ns,0.019986
-mbm_top_1ghz_revb,synth_cells,18492
+mbm_top_1ghz_revb,power_mw,276.158
+mbm_top_1ghz_revb,setup_slack_ns,-0.011851
+mbm_top_1ghz_revb,synth_cells,18014
 mbm_top_1ghz_revb,timed_endpoints,33064
-mbm_top_1ghz_revb,wire_length_um,917958
+mbm_top_1ghz_revb,wire_length_um,910139
 mbm_top_revb,bench_dispatch_flits_per_cycle,2
 mbm_top_revb,bench_empty_queue_latency_cycles,5
 mbm_top_revb,bench_reply_slot_return_cycles,3
