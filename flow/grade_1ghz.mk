@@ -65,8 +65,6 @@ grade_top_make = $(MAKE) --no-print-directory -f $(GRADE_ROOT)/flow/top.mk \
                    TOP_PORT_GDS=$(GRADE_PORT_BUILD)/results/6_final.gds \
                    'TOP_BASE_RTL=$(GRADE_TOP_RTL)' \
                    TOP_BASE_SPARE_CLUSTERS=$(GRADE_ROOT)/flow/spares/clusters.py \
-                   PNR_ROUTE_HOOK=$(GRADE_TOP_FLOW)/route_post.tcl ROUTE_REPAIR_TCL=$(PNR_ROUTE_HOOK) \
-                   'TOP_ROUTE_INPUTS=$(GRADE_TOP_FLOW)/spare_clock.tcl $(PNR_ROUTE_HOOK)' \
                    'TOP_SYNTH_DONT_USE=$(GRADE_TOP_SYNTH_DONT_USE)' \
                    'TOP_FLOW_DONT_USE=$(GRADE_TOP_FLOW_DONT_USE)'
 

@@ -32,6 +32,11 @@ TOP_RTL    ?= $(addprefix $(TOP_ROOT)/rtl/, \
 TOP_BASE_RTL            ?= $(TOP_RTL)
 TOP_BASE_SPARE_CLUSTERS ?= $(TOP_ROOT)/flow/spares/clusters.py
 
+# After detailed routing the spare flops' clocks are moved, and then the
+# routed repair runs. TOP_ROUTE_INPUTS names the files that the hook reads.
+TOP_ROUTE_HOOK   := $(TOP_ROOT)/flow/spares/route_post.tcl
+TOP_ROUTE_INPUTS := $(TOP_ROOT)/flow/spares/spare_clock.tcl $(PNR_ROUTE_HOOK)
+
 top_results := $(TOP_BUILD)/results
 top_logs    := $(TOP_BUILD)/logs
 top_stamps  := $(TOP_BUILD)/stamps
@@ -62,7 +67,8 @@ top_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
              DESIGN_CONFIG=$(TOP_FLOW)/config.mk TOP_BUILD=$(TOP_BUILD) \
              PORT_VIEWS=$(TOP_PORT_VIEWS) \
              RESULTS_DIR=$(top_results) LOG_DIR=$(top_logs) REPORTS_DIR=$(TOP_BUILD)/reports \
-             OBJECTS_DIR=$(TOP_BUILD)/objects POST_DETAIL_ROUTE_TCL=$(PNR_ROUTE_HOOK) \
+             OBJECTS_DIR=$(TOP_BUILD)/objects \
+             POST_DETAIL_ROUTE_TCL=$(TOP_ROUTE_HOOK) ROUTE_REPAIR_TCL=$(PNR_ROUTE_HOOK) \
              TOP_PORT_GDS=$(TOP_PORT_GDS) SPARE_CLUSTERS=$(TOP_BASE_SPARE_CLUSTERS) \
              FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(OPENROAD_EXE) \
              'DONT_USE_CELLS=$(TOP_FLOW_DONT_USE)'
@@ -174,11 +180,8 @@ top-cts: $(top_results)/4_cts.odb
 # Global route, detailed route and filler cells
 # ==================================================================
 
-# TOP_ROUTE_INPUTS names further files that the routing hook reads.
-TOP_ROUTE_INPUTS ?=
-
 $(top_stamps)/route.sha: $(top_stamps)/cts.sha FORCE
-	$(call top_stamp,$(top_stamps)/cts.sha $(TOP_FLOW)/config.mk $(PNR_ROUTE_HOOK) $(TOP_ROUTE_INPUTS),)
+	$(call top_stamp,$(top_stamps)/cts.sha $(TOP_FLOW)/config.mk $(TOP_ROUTE_HOOK) $(TOP_ROUTE_INPUTS),)
 
 # Global route stops on overflow, so a finished stage has none.
 $(top_results)/5_1_grt.odb: $(top_stamps)/route.sha $(top_results)/4_cts.odb

@@ -49,7 +49,7 @@ The router's own tree repair, run on the routed first layout with a
 Why it left the tree alone was not traced.
 
 Change: after detailed routing and ahead of the routed repair,
-``flow/mbm_top_1ghz/spare_clock.tcl`` reads the arrivals on extracted
+``flow/spares/spare_clock.tcl`` reads the arrivals on extracted
 wires at SS and takes the span of the top's logic registers. A spare flop
 outside the span moves to the leaf net of a register within 20 um
 (``SPARE_CLOCK_REACH``) on the free tree whose arrival lies nearer the

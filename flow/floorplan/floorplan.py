@@ -322,6 +322,7 @@ def port_floorplan(figures):
         "die": die,
         "core": core,
         "macro_master": SRAM_MASTER,
+        "macro_size_um": [SRAM_WIDTH, SRAM_HEIGHT],
         "macros": macros,
         "macro_keepout_um": MACRO_KEEPOUT,
         "mouths": mouths,

@@ -101,13 +101,12 @@ export HOLD_SLACK_MARGIN               =  10
 export SETUP_SLACK_MARGIN              =  0
 
 # The repairs after the tree and after global route close setup misses by
-# threshold swaps first, which cost no area, and then size down every
-# cell whose paths keep this much slack and whose output slew stays below
-# the constraints' 250 ps, so that the partition stays in its band of 55
-# to 56%.
+# threshold swaps first, which cost no area. With the HB delay cells free
+# for hold, the partition routed at 54.75% with every cell on a path of
+# 25 ps slack sized down, below its band of 55 to 56%, so it keeps the
+# sizes that repair chose (PORT_RECOVER 0).
 export PORT_VT_MARGIN                  =  20
-export PORT_RECOVER_MARGIN             =  25
-export PORT_RECOVER_SLEW               =  250
+export PORT_RECOVER                    =  0
 
 # ==================================================================
 # Routing
@@ -121,8 +120,5 @@ export PRE_GLOBAL_ROUTE_TCL            =  $(PORT_FLOW)/grt_pre.tcl
 # few ps worse again.
 export ROUTED_HOLD_MARGIN              =  15
 
-# That repair also sizes down cells on paths with slack. The repairs after
-# the tree leave about 1% of the core in oversized buffers and gates, and
-# the spare clusters need 0.2% of it within the utilization band of 55 to
-# 56%. The flow reads the routed setup slack about 12 ps below sign-off.
-export ROUTED_RECOVER                  =  1
+# That repair sizes nothing down, for the same reason as PORT_RECOVER.
+export ROUTED_RECOVER                  =  0

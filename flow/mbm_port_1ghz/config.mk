@@ -132,5 +132,6 @@ export ROUTED_RECOVER                  =  1
 # upsizing, and the area recovery keeps this much slack on every path and
 # the output slews below the constraints' 250 ps.
 export PORT_VT_MARGIN                  =  35
+export PORT_RECOVER                    =  1
 export PORT_RECOVER_MARGIN             =  35
 export PORT_RECOVER_SLEW               =  250

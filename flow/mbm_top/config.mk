@@ -150,3 +150,13 @@ export MAX_ROUTING_LAYER     = M7
 # The platform gives M8 and M9 no resistance, which stops the drop
 # analysis of the final report.
 export PRE_FINAL_REPORT_TCL  = $(TOP_FLOW)/layer_rc.tcl
+
+# ==================================================================
+# Spare flops' clocks
+# ==================================================================
+
+# After detailed routing, spare_clock.tcl moves a spare flop whose clock
+# arrives outside the span of the logic registers to the leaf net of a
+# register within this many um whose arrival is nearer their mean.
+export SPARE_CLOCK_REACH     = 20
+export SPARE_CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_L

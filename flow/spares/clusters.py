@@ -18,7 +18,7 @@ LEVELS = {
     "mbm_port": {
         "reach": 30.0,
         "aim": 24.0,
-        "clusters": 10,
+        "clusters": 12,
         "anchors": [
             # pop decode: the cone of the grant inputs
             {"name": "pop", "cone": ["grant_req", "grant_fwd", "grant_rsp"]},
@@ -140,8 +140,26 @@ def cover(points, fixed, count, aim):
 # Levels
 # ==================================================================
 
-def port_clusters(settings, cells, cones):
+def port_clusters(settings, cells, cones, plan):
     points = [(c[1], c[2]) for c in cells if not c[0].startswith("pin:")]
+
+    # Hold buffers at the SRAM pins and repair buffers come after this
+    # placement, also where it left the rows empty (the first layout of
+    # the mended RTL reached 31.2 um at the top of the central channel).
+    # The free rows are sampled every 5 um, so that the cover reaches them.
+    core = plan["core"]
+    keepout = plan["macro_keepout_um"]
+    width, height = plan["macro_size_um"]
+    macros = [(m["x"] - keepout, m["y"] - keepout, m["x"] + width + keepout, m["y"] + height + keepout)
+              for m in plan["macros"]]
+    columns = int((core[2] - core[0]) / 5.0)
+    rows = int((core[3] - core[1]) / 5.0)
+    for column in range(columns + 1):
+        for row in range(rows + 1):
+            x = core[0] + 0.5 + column * (core[2] - core[0] - 1.0) / columns
+            y = core[1] + 0.5 + row * (core[3] - core[1] - 1.0) / rows
+            if not any(box[0] < x < box[2] and box[1] < y < box[3] for box in macros):
+                points.append((x, y))
     fixed = []
     for anchor in settings["anchors"]:
         point = anchor_points(anchor, cells, cones)
@@ -295,7 +313,7 @@ def main():
     with open(args.plan) as handle:
         plan = json.load(handle)
     if args.level == "mbm_port":
-        clusters, worst = port_clusters(settings, cells, cones)
+        clusters, worst = port_clusters(settings, cells, cones, plan)
     else:
         clusters, worst = top_clusters(settings, cells, cones, plan)
 

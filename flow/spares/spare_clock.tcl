@@ -8,7 +8,10 @@
 # wires the placement estimate read 40 to 60 ps short: on the first
 # routed 1 GHz top a lone spare flop at the south edge (spare_l6_flop0)
 # came 42 ps after the other flop of its cluster, and the skew over the
-# hierarchy read 104.1 ps with the logic registers within 82 ps.
+# hierarchy read 104.1 ps with the logic registers within 82 ps. The
+# 900 MHz top of the mended RTL read 118.2 ps, from a spare flop of the
+# spine (spare_s16_flop0, last) and one of an edge cluster
+# (spare_e1_flop1, first).
 #
 # On extracted wires at the slow corner, each spare flop of clk whose
 # arrival lies outside the span of the top's logic registers moves to

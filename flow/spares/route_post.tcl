@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# route_post.tcl : after detailed routing, 1 GHz top
+# route_post.tcl : top level after detailed routing
 # ------------------------------------------------------------------
 
 # The spare flops' clocks are moved first (spare_clock.tcl), and then the
