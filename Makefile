@@ -13,6 +13,7 @@ include flow/top_revb.mk
 include flow/spares/spares.mk
 include flow/handoff.mk
 include tests/tests.mk
+include formal/formal.mk
 include flow/checks/checks.mk
 include flow/eco/eco.mk
 include flow/grade_1ghz.mk
@@ -48,6 +49,7 @@ help:
 	@echo "make spare-check       spare clusters, reach and slack of both levels and revisions"
 	@echo "make model             protocol models (outside CI)"
 	@echo "make depth-check       bench runs at look-ahead depths 2 and 6"
+	@echo "make formal-store      proof of the queue store's demand read wait"
 
 # ==================================================================
 # Function
@@ -230,4 +232,4 @@ depth-check:
 # Landing checks
 # ==================================================================
 
-ci: grt-gate-test function port-gpl early early-1ghz
+ci: grt-gate-test formal-store function port-gpl early early-1ghz
