@@ -160,3 +160,6 @@ export PRE_FINAL_REPORT_TCL  = $(TOP_FLOW)/layer_rc.tcl
 # register within this many um whose arrival is nearer their mean.
 export SPARE_CLOCK_REACH     = 20
 export SPARE_CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_L
+# A logic register this many ps from the mean is moved as well, and left
+# out of the span that the spare flops are held to.
+export CLOCK_OUTLIER         = 40

@@ -19,8 +19,9 @@
 # (ungated) tree, whose arrival is nearest the logic registers' mean,
 # where that brings it at least 2 ps nearer. A leaf buffer left without
 # loads is removed. Flops still early get delay buffers ahead of them.
-# The nets are then routed again. Logic registers and
-# the tree above the leaves are not touched.
+# The nets are then routed again. A logic register is moved in the same
+# way only where it lies more than CLOCK_OUTLIER ps from the mean, and the
+# tree above the leaves is not touched.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -108,11 +109,26 @@ foreach net [dict values $free_nets] {
 if {[llength $logic] < 100} {
     utl::error FLW 282 "spare_clock: only [llength $logic] logic registers found on the free tree"
 }
-set low [tcl::mathfunc::min {*}$logic]
-set high [tcl::mathfunc::max {*}$logic]
 set mean [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$logic]] / [llength $logic]}]
 puts [format "spare_clock: %d logic registers at %.1f to %.1f ps, mean %.1f ps" \
-    [llength $logic] $low $high $mean]
+    [llength $logic] [tcl::mathfunc::min {*}$logic] [tcl::mathfunc::max {*}$logic] $mean]
+
+# A leaf whose registers lie more than CLOCK_OUTLIER ps from the mean is
+# left out of the span, and its registers are moved like late spares. On
+# the first 900 MHz top of the mended RTL the tree reached five
+# u_spill.failed flops at the spine through a branch to the south edge's
+# spare flops and back, 100 ps after the mean.
+set outlier $::env(CLOCK_OUTLIER)
+set inner [lmap arrival $logic {
+    if {abs($arrival - $mean) > $outlier} {
+        continue
+    }
+    set arrival
+}]
+set low [tcl::mathfunc::min {*}$inner]
+set high [tcl::mathfunc::max {*}$inner]
+puts [format "spare_clock: span %.1f to %.1f ps, %d logic registers outside it" \
+    $low $high [expr {[llength $logic] - [llength $inner]}]]
 
 proc outside {arrival low high} {
     expr {$arrival < $low ? $low - $arrival : ($arrival > $high ? $arrival - $high : 0.0)}
@@ -125,7 +141,11 @@ proc outside {arrival low high} {
 set moves {}
 foreach sink $sinks {
     lassign $sink iterm name arrival
-    if {![string match spare_* $name] || [outside $arrival $low $high] == 0.0} {
+    if {[string match spare_* $name]} {
+        if {[outside $arrival $low $high] == 0.0} {
+            continue
+        }
+    } elseif {abs($arrival - $mean) <= $outlier} {
         continue
     }
     lassign [clock_pin_xy $iterm] x y
@@ -202,7 +222,7 @@ while {$again} {
         break
     }
 }
-puts "spare_clock: [llength $moves] spare flops moved, $removed buffers removed"
+puts "spare_clock: [llength $moves] flops moved, $removed buffers removed"
 
 # ------------------------------------------------------------------
 # Delay ahead of spare flops that still come early
