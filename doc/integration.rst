@@ -622,9 +622,9 @@ slack across the boundary but the APB read-back of a partition's status
 The partition is closed within its utilization band of 55 to 56% by
 threshold swaps before any upsizing, by the HB delay cells for hold
 repair, and by a path-by-path area recovery after each repair before
-routing (``flow/mbm_port/area_recovery.tcl``, which the 900 MHz partition
-also runs). The spares keep their
-places.
+routing (``flow/mbm_port/area_recovery.tcl``). The 900 MHz partition
+runs without that recovery, which took it below the band. The spares keep
+their places.
 
 8.4 Revision B
 --------------

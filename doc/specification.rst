@@ -110,8 +110,9 @@ bits per bank, one for each pair of networks, and resets to request,
 forward, reply. A demand read therefore loses its bank to at most one read
 of each other network. Because each write pointer alternates between the
 banks, ingress writes hold one bank for at most three cycles in a row. A
-demand read is issued within 12 cycles of first asking for its bank unless
-a drop or a rewind of its network cancels it.
+demand read is issued by its eighth cycle of asking for its bank unless a
+drop or a rewind of its network cancels it. This bound is proved for the
+store alone (``make formal-store``), and no smaller one holds.
 
 An entry is freed only when its message has left for good. A forward or a
 reply is committed at its grant. A request is committed when the protocol
@@ -1064,7 +1065,7 @@ limit, as given below.
 =============  ============  ===============  ====================================
 Level          Reach limit   Aim at placing   Clusters
 =============  ============  ===============  ====================================
-``mbm_port``   30 um         24 um            10 full
+``mbm_port``   30 um         24 um            12 full
 ``mbm_top``    40 um         33 um            At least 33 full, the edge clusters
                                               and the small clusters
 =============  ============  ===============  ====================================
@@ -1080,25 +1081,26 @@ written.
 ---------------------
 
 The spares count in the partition's utilization, which must stay within
-55.0% to 56.0% of its fixed core (section 6.1). The room in that band is
-derived below from the routed partition of release 1.1.
+55.0% to 56.0% of its fixed core (section 6.1). Hold is repaired with the
+HB delay cells, which pad a path with less area than buffers, so the
+900 MHz partition is closed without area recovery and still holds twelve
+clusters within the band. The table gives the routed partition of the
+current layout.
 
 =================================  ==============================  ==========
 Item                               Arithmetic                      Value
 =================================  ==============================  ==========
 Core                               152.28 x 75.6 um                11,512 um2
-Routed area of release 1.1         55.73% of the core              6,415.6 um2
-Upper end of the band              56.0% of the core               6,446.7 um2
-Room for spares                    6,446.7 - 6,415.6               31.1 um2
-Full clusters that fit             31.1 / 2.464, rounded down      12
-Ten clusters                       10 x 2.464                      24.6 um2
-Utilization with ten clusters      (6,415.6 + 24.6) / 11,512       55.94%
+Routed area with twelve clusters   SRAMs, cells and taps           6,335 um2
+Twelve clusters                    12 x 2.464                      29.6 um2
+Utilization                        6,335 / 11,512                  55.03%
+Utilization without the spares     (6,335 - 29.6) / 11,512         54.77%
 =================================  ==============================  ==========
 
-Ten clusters leave 6.4 um2 of the band for the clock buffers and hold cells
-that the 20 spare flops may bring. If the band is still missed, area is
-taken back from oversized repair buffers before the count is lowered, and
-a lower count is given with the figure that limits it.
+With area recovery after each repair (25 ps of slack kept on every path),
+the same partition routed at 54.75% with ten clusters, below the band.
+Where the band is exceeded, area is taken back from oversized repair
+buffers before the count is lowered, as in the 1 GHz grade.
 
 Three clusters are anchored at the logic whose paths keep the least slack,
 each at the centre of the placed cells of that logic and within about
@@ -1111,9 +1113,13 @@ each at the centre of the placed cells of that logic and within about
 * the credit logic, the egress credit and the outstanding and link credit
   registers, with the fan-out of ``link_tx_credit``
 
-They are ``c00``, ``c01`` and ``c02`` in that order. The other seven are
-spread over the placed cells so that the farthest cell
-is as near to a cluster as the count allows. The count that reach alone
+They are ``c00``, ``c01`` and ``c02`` in that order. The other nine are
+spread over the placed cells and over the free rows, sampled every 5 um,
+so that the farthest point is as near to a cluster as the count allows.
+The free rows count because hold buffers at the SRAM pins and repair
+buffers later fill rows that the first placement leaves empty. Covered
+over the placed cells alone, ten clusters reached 31.2 um at the top of
+the space between the banks. The count that reach alone
 needs is derived below from the floorplan of section 6.2, with the
 clusters of each region on a regular grid.
 
@@ -1130,9 +1136,10 @@ Partition                                     9                     24.9
 ==========================  ================  ====================  ====================
 
 Nine clusters on such a grid keep every cell within about the aim of
-24 um. The tenth allows for the three anchored clusters, which stand off
-the grid. The 20 spare flops bring the partition to 5,144 flops, about
-1,286 a chain.
+24 um, and the three anchored clusters stand off the grid. With twelve,
+every free row lies within 21.6 um of a point at 900 MHz and 23.2 um at
+1 GHz. The 24 spare flops bring the partition to 5,165 flops, about 1,291
+a chain.
 
 11.5 Top spares
 ---------------
