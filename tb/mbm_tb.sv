@@ -2161,12 +2161,12 @@ module mbm_tb;
   // Forward waits at the head of their queue
   // ------------------------------------------------------------------
 
-  // Every forward of the port created from `first` on must leave within
-  // HEAD_WAIT_LIMIT cycles of reaching the head of its queue, which is the
-  // last of the cycle in which the forward before it left, its own cycle on
-  // the link and the start of the window. A forward still stored counts up
-  // to now.
-  function automatic void check_forward_waits(int port, int unsigned first, longint from);
+  // Every flit of the port and network created from `first` on must leave
+  // within HEAD_WAIT_LIMIT cycles of reaching the head of its queue, which is
+  // the last of the cycle in which the flit before it left, its own cycle on
+  // the link and the start of the window. A flit still stored counts up to
+  // now.
+  function automatic void check_head_waits(int port, int unsigned first, longint from, int net = NET_FWD);
     mbm_record flits [$];
     longint    taken;
     longint    start;
@@ -2174,7 +2174,9 @@ module mbm_tb;
     longint    sent;
     longint    longest;
     int        over;
-    collect(port, NET_FWD, first, flits);
+    string     kind;
+    collect(port, net, first, flits);
+    kind    = (net == int'(NET_RSP)) ? "reply" : (net == int'(NET_REQ)) ? "request" : "forward";
     taken   = from;
     sent    = -1;
     longest = 0;
@@ -2183,7 +2185,7 @@ module mbm_tb;
       if (flits[i].sent_cycle < 0)
         continue;
       if (flits[i].sent_cycle < sent)
-        model.error($sformatf("port %0d forward serial %0d sent before the one created ahead of it", port,
+        model.error($sformatf("port %0d %s serial %0d sent before the one created ahead of it", port, kind,
                               flits[i].serial));
       sent   = flits[i].sent_cycle;
       start  = (sent > taken) ? sent : taken;
@@ -2192,14 +2194,14 @@ module mbm_tb;
         longest = finish - start;
       if (finish - start > HEAD_WAIT_LIMIT) begin
         if (over < 5)
-          model.error($sformatf("port %0d forward serial %0d waited %0d cycles at the head of its queue from cycle %0d, limit %0d",
-                                port, flits[i].serial, finish - start, start, HEAD_WAIT_LIMIT));
+          model.error($sformatf("port %0d %s serial %0d waited %0d cycles at the head of its queue from cycle %0d, limit %0d",
+                                port, kind, flits[i].serial, finish - start, start, HEAD_WAIT_LIMIT));
         over++;
       end
       taken = finish;
     end
-    $display("INFO port %0d: %0d forwards, longest wait at the head %0d cycles (limit %0d), %0d over",
-             port, flits.size(), longest, HEAD_WAIT_LIMIT, over);
+    $display("INFO port %0d: %0d %s flits, longest wait at the head %0d cycles (limit %0d), %0d over",
+             port, flits.size(), kind, longest, HEAD_WAIT_LIMIT, over);
   endfunction
 
   // ------------------------------------------------------------------
@@ -2239,7 +2241,7 @@ module mbm_tb;
     drain(4000);
     bench.release_percent   = 0;
     bench.release_delay_max = 0;
-    check_forward_waits(5, first, from);
+    check_head_waits(5, first, from);
     check_idle(32'h0);
   endtask
 
@@ -2247,13 +2249,46 @@ module mbm_tb;
   // Stored forwards while the port's requests stream
   // ------------------------------------------------------------------
 
+  // The requests of the port stream from the store, and the partner never
+  // runs out of credit, so one must be accepted in every cycle of the window
+  function automatic void stream_rate(int port, int unsigned first, longint start, longint finish);
+    mbm_record requests [$];
+    int        accepted;
+    collect(port, NET_REQ, first, requests);
+    accepted = 0;
+    foreach (requests[i]) begin
+      if (requests[i].dispatched_cycle >= start && requests[i].dispatched_cycle < finish)
+        accepted++;
+    end
+    $display("INFO port %0d: %0d requests accepted in the %0d cycles from cycle %0d", port, accepted,
+             finish - start, start);
+    if (accepted != finish - start)
+      model.error($sformatf("port %0d: %0d requests accepted in the %0d cycles from cycle %0d, expected one per cycle",
+                            port, accepted, finish - start, start));
+  endfunction
+
   // The port stores `forwards` forwards and `requests` requests while
   // dispatch is stalled. Then its partner sends a request in every cycle in
   // which it holds a credit, and forwards too if `more` is set, and each
   // request's slot is released on acceptance.
-  task automatic forward_wait_trial(int port, int forwards, int requests, bit more);
+  //
+  // With `refuse` set, the oldest stored request is refused once with a
+  // backoff of 1 cycle. The rewind reads every stored request again while a
+  // new request is written in every cycle, so request reads and writes take
+  // both banks, and the forwards in the look-ahead leave meanwhile. The
+  // requests then stream at one per cycle with the forward look-ahead empty,
+  // and the stored forwards must still win a bank. A core reset first puts
+  // every region pointer at 0, because the bank of each pointer decides
+  // whether this state is reached.
+  task automatic forward_wait_trial(int port, int forwards, int requests, bit more, bit refuse = 0);
+    mbm_record   stored [$];
     int unsigned first;
     longint      from;
+    if (refuse) begin
+      core_reset(10);
+      wait_credits_full(600);
+      set_retry(3, 1);
+    end
     first = model.created;
     bench.req_ready_percent = 0;
     bench.release_percent   = 100;
@@ -2265,6 +2300,11 @@ module mbm_tb;
                                 || bench.pending[bench.lane(port, NET_REQ)].size() != 0); i++)
       next_cycle();
     wait_cycles(20);
+    if (refuse) begin
+      collect(port, NET_REQ, first, stored);
+      stored.sort() with (item.order);
+      bench.block_serials[stored[0].serial] = 1;
+    end
 
     from = cycle;
     bench.req_ready_percent = 100;
@@ -2276,7 +2316,98 @@ module mbm_tb;
     drain(3000);
     bench.release_percent   = 0;
     bench.release_delay_max = 0;
-    check_forward_waits(port, first, from);
+    if (refuse) begin
+      set_retry(3, 16);
+      stream_rate(port, first, from + 300, from + 1300);
+    end
+    check_head_waits(port, first, from);
+  endtask
+
+  // The port stores flits of `net` behind a stalled request channel, 20
+  // forwards or 24 requests, and 98 replies then enter it while its reply
+  // channel stalls for 20 cycles. With both channels ready, a reply is
+  // written and another read in every cycle, and each read of `net` must
+  // still win its bank in turn.
+  task automatic reply_stream_trial(int port, int net);
+    int unsigned first;
+    longint      from;
+    int          delay_max;
+
+    // Replies owed to held requests of the other ports
+    bench.hold_replies = 1;
+    for (int p = 0; p < PORTS; p++) begin
+      if (p != port)
+        stream(p, NET_REQ, 14, 100);
+    end
+    wait_held(14 * (PORTS - 1), 2000);
+    bench.hold_replies = 0;
+
+    // Flits behind the stalled request channel
+    first = model.created;
+    bench.req_ready_percent = 0;
+    bench.release_percent   = 100;
+    stream(port, net, (net == int'(NET_REQ)) ? SLOT_QUOTA : 20, 100);
+    for (int i = 0; i < 600 && (bench.generate_left[port][net] != 0
+                                || bench.pending[bench.lane(port, net)].size() != 0); i++)
+      next_cycle();
+
+    // Reply backlog in the store, then both channels ready
+    delay_max               = bench.reply_delay_max;
+    bench.rsp_ready_percent = 0;
+    bench.reply_port        = port;
+    bench.reply_delay_max   = 0;
+    bench.release_held(rng, 14 * (PORTS - 1), 0, cycle);
+    wait_cycles(20);
+    bench.rsp_ready_percent = 100;
+    from = cycle;
+    bench.req_ready_percent = 100;
+    drain(3000);
+    bench.reply_port      = -1;
+    bench.reply_delay_max = delay_max;
+    bench.release_percent = 0;
+    check_head_waits(port, first, from, net);
+  endtask
+
+  // The port stores 96 replies and uses its forward credits while both
+  // dispatch channels stall. Once they are ready, its partner sends a forward
+  // in every cycle, so a forward is written and another read in every cycle,
+  // and each reply read must still win its bank in turn.
+  task automatic forward_stream_trial(int port);
+    int unsigned first;
+    longint      from;
+    int          delay_max;
+
+    // Replies owed to held requests of every port
+    bench.hold_replies = 1;
+    for (int p = 0; p < PORTS; p++)
+      stream(p, NET_REQ, 12, 100);
+    wait_held(12 * PORTS, 2000);
+    bench.hold_replies = 0;
+
+    // Replies and forwards stored behind both stalled channels
+    first                   = model.created;
+    delay_max               = bench.reply_delay_max;
+    bench.req_ready_percent = 0;
+    bench.rsp_ready_percent = 0;
+    bench.reply_port        = port;
+    bench.reply_delay_max   = 0;
+    bench.release_held(rng, 12 * PORTS, 0, cycle);
+    stream(port, NET_FWD, 1000000, 100);
+    for (int i = 0; i < 1000 && (bench.reply_jobs.size() != 0 || model.credits[port][NET_FWD] != 0
+                                 || bench.pending[bench.lane(port, NET_RSP)].size() != 0); i++)
+      next_cycle();
+    wait_cycles(20);
+
+    // Forwards stream through the store while the replies wait
+    from = cycle;
+    bench.req_ready_percent = 100;
+    bench.rsp_ready_percent = 100;
+    wait_cycles(400);
+    bench.stop_generation();
+    drain(3000);
+    bench.reply_port      = -1;
+    bench.reply_delay_max = delay_max;
+    check_head_waits(port, first, from, NET_RSP);
   endtask
 
   task automatic run_forward_wait();
@@ -2286,6 +2417,16 @@ module mbm_tb;
     forward_wait_trial(1, 17, 9, 0);
     forward_wait_trial(1, 17, 8, 1);
     forward_wait_trial(1, 17, 9, 1);
+    forward_wait_trial(1, 17, 6, 0, 1);
+    forward_wait_trial(0, 17, 6, 0, 1);
+
+    // The partition-level mutants are placed in port 0
+    reply_stream_trial(0, NET_FWD);
+    reply_stream_trial(7, NET_FWD);
+    reply_stream_trial(0, NET_REQ);
+    reply_stream_trial(7, NET_REQ);
+    forward_stream_trial(0);
+    forward_stream_trial(7);
     check_idle(32'h0);
   endtask
 
