@@ -23,7 +23,10 @@ module mbm_tb;
   localparam int  SLOT_RETURN_LIMIT  = 6;
   localparam int  GRANT_TO_DISPATCH  = 2;
   localparam int  WATCHDOG_CYCLES    = 150000;
-  localparam int  OVERRUN_WINDOW     = 60000;
+  // The credit overrun checks run while the partners wait this long for
+  // link_rx_ready. Their APB accesses take a fixed time, so the window is
+  // set in ns and counted in cycles of the run's core clock.
+  localparam real OVERRUN_WINDOW_NS  = 66660.0;
   localparam int  FULL_BACKOFF       = 226;
 
   // A queue head waits for at most the 15 older heads of the request channel
@@ -1709,8 +1712,10 @@ module mbm_tb;
     longint      opened;
     longint      start;
     int          period;
+    int          window;
+    window = int'(OVERRUN_WINDOW_NS / period_ns);
     for (int p = 0; p < PORTS; p++)
-      bench.ready_delay[p] = OVERRUN_WINDOW;
+      bench.ready_delay[p] = window;
     core_reset(20);
     opened = cycle;
     wait_cycles(60);
@@ -1748,7 +1753,7 @@ module mbm_tb;
     send_dropped(7, NET_REQ);
     apb_reset_pulse();
     status_check();
-    if (cycle - opened >= OVERRUN_WINDOW)
+    if (cycle - opened >= window)
       model.error($sformatf("cycle %0d: credit overrun checks ran past link_rx_ready", cycle));
     for (int p = 0; p < PORTS; p++)
       bench.ready_delay[p] = 0;
