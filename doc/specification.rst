@@ -1248,8 +1248,8 @@ Target                                     Limit
 =========================================  ==============================
 Reach, ``mbm_port``                        <= 30 um
 Reach, ``mbm_top`` (both revisions)        <= 40 um
-Clusters, ``mbm_port``                     10, or fewer with the figure
-                                           that limits them
+Clusters, ``mbm_port``                     12, or fewer with the figure
+                                           that limits them (section 11.4)
 Spine clusters, ``mbm_top``                >= 24
 Link field and clock root clusters         8 and 1
 Spare cells of the top                     >= 1% of its synthesized cells

@@ -23,7 +23,7 @@ LEVELS = {
     "mbm_top":       {"design": "mbm_top",  "reach": 40.0, "top": True,  "base": None},
     "mbm_top_revb":  {"design": "mbm_top",  "reach": 40.0, "top": True,  "base": "mbm_top"},
 }
-PORT_CLUSTERS_MAX = 10
+PORT_CLUSTERS_MAX = 12
 TOP_SPINE_MIN = 24
 TOP_LINK_FIELDS = 8
 TOP_CLOCK_ROOTS = 1
