@@ -2,128 +2,128 @@ name,figure,value
 mbm_port,bench_dispatch_flits_per_cycle,2
 mbm_port,bench_empty_queue_latency_cycles,5
 mbm_port,bench_reply_slot_return_cycles,3
-mbm_port,cell_area_um2,3444.04
+mbm_port,cell_area_um2,3476.05
 mbm_port,core_area_um2,11512.4
 mbm_port,die_area_um2,12515.5
 mbm_port,excepted_endpoints,24
 mbm_port,exceptions,7
-mbm_port,hold_slack_ns,0.0151
+mbm_port,hold_slack_ns,0.015031
 mbm_port,max_delays_ns,1.771
 mbm_port,period_ns,1.111
-mbm_port,power_mw,29.6311
-mbm_port,setup_slack_ns,0.014033
+mbm_port,power_mw,29.6673
+mbm_port,setup_slack_ns,0.013659
 mbm_port,synth_cells,17167
-mbm_port,timed_endpoints,22284
-mbm_port,wire_length_um,187588
+mbm_port,timed_endpoints,22292
+mbm_port,wire_length_um,188036
 mbm_port_1ghz,bench_dispatch_flits_per_cycle,2
 mbm_port_1ghz,bench_empty_queue_latency_cycles,5
 mbm_port_1ghz,bench_reply_slot_return_cycles,3
-mbm_port_1ghz,cell_area_um2,3560.41
+mbm_port_1ghz,cell_area_um2,3550
 mbm_port_1ghz,core_area_um2,11512.4
 mbm_port_1ghz,die_area_um2,12515.5
 mbm_port_1ghz,excepted_endpoints,24
 mbm_port_1ghz,exceptions,7
-mbm_port_1ghz,hold_slack_ns,0.019079
+mbm_port_1ghz,hold_slack_ns,0.019534
 mbm_port_1ghz,max_delays_ns,1.66
 mbm_port_1ghz,period_ns,1
-mbm_port_1ghz,power_mw,32.8108
-mbm_port_1ghz,setup_slack_ns,0.013898
+mbm_port_1ghz,power_mw,32.8452
+mbm_port_1ghz,setup_slack_ns,0.023772
 mbm_port_1ghz,synth_cells,18085
-mbm_port_1ghz,timed_endpoints,22284
-mbm_port_1ghz,wire_length_um,183116
+mbm_port_1ghz,timed_endpoints,22292
+mbm_port_1ghz,wire_length_um,182982
 mbm_port_1ghz_revb,bench_dispatch_flits_per_cycle,2
 mbm_port_1ghz_revb,bench_empty_queue_latency_cycles,5
 mbm_port_1ghz_revb,bench_reply_slot_return_cycles,3
-mbm_port_1ghz_revb,cell_area_um2,3560.41
+mbm_port_1ghz_revb,cell_area_um2,3550
 mbm_port_1ghz_revb,core_area_um2,11512.4
 mbm_port_1ghz_revb,die_area_um2,12515.5
 mbm_port_1ghz_revb,excepted_endpoints,24
 mbm_port_1ghz_revb,exceptions,7
-mbm_port_1ghz_revb,hold_slack_ns,0.019079
+mbm_port_1ghz_revb,hold_slack_ns,0.019534
 mbm_port_1ghz_revb,max_delays_ns,1.66
 mbm_port_1ghz_revb,period_ns,1
-mbm_port_1ghz_revb,power_mw,32.8108
-mbm_port_1ghz_revb,setup_slack_ns,0.013898
+mbm_port_1ghz_revb,power_mw,32.8452
+mbm_port_1ghz_revb,setup_slack_ns,0.023772
 mbm_port_1ghz_revb,synth_cells,18085
-mbm_port_1ghz_revb,timed_endpoints,22284
-mbm_port_1ghz_revb,wire_length_um,183116
+mbm_port_1ghz_revb,timed_endpoints,22292
+mbm_port_1ghz_revb,wire_length_um,182982
 mbm_port_revb,bench_dispatch_flits_per_cycle,2
 mbm_port_revb,bench_empty_queue_latency_cycles,5
 mbm_port_revb,bench_reply_slot_return_cycles,3
-mbm_port_revb,cell_area_um2,3444.04
+mbm_port_revb,cell_area_um2,3476.05
 mbm_port_revb,core_area_um2,11512.4
 mbm_port_revb,die_area_um2,12515.5
 mbm_port_revb,excepted_endpoints,24
 mbm_port_revb,exceptions,7
-mbm_port_revb,hold_slack_ns,0.0151
+mbm_port_revb,hold_slack_ns,0.015031
 mbm_port_revb,max_delays_ns,1.771
 mbm_port_revb,period_ns,1.111
-mbm_port_revb,power_mw,29.6311
-mbm_port_revb,setup_slack_ns,0.014033
+mbm_port_revb,power_mw,29.6673
+mbm_port_revb,setup_slack_ns,0.013659
 mbm_port_revb,synth_cells,17167
-mbm_port_revb,timed_endpoints,22284
-mbm_port_revb,wire_length_um,187588
+mbm_port_revb,timed_endpoints,22292
+mbm_port_revb,wire_length_um,188036
 mbm_top,bench_dispatch_flits_per_cycle,2
 mbm_top,bench_empty_queue_latency_cycles,5
 mbm_top,bench_reply_slot_return_cycles,3
-mbm_top,cell_area_um2,5134.54
+mbm_top,cell_area_um2,5522.64
 mbm_top,core_area_um2,143055
 mbm_top,die_area_um2,144958
 mbm_top,excepted_endpoints,1736
 mbm_top,exceptions,8
-mbm_top,hold_slack_ns,0.006214
+mbm_top,hold_slack_ns,0.009081
 mbm_top,max_delays_ns,1.111
 mbm_top,period_ns,1.111
-mbm_top,power_mw,248.391
-mbm_top,setup_slack_ns,0.011333
-mbm_top,synth_cells,17965
-mbm_top,timed_endpoints,33064
-mbm_top,wire_length_um,861223
+mbm_top,power_mw,248.853
+mbm_top,setup_slack_ns,0.001494
+mbm_top,synth_cells,17877
+mbm_top,timed_endpoints,33068
+mbm_top,wire_length_um,856218
 mbm_top_1ghz,bench_dispatch_flits_per_cycle,2
 mbm_top_1ghz,bench_empty_queue_latency_cycles,5
 mbm_top_1ghz,bench_reply_slot_return_cycles,3
-mbm_top_1ghz,cell_area_um2,5281.12
+mbm_top_1ghz,cell_area_um2,5555.93
 mbm_top_1ghz,core_area_um2,143055
 mbm_top_1ghz,die_area_um2,144958
 mbm_top_1ghz,excepted_endpoints,1736
 mbm_top_1ghz,exceptions,8
-mbm_top_1ghz,hold_slack_ns,0.010132
+mbm_top_1ghz,hold_slack_ns,0.010853
 mbm_top_1ghz,max_delays_ns,1
 mbm_top_1ghz,period_ns,1
-mbm_top_1ghz,power_mw,275.676
-mbm_top_1ghz,setup_slack_ns,-0.035702
-mbm_top_1ghz,synth_cells,18014
+mbm_top_1ghz,power_mw,276.693
+mbm_top_1ghz,setup_slack_ns,0.054367
+mbm_top_1ghz,synth_cells,18296
 mbm_top_1ghz,timed_endpoints,33064
-mbm_top_1ghz,wire_length_um,844859
+mbm_top_1ghz,wire_length_um,843386
 mbm_top_1ghz_revb,bench_dispatch_flits_per_cycle,2
 mbm_top_1ghz_revb,bench_empty_queue_latency_cycles,5
 mbm_top_1ghz_revb,bench_reply_slot_return_cycles,3
-mbm_top_1ghz_revb,cell_area_um2,5351.81
+mbm_top_1ghz_revb,cell_area_um2,5627.24
 mbm_top_1ghz_revb,core_area_um2,143055
 mbm_top_1ghz_revb,die_area_um2,144958
 mbm_top_1ghz_revb,excepted_endpoints,1736
 mbm_top_1ghz_revb,exceptions,8
-mbm_top_1ghz_revb,hold_slack_ns,0.009845
+mbm_top_1ghz_revb,hold_slack_ns,0.010468
 mbm_top_1ghz_revb,max_delays_ns,1
 mbm_top_1ghz_revb,period_ns,1
-mbm_top_1ghz_revb,power_mw,276.158
-mbm_top_1ghz_revb,setup_slack_ns,-0.011851
-mbm_top_1ghz_revb,synth_cells,18014
+mbm_top_1ghz_revb,power_mw,277.192
+mbm_top_1ghz_revb,setup_slack_ns,0.029783
+mbm_top_1ghz_revb,synth_cells,18296
 mbm_top_1ghz_revb,timed_endpoints,33064
-mbm_top_1ghz_revb,wire_length_um,910139
+mbm_top_1ghz_revb,wire_length_um,912715
 mbm_top_revb,bench_dispatch_flits_per_cycle,2
 mbm_top_revb,bench_empty_queue_latency_cycles,5
 mbm_top_revb,bench_reply_slot_return_cycles,3
-mbm_top_revb,cell_area_um2,5210.82
+mbm_top_revb,cell_area_um2,5610.98
 mbm_top_revb,core_area_um2,143055
 mbm_top_revb,die_area_um2,144958
 mbm_top_revb,excepted_endpoints,1736
 mbm_top_revb,exceptions,8
-mbm_top_revb,hold_slack_ns,0.006231
+mbm_top_revb,hold_slack_ns,0.00908
 mbm_top_revb,max_delays_ns,1.111
 mbm_top_revb,period_ns,1.111
-mbm_top_revb,power_mw,248.891
-mbm_top_revb,setup_slack_ns,0.028372
-mbm_top_revb,synth_cells,17965
-mbm_top_revb,timed_endpoints,33064
-mbm_top_revb,wire_length_um,928032
+mbm_top_revb,power_mw,249.371
+mbm_top_revb,setup_slack_ns,0.030988
+mbm_top_revb,synth_cells,17877
+mbm_top_revb,timed_endpoints,33068
+mbm_top_revb,wire_length_um,921335
