@@ -1439,11 +1439,14 @@ flat timing reads the inputs' hold as the top does.
 
 The margins' spare clusters lie 80 um and more from the spine, and the
 leaf trees reach some of their flops over long branches. After detailed
-routing, a spare flop whose clock arrives outside the span of the top's
-logic registers on extracted wires moves to the leaf net of a register
-within 20 um whose arrival lies nearer their mean, and a flop still early
-gets a buffer ahead of it; no logic register and no tree cell above the
-leaves is changed. The top's spare clusters are aimed at samples of the
+routing, at both grades, a spare flop whose clock arrives outside the
+span of the top's logic registers on extracted wires moves to the leaf
+net of a register within 20 um whose arrival lies nearer their mean, and
+a flop still early gets a buffer ahead of it. A logic register more than
+40 ps from that mean is left out of the span and moved in the same way.
+At 900 MHz this took five ``u_spill.failed`` flops from 498.9 to
+413.3 ps, which the tree had reached through a branch to the south
+edge's spares and back. No tree cell above the leaves is changed. The top's spare clusters are aimed at samples of the
 whole spine besides the cells of the first placement, so that the repair
 buffers that come later lie within the 40 um reach.
 

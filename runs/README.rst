@@ -107,6 +107,15 @@ Mend, top A            mbm_top     Signed off   +11.3       0.0          +6.2   
 Mend, top B            mbm_top     Signed off   +28.4       0.0          +6.2         --     5,211       37,571   rtl_mends
 Mend, 1 GHz port       mbm_port    Sign-off     +13.9       0.0          +19.1        0      3,560       25,342   rtl_mends
 Mend, 1 GHz top A      mbm_top     Sign-off     -35.7       -35.7        +10.1        --     5,281       38,882   rtl_mends
+Band, first top        mbm_top     Routed       +8.6        0.0          +33.3        --     --          --       band_reach_skew
+Band, port             mbm_port    Signed off   +13.7       0.0          +15.0        0      3,476       22,810   band_reach_skew
+Band, top A            mbm_top     Signed off   +1.5        0.0          +9.1         --     5,523       40,747   band_reach_skew
+Band, top B            mbm_top     Signed off   +31.0       0.0          +9.1         --     5,611       41,257   band_reach_skew
+Band, flat A           whole       Sign-off     +1.6        0.0          +7.3         --     --          223,227  band_reach_skew
+Band, 1 GHz port       mbm_port    Signed off   +23.8       0.0          +19.5        0      3,550       25,153   band_reach_skew
+Band, 1 GHz top A      mbm_top     Signed off   +54.4       0.0          +10.9        --     5,556       38,924   band_reach_skew
+Band, 1 GHz top B      mbm_top     Signed off   +29.8       0.0          +10.5        --     5,627       39,410   band_reach_skew
+Band, 1 GHz flat A     whole       Sign-off     +53.0       0.0          +10.9        --     --          240,148  band_reach_skew
 =====================  ==========  ===========  ==========  ===========  ===========  =====  ==========  =======  ======================
 
 Routed DRC counts were 0 in every routed run of both levels. The overflow
@@ -157,3 +166,10 @@ partitions' GDS is written anew with each build. The two power rows were
 therefore written last by runs of ``--only levels,power`` in the release
 run's own build, after its partitions' whole runs, and equal the release
 run's figures (275.12 and 275.64 mW).
+
+The rows of all eight configurations were written again by whole runs
+with ``--record`` on the layouts of ``runs/band_reach_skew.rst``, each
+top after its partitions' whole runs, so every top's power row counts its
+eight partitions. The bench figures of ``mbm_top_revb`` were renewed by a
+run of ``--only bench,coverage,mutants,gatesim`` with the testbench of
+commit c99f8fc.
