@@ -565,9 +565,9 @@ with the same connections as revision A's for the same reason.
 ----------------
 
 Release 1.4 adds a 1 GHz speed grade of both revisions beside the
-900 MHz grade of release 1.3. It is the 1.3 RTL implemented again from
-synthesis at a 1.000 ns ``clk`` in ``func``. The pins, partition outline,
-die, SRAMs, port budgets in ps, modes and every other rule of the
+900 MHz grade. Both grades are built from the same RTL, and the 1 GHz
+grade is laid out at a 1.000 ns ``clk`` in ``func``. The pins, partition
+outline, die, SRAMs, port budgets in ps, modes and every other rule of the
 specification are those of the 900 MHz grade, and each SRAM is taken at
 3.33 mW. The levels are listed below.
 

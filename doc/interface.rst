@@ -428,7 +428,8 @@ the attributes of section 1.3. A refill is one read of one beat, and
 order, and those of different rings interleave freely. The order of the
 address and data of one write is free. Because all IDs are 0, the memory
 returns the responses in issue order. A response with a non-zero ID, or a
-read beat with ``axi_rlast`` at 0, sets ``STATUS.AXI_PROTOCOL_ERROR``.
+read beat with ``axi_rlast`` at 0, sets ``STATUS.AXI_PROTOCOL_ERROR``. A
+response with no transaction outstanding sets it too.
 
 A spilled request counts as written only when its write response is OKAY.
 An entry is read only after its write response has arrived, and it is
@@ -795,8 +796,8 @@ write always comes before the SKIP beat of its entry.
 
 Each beat uses one of the ``REFILL_DEPTH`` = 4 refill credits that the top
 holds for each port. The port pulses ``refill_credit`` when the place of
-the beat is free again, which is at the commit of a DATA request, when a
-NAK has left for the egress buffer, and when a SKIP or DROP is done.
+the beat is free again, which is at the commit of a DATA request, when
+its NAK is sent on ``link<p>_tx``, and when a SKIP or DROP is done.
 
 12.6 Slots, configuration and status
 ------------------------------------

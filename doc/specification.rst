@@ -1393,11 +1393,10 @@ applied and judged is given in the MBM Integration Notes, section 7.
 13 1 GHz Speed Grade
 ====================
 
-Release 1.4 adds a faster part for the same socket: the release 1.3 RTL,
-with ``LOOKAHEAD_DEPTH`` 6, implemented again from synthesis with ``clk``
-at 1.000 ns in ``func``, in both revisions. The 900 MHz grade of release
-1.3 stays as released. The levels, folders and budgets of the grade are
-given in the MBM Integration Notes, section 8.
+Release 1.4 adds a faster part for the same socket, laid out in both
+revisions with ``clk`` at 1.000 ns in ``func``. Both grades are built from
+the same RTL, with ``LOOKAHEAD_DEPTH`` 6. The levels, folders and budgets
+of the grade are given in the MBM Integration Notes, section 8.
 
 13.1 Targets
 ------------
