@@ -6,6 +6,7 @@
     "rtl/mbm_clock_gate.sv",
     "rtl/mbm_sync.sv",
     "rtl/mbm_reset_sync.sv",
+    "rtl/mbm_reset_gate.sv",
     "rtl/mbm_ingress.sv",
     "rtl/mbm_queue_store.sv",
     "rtl/mbm_lookahead.sv",

@@ -36,6 +36,7 @@
     "files": [
       "rtl/mbm_sync.sv",
       "rtl/mbm_reset_sync.sv",
+      "rtl/mbm_reset_gate.sv",
       "rtl/mbm_arbiter.sv",
       "rtl/mbm_crossbar.sv",
       "rtl/mbm_spill.sv",

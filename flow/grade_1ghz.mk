@@ -21,7 +21,7 @@ GRADE_PORT_RTL := $(addprefix $(GRADE_ROOT)/rtl/, \
                     mbm_ingress.sv mbm_queue_store.sv mbm_lookahead.sv mbm_backoff.sv \
                     mbm_egress.sv mbm_port.sv)
 GRADE_TOP_RTL  := $(addprefix $(GRADE_ROOT)/rtl/, \
-                    mbm_pkg.sv mbm_clock_gate.sv mbm_sync.sv mbm_reset_sync.sv \
+                    mbm_pkg.sv mbm_clock_gate.sv mbm_sync.sv mbm_reset_sync.sv mbm_reset_gate.sv \
                     mbm_arbiter.sv mbm_crossbar.sv mbm_spill.sv mbm_apb_regs.sv \
                     mbm_port.sv mbm_top.sv)
 

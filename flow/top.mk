@@ -24,7 +24,7 @@ TOP_PORT_GDS  ?= $(TOP_ROOT)/build/mbm_port/results/6_final.gds
 
 # Sources of the layout. The partition's RTL is read for its ports alone.
 TOP_RTL    ?= $(addprefix $(TOP_ROOT)/rtl/, \
-                mbm_pkg.sv mbm_clock_gate.sv mbm_sync.sv mbm_reset_sync.sv \
+                mbm_pkg.sv mbm_clock_gate.sv mbm_sync.sv mbm_reset_sync.sv mbm_reset_gate.sv \
                 mbm_arbiter.sv mbm_crossbar.sv mbm_spill.sv mbm_apb_regs.sv \
                 mbm_port.sv mbm_top.sv)
 

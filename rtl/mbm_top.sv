@@ -166,9 +166,41 @@ module mbm_top
     regs_rst     <= core_reset_root;
   end
 
-  // The core reset reaches the output flops two clk edges after rst_n
-  // falls, so rst_n itself holds the valid and ready outputs low from the
-  // moment it falls. The partitions do the same for the link outputs.
+  // Output hold
+  // The unit stages clear the output flops two edges after the root stage
+  // rises, and rst_n may rise before then. The valid, ready and credit
+  // outputs of the top and the partitions are therefore held low by rst_n
+  // through a gate beside each load, by the synchronizer's output from its
+  // asynchronous clear, and by the root stage until the edge after the
+  // release. Each register changes while another input closes the gate,
+  // so the constraints give its paths to the outputs two cycles. The root
+  // stage rises while the synchronizer's output is low, and falls while
+  // the output flops are cleared, as the assertions below check. The
+  // synchronizer releases while the root stage is high, by construction.
+  localparam int HELD_OUTPUTS = 7;
+
+  logic                    reset_done;
+  logic [PORTS-1:0]        port_enable;
+  logic [HELD_OUTPUTS-1:0] output_enable;
+
+  assign reset_done = core_reset_n && !core_reset_root;
+
+  for (genvar port = 0; port < PORTS; port++) begin : g_port_gate
+    mbm_reset_gate u_gate (
+      .rst_n      (rst_n),
+      .reset_done (reset_done),
+      .enable     (port_enable[port])
+    );
+  end
+
+  for (genvar output_index = 0; output_index < HELD_OUTPUTS; output_index++) begin : g_output_gate
+    mbm_reset_gate u_gate (
+      .rst_n      (rst_n),
+      .reset_done (reset_done),
+      .enable     (output_enable[output_index])
+    );
+  end
+
   logic dispatch_req_valid_flop;
   logic dispatch_rsp_valid_flop;
   logic axi_awvalid_flop;
@@ -177,13 +209,26 @@ module mbm_top
   logic axi_arvalid_flop;
   logic axi_rready_flop;
 
-  assign dispatch_req_valid = dispatch_req_valid_flop && rst_n;
-  assign dispatch_rsp_valid = dispatch_rsp_valid_flop && rst_n;
-  assign axi_awvalid        = axi_awvalid_flop && rst_n;
-  assign axi_wvalid         = axi_wvalid_flop && rst_n;
-  assign axi_bready         = axi_bready_flop && rst_n;
-  assign axi_arvalid        = axi_arvalid_flop && rst_n;
-  assign axi_rready         = axi_rready_flop && rst_n;
+  assign dispatch_req_valid = dispatch_req_valid_flop && output_enable[0];
+  assign dispatch_rsp_valid = dispatch_rsp_valid_flop && output_enable[1];
+  assign axi_awvalid        = axi_awvalid_flop && output_enable[2];
+  assign axi_wvalid         = axi_wvalid_flop && output_enable[3];
+  assign axi_bready         = axi_bready_flop && output_enable[4];
+  assign axi_arvalid        = axi_arvalid_flop && output_enable[5];
+  assign axi_rready         = axi_rready_flop && output_enable[6];
+
+  // Output hold checks
+  // Both the root stage and the synchronizer's output are high only after
+  // a cycle with the root stage high, so every unit stage is then set,
+  // and the root stage is low with a unit stage high only in the cycle
+  // after it falls.
+  always_ff @(posedge clk) begin
+    if (!test_mode && core_reset_root && core_reset_n)
+      assert (&port_rst && &column_rst && arbiter_rst && crossbar_rst && spill_rst && regs_rst);
+    if (!test_mode && !core_reset_root && crossbar_rst && spill_rst)
+      assert (!(dispatch_req_valid_flop || dispatch_rsp_valid_flop || axi_awvalid_flop ||
+                axi_wvalid_flop || axi_bready_flop || axi_arvalid_flop || axi_rready_flop));
+  end
 
   mbm_reset_sync u_apb_reset_sync (
     .clk       (pclk),
@@ -250,7 +295,7 @@ module mbm_top
   mbm_port u_port0 (
     .clk                 (clk),
     .rst                 (port_rst[0]),
-    .rst_n               (rst_n),
+    .rst_n               (port_enable[0]),
     .scan_en             (scan_en),
     .test_mode           (test_mode),
     .scan_in             (scan_in[3:0]),
@@ -299,7 +344,7 @@ module mbm_top
   mbm_port u_port1 (
     .clk                 (clk),
     .rst                 (port_rst[1]),
-    .rst_n               (rst_n),
+    .rst_n               (port_enable[1]),
     .scan_en             (scan_en),
     .test_mode           (test_mode),
     .scan_in             (scan_in[7:4]),
@@ -348,7 +393,7 @@ module mbm_top
   mbm_port u_port2 (
     .clk                 (clk),
     .rst                 (port_rst[2]),
-    .rst_n               (rst_n),
+    .rst_n               (port_enable[2]),
     .scan_en             (scan_en),
     .test_mode           (test_mode),
     .scan_in             (scan_in[11:8]),
@@ -397,7 +442,7 @@ module mbm_top
   mbm_port u_port3 (
     .clk                 (clk),
     .rst                 (port_rst[3]),
-    .rst_n               (rst_n),
+    .rst_n               (port_enable[3]),
     .scan_en             (scan_en),
     .test_mode           (test_mode),
     .scan_in             (scan_in[15:12]),
@@ -446,7 +491,7 @@ module mbm_top
   mbm_port u_port4 (
     .clk                 (clk),
     .rst                 (port_rst[4]),
-    .rst_n               (rst_n),
+    .rst_n               (port_enable[4]),
     .scan_en             (scan_en),
     .test_mode           (test_mode),
     .scan_in             (scan_in[19:16]),
@@ -495,7 +540,7 @@ module mbm_top
   mbm_port u_port5 (
     .clk                 (clk),
     .rst                 (port_rst[5]),
-    .rst_n               (rst_n),
+    .rst_n               (port_enable[5]),
     .scan_en             (scan_en),
     .test_mode           (test_mode),
     .scan_in             (scan_in[23:20]),
@@ -544,7 +589,7 @@ module mbm_top
   mbm_port u_port6 (
     .clk                 (clk),
     .rst                 (port_rst[6]),
-    .rst_n               (rst_n),
+    .rst_n               (port_enable[6]),
     .scan_en             (scan_en),
     .test_mode           (test_mode),
     .scan_in             (scan_in[27:24]),
@@ -593,7 +638,7 @@ module mbm_top
   mbm_port u_port7 (
     .clk                 (clk),
     .rst                 (port_rst[7]),
-    .rst_n               (rst_n),
+    .rst_n               (port_enable[7]),
     .scan_en             (scan_en),
     .test_mode           (test_mode),
     .scan_in             (scan_in[31:28]),

@@ -187,3 +187,28 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set reset_inputs [get_ports {rst_n presetn}]
 set_max_delay $crossing_bound -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
+
+# Output hold
+# The valid, ready and credit outputs of the top and the partitions pass
+# through one gate each (mbm_reset_gate), whose other input is the AND of
+# the core reset synchronizer's output and the inverted root stage. rst_n
+# is bounded above. A change of either register reaches the outputs
+# through a gate that another input holds closed for the cycle that
+# follows it (the root stage rises while the synchronizer's output is low,
+# the synchronizer releases while the root stage is high, and the root
+# stage falls while the unit stages hold every output flop cleared), so
+# the paths through the gates' second inputs have two cycles in func mode
+# and keep their hold check at the launching edge. Assertions in the RTL
+# check the conditions at every clk edge of the bench. The gates' pins
+# name the paths, because the layout flow builds the flops again as scan
+# flops. In shift mode the root stage is in a scan chain and the paths
+# keep one cycle.
+if {$mbm_mode eq "func"} {
+  set release_pins [get_pins {g_*_gate*/B}]
+  set held_outputs [get_ports {dispatch_req_valid dispatch_rsp_valid axi_awvalid axi_wvalid
+                               axi_bready axi_arvalid axi_rready link*_tx_valid link*_rx_credit[*]}]
+  # Two cycles for setup: the gate is closed in the first cycle
+  set_multicycle_path 2 -setup -from [get_clocks clk] -through $release_pins -to $held_outputs
+  # Hold stays at the launching edge
+  set_multicycle_path 1 -hold  -from [get_clocks clk] -through $release_pins -to $held_outputs
+}
