@@ -413,20 +413,21 @@ ends is therefore the AND of its flop and an enable:
 outputs at the top, and ``link_tx_valid`` and ``link_rx_credit`` in each
 partition, which takes its enable on the ``rst_n`` pin of its spine edge
 beside ``rst``. Each enable is the AND of ``rst_n`` and a signal that is 1
-once the reset has run its course, the synchronizer's output with the root
-stage inverted. It is 0 from the fall of ``rst_n`` whatever the length of
-the pulse, and rises with the fall of the root stage, at an edge that
-clears every output flop. Each load has its own AND gate (``mbm_reset_gate``,
-a kit cell) placed beside it.
+once the reset has run its course: the synchronizer's second stage, taken
+without the test bypass, with the root stage inverted. It is 0 from the
+fall of ``rst_n`` whatever the length of the pulse, and rises with the
+fall of the root stage, at an edge that clears every output flop. Each
+load has its own AND gate (``mbm_reset_gate``, a kit cell) placed beside
+it.
 
 The path from ``rst_n`` through these gates has no register and is bounded
-to one core period, as an asynchronous input. The paths from the
-synchronizer's output and the root stage to the outputs have two cycles,
+to one core period, as an asynchronous input. The paths from the second
+stage and the root stage to the outputs have two cycles in ``func``,
 because each of them changes while another input of the gate holds it
-closed: the root stage rises while the synchronizer's output is 0, the
-synchronizer releases while the root stage is 1, and the root stage falls
-while the output flops are cleared. Assertions in ``mbm_top`` check the
-first and third conditions at every edge of every bench run.
+closed. The root stage rises while the second stage is 0, the second
+stage releases while the root stage is 1, and the root stage falls while
+the output flops are cleared. Assertions in ``mbm_top`` check the first
+and third conditions at every edge of every bench run.
 
 A core reset alone empties all queues, rings and credit counts and the
 reply slot pool, and returns the registers to their defaults. APB accesses

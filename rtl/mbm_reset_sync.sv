@@ -6,7 +6,8 @@ module mbm_reset_sync (
   input  logic clk,
   input  logic rst_n_in,
   input  logic test_mode,
-  output logic rst_n_out
+  output logic rst_n_out,
+  output logic released
 );
 
   logic stage1;
@@ -25,5 +26,8 @@ module mbm_reset_sync (
 
   // The test bypass hands the reset pin straight to the core in scan modes
   assign rst_n_out = test_mode ? rst_n_in : stage2;
+
+  // Second stage without the bypass, for the output enables
+  assign released = stage2;
 
 endmodule

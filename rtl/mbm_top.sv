@@ -135,6 +135,7 @@ module mbm_top
   // ================================================================
 
   logic                  core_reset_n;
+  logic                  core_reset_released;
   logic                  core_reset_root;
   logic [PORTS-1:0]      port_rst;
   logic [COLUMNS-1:0]    column_rst;
@@ -149,7 +150,8 @@ module mbm_top
     .clk       (clk),
     .rst_n_in  (rst_n),
     .test_mode (test_mode),
-    .rst_n_out (core_reset_n)
+    .rst_n_out (core_reset_n),
+    .released  (core_reset_released)
   );
 
   // One stage at the root and one next to each unit and partition
@@ -170,24 +172,36 @@ module mbm_top
   // The unit stages clear the output flops two edges after the root stage
   // rises, and rst_n may rise before then. The valid, ready and credit
   // outputs of the top and the partitions are therefore held low by rst_n
-  // through a gate beside each load, by the synchronizer's output from its
-  // asynchronous clear, and by the root stage until the edge after the
-  // release. Each register changes while another input closes the gate,
-  // so the constraints give its paths to the outputs two cycles. The root
-  // stage rises while the synchronizer's output is low, and falls while
-  // the output flops are cleared, as the assertions below check. The
-  // synchronizer releases while the root stage is high, by construction.
+  // through a gate beside each load, by the synchronizer's second stage
+  // from its asynchronous clear, and by the root stage until the edge
+  // after the release. The second stage is taken without the test bypass,
+  // so that rst_n reaches the outputs through the gates alone. Each
+  // register changes while another input closes the gate, so the
+  // constraints give its paths to the outputs two cycles. The root stage
+  // rises while the second stage is low, and falls while the output flops
+  // are cleared, as the assertions below check. The second stage releases
+  // while the root stage is high, by construction.
   localparam int HELD_OUTPUTS = 7;
 
   logic                    reset_done;
   logic [PORTS-1:0]        port_enable;
   logic [HELD_OUTPUTS-1:0] output_enable;
 
-  assign reset_done = core_reset_n && !core_reset_root;
+  assign reset_done = core_reset_released && !core_reset_root;
+
+  // A buffer of its own drives the gates, so that their long net leaves
+  // the synchronizers' clear pins, whose net layout buffers more densely
+  // against crosstalk, to a short net at the pin.
+  logic rst_n_gates;
+
+  BUFx4_ASAP7_75t_R u_rst_n_buffer (
+    .A (rst_n),
+    .Y (rst_n_gates)
+  );
 
   for (genvar port = 0; port < PORTS; port++) begin : g_port_gate
     mbm_reset_gate u_gate (
-      .rst_n      (rst_n),
+      .rst_n      (rst_n_gates),
       .reset_done (reset_done),
       .enable     (port_enable[port])
     );
@@ -195,7 +209,7 @@ module mbm_top
 
   for (genvar output_index = 0; output_index < HELD_OUTPUTS; output_index++) begin : g_output_gate
     mbm_reset_gate u_gate (
-      .rst_n      (rst_n),
+      .rst_n      (rst_n_gates),
       .reset_done (reset_done),
       .enable     (output_enable[output_index])
     );
@@ -218,12 +232,12 @@ module mbm_top
   assign axi_rready         = axi_rready_flop && output_enable[6];
 
   // Output hold checks
-  // Both the root stage and the synchronizer's output are high only after
-  // a cycle with the root stage high, so every unit stage is then set,
-  // and the root stage is low with a unit stage high only in the cycle
-  // after it falls.
+  // The root stage and the second stage are both high only after a cycle
+  // with the root stage high, so every unit stage is then set, and the
+  // root stage is low with a unit stage high only in the cycle after it
+  // falls.
   always_ff @(posedge clk) begin
-    if (!test_mode && core_reset_root && core_reset_n)
+    if (!test_mode && core_reset_root && core_reset_released)
       assert (&port_rst && &column_rst && arbiter_rst && crossbar_rst && spill_rst && regs_rst);
     if (!test_mode && !core_reset_root && crossbar_rst && spill_rst)
       assert (!(dispatch_req_valid_flop || dispatch_rsp_valid_flop || axi_awvalid_flop ||
@@ -234,7 +248,8 @@ module mbm_top
     .clk       (pclk),
     .rst_n_in  (presetn),
     .test_mode (test_mode),
-    .rst_n_out (apb_reset_n)
+    .rst_n_out (apb_reset_n),
+    .released  ()
   );
 
   always_ff @(posedge pclk) begin

@@ -15,7 +15,7 @@ out=${DEPTH_BUILD:-build/bench/depth}
 RUNS=${RUNS:-"two_stream credit_pulse,reset_edges,full_request_block,full_forward,forward_wait"}
 
 rtl=$(ls rtl/*.sv | grep -v '^rtl/mbm_pkg.sv$')
-bench="tb/fakeram_256x64_model.sv tb/icg_model.sv tb/and2_model.sv model/mbm_ref_pkg.sv tb/mbm_bench_pkg.sv
+bench="tb/fakeram_256x64_model.sv tb/icg_model.sv tb/cell_models.sv model/mbm_ref_pkg.sv tb/mbm_bench_pkg.sv
        tb/mbm_link_partner.sv tb/mbm_engine_model.sv tb/mbm_axi_memory.sv tb/mbm_apb_master.sv tb/mbm_tb.sv"
 
 status=0

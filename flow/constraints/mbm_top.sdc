@@ -190,19 +190,19 @@ set_false_path -hold -from $reset_inputs
 
 # Output hold
 # The valid, ready and credit outputs of the top and the partitions pass
-# through one gate each (mbm_reset_gate), whose other input is the AND of
-# the core reset synchronizer's output and the inverted root stage. rst_n
-# is bounded above. A change of either register reaches the outputs
+# through one gate each (mbm_reset_gate), whose inputs are rst_n, bounded
+# above, and the AND of the core reset synchronizer's second stage and the
+# inverted root stage. A change of either register reaches the outputs
 # through a gate that another input holds closed for the cycle that
-# follows it (the root stage rises while the synchronizer's output is low,
-# the synchronizer releases while the root stage is high, and the root
-# stage falls while the unit stages hold every output flop cleared), so
-# the paths through the gates' second inputs have two cycles in func mode
-# and keep their hold check at the launching edge. Assertions in the RTL
-# check the conditions at every clk edge of the bench. The gates' pins
-# name the paths, because the layout flow builds the flops again as scan
-# flops. In shift mode the root stage is in a scan chain and the paths
-# keep one cycle.
+# follows it (the root stage rises while the second stage is low, the
+# second stage releases while the root stage is high, and the root stage
+# falls while the unit stages hold every output flop cleared), so the
+# paths through the gates' second inputs have two cycles in func mode and
+# keep their hold check at the launching edge. Assertions in the RTL check
+# the conditions at every clk edge of the bench. The gates' pins name the
+# paths, because the layout flow builds the flops again as scan flops. In
+# shift mode the root stage is in a scan chain and the paths keep one
+# cycle.
 if {$mbm_mode eq "func"} {
   set release_pins [get_pins {g_*_gate*/B}]
   set held_outputs [get_ports {dispatch_req_valid dispatch_rsp_valid axi_awvalid axi_wvalid

@@ -1,5 +1,5 @@
 // ------------------------------------------------------------------
-// and2_model.sv : behavioural ASAP7 AND gate for local runs
+// cell_models.sv : behavioural ASAP7 gate and buffer for local runs
 // ------------------------------------------------------------------
 
 module AND2x2_ASAP7_75t_R (
@@ -9,5 +9,14 @@ module AND2x2_ASAP7_75t_R (
 );
 
   assign Y = A & B;
+
+endmodule
+
+module BUFx4_ASAP7_75t_R (
+  output logic Y,
+  input  logic A
+);
+
+  assign Y = A;
 
 endmodule
