@@ -235,11 +235,12 @@ module mbm_top
   // The root stage and the second stage are both high only after a cycle
   // with the root stage high, so every unit stage is then set, and the
   // root stage is low with a unit stage high only in the cycle after it
-  // falls.
+  // falls. The checks skip cycles with rst_n low, in which the gates are
+  // closed anyway, and so also a random start before the reset has acted.
   always_ff @(posedge clk) begin
-    if (!test_mode && core_reset_root && core_reset_released)
+    if (!test_mode && rst_n && core_reset_root && core_reset_released)
       assert (&port_rst && &column_rst && arbiter_rst && crossbar_rst && spill_rst && regs_rst);
-    if (!test_mode && !core_reset_root && crossbar_rst && spill_rst)
+    if (!test_mode && rst_n && !core_reset_root && crossbar_rst && spill_rst)
       assert (!(dispatch_req_valid_flop || dispatch_rsp_valid_flop || axi_awvalid_flop ||
                 axi_wvalid_flop || axi_bready_flop || axi_arvalid_flop || axi_rready_flop));
   end
