@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# repair.tcl : revision B repair, then AXI4 input hold cells trimmed
+# repair.tcl : revision B repair, then AXI4 input paths trimmed and sized
 # ------------------------------------------------------------------
 
 # The 900 MHz revision B repair puts in the AXI4 repeaters, sizes the
@@ -64,6 +64,29 @@ set changed [resized_cells $block $start_sizes]
 legalize_changed $block $changed
 global_route -end_incremental
 puts "AXI4 inputs: [llength $ends] endpoints under $setup_target ps, $trimmed hold cells sized down"
+
+# AXI4 and dispatch inputs sized
+# Paths without hold cells can still miss with the south-edge wires, such
+# as axi_rvalid to the read data clock gate, whose early clock leaves it
+# the least time. So can the dispatch inputs, whose paths the dispatch
+# output sizing above loads: dispatch_req_block to the request count read
+# 3.6 ps short at sign-off where the flow had it met. Both are sized
+# against budgets tighter by the margin that extracted wires take from
+# the AXI4 inputs.
+set outside [at_mean_arrival clk]
+set dispatch_inputs [get_ports {dispatch_req_ready dispatch_req_block dispatch_rsp_ready dispatch_slot_release}]
+set start_sizes [cell_masters $block]
+global_route -start_incremental
+estimate_parasitics -global_routing
+set_input_delay {*}$outside -max [expr {500 + $setup_target}] $axi_inputs
+set_input_delay {*}$outside -max [expr {445 + $setup_target}] $dispatch_inputs
+repair_timing -setup -sequence size -few_cells -skip_last_gasp -copy_registers off
+set_input_delay {*}$outside -max 500 $axi_inputs
+set_input_delay {*}$outside -max 445 $dispatch_inputs
+set changed [resized_cells $block $start_sizes]
+legalize_changed $block $changed
+global_route -end_incremental
+puts "AXI4 and dispatch inputs: [llength $changed] cells resized"
 
 estimate_parasitics -global_routing
 port_slack $::env(REPORT) eco_3_trim
