@@ -66,7 +66,7 @@
       "+test=apb_reset",
       "+test=registers",
       "+test=random +seed=5",
-      "+test=credit_pulse,reset_edges,full_request_block,full_forward,forward_wait"
+      "+test=credit_pulse,reset_edges,full_request_block,full_forward,forward_wait,reset_pulse"
     ],
     "timescale": "1ns/1ps"
   },

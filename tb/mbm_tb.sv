@@ -420,6 +420,54 @@ module mbm_tb;
     end
   end
 
+  // Ports behind the two link entries of the reset outputs
+  function automatic string link_outputs_text();
+    string text;
+    text = "";
+    for (int p = 0; p < PORTS; p++) begin
+      if (link_tx_valid[p] !== 1'b0)
+        text = {text, $sformatf(" link%0d_tx_valid", p)};
+      if (link_rx_credit[p] !== 3'b000)
+        text = {text, $sformatf(" link%0d_rx_credit=%b", p, link_rx_credit[p])};
+    end
+    return text;
+  endfunction
+
+  // Outputs at rest after the rise of rst_n. Their enable rises with the
+  // fall of the root stage of the reset tree, which the release reaches
+  // through the two synchronizer stages (MBM Specification, section 5.2),
+  // so all of them are 0 at the first three edges after the rise.
+  // axi_bready and axi_rready may rise at any later edge, once the internal
+  // reset has ended. The others need traffic,
+  // which cannot start before link_rx_ready rises, so a run that holds it
+  // low for longer checks them over release_check_edges.
+  localparam int                       RELEASE_HOLD_EDGES = 3;
+  localparam logic [RESET_OUTPUTS-1:0] READY_OUTPUTS      = 9'h060;
+
+  int release_check_edges;
+  int release_edges;
+
+  initial begin
+    release_check_edges = 0;
+    release_edges       = 0;
+  end
+
+  always @(negedge rst_n)
+    release_edges = 0;
+
+  always @(posedge clk) begin
+    logic [RESET_OUTPUTS-1:0] active;
+    if (rst_n === 1'b1) begin
+      release_edges++;
+      active = reset_outputs_active();
+      if (release_edges > RELEASE_HOLD_EDGES)
+        active &= ~READY_OUTPUTS;
+      if (model != null && release_edges <= release_check_edges && active != '0)
+        model.error($sformatf("cycle %0d (%0.3f ns): %s not 0 at clk edge %0d after rst_n rose%s", cycle,
+                              $realtime, reset_output_text(active), release_edges, link_outputs_text()));
+    end
+  end
+
   // Cycle of the last slot release at the pins
   longint release_seen;
 
@@ -2085,6 +2133,183 @@ module mbm_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Core reset pulses of zero to two clk edges
+  // ------------------------------------------------------------------
+
+  localparam int PULSES = 10;
+
+  // Every request of the port spills, refusals on the other ports end as NAKs
+  task automatic reset_pulse_setup(int port);
+    set_retry(1, 4);
+    set_ring(port, 32'h000D_0000 + 32'h1000 * port, 16);
+    set_spill(1);
+    bench.block_sources[port] = 16'hFFFF;
+    bench.block_percent       = 5;
+  endtask
+
+  function automatic bit credit_pulse_out();
+    for (int p = 0; p < PORTS; p++) begin
+      if (link_rx_credit[p] !== 3'b000)
+        return 1;
+    end
+    return 0;
+  endfunction
+
+  // Every port must dispatch flits sent after the release again
+  function automatic void check_resumed(int pulse, longint released);
+    int dispatched [PORTS];
+    foreach (dispatched[p])
+      dispatched[p] = 0;
+    foreach (model.records[serial]) begin
+      if (model.records[serial].sent_cycle > released && model.records[serial].dispatched_cycle > released)
+        dispatched[model.records[serial].port]++;
+    end
+    foreach (dispatched[p]) begin
+      if (dispatched[p] == 0)
+        model.error($sformatf("cycle %0d: port %0d dispatched nothing after reset pulse %0d released in cycle %0d",
+                              cycle, p, pulse, released));
+    end
+  endfunction
+
+  // The engine stalls both channels, and rst_n falls `fall` periods after a
+  // rising edge of clk, in the first cycle from the 20th to the 60th of the
+  // stall in which both channels hold a flit, a credit pulse is out and
+  // spilled requests are in flight. It is low at exactly `edges` rising
+  // edges and rises `rise` periods after the last of them, or after the
+  // fall when `edges` is 0.
+  //
+  // The outputs are sampled 1 ps after the edge, where they hold until the
+  // next one, so that a fall early in the period can still be chosen.
+  task automatic reset_pulse(int pulse, int edges, real fall, real rise, output longint released);
+    logic [RESET_OUTPUTS-1:0] active;
+    int                       tries;
+    int                       first;
+    int                       stall;
+    bit                       found;
+    int                       in_use;
+    real                      fell_ns;
+    real                      rose_ns;
+
+    // Partners restart with link_rx_ready low for 20 to 40 cycles
+    for (int p = 0; p < PORTS; p++)
+      bench.ready_delay[p] = rng.range(40, 20);
+
+    // Requests accepted before the stall are held. Four of them get their
+    // replies as the stall begins, so that a reply waits on its channel, and
+    // then one is released in each stall cycle from ten cycles before the
+    // fall may come, so that request credit pulses go on while dispatch
+    // stalls. A stall that never finds its cycle ends, and another follows.
+    found = 0;
+    for (tries = 1; tries <= 3 && !found; tries++) begin
+      bench.req_ready_percent = 80;
+      bench.rsp_ready_percent = 80;
+      bench.hold_replies      = 1;
+      wait_cycles(40);
+      bench.hold_replies      = 0;
+      bench.req_ready_percent = 0;
+      bench.rsp_ready_percent = 0;
+      bench.release_held(rng, 4, 0, cycle);
+      first = rng.range(40, 20);
+      stall = 0;
+      while (stall < 60 && !found) begin
+        @(posedge clk);
+        #1ps;
+        stall++;
+        if (stall >= first - 10)
+          bench.release_held(rng, 1, 1, cycle);
+        found = stall >= first && dispatch_req_valid === 1'b1 && dispatch_rsp_valid === 1'b1
+                && credit_pulse_out() && model.rings_in_use() > 0;
+      end
+    end
+    if (!found)
+      model.error($sformatf("cycle %0d: pulse %0d found no cycle with both channels held, a credit pulse and a spill in flight",
+                            cycle, pulse));
+
+    // Fall, with the models and the reference reset with the core
+    #(period_ns * fall * 1ns - 1ps);
+    active  = reset_outputs_active();
+    in_use  = model.rings_in_use();
+    fell_ns = $realtime;
+    rst_n          = 1'b0;
+    bench.in_reset = 1;
+    model.clear_state();
+    bench.clear_traffic();
+    bench.block_percent = 0;
+    bench.block_sources = '{default: '0};
+
+    // A pulse between two edges resets the models at the next edge, as a
+    // partner reset by the same rst_n would be
+    if (edges == 0) begin
+      #(period_ns * (rise - fall) * 1ns);
+      rst_n   = 1'b1;
+      rose_ns = $realtime;
+      @(posedge clk);
+      #(period_ns * 0.25ns);
+      bench.in_reset = 0;
+      released       = cycle;
+    end else begin
+      repeat (edges) @(posedge clk);
+      #(period_ns * rise * 1ns);
+      rst_n          = 1'b1;
+      rose_ns        = $realtime;
+      bench.in_reset = 0;
+      released       = cycle;
+      next_cycle();
+    end
+    $display("INFO pulse %0d: rst_n low at %0d clk edges from %0.3f to %0.3f ns, cycle %0d of stall %0d, %0d ring entries, active at the fall: %s%s",
+             pulse, edges, fell_ns, rose_ns, stall, tries - 1, in_use, reset_output_text(active), link_outputs_text());
+    bench.req_ready_percent = 80;
+    bench.rsp_ready_percent = 80;
+  endtask
+
+  task automatic run_reset_pulse();
+    int     edges [PULSES];
+    real    fall [PULSES];
+    real    rise [PULSES];
+    longint released;
+    edges = '{1, 2, 1, 2, 1, 2, 1, 2, 0, 0};
+    fall  = '{0.04, 0.12, 0.30, 0.42, 0.58, 0.66, 0.81, 0.95, 0.20, 0.62};
+    rise  = '{0.40, 0.55, 0.90, 0.08, 0.22, 0.75, 0.60, 0.33, 0.45, 0.97};
+    power_on();
+    wait_credits_full(600);
+    bench.req_ready_percent = 80;
+    bench.rsp_ready_percent = 80;
+    bench.aw_ready_percent  = 30;
+    bench.read_latency_min  = 60;
+    bench.read_latency_max  = 100;
+    bench.release_percent   = 50;
+    bench.release_delay_max = 40;
+    for (int p = 0; p < PORTS; p++) begin
+      stream(p, NET_REQ, 1000000, 60);
+      stream(p, NET_FWD, 1000000, 30);
+    end
+
+    // The outputs that need traffic are checked over the 8 cycles that the
+    // internal reset may last after the rise, and two more
+    release_check_edges = 10;
+    reset_pulse_setup(0);
+    wait_cycles(50);
+    for (int pulse = 0; pulse < PULSES; pulse++) begin
+      reset_pulse(pulse, edges[pulse], fall[pulse], rise[pulse], released);
+
+      // APB accesses complete normally from 4 pclk cycles after the rise
+      wait_cycles(40);
+      reset_pulse_setup((pulse + 1) % PORTS);
+      wait_cycles(50);
+      check_resumed(pulse, released);
+    end
+    release_check_edges = 0;
+
+    bench.stop_generation();
+    bench.block_percent = 0;
+    bench.block_sources = '{default: '0};
+    drain(8000);
+    bench.release_percent   = 0;
+    bench.release_delay_max = 0;
+    check_idle(32'h0);
+  endtask
+
+  // ------------------------------------------------------------------
   // Blocked head of a full request region
   // ------------------------------------------------------------------
 
@@ -2489,6 +2714,7 @@ module mbm_tb;
         "full_request_block": run_full_request_block();
         "full_forward":       run_full_forward();
         "forward_wait":       run_forward_wait();
+        "reset_pulse":        run_reset_pulse();
         default:              model.error($sformatf("unknown run %s", runs[i]));
       endcase
     end

@@ -12,7 +12,7 @@ SIM=${SIM:-verilator}
 out=${DEPTH_BUILD:-build/bench/depth}
 
 # Store streams, then the runs of the faults found at the pins in one list
-RUNS=${RUNS:-"two_stream credit_pulse,reset_edges,full_request_block,full_forward,forward_wait"}
+RUNS=${RUNS:-"two_stream credit_pulse,reset_edges,full_request_block,full_forward,forward_wait,reset_pulse"}
 
 rtl=$(ls rtl/*.sv | grep -v '^rtl/mbm_pkg.sv$')
 bench="tb/fakeram_256x64_model.sv tb/icg_model.sv tb/cell_models.sv model/mbm_ref_pkg.sv tb/mbm_bench_pkg.sv
