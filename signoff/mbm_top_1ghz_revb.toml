@@ -151,10 +151,19 @@ reason = "every spill transfer is one aligned 16-byte INCR beat with ID 0"
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
-to     = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2", "core_reset_root"]
-stages = 3
+to     = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2"]
+stages = 2
 modes  = ["func"]
-reason = "asserted through the clear of both stages, released by the clock, then one root stage"
+reason = "asserted through the clear of both stages and released by the clock; the second stage also feeds the output enables, so the root stage behind it is not counted as a stage"
+
+# The root stage takes the second stage, or rst_n itself through the test
+# bypass, which func mode holds off.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["core_reset_root"]
+modes  = ["func"]
+reason = "root stage behind the core reset synchronizer, which it sees asserted through the clear and released by clk; rst_n reaches its input only through the test bypass"
 
 [[crossing]]
 scheme = "reset"
