@@ -218,7 +218,7 @@ if {$mbm_mode eq "func"} {
   set held_outputs [get_ports {dispatch_req_valid dispatch_rsp_valid axi_awvalid axi_wvalid
                                axi_bready axi_arvalid axi_rready link*_tx_valid link*_rx_credit[*]}]
   # Two cycles for setup: the gate is closed in the first cycle
-  set_multicycle_path 2 -setup -from [get_clocks clk] -through $release_pins -to $held_outputs
+  set_multicycle_path 2 -setup -through $release_pins -to $held_outputs
   # Hold stays at the launching edge
-  set_multicycle_path 1 -hold  -from [get_clocks clk] -through $release_pins -to $held_outputs
+  set_multicycle_path 1 -hold  -through $release_pins -to $held_outputs
 }
