@@ -1472,3 +1472,12 @@ section 10, as an ECO on the grade's routed revision A: RTL unchanged,
 clock tree frozen, no flop added, at most 3% of instances added or moved
 per level, dispatch 555 ps, link ingress 610 ps and the AXI4 pins on the
 eastern third of the south edge.
+
+After the dispatch outputs are sized (section 10.5), the ECO steps down
+the hold cells of AXI4 input paths that miss setup with the longer
+wires, one size at a time while hold keeps 10 ps. It then sizes the
+AXI4 and dispatch input paths against budgets 30 ps tighter, because
+extracted wires read these inputs lower than the ECO's estimate on
+global routes, and the paths from ``axi_rvalid`` to the read data clock
+gate and from ``dispatch_req_block`` to the request count have no hold
+cell to step down.
