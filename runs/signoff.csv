@@ -66,51 +66,54 @@ mbm_port_revb,wire_length_um,188036
 mbm_top,bench_dispatch_flits_per_cycle,2
 mbm_top,bench_empty_queue_latency_cycles,5
 mbm_top,bench_reply_slot_return_cycles,3
-mbm_top,cell_area_um2,5522.64
+mbm_top,cell_area_um2,5139.04
 mbm_top,core_area_um2,143055
 mbm_top,die_area_um2,144958
-mbm_top,excepted_endpoints,1736
-mbm_top,exceptions,8
-mbm_top,hold_slack_ns,0.009081
+mbm_top,excepted_endpoints,1814
+mbm_top,exceptions,10
+mbm_top,hold_slack_ns,0.008703
 mbm_top,max_delays_ns,1.111
+mbm_top,multicycles,3
 mbm_top,period_ns,1.111
-mbm_top,power_mw,248.853
-mbm_top,setup_slack_ns,0.001494
-mbm_top,synth_cells,17877
-mbm_top,timed_endpoints,33068
-mbm_top,wire_length_um,856218
+mbm_top,power_mw,248.312
+mbm_top,setup_slack_ns,0.030324
+mbm_top,synth_cells,18048
+mbm_top,timed_endpoints,33064
+mbm_top,wire_length_um,849785
 mbm_top_1ghz,bench_dispatch_flits_per_cycle,2
 mbm_top_1ghz,bench_empty_queue_latency_cycles,5
 mbm_top_1ghz,bench_reply_slot_return_cycles,3
-mbm_top_1ghz,cell_area_um2,5555.93
+mbm_top_1ghz,cell_area_um2,5121.25
 mbm_top_1ghz,core_area_um2,143055
 mbm_top_1ghz,die_area_um2,144958
-mbm_top_1ghz,excepted_endpoints,1736
-mbm_top_1ghz,exceptions,8
-mbm_top_1ghz,hold_slack_ns,0.010853
+mbm_top_1ghz,excepted_endpoints,1814
+mbm_top_1ghz,exceptions,10
+mbm_top_1ghz,hold_slack_ns,0.008109
 mbm_top_1ghz,max_delays_ns,1
+mbm_top_1ghz,multicycles,3
 mbm_top_1ghz,period_ns,1
-mbm_top_1ghz,power_mw,276.693
-mbm_top_1ghz,setup_slack_ns,0.054367
-mbm_top_1ghz,synth_cells,18296
+mbm_top_1ghz,power_mw,275.247
+mbm_top_1ghz,setup_slack_ns,0.000231
+mbm_top_1ghz,synth_cells,18082
 mbm_top_1ghz,timed_endpoints,33064
-mbm_top_1ghz,wire_length_um,843386
+mbm_top_1ghz,wire_length_um,854102
 mbm_top_1ghz_revb,bench_dispatch_flits_per_cycle,2
 mbm_top_1ghz_revb,bench_empty_queue_latency_cycles,5
 mbm_top_1ghz_revb,bench_reply_slot_return_cycles,3
-mbm_top_1ghz_revb,cell_area_um2,5627.24
+mbm_top_1ghz_revb,cell_area_um2,5195.99
 mbm_top_1ghz_revb,core_area_um2,143055
 mbm_top_1ghz_revb,die_area_um2,144958
-mbm_top_1ghz_revb,excepted_endpoints,1736
-mbm_top_1ghz_revb,exceptions,8
-mbm_top_1ghz_revb,hold_slack_ns,0.010468
+mbm_top_1ghz_revb,excepted_endpoints,1814
+mbm_top_1ghz_revb,exceptions,10
+mbm_top_1ghz_revb,hold_slack_ns,0.008032
 mbm_top_1ghz_revb,max_delays_ns,1
+mbm_top_1ghz_revb,multicycles,3
 mbm_top_1ghz_revb,period_ns,1
-mbm_top_1ghz_revb,power_mw,277.192
-mbm_top_1ghz_revb,setup_slack_ns,0.029783
-mbm_top_1ghz_revb,synth_cells,18296
+mbm_top_1ghz_revb,power_mw,275.787
+mbm_top_1ghz_revb,setup_slack_ns,0.005698
+mbm_top_1ghz_revb,synth_cells,18082
 mbm_top_1ghz_revb,timed_endpoints,33064
-mbm_top_1ghz_revb,wire_length_um,912715
+mbm_top_1ghz_revb,wire_length_um,923976
 mbm_top_revb,bench_dispatch_flits_per_cycle,2
 mbm_top_revb,bench_empty_queue_latency_cycles,5
 mbm_top_revb,bench_reply_slot_return_cycles,3
