@@ -116,6 +116,24 @@ Band, 1 GHz port       mbm_port    Signed off   +23.8       0.0          +19.5  
 Band, 1 GHz top A      mbm_top     Signed off   +54.4       0.0          +10.9        --     5,556       38,924   band_reach_skew
 Band, 1 GHz top B      mbm_top     Signed off   +29.8       0.0          +10.5        --     5,627       39,410   band_reach_skew
 Band, 1 GHz flat A     whole       Sign-off     +53.0       0.0          +10.9        --     --          240,148  band_reach_skew
+Hold, one gate 1 GHz   mbm_top     Routed       -246.4      -5,182       +7.8         --     --          --       output_hold
+Hold, gates, names     mbm_top     Routed       -5.5        -18.5        not read     --     --          --       output_hold
+Hold, gates, 1 GHz     mbm_top     Routed       -25.7       -158.8       +7.8         --     --          --       output_hold
+Hold, no bypass        mbm_top     Routed       -17.0       -66.9        +9.9         --     --          --       output_hold
+Hold, own buffer       mbm_top     Routed       +2.2        0.0          +9.9         --     --          --       output_hold
+Hold, buffer 1 GHz     mbm_top     Routed       +0.0        0.0          +8.1         --     --          --       output_hold
+Hold, 1 GHz B first    mbm_top     Sign-off     -9.2        -11.4        +8.0         --     --          --       output_hold
+Hold, 1 GHz B, AXI4    mbm_top     Sign-off     -3.6        -3.6         +8.0         --     --          --       output_hold
+Hold, 1 GHz A, margin  mbm_top     Sign-off     +27.6       0.0          +7.8         --     --          --       output_hold
+Hold, 1 GHz B, margin  mbm_top     Sign-off     -6.0        -10.2        +6.6         --     --          --       output_hold
+Hold, port             mbm_port    Signed off   +13.7       0.0          +15.0        0      3,476       22,810   output_hold
+Hold, top A            mbm_top     Signed off   +30.3       0.0          +8.7         --     5,139       38,218   output_hold
+Hold, top B            mbm_top     Signed off   +30.8       0.0          +8.7         --     5,234       38,678   output_hold
+Hold, flat A           whole       Sign-off     +26.7       0.0          +8.8         --     --          220,698  output_hold
+Hold, 1 GHz port       mbm_port    Signed off   +23.8       0.0          +19.5        0      3,550       25,153   output_hold
+Hold, 1 GHz top A      mbm_top     Signed off   +0.2        0.0          +8.1         --     5,121       38,076   output_hold
+Hold, 1 GHz top B      mbm_top     Signed off   +5.7        0.0          +8.0         --     5,196       38,555   output_hold
+Hold, 1 GHz flat A     whole       Sign-off     +0.9        0.0          +8.1         --     --          239,300  output_hold
 =====================  ==========  ===========  ==========  ===========  ===========  =====  ==========  =======  ======================
 
 Routed DRC counts were 0 in every routed run of both levels. The overflow
@@ -129,47 +147,12 @@ against 2.0%), and its slack was not read before it was replaced.
 ==================
 
 ``signoff.csv`` holds the main figures of each level, written by the
-sign-off command with ``--record``. Every row comes from sign-offs of the
-release 1.3 layouts in the development checkout, which are byte for byte
-the layouts that the release run built from a clean checkout
-(``runs/release_1_3.rst``). They were first written by whole runs with
-``--record`` on the layouts of the first partition patch. After the
-partition patch changed, the rows were renewed by runs of the checks that
-give figures (``--only bench,size,placement,routing,power,timing``), and
-the tops' power rows were kept from the whole runs, because a top counts
-its partitions' power only from their whole runs. The release run passed
-the record check against them at every level, and its power figures
-equal those rows (248.90 and 249.39 mW).
-Each top was signed off after its partition's own run, so the power rows
-of both tops count the eight partitions.
-
-The rows of the four 1 GHz levels were written in the development
-checkout from its final 1 GHz layouts: whole runs of both partitions, and
-runs of the checks that give figures at both tops
-(``--only design,size,bench,placement,routing,parasitics,slack,power,ir``),
-started after the partitions' whole runs. Those top runs left out the
-timing-check groups, so the four figures of the exceptions check
-(``timed_endpoints``, ``exceptions``, ``excepted_endpoints``,
-``max_delays_ns``) are missing for both 1 GHz tops, and the record check
-of the release run failed on them (``runs/release_1_4.rst``).
-
-After the spare clusters and the spare flops' clocks of the 1 GHz top
-changed (``runs/grade_1ghz_spares_clock.rst``), the rows of both 1 GHz
-tops were written again with ``--record`` by runs of the checks that give
-figures, the timing-check groups included
-(``--only size,placement,routing,power,macros,parasitics,corners,slack,
-clocks,constrained,exceptions,electrical,sdc,ir``), on the rebuilt
-layouts, which the second release run built again byte for byte. Those
-runs could count only the tops' own power, because a top counts its
-partitions' power from their whole runs on the same GDS, and the
-partitions' GDS is written anew with each build. The two power rows were
-therefore written last by runs of ``--only levels,power`` in the release
-run's own build, after its partitions' whole runs, and equal the release
-run's figures (275.12 and 275.64 mW).
-
-The rows of all eight configurations were written again by whole runs
-with ``--record`` on the layouts of ``runs/band_reach_skew.rst``, each
-top after its partitions' whole runs, so every top's power row counts its
-eight partitions. The bench figures of ``mbm_top_revb`` were renewed by a
-run of ``--only bench,coverage,mutants,gatesim`` with the testbench of
-commit c99f8fc.
+sign-off command with ``--record``. Every row comes from the whole runs
+on the layouts of ``runs/output_hold.rst``, in the development build.
+The partitions' runs read a copy of the tree at commit e1f666e and the
+tops' runs one at commit f3c6094, and each top ran after its partitions'
+whole runs, so every top's power row counts its eight partitions. The
+partitions' layouts are those of ``runs/band_reach_skew.rst``, so their
+rows did not change. The rows of releases 1.3 and 1.4, and how they were
+written, are in the history of this file at the tags ``v1.3`` and
+``v1.4``.

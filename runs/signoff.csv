@@ -117,16 +117,17 @@ mbm_top_1ghz_revb,wire_length_um,923976
 mbm_top_revb,bench_dispatch_flits_per_cycle,2
 mbm_top_revb,bench_empty_queue_latency_cycles,5
 mbm_top_revb,bench_reply_slot_return_cycles,3
-mbm_top_revb,cell_area_um2,5610.98
+mbm_top_revb,cell_area_um2,5234.18
 mbm_top_revb,core_area_um2,143055
 mbm_top_revb,die_area_um2,144958
-mbm_top_revb,excepted_endpoints,1736
-mbm_top_revb,exceptions,8
-mbm_top_revb,hold_slack_ns,0.00908
+mbm_top_revb,excepted_endpoints,1814
+mbm_top_revb,exceptions,10
+mbm_top_revb,hold_slack_ns,0.008718
 mbm_top_revb,max_delays_ns,1.111
+mbm_top_revb,multicycles,3
 mbm_top_revb,period_ns,1.111
-mbm_top_revb,power_mw,249.371
-mbm_top_revb,setup_slack_ns,0.030988
-mbm_top_revb,synth_cells,17877
-mbm_top_revb,timed_endpoints,33068
-mbm_top_revb,wire_length_um,921335
+mbm_top_revb,power_mw,248.906
+mbm_top_revb,setup_slack_ns,0.030841
+mbm_top_revb,synth_cells,18048
+mbm_top_revb,timed_endpoints,33064
+mbm_top_revb,wire_length_um,913654
